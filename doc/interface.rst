@@ -1,0 +1,507 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, formats, registers and resets of hessian_bdet
+.. ============================================================================
+
+======================
+hessian_bdet interface
+======================
+
+1 Design
+========
+
+hessian_bdet takes camera lines and their object runs from the camera
+receiver on pix_clk, and it sends one record for each finished object on
+core_clk. Software sets the structuring element, the flag ratio and the
+smallest blemish through AHB-Lite registers on hclk, and it reads counters and
+status there. The computation behind these ports is defined in the
+hessian_bdet specification (section 2). This document defines what is seen at
+the ports, fully enough to verify the block from it.
+
+2 Ports
+=======
+
+Every port of the block is listed below. Every output comes straight from a
+flop.
+
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| Port           | Width | Dir | Clock        | Description                                            |
++================+=======+=====+==============+========================================================+
+| core_clk       | 1     | in  |              | Core clock, 130 MHz                                    |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| pix_clk        | 1     | in  |              | Camera clock, 100 MHz, asynchronous to the others      |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| hclk           | 1     | in  |              | AHB clock, 50 MHz, asynchronous to the others          |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| core_rst_n     | 1     | in  | asynchronous | Core reset, active low                                 |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| pix_rst_n      | 1     | in  | asynchronous | Pixel-side reset, active low                           |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hresetn    | 1     | in  | hclk         | AHB reset, active low, asserted asynchronously and     |
+|                |       |     |              | released on hclk                                       |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| cam_pix_data   | 32    | in  | pix_clk      | Four pixels of a line (section 3.2)                    |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| cam_pix_valid  | 1     | in  | pix_clk      | cam_pix_data holds a beat                              |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| cam_pix_ready  | 1     | out | pix_clk      | The block takes a beat                                 |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| cam_run_data   | 32    | in  | pix_clk      | One word of a run list (section 3.3)                   |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| cam_run_valid  | 1     | in  | pix_clk      | cam_run_data holds a word                              |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| cam_run_ready  | 1     | out | pix_clk      | The block takes a word                                 |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| rec_data       | 64    | out | core_clk     | One object record (section 3.4)                        |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| rec_valid      | 1     | out | core_clk     | rec_data holds a record                                |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| rec_ready      | 1     | in  | core_clk     | The receiver takes the record                          |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hsel       | 1     | in  | hclk         | Subordinate select                                     |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_haddr      | 12    | in  | hclk         | Byte address within the block                          |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_htrans     | 2     | in  | hclk         | Transfer type                                          |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hwrite     | 1     | in  | hclk         | Write when 1                                           |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hsize      | 3     | in  | hclk         | Transfer size, 2 (word) only                           |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hwdata     | 32    | in  | hclk         | Write data                                             |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hready     | 1     | in  | hclk         | The previous transfer on the bus has ended             |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hreadyout  | 1     | out | hclk         | The block ends its data phase                          |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hrdata     | 32    | out | hclk         | Read data                                              |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| ahb_hresp      | 1     | out | hclk         | ERROR response when 1                                  |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| scan_mode      | 1     | in  | static       | 1 in shift mode, 0 in functional mode                  |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| scan_en        | 1     | in  | scan_clk     | 1 while scan chains shift                              |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| scan_in        | 32    | in  | scan_clk     | Scan chain inputs                                      |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+| scan_out       | 32    | out | scan_clk     | Scan chain outputs                                     |
++----------------+-------+-----+--------------+--------------------------------------------------------+
+
+3 Data transfers
+================
+
+3.1 Valid and ready
+-------------------
+
+A word moves at a rising edge of its clock at which valid and ready are both 1.
+The block's ready outputs never depend on valid within a cycle. The block reads
+cam_pix_data and cam_run_data only at a transfer, so the camera receiver may
+change them or drop valid at any time. Once rec_valid is 1, it stays 1 and
+rec_data stays unchanged until the record is taken, unless the core is reset.
+rec_ready may change in every cycle.
+
+3.2 Pixel stream
+----------------
+
+A line has 4,096 pixels in exactly 1,024 beats, with no line marker, and beat b
+carries pixels 4b to 4b+3 as shown below.
+
++--------+--------------------------------+
+| Bits   | Content                        |
++========+================================+
+| 7:0    | Pixel 4b, gray                 |
++--------+--------------------------------+
+| 15:8   | Pixel 4b+1                     |
++--------+--------------------------------+
+| 23:16  | Pixel 4b+2                     |
++--------+--------------------------------+
+| 31:24  | Pixel 4b+3                     |
++--------+--------------------------------+
+
+The block counts the beats itself. It takes beat 0 of a line only after the
+whole list of that line has been taken, and until then cam_pix_ready is 0.
+Pixels outside the kept runs of their line are replaced by 0 (specification,
+section 2.1), so the camera need not clear them.
+
+3.3 Run lists
+-------------
+
+Every line has exactly one list, which the camera sends before the first beat
+of the line. A list is a sequence of run words in the format below. It ends
+with a run word whose end bit is set, or with a word whose empty bit is set,
+which carries no run. A list with no run is one word with the empty bit set.
+
++--------+--------+--------------------------------------------------------------+
+| Bits   | Field  | Meaning                                                      |
++========+========+==============================================================+
+| 11:0   | first  | First pixel of the run                                       |
++--------+--------+--------------------------------------------------------------+
+| 23:12  | last   | Last pixel of the run                                        |
++--------+--------+--------------------------------------------------------------+
+| 29:24  | tag    | Object tag, 0 to 63                                          |
++--------+--------+--------------------------------------------------------------+
+| 30     | end    | Last word of the list                                        |
++--------+--------+--------------------------------------------------------------+
+| 31     | empty  | End of the list in a word that carries no run, whatever bit  |
+|        |        | 30 holds                                                     |
++--------+--------+--------------------------------------------------------------+
+
+The runs of a list should be sorted and disjoint. A run is valid when first <=
+last and first is greater than the last pixel of the previous valid run of the
+list. Adjacent runs (first one more than the previous last) are valid, and
+several runs of one line may carry the same tag.
+
+- An invalid run is dropped and counted in ERRORS.invalid_runs.
+- The first 64 valid runs of a list are kept.
+- A 65th valid run cuts the list. It and every later valid run are dropped, and
+  ERRORS.lists_cut counts the list once. A cut line finishes no object and sets
+  the overflow flag of every object open on it (specification, section 2.5).
+- The end of a list is never dropped, so later lines stay aligned.
+
+3.4 Records
+-----------
+
+The block sends one record for each object that finishes, in the format below.
+
++--------+-----------+----------------------------------------------------------+
+| Bits   | Field     | Meaning                                                  |
++========+===========+==========================================================+
+| 5:0    | tag       | Object tag                                               |
++--------+-----------+----------------------------------------------------------+
+| 6      | sat       | A component area, the count or the area saturated        |
++--------+-----------+----------------------------------------------------------+
+| 7      | ovf       | The totals are known to be incomplete                    |
++--------+-----------+----------------------------------------------------------+
+| 23:8   | count     | Blemish count, saturating at 0xFFFF                      |
++--------+-----------+----------------------------------------------------------+
+| 47:24  | area      | Blemish area in pixels, saturating at 0xFFFFFF           |
++--------+-----------+----------------------------------------------------------+
+| 63:48  | sequence  | Records taken since the core reset, modulo 65,536        |
++--------+-----------+----------------------------------------------------------+
+
+Records of objects that finish on the same line leave in increasing tag order.
+The sequence number counts the records taken since the last core reset, so the
+first record after a core reset carries 0. A record shown in one cycle and
+taken at the next edge is never shown again. The record deadline and the
+meaning of the totals are defined in the specification (sections 2.5 and 9.5).
+
+4 Registers
+===========
+
+4.1 AHB-Lite transfers
+----------------------
+
+The subordinate takes a transfer at an hclk edge at which ahb_hsel, ahb_hready
+and ahb_htrans[1] are 1 (NONSEQ or SEQ). IDLE and BUSY transfers have no
+effect. ahb_haddr[11:2] selects a word, and ahb_haddr[1:0] is ignored. Each
+transfer stands alone, since the block has no burst input.
+
+- A transfer with ahb_hsize other than 2 (word) has no effect and gets a
+  two-cycle ERROR response. In its first data-phase cycle ahb_hreadyout is 0
+  and ahb_hresp is 1, and in the second both are 1.
+- Every other transfer completes with zero wait states and OKAY.
+- Read data is on ahb_hrdata in the data phase. Write data is taken at the end
+  of the data phase.
+- Offsets not in the map read 0 and ignore writes. Writes to read-only
+  registers and to bits that are not listed are ignored, and those bits read 0.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Only word transfers reach them.
+
++--------+-----------+--------+------------+----------------------------------------+
+| Offset | Name      | Access | Reset      | Content                                |
++========+===========+========+============+========================================+
+| 0x000  | ID        | RO     | 0x42440001 | Block identifier                       |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x004  | CTRL      | RW     | 0x00000000 | Commit request                         |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x008  | STATUS    | RO     | see 4.3    | Pending loads, running regions, resets |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x010  | WIDTH_LO  | RW     | 0x03030303 | Widths of rows -3 to 0                 |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x014  | WIDTH_HI  | RW     | 0x00030303 | Widths of rows 1 to 3                  |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x018  | THRESHOLD | RW     | 0x00000020 | Flag ratio                             |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x01C  | MIN_AREA  | RW     | 0x00000001 | Smallest component that counts         |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x020  | RECORDS   | RO     | 0x00000000 | Records taken (snapshot)               |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x024  | LINES     | RO     | 0x00000000 | Lines labelled (snapshot)              |
++--------+-----------+--------+------------+----------------------------------------+
+| 0x028  | ERRORS    | RO     | 0x00000000 | Error counts (snapshot)                |
++--------+-----------+--------+------------+----------------------------------------+
+
+4.3 Fields
+----------
+
+The fields of every register are listed below. RW fields read back the last
+value written, which is not always the value in effect. The STATUS bits reset
+as their sources do, so after ahb_hresetn alone bit 0 reads 0, bits 1 to 4 read
+0 until the first snapshot, and bits 5 and 6 follow the resets.
+
++-----------+-------+-----------------+------------------------------------------------------------+
+| Register  | Bits  | Field           | Meaning                                                    |
++===========+=======+=================+============================================================+
+| CTRL      | 0     | COMMIT          | Writing 1 starts a commit (section 5.1). Reads 1 while the |
+|           |       |                 | commit is pending. Writing 0 has no effect.                |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 0     | commit_pending  | Same as CTRL.COMMIT                                        |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 1     | width_pending   | The widths of the last commit have not taken effect yet    |
+|           |       |                 | (section 5.1)                                              |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 2     | morph_awake     | Morphology is awake (snapshot)                             |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 3     | label_running   | The label region's clock runs (snapshot)                   |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 4     | accum_running   | The accum region's clock runs (snapshot)                   |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 5     | core_in_reset   | The core_clk logic is in reset                             |
++-----------+-------+-----------------+------------------------------------------------------------+
+| STATUS    | 6     | pixel_in_reset  | The pix_clk logic is in reset                              |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_LO  | 5:0   | row_m3          | Width of row -3, the oldest line                           |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_LO  | 13:8  | row_m2          | Width of row -2                                            |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_LO  | 21:16 | row_m1          | Width of row -1                                            |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_LO  | 29:24 | row_0           | Width of row 0                                             |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_HI  | 5:0   | row_p1          | Width of row 1                                             |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_HI  | 13:8  | row_p2          | Width of row 2                                             |
++-----------+-------+-----------------+------------------------------------------------------------+
+| WIDTH_HI  | 21:16 | row_p3          | Width of row 3, the newest line                            |
++-----------+-------+-----------------+------------------------------------------------------------+
+| THRESHOLD | 7:0   | ratio           | A pixel is flagged when residue x 256 > ratio x closing    |
++-----------+-------+-----------------+------------------------------------------------------------+
+| MIN_AREA  | 17:0  | min_area        | A component counts when its area is at least this          |
++-----------+-------+-----------------+------------------------------------------------------------+
+| RECORDS   | 15:0  | records         | Records taken since the core reset, modulo 65,536, which   |
+|           |       |                 | is the next sequence number                                |
++-----------+-------+-----------------+------------------------------------------------------------+
+| LINES     | 31:0  | lines           | Closing lines labelled since the core reset                |
++-----------+-------+-----------------+------------------------------------------------------------+
+| ERRORS    | 7:0   | lists_cut       | Lists cut above 64 runs, saturating at 255                 |
++-----------+-------+-----------------+------------------------------------------------------------+
+| ERRORS    | 15:8  | invalid_runs    | Runs dropped for breaking the list rules, saturating at    |
+|           |       |                 | 255                                                        |
++-----------+-------+-----------------+------------------------------------------------------------+
+| ERRORS    | 23:16 | label_overflows | Segments dropped for lack of a label, saturating at 255    |
++-----------+-------+-----------------+------------------------------------------------------------+
+
+STATUS[4:2] reads 0 while the core is in reset. STATUS[5] and STATUS[6] rise
+within 4 hclk cycles after their reset is asserted, and fall within 4 hclk
+cycles after the logic behind it has left reset.
+
+5 Handshakes
+============
+
+Configuration and status cross between hclk and core_clk through a four-phase
+request and acknowledge. Each exchange completes within 32 hclk cycles
+(640 ns) of the event that it waits for, and the bounds below use that figure.
+
+5.1 Commit
+----------
+
+A write of 1 to CTRL.COMMIT, while COMMIT reads 0, copies WIDTH_LO, WIDTH_HI,
+THRESHOLD and MIN_AREA as they stand after that write into the hold register
+and starts a load. COMMIT and STATUS[1] read 1 from the next cycle.
+
+- The core takes the ratio and MIN_AREA at the next closing-line boundary, or
+  at once while morphology holds no line (specification, section 2.8). COMMIT
+  falls within 32 hclk cycles after that.
+- The widths of the commit wait in the core until the line delays hold only
+  zeros. STATUS[1] falls within 32 hclk cycles after they take effect. Every
+  commit carries the widths, changed or not.
+- The hold register keeps the last commit. After a core reset alone the core
+  takes it again as a fresh copy before it processes its first line.
+
+5.2 Status snapshots
+--------------------
+
+The hclk side requests snapshots one after another. Each snapshot takes
+RECORDS, LINES, ERRORS, STATUS[4:2] and the state of the waiting widths at one
+core_clk edge. A value read from them is at most 32 hclk cycles old. While the
+core is in reset RECORDS, LINES, ERRORS and STATUS[4:2] read 0.
+
+6 Requests that meet
+====================
+
+Every case in which requests can meet on one address or resource is listed
+below with its outcome, or with the note that the order is free.
+
++--------------------------------------+--------------------------------------------------------------+
+| Requests that meet                   | Outcome                                                      |
++======================================+==============================================================+
+| COMMIT written with 1 while COMMIT   | No effect. The pending commit keeps the values that it       |
+| reads 1                              | captured.                                                    |
++--------------------------------------+--------------------------------------------------------------+
+| A configuration register written     | The register takes the value and reads it back. The pending  |
+| while a commit is pending            | commit keeps its captured values, and the new value goes     |
+|                                      | with the next commit.                                        |
++--------------------------------------+--------------------------------------------------------------+
+| A commit while the widths of an      | The new widths replace the waiting ones, which never take    |
+| earlier one wait (STATUS[1] is 1)    | effect.                                                      |
++--------------------------------------+--------------------------------------------------------------+
+| A commit that reaches the core as    | The order is free. The widths take effect from the first     |
+| morphology starts or goes to sleep   | line of that start or wait for the next one, and STATUS[1]   |
+|                                      | shows which.                                                 |
++--------------------------------------+--------------------------------------------------------------+
+| A commit that reaches the core at a  | The order is free. The ratio and MIN_AREA change together    |
+| closing-line boundary                | from that line or from the next one.                         |
++--------------------------------------+--------------------------------------------------------------+
+| A read in the cycle after a write to | The read returns the written value.                          |
+| the same register                    |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| A read of a snapshot register while  | The read returns the value of one whole snapshot, old or     |
+| a snapshot is taken                  | new. Reads of different registers can come from different    |
+|                                      | snapshots.                                                   |
++--------------------------------------+--------------------------------------------------------------+
+| An AHB transfer while the core or    | It completes as usual with zero wait states. While the core  |
+| the pixel side is in reset           | is in reset a commit stays pending, and the core takes it    |
+|                                      | with its fresh copy after the reset (section 7.3).           |
++--------------------------------------+--------------------------------------------------------------+
+| An AHB transfer while ahb_hresetn is | It is not taken. ahb_hreadyout is 1 and ahb_hresp is 0.      |
+| low                                  |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| A waiting record and a new object on | The accumulators hold every event of that tag until the old  |
+| the same tag (tag reuse under back-  | record has moved into the record register. Both records hold |
+| pressure)                            | exact totals. The stall can reach cam_pix_ready, and nothing |
+|                                      | is lost.                                                     |
++--------------------------------------+--------------------------------------------------------------+
+| rec_ready low for a long time        | Records wait, and the stall reaches the camera ports through |
+|                                      | the labeler, morphology and the input FIFOs. Nothing is      |
+|                                      | lost, and the record deadline applies only while rec_ready   |
+|                                      | is high.                                                     |
++--------------------------------------+--------------------------------------------------------------+
+| Records of several finishing lines   | They leave lowest tag first, so a record of a later line can |
+| waiting together                     | pass one of an earlier line. Records of one tag leave in the |
+|                                      | order of their objects.                                      |
++--------------------------------------+--------------------------------------------------------------+
+| A non-empty list while morphology    | The drain completes and retires its six lists, and then      |
+| drains                               | morphology starts with that line. The records are those of   |
+|                                      | an uninterrupted stream. cam_pix_ready can be low until the  |
+|                                      | drain ends.                                                  |
++--------------------------------------+--------------------------------------------------------------+
+| The first beat of a line before its  | cam_pix_ready stays low until the last word of the list has  |
+| list is whole                        | been taken.                                                  |
++--------------------------------------+--------------------------------------------------------------+
+| A list while the run queue is full   | The masker waits, and the input FIFOs and then the camera    |
+|                                      | ports hold back. Nothing is lost.                            |
++--------------------------------------+--------------------------------------------------------------+
+| A segment that needs a label when    | The segment is dropped, as the specification defines         |
+| none is free                         | (section 2.6).                                               |
++--------------------------------------+--------------------------------------------------------------+
+| Resets that overlap                  | See section 7.4.                                             |
++--------------------------------------+--------------------------------------------------------------+
+
+7 Resets
+========
+
+7.1 Assertion, release and length
+---------------------------------
+
+Each reset is asserted asynchronously. It must be held for at least the length
+below, which the specification derives (section 9.6). The resets may be
+asserted and released in any order.
+
++--------------+----------------------------------------+--------------------------------+------------+
+| Reset        | Reaches                                | Release                        | Minimum    |
+|              |                                        |                                | length     |
++==============+========================================+================================+============+
+| core_rst_n   | core_clk, pix_clk (FIFO sides), hclk   | Any time, two-flop release in  | 100 ns     |
+|              | (STATUS)                               | each clock                     |            |
++--------------+----------------------------------------+--------------------------------+------------+
+| pix_rst_n    | pix_clk, core_clk (FIFO sides, flush), | Any time, two-flop release in  | 100 ns     |
+|              | hclk (STATUS)                          | each clock                     |            |
++--------------+----------------------------------------+--------------------------------+------------+
+| ahb_hresetn  | hclk, core_clk (handshakes)            | Synchronous to hclk, as AHB    | 100 ns     |
+|              |                                        | requires                       |            |
++--------------+----------------------------------------+--------------------------------+------------+
+
+7.2 Ports during and after reset
+--------------------------------
+
+No port takes a transfer while the logic behind it is in reset.
+
+- cam_pix_ready and cam_run_ready are 0 while pix_rst_n or core_rst_n is
+  asserted, and until both sides of the input FIFOs have left reset. They rise
+  within 10 pix_clk cycles after the later of the two resets is released.
+- rec_valid is 0 while the core is in reset. A record shown when the reset is
+  asserted is dropped.
+- While ahb_hresetn is 0 no transfer is taken, ahb_hreadyout is 1 and ahb_hresp
+  is 0. A transfer whose address phase is in the first hclk cycle after the
+  release is taken with zero wait states.
+
+7.3 Each reset alone
+--------------------
+
+**core_rst_n** clears all core_clk logic, both sides of both input FIFOs and the
+core sides of the handshakes.
+
+- The pix_clk side keeps its beat and list counts, so it stays aligned with
+  the camera. After the release it takes and drops every beat of a line whose
+  list was not received whole after the reset, and the rest of any list begun
+  before it. A list is received whole when all of its words were taken after
+  the reset ended. The first line with such a list is the first line of a
+  start.
+- Objects open at the reset and records not yet taken are lost without a
+  record.
+- Sequence numbers, RECORDS, LINES and ERRORS restart at 0.
+- The core takes a fresh copy of the hold register, widths included, before it
+  processes its first line. That copy is the last commit, a pending commit
+  included, or the reset values if there was no commit since the last
+  ahb_hresetn.
+- The registers on hclk keep their values.
+
+**pix_rst_n** clears all pix_clk logic and both sides of both input FIFOs.
+
+- The camera receiver restarts at a list. The next word taken on cam_run_data
+  is the first word of a list, and the next beat taken on cam_pix_data is beat
+  0 of that list's line.
+- The core sees the reset and flushes the run queue, morphology and the
+  labeler. Lines not yet labelled are lost, and the next line is the first line
+  of a start. Waiting widths are taken, since the line delays count as zero.
+- Every object open at the flush is closed with the overflow flag, in tag
+  order. Its totals hold the components that closed before the flush reached
+  the labeler, and how many those are depends on timing. An object seen only
+  on lines that were not labelled gives no record. Records already waiting are
+  kept.
+- Sequence numbers, counters and the configuration continue.
+
+**ahb_hresetn** clears the registers to their reset values, the hold register
+to the reset values of the configuration registers, and the hclk sides of the
+handshakes.
+
+- The core keeps its configuration, waiting widths included. A commit pending
+  at the reset either takes effect whole with its values or not at all, and
+  which one is free. The core never takes a mix of old and new values.
+- The snapshot registers read 0 until the first snapshot after the release.
+- The camera and record ports are not affected.
+
+7.4 Resets together
+-------------------
+
+When resets overlap, the block ends as each of them would leave it, whatever
+the order of assertion and release. The camera ports wait until both the core
+and the pixel side have left reset. If the hclk side is still in reset when the
+core leaves it, the core keeps its reset configuration, which equals the reset
+values of the hold register, and needs no fresh copy. After all three resets
+the camera restarts at a list, the first line is the first line of a start, and
+the configuration is the reset values.
+
+8 Modes and test ports
+======================
+
+In functional mode scan_mode and scan_en are 0, scan_in is ignored and scan_out
+carries no defined value. In shift mode both are 1 and the chip drives the
+tester clock (scan_clk, 25 MHz) into core_clk, pix_clk and hclk. scan_mode then
+bypasses the reset synchronizers, so the chip holds all three resets at 1. The
+clock gates pass the clock and the SRAMs are disabled while scan_en is 1. About
+32 chains run from scan_in[i] to scan_out[i], each within one clock domain. The
+camera, record and AHB ports carry no defined traffic in shift mode.
