@@ -1,0 +1,152 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro rows, pins, scan flops and grid
+# ============================================================================
+
+source flow/setup.tcl
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $top
+
+read_sdc constraints/func.sdc
+source $rc_script
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set die_width   2680.0
+set die_height  2060.0
+set site_width  0.48
+set row_height  3.78
+
+# Core edges on the site and row grid, about 10 um inside the die
+set core_left   [expr {21 * $site_width}]
+set core_bottom [expr {3 * $row_height}]
+set core_right  [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
+set core_top    [expr {$core_bottom + floor(($die_height - 2 * $core_bottom) / $row_height) * $row_height}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# Tracks on the cells' grid: 0.48 um across and 0.42 um along the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0.0 -y_offset 0.0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# ----------------------------------------------------------------------------
+# Macro rows
+# ----------------------------------------------------------------------------
+
+# Rows from south to north: the height of the channel below the row, then
+# the wrappers of its macros from west to east. Every macro is R0, so its
+# pin edge faces the channel that holds its logic.
+set macro_rows {
+    A 240.0 {line_d1    line_d2     line_d3}
+    B 180.0 {line_d4    line_d5     line_d6}
+    C 230.0 {line_e1    line_e2     line_e3}
+    D 180.0 {line_e4    line_e5     line_e6}
+    E 200.0 {label_line equiv_table run_queue_ram}
+}
+
+# Two gaps a row for north-south wires and clock trunks, aligned from row to
+# row. The columns follow the widest macro, so narrower ones widen the gaps.
+set gap_width   80.0
+set macro_halo  8.0
+
+set column_width [expr {[[[ord::get_db] findMaster $line_macro] getWidth] / double($dbu)}]
+set side_width   [expr {($core_right - $core_left - 3 * $column_width - 2 * $gap_width) / 2}]
+
+proc find_macro {wrapper} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        if {[regexp "(^|\[./\])u_${wrapper}(\[./\]|$)" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no macro under u_$wrapper"
+}
+
+set row_bottom $core_bottom
+foreach {row channel wrappers} $macro_rows {
+    set row_bottom [expr {$row_bottom + $channel}]
+    set row_bottom [expr {$core_bottom + ceil(($row_bottom - $core_bottom) / $row_height) * $row_height}]
+    set row_top    $row_bottom
+    set column     0
+
+    foreach wrapper $wrappers {
+        set inst [find_macro $wrapper]
+        set x    [expr {$core_left + $side_width + $column * ($column_width + $gap_width)}]
+        set x    [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+
+        $inst setOrient R0
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_bottom * $dbu)}]
+        $inst setPlacementStatus FIRM
+
+        set height  [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        set row_top [expr {max($row_top, $row_bottom + $height)}]
+        incr column
+    }
+
+    # Keep the gaps free for wires: the placer leaves them to the legalizer
+    for {set gap 0} {$gap < 2} {incr gap} {
+        set gap_left  [expr {$core_left + $side_width + ($gap + 1) * $column_width + $gap * $gap_width}]
+        set gap_right [expr {$gap_left + $gap_width}]
+        create_blockage -soft -region [list $gap_left $row_bottom $gap_right $row_top]
+    }
+    set row_bottom $row_top
+}
+
+# Keep-out ring around every macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] { get_full_name $port }
+}
+
+set die_middle [expr {$die_width / 2}]
+
+# Clocks in the middle of the south edge, pix_clk towards the input stage
+# and hclk towards the register block
+foreach {clock offset} {pix_clk -60.0 core_clk 0.0 hclk 60.0} {
+    place_pin -pin_name $clock -layer Metal2 -location [list [expr {$die_middle + $offset}] 0.0]
+}
+
+set_io_pin_constraint -pin_names [concat [port_names cam_*] pix_rst_n] \
+    -region left:20-440
+set_io_pin_constraint -pin_names [port_names rec_*] \
+    -region right:1400-1820
+set_io_pin_constraint -pin_names [port_names ahb_*] \
+    -region top:700-1980
+set_io_pin_constraint -pin_names core_rst_n \
+    -region bottom:[expr {$die_middle - 120}]-[expr {$die_middle + 120}]
+set_io_pin_constraint -pin_names [concat scan_mode scan_en [port_names scan_in*]] \
+    -region bottom:[expr {$die_middle - 460}]-[expr {$die_middle - 130}]
+set_io_pin_constraint -pin_names [port_names scan_out*] \
+    -region bottom:[expr {$die_middle + 130}]-[expr {$die_middle + 460}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# ----------------------------------------------------------------------------
+# Scan flops and grid
+# ----------------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+source flow/grid.tcl
+
+write_db  $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

@@ -1,0 +1,82 @@
+# ============================================================================
+# flow.mk
+# Stage targets from synthesis to placement
+# ============================================================================
+
+FLOW_DIR  ?= build/flow
+RTL_FILES ?= rtl/hessian_bdet_pkg.sv $(filter-out rtl/hessian_bdet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+NETLIST   := $(FLOW_DIR)/synth/hessian_bdet.v
+FLOORPLAN := $(FLOW_DIR)/floorplan.odb
+PLACED    := $(FLOW_DIR)/place.odb
+
+export FLOW_DIR THREADS
+
+SETUP_FILES = flow/setup.tcl flow/flow.mk tools/tools.mk
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage hangs on a checksum file that is rewritten only when it differs.
+define checksum
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "$(1): log in $(FLOW_DIR)/logs/$(1).log"
+	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: synth floorplan place check-floorplan clean FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/synth.sum: FORCE
+	$(call checksum,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTHESIS) $(RTL_FILES))
+
+$(NETLIST): $(FLOW_DIR)/synth.sum
+	@mkdir -p $(FLOW_DIR)/synth
+	$(call run_stage,synth,$(SYNTHESIS) $(FLOW_DIR)/synth constraints/func.sdc $(RTL_FILES))
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops and grid
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_FILES = flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl constraints/func.sdc
+
+$(FLOW_DIR)/floorplan.sum: $(NETLIST) FORCE
+	$(call checksum,$(NETLIST) $(FLOORPLAN_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(FLOORPLAN): $(FLOW_DIR)/floorplan.sum
+	$(call run_stage,floorplan,NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_FILES = flow/place.tcl flow/picture.tcl scripts/check_floorplan.py constraints/func.sdc
+
+$(FLOW_DIR)/place.sum: $(FLOORPLAN) FORCE
+	$(call checksum,$(FLOORPLAN) $(PLACE_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(PLACED): $(FLOW_DIR)/place.sum
+	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
+	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def \
+	    --report $(FLOW_DIR)/reports/channels.txt
+
+place: $(PLACED)
+
+check-floorplan: $(PLACED)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,47 @@
+# ============================================================================
+# setup.tcl
+# Libraries, layout views and corners
+# ============================================================================
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_dir $::env(FLOW_DIR)
+set top      hessian_bdet
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+set line_macro  RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+
+define_corners slow fast
+
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/${line_macro}_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/${table_macro}_slow_1p08V_125C.lib
+
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/${line_macro}_fast_1p32V_m55C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.lib
+
+# ----------------------------------------------------------------------------
+# Layout views
+# ----------------------------------------------------------------------------
+
+set lef_files [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/${line_macro}.lef \
+    $kit/sg13g2_sram/lef/${table_macro}.lef]
+
+# Wire estimates from the kit's flow, whose extraction rules sign-off uses too
+set kit_flow [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rc_script $kit_flow/platforms/ihp-sg13g2/setRC.tcl
+
+# Signals route on Metal2 to Metal5 and reach the cells' pins on Metal1
+set signal_layers Metal2-Metal5
+
+# The hold cell serves only a bus keeper
+set dont_use_cells {sg13g2_sighold}
