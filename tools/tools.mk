@@ -1,0 +1,19 @@
+# ============================================================================
+# tools.mk
+# Tool commands and their options
+# ============================================================================
+
+# Thread count is pinned, so that runs repeat exactly
+THREADS ?= 8
+
+# Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..
+SYNTHESIS = THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Layout: one Tcl script a stage
+LAYOUT    = laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures, which the layout tool does not draw
+PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+
+# Versions that a run records
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version
