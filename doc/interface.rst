@@ -147,14 +147,14 @@ which carries no run. A list with no run is one word with the empty bit set.
 +--------+--------+--------------------------------------------------------------+
 
 The runs of a list should be sorted and disjoint. A run is valid when first <=
-last and first is greater than the last pixel of the previous valid run of the
+last and first is greater than the last pixel of the previous kept run of the
 list. Adjacent runs (first one more than the previous last) are valid, and
 several runs of one line may carry the same tag.
 
 - An invalid run is dropped and counted in ERRORS.invalid_runs.
 - The first 64 valid runs of a list are kept.
-- A 65th valid run cuts the list. It and every later valid run are dropped, and
-  ERRORS.lists_cut counts the list once. A cut line finishes no object and sets
+- A valid run after 64 kept ones cuts the list. It and every later valid run
+  are dropped, and ERRORS.lists_cut counts the list once. A cut line finishes no object and sets
   the overflow flag of every object open on it (specification, section 2.5).
 - The end of a list is never dropped, so later lines stay aligned.
 
@@ -179,8 +179,8 @@ The block sends one record for each object that finishes, in the format below.
 | 63:48  | sequence  | Records taken since the core reset, modulo 65,536        |
 +--------+-----------+----------------------------------------------------------+
 
-Records of objects that finish on the same line leave in increasing tag order.
-The sequence number counts the records taken since the last core reset, so the
+Records leave in the order of their finishing lines, and records of objects
+that finish on the same line leave in increasing tag order. The sequence number counts the records taken since the last core reset, so the
 first record after a core reset carries 0. A record shown in one cycle and
 taken at the next edge is never shown again. The record deadline and the
 meaning of the totals are defined in the specification (sections 2.5 and 9.5).
@@ -250,8 +250,7 @@ as their sources do, so after ahb_hresetn alone bit 0 reads 0, bits 1 to 4 read
 +-----------+-------+-----------------+------------------------------------------------------------+
 | STATUS    | 0     | commit_pending  | Same as CTRL.COMMIT                                        |
 +-----------+-------+-----------------+------------------------------------------------------------+
-| STATUS    | 1     | width_pending   | The widths of the last commit have not taken effect yet    |
-|           |       |                 | (section 5.1)                                              |
+| STATUS    | 1     | width_pending   | Widths of a taken commit wait in the core (snapshot)       |
 +-----------+-------+-----------------+------------------------------------------------------------+
 | STATUS    | 2     | morph_awake     | Morphology is awake (snapshot)                             |
 +-----------+-------+-----------------+------------------------------------------------------------+
@@ -294,9 +293,9 @@ as their sources do, so after ahb_hresetn alone bit 0 reads 0, bits 1 to 4 read
 | ERRORS    | 23:16 | label_overflows | Segments dropped for lack of a label, saturating at 255    |
 +-----------+-------+-----------------+------------------------------------------------------------+
 
-STATUS[4:2] reads 0 while the core is in reset. STATUS[5] and STATUS[6] rise
-within 4 hclk cycles after their reset is asserted, and fall within 4 hclk
-cycles after the logic behind it has left reset.
+STATUS[4:1] comes from the status snapshots (section 5.2). STATUS[5] and
+STATUS[6] follow core_rst_n and pix_rst_n through a two-flop synchronizer,
+within 3 hclk cycles.
 
 5 Handshakes
 ============
@@ -308,26 +307,31 @@ request and acknowledge. Each exchange completes within 32 hclk cycles
 5.1 Commit
 ----------
 
-A write of 1 to CTRL.COMMIT, while COMMIT reads 0, copies WIDTH_LO, WIDTH_HI,
-THRESHOLD and MIN_AREA as they stand after that write into the hold register
-and starts a load. COMMIT and STATUS[1] read 1 from the next cycle.
+A write of 1 to CTRL.COMMIT copies WIDTH_LO, WIDTH_HI, THRESHOLD and MIN_AREA
+as they stand after that write into the hold register and starts a load.
+COMMIT reads 1 from the next cycle.
 
 - The core takes the ratio and MIN_AREA at the next closing-line boundary, or
   at once while morphology holds no line (specification, section 2.8). COMMIT
   falls within 32 hclk cycles after that.
 - The widths of the commit wait in the core until the line delays hold only
-  zeros. STATUS[1] falls within 32 hclk cycles after they take effect. Every
-  commit carries the widths, changed or not.
+  zeros, and STATUS[1] shows them as waiting. Every commit carries the widths,
+  changed or not.
+- A write of 1 to COMMIT while COMMIT reads 1 queues one more commit. When the
+  pending load has been taken, the queued commit copies the registers as they
+  stand then and starts its own load. Further writes of 1 while a commit is
+  queued add nothing.
 - The hold register keeps the last commit. After a core reset alone the core
   takes it again as a fresh copy before it processes its first line.
 
 5.2 Status snapshots
 --------------------
 
-The hclk side requests snapshots one after another. Each snapshot takes
-RECORDS, LINES, ERRORS, STATUS[4:2] and the state of the waiting widths at one
-core_clk edge. A value read from them is at most 32 hclk cycles old. While the
-core is in reset RECORDS, LINES, ERRORS and STATUS[4:2] read 0.
+The core sends snapshots one after another. Each snapshot takes RECORDS,
+LINES, ERRORS and STATUS[4:1] at one core_clk edge, and a value read from them
+is at most 32 hclk cycles old. While the core is in reset they keep the last
+snapshot taken before it, and after ahb_hresetn they read 0 until the next
+snapshot arrives.
 
 6 Requests that meet
 ====================
@@ -338,12 +342,13 @@ below with its outcome, or with the note that the order is free.
 +--------------------------------------+--------------------------------------------------------------+
 | Requests that meet                   | Outcome                                                      |
 +======================================+==============================================================+
-| COMMIT written with 1 while COMMIT   | No effect. The pending commit keeps the values that it       |
-| reads 1                              | captured.                                                    |
+| COMMIT written with 1 while COMMIT   | One more commit is queued. It copies the registers when the  |
+| reads 1                              | pending load has been taken (section 5.1). Further writes    |
+|                                      | while one is queued add nothing.                             |
 +--------------------------------------+--------------------------------------------------------------+
 | A configuration register written     | The register takes the value and reads it back. The pending  |
 | while a commit is pending            | commit keeps its captured values, and the new value goes     |
-|                                      | with the next commit.                                        |
+|                                      | with the queued or the next commit.                          |
 +--------------------------------------+--------------------------------------------------------------+
 | A commit while the widths of an      | The new widths replace the waiting ones, which never take    |
 | earlier one wait (STATUS[1] is 1)    | effect.                                                      |
@@ -379,9 +384,9 @@ below with its outcome, or with the note that the order is free.
 |                                      | lost, and the record deadline applies only while rec_ready   |
 |                                      | is high.                                                     |
 +--------------------------------------+--------------------------------------------------------------+
-| Records of several finishing lines   | They leave lowest tag first, so a record of a later line can |
-| waiting together                     | pass one of an earlier line. Records of one tag leave in the |
-|                                      | order of their objects.                                      |
+| Records of several finishing lines   | They leave in the order of their finishing lines. A line     |
+| waiting together                     | that finishes objects waits in the accumulators until every  |
+|                                      | older record has left.                                       |
 +--------------------------------------+--------------------------------------------------------------+
 | A non-empty list while morphology    | The drain completes and retires its six lists, and then      |
 | drains                               | morphology starts with that line. The records are those of   |
@@ -481,7 +486,8 @@ handshakes.
 - The core keeps its configuration, waiting widths included. A commit pending
   at the reset either takes effect whole with its values or not at all, and
   which one is free. The core never takes a mix of old and new values.
-- The snapshot registers read 0 until the first snapshot after the release.
+- The snapshot registers and STATUS[4:1] read 0 until the first snapshot
+  after the release.
 - The camera and record ports are not affected.
 
 7.4 Resets together

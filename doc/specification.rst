@@ -102,8 +102,9 @@ otherwise it is ignored.
 Tag t is present on line y when a kept run of line y carries it. An object
 opens on the first line on which its tag is present. It finishes on the first
 later line f on which its tag is absent, and its record is emitted after the
-components that close at the end of line f have been added. Records of objects
-that finish on the same line are emitted in increasing tag order.
+components that close at the end of line f have been added. Records are
+emitted in the order of their finishing lines, and by increasing tag
+within one finishing line.
 
 A line whose list was cut finishes no object. Tags absent from such a line stay
 open, and every object open after the line, including those that it opened,
@@ -113,8 +114,9 @@ A tag can be used again from line f+1 on. The new object starts from zero, and
 the record of the old one holds exactly the old totals.
 
 The count (16 bits) and the area (24 bits) saturate. The saturation flag is set
-when a component area, the count or the area of the object went past its
-largest value. The overflow flag is set when the totals are known to be
+when a component area, the count or the area of the object reaches its largest
+value (2^18 - 1, 0xFFFF or 0xFFFFFF), whether or not it would have passed it.
+The overflow flag is set when the totals are known to be
 incomplete, which happens when:
 
 - a segment of the object got no label (section 2.6),
@@ -248,9 +250,11 @@ during the next line on the table's second port.
 
 The accumulators add each close event to the count and area of its tag and
 apply each line event. Objects that finish wait with their totals and move one
-at a time into the record register, lowest tag first. An event for a tag whose
-record still waits stalls the accumulators until that record has moved, which
-keeps the totals of a reused tag apart.
+at a time into the record register, in the order of their finishing lines and
+by tag within a line. An event for a tag whose record still waits stalls the
+accumulators until that record has moved, which keeps the totals of a reused
+tag apart. A line event that finishes objects also waits until every older
+record has moved.
 
 The run queue keeps words in its own format, shown below. An empty list is one
 word with the end bit set, first at 4095, last at 0 and tag 0.
@@ -314,10 +318,10 @@ single-port macros, sram_table for the two-port ones), as listed below.
 +--------------------+---------------------------------+-----------------+--------------+----------------------------+
 
 In every wrapper A_DLY is tied to 1, the BIST inputs are tied off, the bit mask
-is all ones, and the memory enables are held off while scan_en is 1. VDD! and
-VDDARRAY! both join VDD. Every signal pin lies on the bottom edge in Metal2,
-and the obstructions reach Metal4, so Metal5 passes over the macros. A line
-delay or label line that has not been written since the last start reads as 0.
+is all ones, and the memory enables are held off while scan_en is 1. Every
+signal pin lies on the bottom edge in Metal2, and the obstructions reach
+Metal4, so Metal5 passes over the macros. VDDARRAY! joins VDD. A line delay or
+label line that has not been written since the last start reads as 0.
 
 5 Clocks, resets and modes
 ==========================
@@ -453,11 +457,12 @@ The ports sit on the edges listed below. Signals route on Metal1 to Metal5.
 7 Power grid
 ============
 
-Metal1 carries the cell rails. Metal5 straps run east-west over the whole core,
-the macros included, and join the vertical Metal4 supply pins of the SRAMs
-where they cross. TopMetal1 straps run north-south over the block, join Metal5
-and the rails below, and are the block's supply pins. TopMetal2 belongs to the
-chip and is not used.
+Metal1 carries the cell rails. TopMetal1 straps, 2.2 um wide at a 50 um pitch,
+run north-south over the whole block and are its supply pins. They feed the
+rails through stacked vias. Over each SRAM, Metal5 straps run east-west and join
+the macro's vertical Metal4 supply pins to the TopMetal1 straps above. Metal5 stays off the channels, where straps parallel to
+the rails would feed nothing and only take signal tracks. TopMetal2 belongs to
+the chip and is not used.
 
 Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. It is analysed
 with the supply fed only where the chip's TopMetal2 straps cross the TopMetal1
