@@ -460,9 +460,9 @@ The ports sit on the edges listed below. Signals route on Metal1 to Metal5.
 Metal1 carries the cell rails. TopMetal1 straps, 2.2 um wide at a 50 um pitch,
 run north-south over the whole block and are its supply pins. They feed the
 rails through stacked vias. Over each SRAM, Metal5 straps run east-west and join
-the macro's vertical Metal4 supply pins to the TopMetal1 straps above. Metal5 stays off the channels, where straps parallel to
-the rails would feed nothing and only take signal tracks. TopMetal2 belongs to
-the chip and is not used.
+the macro's vertical Metal4 supply pins to the TopMetal1 straps above. Metal5
+stays off the channels, where straps parallel to the rails would feed nothing
+and only take signal tracks. TopMetal2 belongs to the chip and is not used.
 
 Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. It is analysed
 with the supply fed only where the chip's TopMetal2 straps cross the TopMetal1
@@ -526,12 +526,13 @@ objects need 64 runs on one line. A list therefore keeps up to 64 runs and is
 cut above that.
 
 The queue holds the list of every line between the labeler and the masker.
-When the masker writes list y+1 at the start of line y+1, the labeler can still
-be finishing closing line y-6, because its lag is less than one line (the
-blemish FIFO and the morphology pipeline). Lists y-6 to y+1 are then in the
-queue, eight lists of at most 64 words, which is 512 words. Half are in the
-two-port SRAM and half in flops. When the queue is full the masker waits, and
-cam_run_ready and cam_pix_ready fall once the input FIFOs fill.
+The masker can write list y+1 while it masks line y. The labeler lags
+morphology by less than one line (the blemish FIFO and the pipeline), and it
+finishes closing line y-7 without further input, so after that lists y-6 to y+1
+are in the queue. That is eight lists of at most 64 words, 512 words in all.
+Half are in the two-port SRAM and half in flops. When the queue is full the
+masker waits, which costs time but never deadlocks, and cam_run_ready and
+cam_pix_ready fall once the input FIFOs fill.
 
 9.3 Blemish FIFO
 ----------------
