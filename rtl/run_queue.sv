@@ -1,0 +1,139 @@
+// ============================================================================
+// run_queue.sv
+// Circular queue of run words between masker and labeler
+// ============================================================================
+
+module run_queue
+  import hessian_bdet_pkg::*;
+(
+  input  logic        wr_clk,
+  input  logic        rd_clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+
+  // Write side (ungated core clock)
+  input  logic        wr_valid,
+  input  logic [31:0] wr_data,
+  output logic        wr_ready,
+
+  // Read side (label clock)
+  input  logic        rd_pop,
+  output logic        rd_empty,
+  output logic        rd_valid,
+  output logic [31:0] rd_data,
+
+  output logic        empty
+);
+
+  localparam int HALF_WORDS = RUN_QUEUE_WORDS / 2;
+
+  // Pointers carry one wrap bit above the word address. Address bit 8
+  // selects the half: 0 is the macro, 1 the flop array.
+  logic [RUN_QUEUE_BITS:0] write_ptr;
+  logic [RUN_QUEUE_BITS:0] read_ptr;
+  logic                    flush_pending;
+  logic                    full;
+  logic                    write_fire;
+  logic                    read_fire;
+
+  assign full       = (write_ptr[RUN_QUEUE_BITS-1:0] == read_ptr[RUN_QUEUE_BITS-1:0])
+                    & (write_ptr[RUN_QUEUE_BITS] != read_ptr[RUN_QUEUE_BITS]);
+  assign empty      = (write_ptr == read_ptr) & ~flush_pending;
+  assign wr_ready   = ~full & ~flush_pending;
+  assign write_fire = wr_valid & wr_ready;
+  assign rd_empty   = (write_ptr == read_ptr) | flush_pending;
+  assign read_fire  = rd_pop & ~rd_empty;
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+
+  // A flush empties the queue from the read side: the read pointer moves to
+  // the write pointer at the next read clock edge. The label clock runs while
+  // the queue holds words, so the flush cannot be missed.
+  always_ff @(posedge wr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr     <= '0;
+      flush_pending <= 1'b0;
+    end else begin
+      if (write_fire) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (flush) begin
+        flush_pending <= 1'b1;
+      end else if (write_ptr == read_ptr) begin
+        flush_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Flop half
+  logic [31:0] upper [HALF_WORDS];
+
+  always_ff @(posedge wr_clk) begin
+    if (write_fire && write_ptr[RUN_QUEUE_BITS-1]) begin
+      upper[write_ptr[RUN_QUEUE_BITS-2:0]] <= wr_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+
+  logic        read_pending;
+  logic        read_upper;
+  logic [31:0] upper_data;
+  logic [31:0] macro_data;
+
+  always_ff @(posedge rd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr     <= '0;
+      read_pending <= 1'b0;
+      read_upper   <= 1'b0;
+    end else begin
+      if (flush_pending) begin
+        read_ptr <= write_ptr;
+      end else if (read_fire) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      read_pending <= read_fire;
+      if (read_fire) begin
+        read_upper <= read_ptr[RUN_QUEUE_BITS-1];
+      end
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (read_fire && read_ptr[RUN_QUEUE_BITS-1]) begin
+      upper_data <= upper[read_ptr[RUN_QUEUE_BITS-2:0]];
+    end
+  end
+
+  // A word read just before a flush is held back
+  assign rd_valid = read_pending & ~flush_pending;
+  assign rd_data  = read_upper ? upper_data : macro_data;
+
+  // --------------------------------------------------------------------------
+  // Macro half
+  // --------------------------------------------------------------------------
+
+  logic [31:0] port_a_rdata_unused;
+
+  sram_table u_run_queue_ram (
+    .clka    (wr_clk),
+    .clkb    (rd_clk),
+    .scan_en (scan_en),
+    .a_en    (write_fire & ~write_ptr[RUN_QUEUE_BITS-1]),
+    .a_we    (1'b1),
+    .a_addr  (write_ptr[RUN_QUEUE_BITS-2:0]),
+    .a_wdata (wr_data),
+    .a_rdata (port_a_rdata_unused),
+    .b_en    (read_fire & ~read_ptr[RUN_QUEUE_BITS-1]),
+    .b_we    (1'b0),
+    .b_addr  (read_ptr[RUN_QUEUE_BITS-2:0]),
+    .b_wdata (32'd0),
+    .b_rdata (macro_data)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// ============================================================================
+// sync_bits.sv
+// Two-flop synchronizer for levels and Gray codes
+// ============================================================================
+
+module sync_bits #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_stage1 <= '0;
+      sync_stage2 <= '0;
+    end else begin
+      sync_stage1 <= in;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign out = sync_stage2;
+
+endmodule
