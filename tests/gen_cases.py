@@ -1,0 +1,860 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench scripts and expected records
+# ============================================================================
+
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import bdet_model as bm  # noqa: E402
+
+CASES = os.path.join(HERE, "cases")
+
+CAMERA_LINE_NS = 12500
+BACK_TO_BACK_NS = 0
+PIX_PS = 10000
+FAST_PIX_PS = 5000
+CORE_NS = 7.692
+
+CORE = 1
+PIXEL = 2
+BUS = 4
+
+READY_HIGH = 0
+READY_TOGGLE = 1
+READY_RANDOM = 2
+READY_LOW_FOR = 3
+
+TEXTURE = (190, 214)
+PLAIN = 200
+
+
+# ----------------------------------------------------------------------------
+# Scene: runs and paint of every line
+# ----------------------------------------------------------------------------
+
+class Scene:
+    def __init__(self, lines, seed):
+        self.count = lines
+        self.runs = [[] for _ in range(lines)]
+        self.base = [[] for _ in range(lines)]
+        self.marks = [[] for _ in range(lines)]
+        self.extra_words = [[] for _ in range(lines)]
+        self.words = [None] * lines
+        self.rng = np.random.default_rng(seed)
+
+    def run(self, y, first, last, tag, texture=True):
+        assert 0 <= first <= last < bm.LINE_PIXELS
+        self.runs[y].append((first, last, tag))
+        if texture:
+            x = first
+            while x <= last:
+                length = int(self.rng.integers(3, 25))
+                end = min(last, x + length - 1)
+                gray = int(self.rng.integers(TEXTURE[0], TEXTURE[1] + 1))
+                self.base[y].append((x, end, gray))
+                x = end + 1
+        else:
+            self.base[y].append((first, last, PLAIN))
+
+    def rect(self, tag, lines, first, last, texture=True):
+        for y in lines:
+            self.run(y, first, last, tag, texture)
+
+    def dark(self, y, first, last, gray=0):
+        self.marks[y].append((first, last, gray))
+
+    def dots(self, y, xs, gray=0):
+        for x in xs:
+            self.dark(y, x, x, gray)
+
+    def list_words(self, y):
+        if self.words[y] is not None:
+            return self.words[y]
+        runs = sorted(self.runs[y])
+        words = [bm.run_word(f, l, t) for f, l, t in runs]
+        words += self.extra_words[y]
+        if not words:
+            return [bm.empty_list_word()]
+        words[-1] |= bm.RUN_LAST
+        return words
+
+    def paint(self, y):
+        return self.base[y] + self.marks[y]
+
+
+def gray_line(paint):
+    line = np.zeros(bm.LINE_PIXELS, dtype=np.uint8)
+    for first, last, gray in paint:
+        line[first:last + 1] = gray
+    return line
+
+
+# ----------------------------------------------------------------------------
+# Case: script, model and expected records together
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, watchdog_us):
+        self.name = name
+        self.model = bm.Model()
+        self.words = [(0x0 << 28) | watchdog_us]
+        self.line_index = 0
+        self.pending_reset = None
+        self.ready_mode = READY_HIGH
+        self.record_flags = []
+        self.emitted = 0
+
+    # --- script words -------------------------------------------------------
+
+    def pace(self, line_ns, pix_ps=PIX_PS, ahead=False, bubbles=0):
+        self.words += [(0x8 << 28) | line_ns, pix_ps,
+                       (bubbles << 8) | int(ahead)]
+
+    def note_records(self):
+        """Deadline and order flags of records the model just made."""
+        for record in self.model.records[self.emitted:]:
+            deadline = (not record.flushed
+                        and self.ready_mode in (READY_HIGH, READY_TOGGLE))
+            any_order = self.ready_mode in (READY_RANDOM, READY_LOW_FOR)
+            self.record_flags.append((deadline, any_order))
+        self.emitted = len(self.model.records)
+
+    def line(self, runs_words, paint):
+        y = self.line_index
+        self.line_index += 1
+        paint = list(paint)
+        self.words.append((0x1 << 28) | (len(paint) << 16) | len(runs_words))
+        self.words += runs_words
+        for first, last, gray in paint:
+            self.words.append((gray << 24) | (last << 12) | first)
+
+        reset = self.pending_reset
+        self.pending_reset = None
+        if reset is None:
+            self.model.line(y, runs_words, gray_line(paint))
+        else:
+            domains, write = reset
+            if domains & BUS:
+                self.model.ahb_reset()
+                self.model.ahb_write(*write)
+            if domains & (CORE | PIXEL) == CORE | PIXEL:
+                self.model.both_resets(y)
+            elif domains & CORE:
+                self.model.core_reset(y)
+            elif domains & PIXEL:
+                self.model.pix_reset(y)
+            else:
+                self.model.line(y, runs_words, gray_line(paint))
+        self.note_records()
+        return y
+
+    def scene_line(self, scene, y):
+        return self.line(scene.list_words(y), scene.paint(y))
+
+    def empty_lines(self, count):
+        for _ in range(count):
+            self.line([bm.empty_list_word()], [])
+
+    def reset(self, domains, beat, write=(bm.REG_MIN_AREA, 1)):
+        """Reset during the next line, after `beat` (0xFFF: in its list)."""
+        self.words.append((0x2 << 28) | (domains << 24) | beat)
+        if domains & BUS:
+            self.words += [write[0], write[1]]
+        self.pending_reset = (domains, write)
+
+    def write(self, address, data, size=2):
+        self.words += [(0x3 << 28) | (size << 25) | address, data]
+        if size == 2:
+            self.model.ahb_write(address, data)
+
+    def read(self, address, expected=None, mask=0xFFFFFFFF, size=2):
+        if expected is None and size == 2:
+            expected = self.model.expected_register(address)
+            assert expected is not None
+        self.words += [(0x4 << 28) | (size << 25) | address,
+                       expected or 0, mask]
+
+    def poll(self, address, expected, mask=0xFFFFFFFF, tries=400):
+        self.words += [(0x5 << 28) | address, expected, mask, tries]
+        if address == bm.REG_STATUS and mask & 0x2 and not expected & 0x2:
+            self.model.widths_confirmed()
+
+    def commit(self):
+        self.write(bm.REG_CTRL, 1)
+
+    def ready(self, mode, low_us=0):
+        self.words.append((0x6 << 28) | (low_us << 4) | mode)
+        self.ready_mode = mode
+
+    def wait(self, ns):
+        self.words.append((0x7 << 28) | ns)
+
+    def drain(self):
+        self.words.append((0x9 << 28) | len(self.model.records))
+        self.model.records_drained()
+
+    def quiet(self, ns):
+        self.words.append((0xA << 28) | ns)
+
+    def pipe(self, transfers):
+        """Back-to-back transfers: (write, address, data, idle, size)."""
+        self.words.append((0xB << 28) | len(transfers))
+        for write, address, data, idle, size in transfers:
+            error = size != 2
+            mask = 0xFFFFFFFF
+            if not write and not error:
+                if data is None:
+                    data = self.model.expected_register(address)
+            if write and not error:
+                self.model.ahb_write(address, data)
+            self.words += [(int(write) << 31) | (size << 28) | (idle << 20)
+                           | (int(error) << 18) | address,
+                           data or 0, mask]
+
+    def measure(self, first, last):
+        self.words += [(0xD << 28) | first, last]
+
+    def settle(self, lines_too=True):
+        """Trailing lines until morphology sleeps, then settled counters."""
+        self.empty_lines(bm.SLEEP_LINES + 1)
+        self.drain()
+        self.poll(bm.REG_RECORDS, self.model.expected_register(bm.REG_RECORDS))
+        self.poll(bm.REG_ERRORS, self.model.expected_register(bm.REG_ERRORS))
+        if lines_too:
+            self.poll(bm.REG_LINES,
+                      self.model.expected_register(bm.REG_LINES))
+
+    def finish(self):
+        assert self.pending_reset is None
+        self.model.check_timing()
+        self.drain()
+        self.words.append(0xF << 28)
+        os.makedirs(CASES, exist_ok=True)
+        header = ("// tests/cases/%s%s.hex: generated by tests/gen_cases.py,"
+                  " do not edit\n")
+        with open(os.path.join(CASES, self.name + ".hex"), "w") as out:
+            out.write(header % (self.name, ""))
+            for word in self.words:
+                out.write("%08x\n" % (word & 0xFFFFFFFF))
+        with open(os.path.join(CASES, self.name + "_records.hex"),
+                  "w") as out:
+            out.write(header % (self.name, "_records"))
+            for record, (deadline, any_order) in zip(self.model.records,
+                                                     self.record_flags):
+                value = (record.word() | (record.last_line << 64)
+                         | (int(deadline) << 96) | (int(any_order) << 97))
+                out.write("%032x\n" % value)
+        return self
+
+
+def summary(case):
+    records = case.model.records
+    ovf = sum(r.ovf for r in records)
+    counted = sum(r.count for r in records)
+    return ("%-9s %4d lines %4d words %3d records (%d with overflow, "
+            "%d blemishes)" % (case.name, case.line_index, len(case.words),
+                               len(records), ovf, counted))
+
+
+# ----------------------------------------------------------------------------
+# Shapes
+# ----------------------------------------------------------------------------
+
+def ellipse_extents(rng, height, width):
+    """Left and right offsets of an ellipse-like object, line by line."""
+    extents = []
+    for row in range(height):
+        t = (row + 0.5) / height * 2 - 1
+        half = max(2, int(width / 2 * np.sqrt(max(0.0, 1 - t * t)) + 0.5))
+        jitter = int(rng.integers(-1, 2))
+        extents.append((width // 2 - half + jitter, width // 2 + half))
+    return extents
+
+
+def random_blemish(scene, rng, y_lines, first, last):
+    """One dark mark inside an object, of a random kind."""
+    kind = int(rng.integers(0, 6))
+    y = int(rng.choice(y_lines))
+    x = int(rng.integers(first + 2, max(first + 3, last - 1)))
+    gray = int(rng.integers(0, 120))
+    if kind == 0:
+        scene.dark(y, x, x, gray)
+    elif kind == 1:
+        width = int(rng.integers(2, 6))
+        for row in range(int(rng.integers(1, 4))):
+            if y + row in y_lines:
+                scene.dark(y + row, x, min(last - 1, x + width - 1), gray)
+    elif kind == 2:
+        scene.dark(y, x, min(last - 1, x + int(rng.integers(8, 40))), gray)
+    elif kind == 3:
+        for row in range(int(rng.integers(2, 6))):
+            if y + row in y_lines:
+                scene.dark(y + row, x, x, gray)
+    elif kind == 4:
+        scene.dark(y, x, min(last - 1, x + 2), int(rng.integers(170, 186)))
+    else:
+        for row in range(int(rng.integers(2, 5))):
+            if y + row in y_lines:
+                scene.dark(y + row, x + row, x + row, gray)
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    """Camera-rate stream with many objects and blemishes."""
+    object_lines = 30
+    scene = Scene(object_lines, seed=11)
+    rng = scene.rng
+    lanes = 14
+    lane_width = bm.LINE_PIXELS // lanes
+    free_from = {tag: 0 for tag in range(bm.TAGS)}
+
+    for lane in range(lanes):
+        y = int(rng.integers(0, 4))
+        while y < object_lines - 3:
+            height = int(rng.integers(3, 14))
+            height = min(height, object_lines - y)
+            width = int(rng.integers(40, lane_width - 20))
+            left = lane * lane_width + int(rng.integers(4, lane_width - width - 4))
+            tag = min((t for t in free_from if free_from[t] <= y),
+                      key=lambda t: (free_from[t], rng.random()))
+            free_from[tag] = y + height + 1
+            lines = list(range(y, y + height))
+            extents = ellipse_extents(rng, height, width)
+            notch = rng.random() < 0.25 and width > 60 and height > 4
+            for row, (a, b) in zip(lines, extents):
+                first, last = left + a, left + b
+                if notch and row - y >= height // 2:
+                    middle = (first + last) // 2
+                    scene.run(row, first, middle - 3, tag)
+                    scene.run(row, middle + 3, last, tag)
+                else:
+                    scene.run(row, first, last, tag)
+            for _ in range(int(rng.integers(0, 6))):
+                row = int(rng.choice(lines))
+                a, b = extents[row - y]
+                random_blemish(scene, rng, lines, left + a, left + b)
+            y += height + int(rng.integers(1, 4))
+
+    # invalid runs, and a list closed by an empty-list word
+    scene.extra_words[5].append(bm.run_word(300, 200, 9))
+    scene.extra_words[17].append(bm.run_word(4000, 3990, 1))
+    scene.extra_words[22].append(bm.RUN_EMPTY)
+
+    case = Case("workload", watchdog_us=900)
+    case.pace(CAMERA_LINE_NS, ahead=True)
+    for y in range(object_lines):
+        case.scene_line(scene, y)
+    case.empty_lines(9)
+    case.drain()
+    case.poll(bm.REG_RECORDS, case.model.expected_register(bm.REG_RECORDS))
+    case.poll(bm.REG_ERRORS, case.model.expected_register(bm.REG_ERRORS))
+    return case.finish()
+
+
+def capacity_pattern(scene, y, regions, tags):
+    """Dots under one region's bar, bars joining 65 dots in the other."""
+    for index, (first, last) in enumerate(regions):
+        phase = (y + index) % 2
+        pair = (y + index) // 2
+        tag = tags[index][pair % 2]
+        scene.run(y, first, last, tag, texture=False)
+        dots = [first + 8 + 2 * i for i in range(65)]
+        if phase == 0:
+            scene.dots(y, dots)
+        else:
+            scene.dark(y, dots[0] - 1, dots[-1] + 1)
+
+
+def case_capacity():
+    """Core-limited stream with 64 merges in every line."""
+    lines = 26
+    scene = Scene(lines, seed=12)
+    regions = [(200, 400), (2200, 2400)]
+    tags = [(10, 11), (40, 41)]
+    for y in range(lines):
+        capacity_pattern(scene, y, regions, tags)
+
+    case = Case("capacity", watchdog_us=600)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    for y in range(2, lines - 6):
+        assert case.model.activity[y]["merges"] == 64, y
+    case.measure(8, 24)
+    case.empty_lines(8)
+    return case.finish()
+
+
+def case_idle():
+    """Empty belt with the camera still streaming."""
+    case = Case("idle", watchdog_us=500)
+    case.pace(CAMERA_LINE_NS)
+    case.empty_lines(20)
+    case.poll(bm.REG_STATUS, 0, mask=0x1F)
+    case.read(bm.REG_RECORDS)
+    case.read(bm.REG_LINES)
+    case.read(bm.REG_ERRORS)
+    case.empty_lines(2)
+    case.quiet(5000)
+    return case.finish()
+
+
+def case_resets():
+    """Each reset alone in mid-traffic, then all together."""
+    scene = Scene(64, seed=13)
+    # core reset at line 13 inside the list, object 3 spans it
+    scene.rect(3, range(0, 19), 500, 700)
+    scene.dots(2, [600])
+    scene.dots(16, [560, 640])
+    scene.rect(20, range(0, 2), 1500, 1600)
+    scene.dots(0, [1550])
+    # pixel reset at line 33 mid-line, object 5 spans it
+    scene.rect(5, range(20, 37), 900, 1200)
+    scene.dots(20, [1000])
+    scene.dark(35, 1100, 1110)
+    # bus reset at line 42 while object 7 streams
+    scene.rect(7, range(39, 46), 2000, 2100)
+    scene.dots(40, [2050])
+    # all three at line 60, object 9 spans it
+    scene.rect(9, range(44, 64), 3000, 3300)
+    scene.dots(44, [3100])
+    scene.dots(62, [3200])
+
+    case = Case("resets", watchdog_us=1200)
+    case.pace(BACK_TO_BACK_NS)
+    for y in range(64):
+        if y == 13:
+            case.reset(CORE, 0xFFF)
+        elif y == 33:
+            case.reset(PIXEL, 517)
+        elif y == 42:
+            case.reset(BUS, 300, write=(bm.REG_THRESHOLD, 0x21))
+        elif y == 60:
+            case.reset(CORE | PIXEL | BUS, 0, write=(bm.REG_MIN_AREA, 2))
+        case.scene_line(scene, y)
+        if y == 43:
+            case.read(bm.REG_THRESHOLD)
+            case.read(bm.REG_WIDTH_LO)
+        if y == 61:
+            case.read(bm.REG_MIN_AREA)
+    case.settle()
+    return case.finish()
+
+
+def full_list(scene, y, tags, places, runs=bm.RUN_LIST_MAX):
+    """Objects of `tags` at their places, split until the list is full."""
+    pieces = {tag: 1 for tag in tags}
+    for tag in tags[:runs - len(tags)]:
+        pieces[tag] = 2
+    for tag in tags:
+        first, last = places[tag]
+        if pieces[tag] == 1:
+            scene.run(y, first, last, tag)
+        else:
+            scene.run(y, first, first + 20, tag)
+            scene.run(y, first + 30, last, tag)
+
+
+def case_lists():
+    """Full 64-run lists, then a 70-run list that is cut."""
+    lines = 19
+    scene = Scene(lines, seed=14)
+    rng = scene.rng
+    order = [int(t) for t in rng.permutation(bm.TAGS)]
+    places = {tag: (16 + index * 63, 16 + index * 63 + 56)
+              for index, tag in enumerate(order)}
+    early, middle, late = order[:4], order[4:58], order[58:]
+    cut_line = 10
+
+    for y in range(lines):
+        if y <= 6:
+            full_list(scene, y, order, places)
+        elif y < cut_line or y in (11, 12):
+            full_list(scene, y, middle + late, places)
+        elif y == cut_line:
+            # runs 65 to 70 hold the only runs of the last six objects
+            full_list(scene, y, middle, places)
+            for tag in late:
+                scene.run(y, *places[tag], tag)
+        elif y <= 15:
+            full_list(scene, y, order, places)
+        else:
+            full_list(scene, y, early, places)
+
+    # blemishes across the cut line, in split and in dropped objects
+    for tag in (middle[0], middle[3], late[1], late[4]):
+        x = places[tag][0] + 25
+        for y in (cut_line - 1, cut_line, cut_line + 1):
+            scene.dots(y, [x])
+    for tag in order[::5]:
+        scene.dots(3, [places[tag][0] + 10])
+    for tag in early:
+        scene.dots(14, [places[tag][0] + 40])
+
+    # invalid runs inside one list, well before its 64th run
+    words = scene.list_words(12)
+    scene.words[12] = (words[:10] + [bm.run_word(100, 90, 1),
+                                     bm.run_word(5, 6, 2)] + words[10:])
+
+    case = Case("lists", watchdog_us=900)
+    case.pace(BACK_TO_BACK_NS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    assert case.model.lists_cut == 1
+    case.settle()
+    flagged = sorted(r.tag for r in case.model.records if r.ovf)
+    assert flagged == sorted(middle + late)
+    assert len(case.model.records) == bm.TAGS + len(early)
+    return case.finish()
+
+
+def case_gaps():
+    """Gaps of 12, 13 and 40 lines, each followed by a blemish at once."""
+    case = Case("gaps", watchdog_us=1500)
+    case.pace(BACK_TO_BACK_NS)
+
+    def object_at(tag, first, height):
+        scene = Scene(height, seed=15 + tag)
+        scene.rect(tag, range(height), first, first + 150)
+        scene.dots(0, [first + 40, first + 100])
+        scene.dark(0, first + 60, first + 64)
+        scene.dots(height - 1, [first + 75])
+        for y in range(height):
+            case.scene_line(scene, y)
+
+    object_at(1, 200, 4)
+    case.empty_lines(12)
+    object_at(2, 800, 3)
+    case.empty_lines(13)
+    case.poll(bm.REG_STATUS, 0, mask=0x04)
+    object_at(3, 1600, 3)
+    case.empty_lines(40)
+    object_at(4, 2400, 4)
+    case.settle()
+    return case.finish()
+
+
+def case_labels():
+    """64 objects at once, and more new blemishes than labels."""
+    lines = 9
+    scene = Scene(lines, seed=16)
+    rng = scene.rng
+    order = list(rng.permutation(bm.TAGS))
+    for index in range(bm.TAGS):
+        first = 8 + index * 63
+        scene.rect(int(order[index]), range(lines), first, first + 56)
+        # five isolated dots per object on line 3: 320 new segments
+        scene.dots(3, [first + 10 + 8 * k for k in range(5)])
+    # before the exhaustion line: a few blemishes that close early
+    scene.dots(0, [8 + 63 * 7 + 30])
+
+    case = Case("labels", watchdog_us=700)
+    case.pace(BACK_TO_BACK_NS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    case.settle()
+    assert case.model.label_overflows == 320 - 255
+    return case.finish()
+
+
+def width_registers(widths):
+    low = sum(w << (8 * i) for i, w in enumerate(widths[:4]))
+    high = sum(w << (8 * i) for i, w in enumerate(widths[4:]))
+    return low, high
+
+
+def set_widths(case, widths):
+    low, high = width_registers(widths)
+    case.write(bm.REG_WIDTH_LO, low)
+    case.write(bm.REG_WIDTH_HI, high)
+
+
+def width_probe(scene, tag, lines, first):
+    """Marks whose flags depend on the element's width and shape."""
+    y0 = lines[0]
+    scene.rect(tag, lines, first, first + 400)
+    # dark area 61 wide and 9 tall: only rows of 63 fill it
+    for y in lines[2:11]:
+        scene.dark(y, first + 100, first + 160, 20)
+    # 1-wide column of 8 lines: rows of 1 keep it
+    for y in lines[1:9]:
+        scene.dark(y, first + 30, first + 30, 20)
+    # short bar: every element fills it
+    scene.dark(y0 + 5, first + 200, first + 204, 30)
+    # slanted marks for the asymmetric element
+    for k in range(5):
+        scene.dark(y0 + 3 + k, first + 250 + 3 * k, first + 252 + 3 * k, 10)
+    # narrowing mark: an unmirrored erosion counts other pixels
+    for k in range(8):
+        half = (9 + (5 - 9) * k // 7) // 2
+        scene.dark(y0 + 3 + k, first + 330 - half, first + 330 + half, 20)
+
+
+def probe_outcome(widths, mirrored=True):
+    """Count and area of one width probe under the given element."""
+    model = bm.Model(mirrored=mirrored)
+    low, high = width_registers(widths)
+    model.ahb_write(bm.REG_WIDTH_LO, low)
+    model.ahb_write(bm.REG_WIDTH_HI, high)
+    model.commit()
+    scene = Scene(14, seed=22)
+    width_probe(scene, 2, list(range(14)), 1300)
+    for y in range(14):
+        model.line(y, scene.list_words(y), gray_line(scene.paint(y)))
+    for y in range(14, 30):
+        model.line(y, [bm.empty_list_word()], gray_line([]))
+    return model.records[0].count, model.records[0].area
+
+
+def case_widths():
+    """Widths 1, 62 and 63, an asymmetric element, and when widths load."""
+    case = Case("widths", watchdog_us=1500)
+    case.pace(BACK_TO_BACK_NS)
+
+    def probe(tag, first, height=14):
+        scene = Scene(height, seed=20 + tag)
+        width_probe(scene, tag, list(range(height)), first)
+        for y in range(height):
+            case.scene_line(scene, y)
+
+    # widths of 62 load at once after reset, because morphology sleeps
+    set_widths(case, [62] * 7)
+    case.commit()
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    probe(1, 300)
+    case.empty_lines(14)
+
+    # asymmetric element committed while asleep, then widths of 1
+    # committed while awake, which wait for the next sleep
+    asymmetric = [9, 1, 1, 3, 1, 1, 5]
+    set_widths(case, asymmetric)
+    case.commit()
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    scene = Scene(14, seed=22)
+    width_probe(scene, 2, list(range(14)), 1300)
+    for y in range(14):
+        case.scene_line(scene, y)
+        if y == 3:
+            set_widths(case, [1] * 7)
+            case.commit()
+        if y == 6:
+            case.read(bm.REG_STATUS, 0x2, mask=0x2)
+    case.empty_lines(14)
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    probe(4, 3300)
+
+    # widths of 63
+    case.empty_lines(14)
+    set_widths(case, [63] * 7)
+    case.commit()
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    probe(5, 500)
+    case.settle()
+
+    # each probe must tell the element it expects from a wrong one
+    assert probe_outcome([62] * 7) != probe_outcome([61] * 7)
+    assert probe_outcome(asymmetric) != probe_outcome(asymmetric, False)
+    assert probe_outcome([1] * 7) != probe_outcome(asymmetric)
+    assert probe_outcome([63] * 7) != probe_outcome([3] * 7)
+    outcome = {r.tag: (r.count, r.area) for r in case.model.records}
+    assert outcome[2] == probe_outcome(asymmetric)
+    assert outcome[1] == outcome[5] == probe_outcome([62] * 7)
+    assert outcome[4] == probe_outcome([1] * 7)
+    return case.finish()
+
+
+def case_merges():
+    """Two-spur merges, 65 merges in a line, blemishes across objects."""
+    lines = 10
+    scene = Scene(lines, seed=17)
+
+    # two-spur patterns, one per orientation
+    for tag, base, mirror in ((1, 200, False), (2, 600, True)):
+        scene.rect(tag, range(lines), base, base + 120, texture=False)
+
+        def at(x):
+            return base + (100 - x if mirror else x)
+        scene.dots(2, [at(x) for x in (20, 30, 50, 60)])
+        scene.dots(3, [at(x) for x in (19, 31, 49, 61)])
+        for a, b in ((21, 29), (51, 59)):
+            scene.dark(3, min(at(a), at(b)), max(at(a), at(b)))
+        scene.dark(4, min(at(32), at(48)), max(at(32), at(48)))
+        scene.dots(4, [at(62), at(18)])
+
+    # 66 dots joined by one bar: 65 merges in one line
+    scene.rect(3, range(lines), 1000, 1160, texture=False)
+    dots = [1010 + 2 * i for i in range(66)]
+    scene.dots(3, dots)
+    scene.dark(4, dots[0] - 1, dots[-1] + 1)
+
+    # a blemish across two touching objects, side by side
+    scene.rect(4, range(lines), 1400, 1449, texture=False)
+    scene.rect(5, range(lines), 1450, 1500, texture=False)
+    scene.dark(4, 1446, 1453)
+    scene.dark(5, 1447, 1452)
+    # and across two objects one above the other
+    scene.rect(6, range(0, 5), 1700, 1800, texture=False)
+    scene.rect(7, range(5, lines), 1700, 1800, texture=False)
+    for y in (3, 4, 5, 6):
+        scene.dots(y, [1750])
+    # two touching runs of one object make one blemish
+    scene.rect(8, range(lines), 2000, 2049, texture=False)
+    scene.rect(8, range(lines), 2050, 2100, texture=False)
+    scene.dark(4, 2046, 2053)
+
+    case = Case("merges", watchdog_us=700)
+    case.pace(BACK_TO_BACK_NS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    case.settle()
+    assert case.model.activity[4]["merges"] >= 65 + 2
+    return case.finish()
+
+
+def case_records():
+    """rec_ready toggling, held low, and tag reuse while a record waits."""
+    case = Case("records", watchdog_us=1200)
+    case.pace(BACK_TO_BACK_NS, ahead=True)
+
+    # twenty objects finishing on one line, taken with toggling ready
+    scene = Scene(6, seed=18)
+    for index in range(20):
+        first = 40 + index * 200
+        scene.rect(index, range(6), first, first + 150)
+        scene.dots(2, [first + 20 + index])
+    case.ready(READY_TOGGLE)
+    for y in range(6):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    case.drain()
+
+    # ready held low while objects finish and their tags return at once
+    case.ready(READY_LOW_FOR, low_us=200)
+    scene = Scene(10, seed=19)
+    for index in range(8):
+        first = 100 + index * 400
+        scene.rect(index + 30, range(0, 4), first, first + 150)
+        scene.dots(1, [first + 50])
+        scene.rect(index + 30, range(5, 9), first, first + 150)
+        scene.dots(5, [first + 60, first + 90])
+    for y in range(10):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    case.ready(READY_RANDOM)
+    scene = Scene(5, seed=21)
+    for index in range(6):
+        scene.rect(50 + index, range(5), 300 + index * 500, 400 + index * 500)
+        scene.dots(2, [350 + index * 500])
+    for y in range(5):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    case.ready(READY_HIGH)
+    case.settle()
+    return case.finish()
+
+
+def case_ahb():
+    """Bus transfers, errors, and commits around resets."""
+    case = Case("ahb", watchdog_us=1500)
+    case.pace(BACK_TO_BACK_NS)
+
+    # zero-wait transfers with idle cycles between some
+    case.pipe([
+        (False, bm.REG_ID, None, 0, 2),
+        (True, bm.REG_WIDTH_LO, 0x05070301, 0, 2),
+        (False, bm.REG_WIDTH_LO, None, 0, 2),
+        (True, bm.REG_MIN_AREA, 0x3FFFF, 1, 2),
+        (False, bm.REG_MIN_AREA, None, 0, 2),
+        (True, bm.REG_THRESHOLD, 0x1FF, 0, 2),
+        (False, bm.REG_THRESHOLD, None, 3, 2),
+        (False, 0x0FC, 0, 0, 2),
+        (True, bm.REG_ID, 0x12345678, 0, 2),
+        (False, bm.REG_ID, None, 2, 2),
+        (True, bm.REG_THRESHOLD, 0x77, 1, 0),
+        (False, bm.REG_THRESHOLD, None, 1, 2),
+        (False, bm.REG_WIDTH_HI, None, 1, 1),
+        (True, bm.REG_WIDTH_HI, 0x00010203, 0, 2),
+        (False, bm.REG_WIDTH_HI, None, 0, 2),
+    ])
+    set_widths(case, [3] * 7)
+    case.write(bm.REG_MIN_AREA, 1)
+
+    def contrast_object(tag, first):
+        """Blemishes of 10% and 20% contrast: ratios 16, 32, 64 count 2, 1, 0."""
+        scene = Scene(6, seed=40 + tag)
+        scene.rect(tag, range(6), first, first + 200, texture=False)
+        scene.dots(2, [first + 50], gray=180)
+        scene.dots(3, [first + 120], gray=160)
+        for y in range(6):
+            case.scene_line(scene, y)
+
+    # even number of commits, then a core reset: the last commit holds
+    case.write(bm.REG_THRESHOLD, 64)
+    case.commit()
+    case.write(bm.REG_THRESHOLD, 16)
+    case.commit()
+    case.write(bm.REG_THRESHOLD, 100)
+    case.empty_lines(2)
+    case.reset(CORE, 200)
+    case.empty_lines(1)
+    contrast_object(1, 400)
+    case.empty_lines(8)
+    case.drain()
+
+    # odd number, then a core reset
+    case.write(bm.REG_THRESHOLD, 64)
+    case.commit()
+    case.empty_lines(1)
+    case.reset(CORE, 800)
+    case.empty_lines(1)
+    contrast_object(2, 1400)
+    case.empty_lines(8)
+    case.drain()
+
+    # bus reset while a width load waits: the load is dropped
+    scene = Scene(14, seed=50)
+    width_probe(scene, 3, list(range(14)), 2000)
+    for y in range(14):
+        if y == 9:
+            case.reset(BUS, 600, write=(bm.REG_WIDTH_HI, 0x00070707))
+        case.scene_line(scene, y)
+        if y == 3:
+            set_widths(case, [63] * 7)
+            case.commit()
+        if y == 6:
+            case.read(bm.REG_STATUS, 0x2, mask=0x2)
+        if y == 10:
+            case.read(bm.REG_WIDTH_HI)
+            case.read(bm.REG_WIDTH_LO)
+    case.empty_lines(14)
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    scene = Scene(14, seed=51)
+    width_probe(scene, 4, list(range(14)), 3000)
+    for y in range(14):
+        case.scene_line(scene, y)
+    case.settle()
+    return case.finish()
+
+
+CASE_BUILDERS = [case_workload, case_capacity, case_idle, case_resets,
+                 case_lists, case_gaps, case_labels, case_widths,
+                 case_merges, case_records, case_ahb]
+
+
+def main():
+    for builder in CASE_BUILDERS:
+        print(summary(builder()))
+
+
+if __name__ == "__main__":
+    main()
