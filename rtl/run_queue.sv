@@ -8,6 +8,7 @@ module run_queue
 (
   input  logic        wr_clk,
   input  logic        rd_clk,
+  input  logic        rd_clk_en,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        flush,
@@ -39,8 +40,8 @@ module run_queue
 
   assign full       = (write_ptr[RUN_QUEUE_BITS-1:0] == read_ptr[RUN_QUEUE_BITS-1:0])
                     & (write_ptr[RUN_QUEUE_BITS] != read_ptr[RUN_QUEUE_BITS]);
-  assign empty      = (write_ptr == read_ptr) & ~flush_pending;
-  assign wr_ready   = ~full & ~flush_pending;
+  assign empty      = (write_ptr == read_ptr) & ~flush_pending & ~wr_valid;
+  assign wr_ready   = ~full & ~flush_pending & rd_clk_en;
   assign write_fire = wr_valid & wr_ready;
   assign rd_empty   = (write_ptr == read_ptr) | flush_pending;
   assign read_fire  = rd_pop & ~rd_empty;
@@ -49,9 +50,9 @@ module run_queue
   // Write side
   // --------------------------------------------------------------------------
 
-  // A flush empties the queue from the read side: the read pointer moves to
-  // the write pointer at the next read clock edge. The label clock runs while
-  // the queue holds words, so the flush cannot be missed.
+  // A flush moves the read pointer to the write pointer at the next read
+  // clock edge. The label clock runs while the queue holds words, so the
+  // flush cannot be missed.
   always_ff @(posedge wr_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr     <= '0;
@@ -68,10 +69,12 @@ module run_queue
     end
   end
 
-  // Flop half
+  // The flop half is clocked in the label region, so a word is taken only in
+  // a cycle whose label clock edge is enabled. A waiting word clears empty,
+  // which turns that clock on.
   logic [31:0] upper [HALF_WORDS];
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge rd_clk) begin
     if (write_fire && write_ptr[RUN_QUEUE_BITS-1]) begin
       upper[write_ptr[RUN_QUEUE_BITS-2:0]] <= wr_data;
     end
