@@ -128,7 +128,10 @@ module accum
   assign count_new = count_over ? COUNT_MAX : count_sum[COUNT_BITS-1:0];
   assign area_new  = area_over ? AREA_MAX : area_sum[AREA_BITS-1:0];
 
-  assign stage_sat_new = stage_sat | (stage_add & (count_over | area_over));
+  // The flag is set when a total reaches its largest value, not only when
+  // it would pass it.
+  assign stage_sat_new = stage_sat
+                       | (stage_add & ((count_new == COUNT_MAX) | (area_new == AREA_MAX)));
 
   // --------------------------------------------------------------------------
   // Record selection, lowest tag first

@@ -20,6 +20,7 @@ module clock_ctrl (
   input  logic label_busy,
   input  logic label_out_pending,
   input  logic queue_empty,
+  input  logic queue_write,
   input  logic blemish_fifo_empty,
   input  logic accum_busy,
 
@@ -98,6 +99,7 @@ module clock_ctrl (
                     | label_busy
                     | label_out_pending
                     | ~queue_empty
+                    | queue_write
                     | ~blemish_fifo_empty;
 
   assign accum_next = label_next

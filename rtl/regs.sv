@@ -30,7 +30,9 @@ module regs
   output logic [COMP_AREA_BITS-1:0]               min_area,
   output logic                                    widths_load,
   input  logic                                    widths_allowed,
-  input  logic                                    line_start,
+  input  logic                                    closing_start,
+  input  logic                                    closing_end,
+  input  logic                                    flush,
 
   input  logic [SEQ_BITS-1:0]                     records,
   input  logic                                    line_done_pulse,
@@ -213,8 +215,14 @@ module regs
   logic                                    load_pending;
   logic                                    load_take;
   logic                                    fetch;
+  logic                                    hclk_down;
   logic                                    width_pending;
   logic [ELEMENT_ROWS-1:0][WIDTH_BITS-1:0] width_staged;
+  logic [COMP_AREA_BITS-1:0]               min_area_staged;
+  logic                                    min_area_waiting;
+  logic [2:0]                              min_area_lines;
+  logic [2:0]                              lines_in_flight;
+  logic [2:0]                              lines_in_flight_next;
 
   cdc_handshake u_config_handshake (
     .src_clk     (hclk),
@@ -238,23 +246,93 @@ module regs
     .out   (fetch_seen)
   );
 
-  // Ratio and minimum area change at a line start, or at once while the
-  // pipeline holds no line. Widths change only while the line delays hold
-  // zeros, and wait in width_staged until then.
-  assign load_take = load_pending & (line_start | widths_allowed);
+  // An hclk side in reset has nothing newer than the reset values, which
+  // the core already holds after its own reset.
+  sync_bits #(
+    .WIDTH (1)
+  ) u_hclk_down_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .in    (~ahb_hresetn),
+    .out   (hclk_down)
+  );
+
+  // Closing lines between the threshold output and the accumulators
+  always_comb begin
+    lines_in_flight_next = lines_in_flight;
+    if (closing_start && !closing_end) begin
+      lines_in_flight_next = lines_in_flight + 3'd1;
+    end else if (closing_end && !closing_start && lines_in_flight != '0) begin
+      lines_in_flight_next = lines_in_flight - 3'd1;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      fetch         <= 1'b1;
-      ratio         <= CONFIG_RESET.ratio;
-      min_area      <= CONFIG_RESET.min_area;
+      lines_in_flight <= '0;
+    end else if (flush) begin
+      lines_in_flight <= '0;
+    end else begin
+      lines_in_flight <= lines_in_flight_next;
+    end
+  end
+
+  // The threshold takes the ratio at the first beat of each closing line,
+  // so a commit is taken as one such beat leaves it, and the ratio changes
+  // from the next closing line. MIN_AREA follows once the accumulators
+  // have ended every line up to that one. With no line in morphology the
+  // commit is taken at once.
+  assign load_take = load_pending
+                   & ~min_area_waiting
+                   & (closing_start | widths_allowed);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fetch <= 1'b1;
+    end else if (load_take || hclk_down) begin
+      fetch <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ratio <= CONFIG_RESET.ratio;
+    end else if (load_take) begin
+      ratio <= hold.ratio;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      min_area         <= CONFIG_RESET.min_area;
+      min_area_staged  <= CONFIG_RESET.min_area;
+      min_area_waiting <= 1'b0;
+      min_area_lines   <= '0;
+    end else if (load_take) begin
+      min_area_staged <= hold.min_area;
+      min_area_lines  <= lines_in_flight_next;
+      if (lines_in_flight_next == '0 || flush) begin
+        min_area <= hold.min_area;
+      end else begin
+        min_area_waiting <= 1'b1;
+      end
+    end else if (min_area_waiting) begin
+      if (flush || (closing_end && min_area_lines == 3'd1)) begin
+        min_area         <= min_area_staged;
+        min_area_waiting <= 1'b0;
+      end else if (closing_end) begin
+        min_area_lines <= min_area_lines - 3'd1;
+      end
+    end
+  end
+
+  // Widths wait until the line delays hold only zeros
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       width         <= CONFIG_RESET.width;
       width_staged  <= CONFIG_RESET.width;
       width_pending <= 1'b0;
     end else if (load_take) begin
-      fetch    <= 1'b0;
-      ratio    <= hold.ratio;
-      min_area <= hold.min_area;
       if (widths_allowed) begin
         width         <= hold.width;
         width_pending <= 1'b0;
@@ -268,7 +346,8 @@ module regs
     end
   end
 
-  assign widths_load = width_pending;
+  // The masker holds the first beat of a start while widths can change
+  assign widths_load = widths_allowed & (width_pending | load_pending | fetch);
 
   // --------------------------------------------------------------------------
   // Status counters, core side
