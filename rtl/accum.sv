@@ -111,28 +111,6 @@ module accum
     end
   end
 
-  // Read, add and saturate
-  logic [COUNT_BITS:0]     count_sum;
-  logic [AREA_BITS:0]      area_sum;
-  logic                    count_over;
-  logic                    area_over;
-  logic [COUNT_BITS-1:0]   count_new;
-  logic [AREA_BITS-1:0]    area_new;
-  logic                    stage_sat_new;
-
-  assign count_sum  = {1'b0, count_q[stage_tag]} + 1'b1;
-  assign area_sum   = {1'b0, area_q[stage_tag]} + {{(AREA_BITS - COMP_AREA_BITS + 1){1'b0}}, stage_area};
-  assign count_over = count_sum[COUNT_BITS];
-  assign area_over  = area_sum[AREA_BITS];
-
-  assign count_new = count_over ? COUNT_MAX : count_sum[COUNT_BITS-1:0];
-  assign area_new  = area_over ? AREA_MAX : area_sum[AREA_BITS-1:0];
-
-  // The flag is set when a total reaches its largest value, not only when
-  // it would pass it.
-  assign stage_sat_new = stage_sat
-                       | (stage_add & ((count_new == COUNT_MAX) | (area_new == AREA_MAX)));
-
   // --------------------------------------------------------------------------
   // Record selection, lowest tag first
   // --------------------------------------------------------------------------
@@ -151,9 +129,45 @@ module accum
     end
   end
 
-  assign out_valid = |waiting_q;
-  assign out_body  = {area_q[out_tag], count_q[out_tag], ovf_q[out_tag], sat_q[out_tag], out_tag};
+  // --------------------------------------------------------------------------
+  // Shared read port
+  // --------------------------------------------------------------------------
+
+  // The close stage and the record hand-over share one read multiplexer, so
+  // a record moves only in a cycle without a close in the stage.
+  logic [TAG_BITS-1:0]   read_tag;
+  logic [COUNT_BITS-1:0] read_count;
+  logic [AREA_BITS-1:0]  read_area;
+
+  assign read_tag   = stage_valid ? stage_tag : out_tag;
+  assign read_count = count_q[read_tag];
+  assign read_area  = area_q[read_tag];
+
+  assign out_valid = |waiting_q & ~stage_valid;
+  assign out_body  = {read_area, read_count, ovf_q[out_tag], sat_q[out_tag], out_tag};
   assign out_fire  = out_valid & out_ready;
+
+  // Add and saturate
+  logic [COUNT_BITS:0]     count_sum;
+  logic [AREA_BITS:0]      area_sum;
+  logic                    count_over;
+  logic                    area_over;
+  logic [COUNT_BITS-1:0]   count_new;
+  logic [AREA_BITS-1:0]    area_new;
+  logic                    stage_sat_new;
+
+  assign count_sum  = {1'b0, read_count} + 1'b1;
+  assign area_sum   = {1'b0, read_area} + {{(AREA_BITS - COMP_AREA_BITS + 1){1'b0}}, stage_area};
+  assign count_over = count_sum[COUNT_BITS];
+  assign area_over  = area_sum[AREA_BITS];
+
+  assign count_new = count_over ? COUNT_MAX : count_sum[COUNT_BITS-1:0];
+  assign area_new  = area_over ? AREA_MAX : area_sum[AREA_BITS-1:0];
+
+  // The flag is set when a total reaches its largest value, not only when
+  // it would pass it.
+  assign stage_sat_new = stage_sat
+                       | (stage_add & ((count_new == COUNT_MAX) | (area_new == AREA_MAX)));
 
   // --------------------------------------------------------------------------
   // State update

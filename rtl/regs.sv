@@ -166,7 +166,7 @@ module regs
   // through an hclk reset, so the core never samples it while it changes,
   // and takes the reset values in the first cycle after the reset ends.
   config_t hold;
-  logic    hold_init_done;
+  logic    hclk_alive;
   logic    commit_queued;
   logic    fetch_seen;
   logic    load_start;
@@ -177,9 +177,9 @@ module regs
 
   always_ff @(posedge hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      hold_init_done <= 1'b0;
+      hclk_alive <= 1'b0;
     end else begin
-      hold_init_done <= 1'b1;
+      hclk_alive <= 1'b1;
     end
   end
 
@@ -187,7 +187,7 @@ module regs
   assign load_start   = commit_queued | commit_write | fetch_seen;
 
   always_ff @(posedge hclk) begin
-    if (!hold_init_done) begin
+    if (!hclk_alive) begin
       hold <= CONFIG_RESET;
     end else if (commit_start) begin
       hold <= regs_q;
@@ -253,7 +253,7 @@ module regs
   ) u_hclk_down_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .in    (~ahb_hresetn),
+    .in    (~hclk_alive),
     .out   (hclk_down)
   );
 
