@@ -200,43 +200,44 @@ class Morphology:
 # ----------------------------------------------------------------------------
 
 class Component:
-    __slots__ = ("tag", "area", "sat", "labels", "parent")
+    __slots__ = ("tag", "area", "sat", "parent")
 
     def __init__(self, tag, area):
         self.tag = tag
         self.area = min(area, COMP_AREA_MAX)
         self.sat = area >= COMP_AREA_MAX
-        self.labels = 1
         self.parent = None
 
 
-def segments(flags, tags):
-    """Maximal horizontal runs of flagged pixels within one tag."""
-    inside = flags & (tags >= 0)
-    if not inside.any():
-        return []
-    starts = inside.copy()
-    starts[1:] &= ~(inside[:-1] & (tags[:-1] == tags[1:]))
-    ends = inside.copy()
-    ends[:-1] &= ~(inside[1:] & (tags[1:] == tags[:-1]))
-    first = np.flatnonzero(starts)
-    last = np.flatnonzero(ends)
-    return [(int(a), int(b), int(tags[a])) for a, b in zip(first, last)]
+def segments(flags, runs):
+    """Largest runs of flagged pixels inside each kept run, left to right."""
+    found = []
+    for first, last, tag in runs:
+        inside = flags[first:last + 1]
+        if not inside.any():
+            continue
+        edges = np.diff(np.concatenate([[0], inside.astype(np.int8), [0]]))
+        starts = np.flatnonzero(edges == 1)
+        ends = np.flatnonzero(edges == -1) - 1
+        for a, b in zip(starts, ends):
+            found.append((first + int(a), first + int(b), tag))
+    return found
 
 
 class Labeler:
     """Single-pass 8-connected labelling within one tag.
 
-    Labels are counted, not named.  A label is taken by every new segment
-    and given back at the end of the line in which its component closes,
-    so the next line can take it.  A label absorbed by a merge may be
-    given back earlier, so exhaustion is only judged where no label is
-    held by a merge and no segment of the line continues a component.
+    Labels are counted, not named.  A segment takes a label when it touches
+    no labelled pixel of the line above and no segment to its left.  The
+    label of a component that closes at the end of line f is free again
+    from line f+2, and so is a label that stops being a root by a merge
+    on line m from line m+2.
     """
 
     def __init__(self):
         self.previous = []
-        self.in_use = 0
+        self.held = 0
+        self.returns = {}
 
     @staticmethod
     def root(component):
@@ -244,23 +245,17 @@ class Labeler:
             component = component.parent
         return component
 
-    def line(self, flags, tags):
-        """Label one closing line; returns closes and lost segment tags."""
+    def line(self, index, flags, runs):
+        """Label closing line `index`; returns closes, lost tags and merges."""
+        for line in [l for l in self.returns if l <= index]:
+            self.held -= self.returns.pop(line)
         current = []
         lost = []
         merges = 0
-        new_segments = 0
-        continuing = 0
-        roots_in = {id(self.root(c)) for _, _, _, c in self.previous}
-        in_use_min = len(roots_in)
-        in_use_max = self.in_use
         pointer = 0
         previous = self.previous
-        line_segments = segments(flags, tags)
-        free = USABLE_LABELS - self.in_use
-        exhaustion_possible = False
 
-        for first, last, tag in line_segments:
+        for first, last, tag in segments(flags, runs):
             while pointer < len(previous) and previous[pointer][1] < first - 1:
                 pointer += 1
             touched = []
@@ -269,22 +264,18 @@ class Labeler:
                 if previous[scan][2] == tag:
                     touched.append(previous[scan][3])
                 scan += 1
+            if current and current[-1][1] == first - 1 and current[-1][2] == tag:
+                touched.append(current[-1][3])
             length = last - first + 1
 
             if not touched:
-                new_segments += 1
-                if new_segments > USABLE_LABELS - in_use_max:
-                    exhaustion_possible = True
-                if free == 0:
+                if self.held == USABLE_LABELS:
                     lost.append(tag)
                     continue
-                free -= 1
-                self.in_use += 1
-                component = Component(tag, length)
-                current.append((first, last, tag, component))
+                self.held += 1
+                current.append((first, last, tag, Component(tag, length)))
                 continue
 
-            continuing += 1
             roots = []
             for component in touched:
                 component = self.root(component)
@@ -293,7 +284,6 @@ class Labeler:
             keeper = roots[0]
             for other in roots[1:]:
                 other.parent = keeper
-                keeper.labels += other.labels
                 keeper.sat |= other.sat
                 total = keeper.area + other.area
                 keeper.sat |= total >= COMP_AREA_MAX
@@ -304,15 +294,9 @@ class Labeler:
             keeper.area = min(total, COMP_AREA_MAX)
             current.append((first, last, tag, keeper))
 
-        if exhaustion_possible and (in_use_min != in_use_max or merges
-                                    or continuing):
-            raise AmbiguousCase("label exhaustion depends on when labels "
-                                "are given back")
-
         # components that reached no pixel of this line close
         alive = {id(self.root(c)) for _, _, _, c in current}
         closes = []
-        released = 0
         seen = set()
         for _, _, _, component in previous:
             component = self.root(component)
@@ -321,8 +305,9 @@ class Labeler:
                 continue
             seen.add(key)
             closes.append((component.tag, component.area, component.sat))
-            released += component.labels
-        self.in_use -= released
+        released = merges + len(closes)
+        if released:
+            self.returns[index + 2] = self.returns.get(index + 2, 0) + released
         self.previous = current
         return closes, lost, merges
 
@@ -448,7 +433,7 @@ class Model:
         self.next_line = 0
         self.core_reset_state()
 
-    # --- register file ----------------------------------------------------
+    # --- register file and loads -------------------------------------------
 
     @staticmethod
     def register_reset_values():
@@ -472,32 +457,50 @@ class Model:
             self.registers[address] = data & WRITE_MASKS[address]
 
     def commit(self):
+        """COMMIT written: the core takes it at once when it holds no line."""
+        if self.commit_in_flight or any(c[0] == "idle_commit"
+                                        for c in self.checks):
+            raise AmbiguousCase("commit while another one is pending")
         self.held = dict(self.registers)
-        self.ratio_pending = True
-        self.widths_pending = True
-        if self.asleep:
-            self.checks.append(("asleep_commit", self.next_line))
-            self.load_widths()
+        if self.state == "awake":
+            self.commit_in_flight = True
+        else:
+            self.checks.append(("idle_commit", self.next_line))
+            self.take_commit()
+
+    def take_commit(self):
+        ratio = self.held[REG_THRESHOLD]
+        min_area = self.held[REG_MIN_AREA]
+        if self.state == "awake" and (ratio, min_area) != (self.ratio,
+                                                           self.min_area):
+            self.checks.append(("ratio_load", self.next_line))
+        self.ratio = ratio
+        self.min_area = min_area
+        self.commit_in_flight = False
+        if self.state == "awake":
+            self.waiting_widths = self.held_widths()
+            self.checks.append(("awake_commit", self.next_line))
+        else:
+            self.widths = self.held_widths()
+            self.waiting_widths = None
+
+    def load_waiting_widths(self):
+        if self.waiting_widths is not None:
+            self.widths = self.waiting_widths
+            self.waiting_widths = None
+
+    def commit_confirmed(self):
+        """The bench saw COMMIT fall before going on."""
+        self.checks = [c for c in self.checks if c[0] != "idle_commit"]
+
+    def widths_confirmed(self):
+        """The bench saw no widths waiting before going on."""
+        self.checks = [c for c in self.checks
+                       if c[0] not in ("idle_commit", "awake_commit")]
 
     def records_drained(self):
         """The bench saw every record so far arrive before going on."""
         self.checks.append(("drained", self.next_line))
-
-    def widths_confirmed(self):
-        """The bench saw the width load finish before going on."""
-        self.checks = [c for c in self.checks if c[0] != "asleep_commit"]
-
-    def load_widths(self):
-        self.widths = self.held_widths()
-        self.widths_pending = False
-
-    def ahb_reset(self):
-        """Registers and the held copy return to reset; a pending load is dropped."""
-        self.registers = self.register_reset_values()
-        self.held = dict(self.registers)
-        if self.ratio_pending:
-            raise AmbiguousCase("bus reset while the threshold load is pending")
-        self.widths_pending = False
 
     def expected_register(self, address):
         """Value of a settled register read, or None where it is not fixed."""
@@ -519,24 +522,25 @@ class Model:
             return None
         return 0
 
-    # --- resets ------------------------------------------------------------
+    # --- resets --------------------------------------------------------------
 
     def core_reset_state(self):
         self.widths = self.held_widths()
         self.ratio = self.held[REG_THRESHOLD]
         self.min_area = self.held[REG_MIN_AREA]
-        self.ratio_pending = False
-        self.widths_pending = False
+        self.waiting_widths = None
+        self.commit_in_flight = False
         self.accum = Accumulators()
         self.records_since_reset = 0
         self.lines_labelled = 0
         self.lists_cut = 0
         self.invalid_runs = 0
         self.label_overflows = 0
-        self.pixel_side_reset_state()
+        self.start()
 
-    def pixel_side_reset_state(self):
-        self.asleep = True
+    def start(self):
+        """Line delays count as zero and the next line is the first."""
+        self.state = "started"
         self.empty_run = 0
         self.morphology = None
         self.lists = {}
@@ -551,77 +555,77 @@ class Model:
     def pix_reset(self, line):
         """pix_rst_n pulsed while raw line `line` was being sent."""
         self.checks.append(("pix_reset", line))
-        if self.widths_pending:
-            raise AmbiguousCase("pixel-side reset while widths wait to load")
+        if self.commit_in_flight:
+            raise AmbiguousCase("pixel-side reset while a commit is pending")
         for tag, totals in self.accum.flush():
             self.emit(tag, totals, line, flushed=True)
-        self.pixel_side_reset_state()
+        self.load_waiting_widths()
+        self.start()
         self.next_line = line + 1
+
+    def ahb_reset(self):
+        """Registers and hold register return to reset; the core keeps its own."""
+        if self.commit_in_flight or any(c[0] == "idle_commit"
+                                        for c in self.checks):
+            raise AmbiguousCase("bus reset while a commit is pending")
+        self.registers = self.register_reset_values()
+        self.held = dict(self.registers)
 
     def both_resets(self, line):
         self.core_reset(line)
 
-    # --- lines -------------------------------------------------------------
+    # --- lines ---------------------------------------------------------------
 
     def line(self, index, words, gray):
         """One whole line accepted: its list words and 4096 gray values."""
         assert index >= self.next_line, "lines must be given in order"
         self.next_line = index + 1
-
-        # threshold and minimum area load at a line start
-        if self.ratio_pending:
-            if (self.ratio, self.min_area) != (self.held[REG_THRESHOLD],
-                                               self.held[REG_MIN_AREA]):
-                self.checks.append(("ratio_load", index))
-            self.ratio = self.held[REG_THRESHOLD]
-            self.min_area = self.held[REG_MIN_AREA]
-            self.ratio_pending = False
+        if self.commit_in_flight:
+            self.take_commit()
 
         runs, cut, invalid = parse_list(words)
         self.invalid_runs += invalid
         self.lists_cut += int(cut)
         pixels, tags = mask_line(runs, np.asarray(gray, dtype=np.uint8))
 
-        # sleep and wake
-        if self.asleep:
-            if not runs:
-                return
-            self.asleep = False
+        # starts, sleep and wake
+        if self.state == "asleep" and not runs:
+            return
+        if self.state != "awake":
+            self.state = "awake"
             self.empty_run = 0
             self.morphology = Morphology(self.widths, self.max_row_width,
                                          self.mirrored)
             self.checks.append(("wake", index))
-        self.lists[index] = (runs, cut, tags)
+        self.lists[index] = (runs, cut)
         closing, centre = self.morphology.push(index, pixels)
         self.label(index - CLOSING_DELAY, closing, centre)
 
         self.empty_run = 0 if runs else self.empty_run + 1
         if self.empty_run == SLEEP_LINES:
-            self.asleep = True
+            self.state = "asleep"
             self.morphology = None
             self.lists = {}
             self.checks.append(("sleep", index))
-            if self.widths_pending:
-                self.load_widths()
+            self.load_waiting_widths()
 
     def label(self, index, closing, centre):
         entry = self.lists.pop(index, None)
         if entry is None:
             return
-        runs, cut, tags = entry
+        runs, cut = entry
         flags = threshold_flags(closing, centre, self.ratio)
-        flags &= tags >= 0
-        closes, lost, merges = self.labeler.line(flags, tags)
+        closes, lost, merges = self.labeler.line(index, flags, runs)
         self.lines_labelled += 1
-        activity = {"flags": int(flags.sum()), "closes": len(closes),
-                    "lost": len(lost), "merges": merges, "records": 0,
-                    "cut": cut, "present": sorted({t for _, _, t in runs})}
+        present = {t for _, _, t in runs}
+        activity = {"closes": len(closes), "lost": len(lost),
+                    "merges": merges, "records": 0, "cut": cut,
+                    "flags": sum(int(flags[f:l + 1].sum()) for f, l, _ in runs)}
         for tag, area, sat in closes:
             self.accum.close(tag, area, sat, self.min_area)
         for tag in lost:
             self.accum.overflow(tag)
             self.label_overflows += 1
-        present = {t for _, _, t in runs}
         before = set(self.accum.open_tags())
         finished = self.accum.line_done(index, present, cut)
         activity["opened"] = sorted(present - before)
@@ -645,7 +649,7 @@ class Model:
         self.records_since_reset += 1
         self.records.append(record)
 
-    # --- timing independence -----------------------------------------------
+    # --- timing independence -------------------------------------------------
 
     def quiet(self, first, last, keys):
         for index in range(first, last + 1):
@@ -661,7 +665,7 @@ class Model:
 
     def check_timing(self):
         """Raise AmbiguousCase where the outcome depends on timing in a line."""
-        wakes = [line for kind, line in self.checks if kind == "wake"]
+        sleeps = [line for kind, line in self.checks if kind == "sleep"]
         drained = -(1 << 30)
         for kind, line in self.checks:
             if kind == "drained":
@@ -682,8 +686,11 @@ class Model:
                                   ("flags", "closes", "lost")):
                     raise AmbiguousCase("threshold load in line %d meets "
                                         "flagged pixels" % line)
-            elif kind == "asleep_commit":
-                for wake in wakes:
-                    if line <= wake <= line + 1:
-                        raise AmbiguousCase("commit in line %d too close to "
-                                            "a wake" % line)
+            elif kind == "idle_commit":
+                raise AmbiguousCase("commit before line %d not seen taken"
+                                    % line)
+            elif kind == "awake_commit":
+                for sleep in sleeps:
+                    if line - 2 <= sleep <= line + 1:
+                        raise AmbiguousCase("commit in line %d meets a sleep"
+                                            % line)

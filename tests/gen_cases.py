@@ -118,12 +118,11 @@ class Case:
                        (bubbles << 8) | int(ahead)]
 
     def note_records(self):
-        """Deadline and order flags of records the model just made."""
+        """Whether the deadline of each new record is checked."""
         for record in self.model.records[self.emitted:]:
-            deadline = (not record.flushed
-                        and self.ready_mode in (READY_HIGH, READY_TOGGLE))
-            any_order = self.ready_mode in (READY_RANDOM, READY_LOW_FOR)
-            self.record_flags.append((deadline, any_order))
+            self.record_flags.append(
+                not record.flushed
+                and self.ready_mode in (READY_HIGH, READY_TOGGLE))
         self.emitted = len(self.model.records)
 
     def line(self, runs_words, paint):
@@ -183,11 +182,20 @@ class Case:
 
     def poll(self, address, expected, mask=0xFFFFFFFF, tries=400):
         self.words += [(0x5 << 28) | address, expected, mask, tries]
+        if address in (bm.REG_CTRL, bm.REG_STATUS) and mask & 0x1 \
+                and not expected & 0x1:
+            self.model.commit_confirmed()
         if address == bm.REG_STATUS and mask & 0x2 and not expected & 0x2:
             self.model.widths_confirmed()
 
+    def confirm_commit(self):
+        """Wait for COMMIT to fall where the core takes it at once."""
+        if any(kind == "idle_commit" for kind, _ in self.model.checks):
+            self.poll(bm.REG_CTRL, 0, mask=0x1)
+
     def commit(self):
         self.write(bm.REG_CTRL, 1)
+        self.confirm_commit()
 
     def ready(self, mode, low_us=0):
         self.words.append((0x6 << 28) | (low_us << 4) | mode)
@@ -204,11 +212,11 @@ class Case:
         self.words.append((0xA << 28) | ns)
 
     def pipe(self, transfers):
-        """Back-to-back transfers: (write, address, data, idle, size)."""
+        """Back-to-back transfers: (write, address, data, idle, size[, mask])."""
         self.words.append((0xB << 28) | len(transfers))
-        for write, address, data, idle, size in transfers:
+        for write, address, data, idle, size, *rest in transfers:
             error = size != 2
-            mask = 0xFFFFFFFF
+            mask = rest[0] if rest else 0xFFFFFFFF
             if not write and not error:
                 if data is None:
                     data = self.model.expected_register(address)
@@ -217,6 +225,7 @@ class Case:
             self.words += [(int(write) << 31) | (size << 28) | (idle << 20)
                            | (int(error) << 18) | address,
                            data or 0, mask]
+        self.confirm_commit()
 
     def measure(self, first, last):
         self.words += [(0xD << 28) | first, last]
@@ -246,10 +255,10 @@ class Case:
         with open(os.path.join(CASES, self.name + "_records.hex"),
                   "w") as out:
             out.write(header % (self.name, "_records"))
-            for record, (deadline, any_order) in zip(self.model.records,
-                                                     self.record_flags):
-                value = (record.word() | (record.last_line << 64)
-                         | (int(deadline) << 96) | (int(any_order) << 97))
+            for record, deadline in zip(self.model.records,
+                                        self.record_flags):
+                value = (record.word() | ((record.finish_line - 1) << 64)
+                         | (int(deadline) << 96))
                 out.write("%032x\n" % value)
         return self
 
@@ -507,7 +516,7 @@ def case_lists():
                                      bm.run_word(5, 6, 2)] + words[10:])
 
     case = Case("lists", watchdog_us=900)
-    case.pace(BACK_TO_BACK_NS, ahead=True)
+    case.pace(BACK_TO_BACK_NS, ahead=True, bubbles=5)
     for y in range(lines):
         case.scene_line(scene, y)
     assert case.model.lists_cut == 1
@@ -713,7 +722,7 @@ def case_merges():
     scene.dark(4, 2046, 2053)
 
     case = Case("merges", watchdog_us=700)
-    case.pace(BACK_TO_BACK_NS, ahead=True)
+    case.pace(BACK_TO_BACK_NS, ahead=True, bubbles=10)
     for y in range(lines):
         case.scene_line(scene, y)
     case.settle()
@@ -785,6 +794,9 @@ def case_ahb():
         (False, bm.REG_WIDTH_HI, None, 1, 1),
         (True, bm.REG_WIDTH_HI, 0x00010203, 0, 2),
         (False, bm.REG_WIDTH_HI, None, 0, 2),
+        (True, bm.REG_CTRL, 1, 0, 2),
+        (False, bm.REG_CTRL, 1, 0, 2),
+        (False, bm.REG_STATUS, 1, 1, 2, 0x1),
     ])
     set_widths(case, [3] * 7)
     case.write(bm.REG_MIN_AREA, 1)
@@ -821,7 +833,7 @@ def case_ahb():
     case.empty_lines(8)
     case.drain()
 
-    # bus reset while a width load waits: the load is dropped
+    # bus reset while widths wait in the core: they still load at the sleep
     scene = Scene(14, seed=50)
     width_probe(scene, 3, list(range(14)), 2000)
     for y in range(14):

@@ -14,15 +14,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 import bdet_model as bm  # noqa: E402
 
 
-def flag_line(points, tag_runs):
-    """Flags at the given pixels, and tags from (first, last, tag) runs."""
+def flag_line(points, runs):
+    """Flags at the given pixels, with the (first, last, tag) runs."""
     flags = np.zeros(bm.LINE_PIXELS, dtype=bool)
     for x in points:
         flags[x] = True
-    tags = np.full(bm.LINE_PIXELS, -1, dtype=np.int16)
-    for first, last, tag in tag_runs:
-        tags[first:last + 1] = tag
-    return flags, tags
+    return flags, runs
 
 
 def span(first, last):
@@ -124,8 +121,8 @@ class LabellingByHand(unittest.TestCase):
         labeler = bm.Labeler()
         closes = []
         merges = []
-        for flags, tags in lines:
-            closed, lost, merged = labeler.line(flags, tags)
+        for index, (flags, runs) in enumerate(lines):
+            closed, lost, merged = labeler.line(index, flags, runs)
             self.assertEqual(lost, [])
             closes.append(sorted(closed))
             merges.append(merged)
@@ -190,23 +187,39 @@ class LabellingByHand(unittest.TestCase):
 
     def test_label_exhaustion(self):
         labeler = bm.Labeler()
+        runs = [(0, 299, 1), (300, 599, 2)]
         dots = [2 * i for i in range(300)]
-        flags, tags = flag_line(dots, [(0, 299, 1), (300, 599, 2)])
-        closed, lost, _ = labeler.line(flags, tags)
-        self.assertEqual(len(lost), 45)
-        self.assertEqual(set(lost), {2})
-        flags, tags = flag_line([], [(0, 599, 1)])
-        closed, lost, _ = labeler.line(flags, tags)
+        closed, lost, _ = labeler.line(0, *flag_line(dots, runs))
+        self.assertEqual((len(lost), set(lost)), (45, {2}))
+        closed, lost, _ = labeler.line(1, *flag_line([], runs))
         self.assertEqual(len(closed), 255)
-        # labels given back at the end of a line serve the next one
-        flags, tags = flag_line(dots[:255], [(0, 599, 1)])
-        closed, lost, _ = labeler.line(flags, tags)
-        self.assertEqual((closed, lost), ([], []))
-        # with a merge in the line, exhaustion depends on the label order
-        flags, tags = flag_line(span(0, 3) + [2 * i + 600 for i in range(255)],
-                                [(0, 1199, 1)])
-        with self.assertRaises(bm.AmbiguousCase):
-            labeler.line(flags, tags)
+        # labels of components closed at the end of line 1 return at line 3
+        closed, lost, _ = labeler.line(2, *flag_line([3, 5], runs))
+        self.assertEqual(lost, [1, 1])
+        closed, lost, _ = labeler.line(3, *flag_line(dots[:255], runs))
+        self.assertEqual(lost, [])
+
+    def test_merged_labels_return_two_lines_later(self):
+        labeler = bm.Labeler()
+        run = [(0, 1999, 1)]
+        dots = [4 * i for i in range(255)]
+        labeler.line(0, *flag_line(dots, run))
+        # one bar joins all 255: 254 labels stop being roots on line 1
+        bar = span(0, dots[-1])
+        closed, lost, merges = labeler.line(1, *flag_line(bar, run))
+        self.assertEqual((merges, lost), (254, []))
+        closed, lost, _ = labeler.line(2, *flag_line(bar + [1500], run))
+        self.assertEqual(lost, [1])
+        closed, lost, _ = labeler.line(3, *flag_line(bar + [1500, 1600], run))
+        self.assertEqual(lost, [])
+
+    def test_segment_left_of_a_dropped_one(self):
+        # two touching runs of one tag: the right segment joins the left
+        labeler = bm.Labeler()
+        runs = [(0, 9, 4), (10, 19, 4)]
+        closed, lost, _ = labeler.line(0, *flag_line(span(8, 11), runs))
+        labeler.line(1, *flag_line([], runs))
+        self.assertEqual(labeler.held, 1)
 
 
 # ----------------------------------------------------------------------------
@@ -253,7 +266,7 @@ class ObjectsByHand(unittest.TestCase):
                          (5, 1, 1, 0))
         self.assertEqual((record.first_line, record.last_line,
                           record.finish_line), (2, 11, 12))
-        self.assertEqual(model.lines_labelled, 17)
+        self.assertEqual(model.lines_labelled, 19)
         model.check_timing()
 
     def test_cut_line_keeps_objects_open(self):
