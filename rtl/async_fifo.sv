@@ -52,11 +52,13 @@ module async_fifo #(
     end
   end
 
-  // Entries have no reset, because a word is read only after it is written
+  // The slot under the write pointer is written in every cycle and becomes
+  // visible when the pointer moves past it, so the write enable never fans
+  // out to the storage. The writer must keep that slot free (at most 15
+  // entries in use). Entries have no reset, because a word is read only
+  // after it is written.
   always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
-      storage[wr_bin[3:0]] <= wr_data;
-    end
+    storage[wr_bin[3:0]] <= wr_data;
   end
 
   sync_bits #(.WIDTH(5)) u_rd_gray_sync (

@@ -79,6 +79,8 @@ module masker
 
   logic              emit_run;
   logic              queue_needed;
+  logic              queue_free;
+  logic [31:0]       queue_word;
   logic              entry_write;
   logic              buffer_room;
 
@@ -98,10 +100,10 @@ module masker
   // run flagged as last, or the empty-list marker.
   assign emit_run     = word_valid & ~list_ending & word_keep & held_valid;
   assign queue_needed = emit_run | (list_ending & (held_valid | ~list_drop));
-  assign wr_valid     = queue_needed & buffer_room;
+  assign queue_free   = ~wr_valid | wr_ready;
   assign entry_write  = (emit_run | list_ending)
                       & buffer_room
-                      & (wr_ready | ~queue_needed);
+                      & (queue_free | ~queue_needed);
   assign word_take    = word_valid & ~list_ending & (~emit_run | entry_write);
   assign run_pop      = run_enable & run_valid & (~word_valid | word_take);
 
@@ -111,9 +113,23 @@ module masker
   // Queue word
   always_comb begin
     if (held_valid) begin
-      wr_data = {list_ending & list_cut, list_ending, held_tag, held_last, held_first};
+      queue_word = {list_ending & list_cut, list_ending, held_tag, held_last, held_first};
     end else begin
-      wr_data = {1'b0, 1'b1, 6'd0, 12'd0, NO_RUN_FIRST};
+      queue_word = {1'b0, 1'b1, 6'd0, 12'd0, NO_RUN_FIRST};
+    end
+  end
+
+  // The queue write leaves from flops, because it fans out to every word of
+  // the queue's flop half.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_data  <= '0;
+    end else if (entry_write && queue_needed) begin
+      wr_valid <= 1'b1;
+      wr_data  <= queue_word;
+    end else if (wr_ready) begin
+      wr_valid <= 1'b0;
     end
   end
 
@@ -166,10 +182,15 @@ module masker
 
   // Entry: {last of list, last, first}. A marker has first = 0xFFF and its
   // flags in last (bit 0 drop, bit 1 sleep), which keeps every pixel out.
+  // Entries pass a stage register on the way in, so that the write enables
+  // of the array start at flops.
   logic [24:0]          buffer [BUFFER_DEPTH];
   logic [BUFFER_BITS:0] buffer_wr;
+  logic [BUFFER_BITS:0] buffer_stored;
   logic [BUFFER_BITS:0] buffer_rd;
   logic                 buffer_filled;
+  logic                 stage_valid;
+  logic [24:0]          stage_entry;
   logic [X_BITS-1:0]    entry_first;
   logic [X_BITS-1:0]    entry_last;
 
@@ -182,28 +203,36 @@ module masker
 
   assign buffer_room   = (buffer_wr[BUFFER_BITS-1:0] != buffer_rd[BUFFER_BITS-1:0])
                        | (buffer_wr[BUFFER_BITS] == buffer_rd[BUFFER_BITS]);
-  assign buffer_filled = buffer_wr != buffer_rd;
+  assign buffer_filled = buffer_stored != buffer_rd;
   assign entry_first   = held_valid ? held_first : NO_RUN_FIRST;
   assign entry_last    = held_valid ? held_last : {10'd0, list_sleep, list_drop};
   assign cur_load      = buffer_filled & (~cur_valid | cur_pop);
 
   always_ff @(posedge clk) begin
-    if (entry_write) begin
-      buffer[buffer_wr[BUFFER_BITS-1:0]] <= {list_ending, entry_last, entry_first};
+    if (stage_valid) begin
+      buffer[buffer_stored[BUFFER_BITS-1:0]] <= stage_entry;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_wr <= '0;
-      buffer_rd <= '0;
-      cur_valid <= 1'b0;
-      cur_first <= '0;
-      cur_last  <= '0;
-      cur_final <= 1'b0;
+      stage_valid   <= 1'b0;
+      stage_entry   <= '0;
+      buffer_wr     <= '0;
+      buffer_stored <= '0;
+      buffer_rd     <= '0;
+      cur_valid     <= 1'b0;
+      cur_first     <= '0;
+      cur_last      <= '0;
+      cur_final     <= 1'b0;
     end else begin
+      stage_valid <= entry_write;
       if (entry_write) begin
-        buffer_wr <= buffer_wr + 1'b1;
+        stage_entry <= {list_ending, entry_last, entry_first};
+        buffer_wr   <= buffer_wr + 1'b1;
+      end
+      if (stage_valid) begin
+        buffer_stored <= buffer_stored + 1'b1;
       end
       if (cur_load) begin
         buffer_rd <= buffer_rd + 1'b1;

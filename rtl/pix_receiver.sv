@@ -124,16 +124,17 @@ module pix_receiver
   // Ready flops
   // --------------------------------------------------------------------------
 
-  // Each FIFO keeps one entry spare, because ready is registered one cycle
-  // before the write that it allows.
+  // Ready is registered one cycle before the write that it allows, and the
+  // FIFO needs its write slot free, so ready falls at 14 entries and a FIFO
+  // never holds more than 15.
   assign next_beat_zero = pix_fire ? (beat == LAST_BEAT) : (beat == '0);
 
   assign pix_ready_next = core_alive
-                        & (pix_level < 5'd15)
+                        & (pix_level < 5'd14)
                         & (~next_beat_zero | (lists_ahead != '0));
 
   assign run_ready_next = core_alive
-                        & (run_level < 5'd15)
+                        & (run_level < 5'd14)
                         & (lists_ahead < AHEAD_LIMIT);
 
   always_ff @(posedge clk or negedge fifo_rst_n) begin

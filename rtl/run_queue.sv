@@ -72,7 +72,7 @@ module run_queue
   // The flop half is clocked in the label region, so a word is taken only in
   // a cycle whose label clock edge is enabled. A waiting word clears empty,
   // which turns that clock on.
-  logic [31:0] upper [HALF_WORDS];
+  logic [HALF_WORDS-1:0][31:0] upper;
 
   always_ff @(posedge rd_clk) begin
     if (write_fire && write_ptr[RUN_QUEUE_BITS-1]) begin
