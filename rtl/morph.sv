@@ -91,7 +91,7 @@ module morph
   assign in_ready = credit & ~draining & ~drained & ~restart;
   assign accept   = in_valid & in_ready;
   assign bubble   = draining & credit & ~restart & (bubbles_left != '0);
-  assign token    = draining & credit & ~restart & ~advance & (bubbles_left == '0);
+  assign token    = draining & credit & ~restart & ~advance & ~out_retire & (bubbles_left == '0);
   assign load     = accept | bubble;
 
   // A restart drops a beat still in the beat register
@@ -134,7 +134,9 @@ module morph
     end
   end
 
-  // Drain: empty bubbles push the last closing out, then the retire token
+  // Drain: empty bubbles push the last closing out, then the retire token.
+  // drained follows the token by a cycle, so the clock may stop as soon as
+  // it is seen with out_valid already low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining     <= 1'b0;
@@ -153,7 +155,7 @@ module morph
     end else if (bubble) begin
       first_bubble <= 1'b0;
       bubbles_left <= bubbles_left - 1'b1;
-    end else if (token) begin
+    end else if (out_retire) begin
       draining <= 1'b0;
       drained  <= 1'b1;
     end

@@ -209,7 +209,7 @@ module row_unit
   logic [7:0]      far_left_suffix2;
   logic [7:0]      near_left_suffix2;
 
-  assign left_join         = narrow ? NEUTRAL : near_left_peak;
+  assign left_join         = span_select[0] ? NEUTRAL : near_left_peak;
   assign far_left_suffix2  = pick(far_left[23:16], far_left[31:24]);
   assign near_left_suffix2 = pick(near_left[23:16], near_left[31:24]);
 
@@ -248,9 +248,11 @@ module row_unit
   // Pieces for each output pixel
   // ------------------------------------------------------------------------
   // Radius one keeps pixels 1 and 2 inside beat q, so one side is dropped.
+  // The two sides meet at the third level.
 
   logic [3:0][7:0] left_next;
   logic [3:0][7:0] right_next;
+  logic [3:0][7:0] edge_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -264,6 +266,9 @@ module row_unit
     if (radius_one) begin
       left_next[1]  = NEUTRAL;
       right_next[2] = NEUTRAL;
+    end
+    for (int i = 0; i < 4; i++) begin
+      edge_next[i] = pick(left_next[i], right_next[i]);
     end
   end
 
@@ -333,25 +338,22 @@ module row_unit
   // At the second stage beat q has moved to age CENTRE+1, where radius zero
   // takes it unchanged.
 
-  logic [3:0][7:0] left_part;
-  logic [3:0][7:0] right_part;
+  logic [3:0][7:0] edge_part;
   logic [3:0][7:0] result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left_part   <= '0;
-      right_part  <= '0;
+      edge_part   <= '0;
       middle_part <= '0;
     end else if (step) begin
-      left_part   <= left_next;
-      right_part  <= right_next;
+      edge_part   <= edge_next;
       middle_part <= middle_level3;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      result[i] = pick(pick(left_part[i], right_part[i]), middle_level5[0]);
+      result[i] = pick(edge_part[i], middle_level5[0]);
     end
   end
 

@@ -17,6 +17,7 @@ module threshold (
   // residue * 256 > ratio * closing holds exactly when the residue exceeds
   // the upper byte of ratio * closing, so only that byte is kept.
 
+  logic [7:0]       port_ratio;
   logic [7:0]       line_ratio;
   logic [7:0]       held_ratio;
   logic [3:0][7:0]  residue_next;
@@ -28,8 +29,17 @@ module threshold (
     upper_product = 8'((16'(a) * 16'(b)) >> 8);
   endfunction
 
-  // Ratio taken at the first beat of each closing line
-  assign line_ratio = in_first ? ratio : held_ratio;
+  // Ratio taken at the first beat of each closing line. The port is
+  // registered first, so the products start from a local flop.
+  assign line_ratio = in_first ? port_ratio : held_ratio;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ratio <= '0;
+    end else begin
+      port_ratio <= ratio;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
