@@ -461,12 +461,20 @@ class Model:
         if self.commit_in_flight or any(c[0] == "idle_commit"
                                         for c in self.checks):
             raise AmbiguousCase("commit while another one is pending")
+        self.config_before_commit = self.core_config()
         self.held = dict(self.registers)
+        self.committed_config = (self.held[REG_THRESHOLD],
+                                 self.held[REG_MIN_AREA], self.held_widths(),
+                                 self.held_widths())
         if self.state == "awake":
             self.commit_in_flight = True
         else:
             self.checks.append(("idle_commit", self.next_line))
             self.take_commit()
+
+    def core_config(self):
+        waiting = self.waiting_widths or self.widths
+        return (self.ratio, self.min_area, list(self.widths), list(waiting))
 
     def take_commit(self):
         ratio = self.held[REG_THRESHOLD]
@@ -546,32 +554,41 @@ class Model:
         self.lists = {}
         self.labeler = Labeler()
 
-    def core_reset(self, line):
-        """core_rst_n pulsed while raw line `line` was being sent."""
-        self.checks.append(("core_reset", line))
+    def core_reset(self, line=None):
+        """core_rst_n pulsed while raw line `line` was sent, or between lines."""
+        self.checks.append(("core_reset", self.next_line if line is None else line))
         self.core_reset_state()
-        self.next_line = line + 1
+        if line is not None:
+            self.next_line = line + 1
 
-    def pix_reset(self, line):
-        """pix_rst_n pulsed while raw line `line` was being sent."""
-        self.checks.append(("pix_reset", line))
-        if self.commit_in_flight:
-            raise AmbiguousCase("pixel-side reset while a commit is pending")
+    def pix_reset(self, line=None):
+        """pix_rst_n pulsed while raw line `line` was sent, or between lines."""
+        self.checks.append(("pix_reset", self.next_line if line is None else line))
         for tag, totals in self.accum.flush():
             self.emit(tag, totals, line, flushed=True)
         self.load_waiting_widths()
         self.start()
-        self.next_line = line + 1
+        if self.commit_in_flight:
+            self.take_commit()
+        if line is not None:
+            self.next_line = line + 1
 
     def ahb_reset(self):
-        """Registers and hold register return to reset; the core keeps its own."""
-        if self.commit_in_flight or any(c[0] == "idle_commit"
-                                        for c in self.checks):
-            raise AmbiguousCase("bus reset while a commit is pending")
+        """Registers and hold register return to reset; the core keeps its own.
+
+        A commit that the core may not have taken yet takes effect whole or
+        not at all, so it must carry the values that the core already has.
+        """
+        unconfirmed = [c for c in self.checks if c[0] == "idle_commit"]
+        if self.commit_in_flight or unconfirmed:
+            if self.committed_config != self.config_before_commit:
+                raise AmbiguousCase("bus reset while a commit is pending")
+            self.commit_in_flight = False
+            self.checks = [c for c in self.checks if c[0] != "idle_commit"]
         self.registers = self.register_reset_values()
         self.held = dict(self.registers)
 
-    def both_resets(self, line):
+    def both_resets(self, line=None):
         self.core_reset(line)
 
     # --- lines ---------------------------------------------------------------

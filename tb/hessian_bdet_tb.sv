@@ -32,6 +32,7 @@ module hessian_bdet_tb;
   localparam logic [3:0] OP_DRAIN    = 4'h9;
   localparam logic [3:0] OP_QUIET    = 4'hA;
   localparam logic [3:0] OP_PIPE     = 4'hB;
+  localparam logic [3:0] OP_SWEEP    = 4'hC;
   localparam logic [3:0] OP_MEASURE  = 4'hD;
   localparam logic [3:0] OP_END      = 4'hF;
 
@@ -126,6 +127,7 @@ module hessian_bdet_tb;
   real         hclk_period;
   real         line_period;
   bit          lists_ahead;
+  bit          eager_beats;
   int          bubble_percent;
 
   real         line_first_beat [MAX_LINES];
@@ -141,6 +143,8 @@ module hessian_bdet_tb;
   bit          camera_abort;
   bit          reset_busy;
   bit          ahead_busy;
+  bit          list_busy;
+  real         list_done_time;
   int          ahead_pc;
   logic [3:0]  armed_domains;
   logic [11:0] armed_beat;
@@ -212,12 +216,15 @@ module hessian_bdet_tb;
     hclk_period     = 20.0;
     line_period     = 0.0;
     lists_ahead     = 1'b0;
+    eager_beats     = 1'b0;
     bubble_percent  = 0;
     started         = 1'b0;
     checks_on       = 1'b0;
     camera_abort    = 1'b0;
     reset_busy      = 1'b0;
     ahead_busy      = 1'b0;
+    list_busy       = 1'b0;
+    list_done_time  = 0.0;
     ahead_pc        = -1;
     armed_domains   = '0;
     armed_beat      = '0;
@@ -473,6 +480,13 @@ module hessian_bdet_tb;
     ahead_busy = 1'b0;
   endtask
 
+  task automatic send_list_beside(input int first_word, input int words);
+    bit aborted;
+    send_list(first_word, words, 1'b1, aborted);
+    list_done_time = $realtime;
+    list_busy = 1'b0;
+  endtask
+
   task automatic send_beat(input logic [31:0] beat, output bit aborted);
     real since;
     aborted = 1'b0;
@@ -520,10 +534,16 @@ module hessian_bdet_tb;
         line_pixels[x] = word[31:24];
     end
 
-    // list, unless it went ahead during the previous line
+    // list, unless it went ahead during the previous line; eager beats
+    // start beside their list and must not be taken before it is whole
     if (ahead_pc == pc) begin
       wait (!ahead_busy);
       ahead_pc = -1;
+    end else if (eager_beats && armed_domains == '0) begin
+      list_busy = 1'b1;
+      fork
+        send_list_beside(pc + 1, runs);
+      join_none
     end else begin
       send_list(pc + 1, runs, 1'b0, aborted);
       if (aborted) begin
@@ -545,6 +565,8 @@ module hessian_bdet_tb;
         return;
       end
       if (beat == 0) begin
+        if (list_busy || list_done_time >= $realtime - EDGE_SKEW)
+          fail($sformatf("beat 0 of line %0d taken before its list was whole", line));
         line_first_beat[line] = $realtime;
         next_line_start = $realtime + line_period;
       end
@@ -627,6 +649,17 @@ module hessian_bdet_tb;
       end
     end
     reset_busy = 1'b0;
+  endtask
+
+  // A commit, then resets a given number of hclk cycles later, between lines.
+  task automatic sweep_reset(input logic [3:0] domains, input int cycles,
+                             input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    ahb_single({1'b1, 3'd2, 8'd0, 1'b0, 1'b0, 6'd0, 12'h004}, 32'h1, '1, read_data);
+    repeat (cycles) @(posedge hclk);
+    reset_busy = 1'b1;
+    pulse_reset(domains, address, data);
+    camera_abort = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -831,6 +864,7 @@ module hessian_bdet_tb;
           line_period    = word[27:0] * 1.0;
           pix_period     = script[pc + 1] / 1000.0;
           lists_ahead    = script[pc + 2][0];
+          eager_beats    = script[pc + 2][1];
           bubble_percent = int'(script[pc + 2][15:8]);
           pc += 3;
         end
@@ -858,6 +892,11 @@ module hessian_bdet_tb;
           wait (!reset_busy);
           ahb_run(count, 1'b0);
           pc += 1 + 3 * count;
+        end
+
+        OP_SWEEP: begin
+          sweep_reset(word[27:24], int'(word[7:0]), script[pc + 1], script[pc + 2]);
+          pc += 3;
         end
 
         OP_MEASURE: begin

@@ -113,9 +113,10 @@ class Case:
 
     # --- script words -------------------------------------------------------
 
-    def pace(self, line_ns, pix_ps=PIX_PS, ahead=False, bubbles=0):
+    def pace(self, line_ns, pix_ps=PIX_PS, ahead=False, bubbles=0,
+             eager=False):
         self.words += [(0x8 << 28) | line_ns, pix_ps,
-                       (bubbles << 8) | int(ahead)]
+                       (bubbles << 8) | (int(eager) << 1) | int(ahead)]
 
     def note_records(self):
         """Whether the deadline of each new record is checked."""
@@ -167,6 +168,20 @@ class Case:
         if domains & BUS:
             self.words += [write[0], write[1]]
         self.pending_reset = (domains, write)
+
+    def sweep(self, domains, cycles, write=(bm.REG_MIN_AREA, 1)):
+        """COMMIT, then resets `cycles` hclk cycles later, between lines."""
+        self.words += [(0xC << 28) | (domains << 24) | cycles,
+                       write[0], write[1]]
+        self.model.ahb_write(bm.REG_CTRL, 1)
+        if domains & BUS:
+            self.model.ahb_reset()
+            self.model.ahb_write(*write)
+        if domains & CORE:
+            self.model.core_reset()
+        elif domains & PIXEL:
+            self.model.pix_reset()
+        self.poll(bm.REG_CTRL, 0, mask=0x1)
 
     def write(self, address, data, size=2):
         self.words += [(0x3 << 28) | (size << 25) | address, data]
@@ -457,6 +472,22 @@ def case_resets():
         if y == 61:
             case.read(bm.REG_MIN_AREA)
     case.settle()
+
+    # resets in each hclk cycle of a commit, and at several beats of a line
+    case.write(bm.REG_MIN_AREA, 1)
+    sweep = [CORE, BUS, PIXEL, CORE | BUS, CORE | PIXEL | BUS]
+    for cycles in range(16):
+        case.sweep(sweep[cycles % len(sweep)], cycles)
+        case.empty_lines(1)
+    for step in range(6):
+        case.reset(PIXEL if step % 2 == 0 else CORE, (step * 173 + 5) % 1024)
+        case.empty_lines(2)
+    scene = Scene(6, seed=23)
+    scene.rect(11, range(6), 700, 900)
+    scene.dots(2, [750, 800])
+    for y in range(6):
+        case.scene_line(scene, y)
+    case.settle()
     return case.finish()
 
 
@@ -530,7 +561,7 @@ def case_lists():
 def case_gaps():
     """Gaps of 12, 13 and 40 lines, each followed by a blemish at once."""
     case = Case("gaps", watchdog_us=1500)
-    case.pace(BACK_TO_BACK_NS)
+    case.pace(BACK_TO_BACK_NS, eager=True)
 
     def object_at(tag, first, height):
         scene = Scene(height, seed=15 + tag)
@@ -568,7 +599,7 @@ def case_labels():
     scene.dots(0, [8 + 63 * 7 + 30])
 
     case = Case("labels", watchdog_us=700)
-    case.pace(BACK_TO_BACK_NS, ahead=True)
+    case.pace(BACK_TO_BACK_NS, eager=True)
     for y in range(lines):
         case.scene_line(scene, y)
     case.settle()
