@@ -30,15 +30,16 @@ module morph
   // ==========================================================================
   // Alignment
   // ==========================================================================
-  // Every register below the beat register moves only on a step, and step k
-  // after a beat is loaded is counted from that beat. With beat x of line y
-  // in the beat register, the line delays show beat x of lines y-1 to y-6.
-  // The dilation of line y-3 at beat x leaves its combine DILATE_LATENCY
-  // steps later and the closing of line y-6 CLOSING_LATENCY steps later. The
-  // oldest dilation row passes raw line y-6 out of its history after
-  // TAIL_LATENCY steps, and CENTRE_DELAY more steps meet the closing. Rows
-  // mask pixels of the neighbouring lines, so lines stream back to back and
-  // only a drain needs extra steps to push the last closing out.
+  // The datapath below the beat register moves one place per step, so its
+  // latencies count in steps. While beat x of line y is in the beat
+  // register, the line delays show beat x of lines y-1 to y-6. Beat x of the
+  // dilation of line y-3 leaves its combine DILATE_LATENCY steps later, and
+  // beat x of the closing of line y-6 CLOSING_LATENCY steps later. The
+  // centre pixels of line y-6 leave the oldest dilation row after
+  // TAIL_LATENCY steps and wait CENTRE_DELAY more. Row units take pixels of
+  // the neighbouring lines as neutral, so lines follow back to back with no
+  // extra steps, and a drain adds FLAG_LATENCY empty steps to push out the
+  // last closing.
 
   localparam int MAX_RADIUS      = (MAX_ROW_WIDTH - 1) / 2;
   localparam int SPAN            = MAX_RADIUS / 4;

@@ -23,7 +23,8 @@ module row_unit
   // q-s, the whole beats q-s+1 to q+s-1 and a prefix of beats q+s and
   // q+s+1. Beat q is at history age CENTRE when the pieces are formed, and
   // beats of another line count as neutral. Both line ends are handled by
-  // the line markers, so a line needs no extra beats.
+  // the line markers, so a line needs no extra beats. The tree sizes below
+  // hold for MAX_RADIUS from 4 to 67.
 
   localparam int SPAN      = MAX_RADIUS / 4;
   localparam int CENTRE    = SPAN + 1;
