@@ -41,7 +41,9 @@ module hessian_bdet_tb;
   localparam logic [3:0] RESET_BUS   = 4'h4;
 
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
   // --------------------------------------------------------------------------
   // Ports of the block
@@ -472,6 +474,7 @@ module hessian_bdet_tb;
         trigger_reset();
     end
     cam_run_valid = 1'b0;
+    cam_run_data  = $urandom;
   endtask
 
   task automatic send_list_ahead(input int op_pc);
@@ -492,6 +495,7 @@ module hessian_bdet_tb;
     aborted = 1'b0;
     if (bubble_percent > 0 && $urandom_range(0, 99) < bubble_percent) begin
       cam_pix_valid = 1'b0;
+      cam_pix_data  = $urandom;
       @(posedge pix_clk);
       #(EDGE_SKEW);
     end
@@ -666,12 +670,12 @@ module hessian_bdet_tb;
   // AHB-Lite manager
   // --------------------------------------------------------------------------
 
-  // transfer_control: write [31], size [30:28], idle after [27:20], error [18],
-  // address [11:0]
+  // transfer_control: write [31], size [30:28], idle after [27:20], sent with
+  // ahb_hsel low [19], error [18], BUSY [17], SEQ [16], address [11:0]
 
   task automatic drive_address(input logic [31:0] control);
-    ahb_hsel   = 1'b1;
-    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hsel   = !control[19];
+    ahb_htrans = control[17] ? HTRANS_BUSY : control[16] ? HTRANS_SEQ : HTRANS_NONSEQ;
     ahb_hwrite = control[31];
     ahb_hsize  = control[30:28];
     ahb_haddr  = control[11:0];
@@ -687,7 +691,10 @@ module hessian_bdet_tb;
   task automatic complete_transfer(input int index, input int waits);
     logic [31:0] control;
     control = transfer_control[index];
-    if (control[18]) begin
+    if (control[19] || control[17]) begin
+      if (waits != 0 || bus_resp)
+        fail($sformatf("transfer %0d that no subordinate takes got a response", index));
+    end else if (control[18]) begin
       if (waits != 1 || !bus_resp)
         fail($sformatf("transfer %0d to 0x%03x: no two-cycle ERROR response",
                        index, control[11:0]));

@@ -227,18 +227,22 @@ class Case:
         self.words.append((0xA << 28) | ns)
 
     def pipe(self, transfers):
-        """Back-to-back transfers: (write, address, data, idle, size[, mask])."""
+        """Back-to-back transfers: (write, address, data, idle, size[, mask,
+        kind]), kind being "nonseq", "seq", "busy" or "deselected"."""
         self.words.append((0xB << 28) | len(transfers))
         for write, address, data, idle, size, *rest in transfers:
-            error = size != 2
             mask = rest[0] if rest else 0xFFFFFFFF
-            if not write and not error:
-                if data is None:
-                    data = self.model.expected_register(address)
-            if write and not error:
+            kind = rest[1] if len(rest) > 1 else "nonseq"
+            taken = kind in ("nonseq", "seq")
+            error = taken and size != 2
+            if taken and not write and not error and data is None:
+                data = self.model.expected_register(address)
+            if taken and write and not error:
                 self.model.ahb_write(address, data)
             self.words += [(int(write) << 31) | (size << 28) | (idle << 20)
-                           | (int(error) << 18) | address,
+                           | (int(kind == "deselected") << 19)
+                           | (int(error) << 18) | (int(kind == "busy") << 17)
+                           | (int(kind == "seq") << 16) | address,
                            data or 0, mask]
         self.confirm_commit()
 
@@ -674,8 +678,9 @@ def case_widths():
     probe(1, 300)
     case.empty_lines(14)
 
-    # asymmetric element committed while asleep, then widths of 1
-    # committed while awake, which wait for the next sleep
+    # asymmetric element committed while asleep, then widths of 5 and of 1
+    # committed while awake: the second replaces the first, and both wait
+    # for the next sleep
     asymmetric = [9, 1, 1, 3, 1, 1, 5]
     set_widths(case, asymmetric)
     case.commit()
@@ -685,10 +690,13 @@ def case_widths():
     for y in range(14):
         case.scene_line(scene, y)
         if y == 3:
+            set_widths(case, [5] * 7)
+            case.commit()
+        if y == 8:
             set_widths(case, [1] * 7)
             case.commit()
-        if y == 6:
-            case.read(bm.REG_STATUS, 0x2, mask=0x2)
+        if y == 11:
+            case.read(bm.REG_STATUS, 0x2, mask=0x3)
     case.empty_lines(14)
     case.poll(bm.REG_STATUS, 0, mask=0x3)
     probe(4, 3300)
@@ -705,6 +713,7 @@ def case_widths():
     assert probe_outcome([62] * 7) != probe_outcome([61] * 7)
     assert probe_outcome(asymmetric) != probe_outcome(asymmetric, False)
     assert probe_outcome([1] * 7) != probe_outcome(asymmetric)
+    assert probe_outcome([1] * 7) != probe_outcome([5] * 7)
     assert probe_outcome([63] * 7) != probe_outcome([3] * 7)
     outcome = {r.tag: (r.count, r.area) for r in case.model.records}
     assert outcome[2] == probe_outcome(asymmetric)
@@ -825,6 +834,14 @@ def case_ahb():
         (False, bm.REG_WIDTH_HI, None, 1, 1),
         (True, bm.REG_WIDTH_HI, 0x00010203, 0, 2),
         (False, bm.REG_WIDTH_HI, None, 0, 2),
+        (True, bm.REG_MIN_AREA, 0x555, 0, 2, 0, "deselected"),
+        (False, bm.REG_MIN_AREA, None, 0, 2),
+        (True, bm.REG_WIDTH_LO, 0x01020304, 0, 2),
+        (True, bm.REG_WIDTH_HI, 0x00050607, 0, 2, 0, "seq"),
+        (True, bm.REG_THRESHOLD, 0x66, 1, 2, 0, "busy"),
+        (False, bm.REG_WIDTH_LO, None, 0, 2),
+        (False, bm.REG_WIDTH_HI, None, 0, 2, 0xFFFFFFFF, "seq"),
+        (False, bm.REG_THRESHOLD, None, 0, 2, 0xFFFFFFFF, "seq"),
         (True, bm.REG_CTRL, 1, 0, 2),
         (False, bm.REG_CTRL, 1, 0, 2),
         (False, bm.REG_STATUS, 1, 1, 2, 0x1),
@@ -871,11 +888,11 @@ def case_ahb():
         if y == 9:
             case.reset(BUS, 600, write=(bm.REG_WIDTH_HI, 0x00070707))
         case.scene_line(scene, y)
-        if y == 3:
+        if y == 2:
             set_widths(case, [63] * 7)
             case.commit()
-        if y == 6:
-            case.read(bm.REG_STATUS, 0x2, mask=0x2)
+        if y == 8:
+            case.read(bm.REG_STATUS, 0x2, mask=0x3)
         if y == 10:
             case.read(bm.REG_WIDTH_HI)
             case.read(bm.REG_WIDTH_LO)
