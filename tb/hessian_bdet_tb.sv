@@ -627,7 +627,12 @@ module hessian_bdet_tb;
       pix_rst_n = 1'b0;
     end
     if ((domains & RESET_CORE) != 0) core_rst_n = 1'b0;
-    if ((domains & RESET_BUS) != 0) ahb_hresetn = 1'b0;
+    if ((domains & RESET_BUS) != 0) begin
+      ahb_hresetn = 1'b0;
+      // a write offered during the reset must not be taken
+      drive_address({1'b1, 3'd2, 8'd0, 4'd0, 4'd0, 12'h010});
+      ahb_hwdata = 32'h3F3F_3F3F;
+    end
     #(RESET_NS);
 
     if ((domains & RESET_CORE) != 0) core_rst_n = 1'b1;
