@@ -87,10 +87,10 @@ module morph_sleep (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       empty_lines  <= '0;
-      lists_asleep <= 1'b1;
+      lists_asleep <= 1'b0;
     end else if (flush_start) begin
       empty_lines  <= '0;
-      lists_asleep <= 1'b1;
+      lists_asleep <= 1'b0;
     end else if (list_done) begin
       if (!list_empty) begin
         empty_lines  <= '0;
@@ -119,8 +119,8 @@ module morph_sleep (
     restart_next = 1'b0;
     drain_next   = 1'b0;
     if (flush_start) begin
-      state_next   = ASLEEP;
-      restart_next = state != ASLEEP;
+      state_next   = WAKING;
+      restart_next = morph_awake;
     end else begin
       case (state)
         ASLEEP: begin
@@ -149,22 +149,24 @@ module morph_sleep (
     end
   end
 
-  // The gate enable follows morph_awake a cycle later and the gate itself
-  // adds one more, so restart waits three cycles after the wake. Awake also
-  // stays high through the restart that a flush sends.
+  // A reset or a flush starts morphology as a wake does, and the next line
+  // is taken whether or not its list is empty. The gate enable follows
+  // morph_awake a cycle later and the gate itself adds one more, so restart
+  // waits three cycles after the wake. A flush also restarts a running
+  // morphology at once, in the cycle in which the labeler drops its state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= ASLEEP;
+      state       <= WAKING;
       wake_count  <= '0;
       restart     <= 1'b0;
       drain       <= 1'b0;
-      morph_awake <= 1'b0;
+      morph_awake <= 1'b1;
     end else begin
       state       <= state_next;
-      wake_count  <= (state == WAKING) ? wake_count + 2'd1 : 2'd0;
+      wake_count  <= (state == WAKING && !flush_start) ? wake_count + 2'd1 : 2'd0;
       restart     <= restart_next;
       drain       <= drain_next;
-      morph_awake <= (state_next != ASLEEP) | restart_next;
+      morph_awake <= state_next != ASLEEP;
     end
   end
 
@@ -178,7 +180,7 @@ module morph_sleep (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       widths_allowed <= 1'b1;
-    end else if (flush_start || (state_next == ASLEEP)) begin
+    end else if (state_next == ASLEEP || state_next == WAKING) begin
       widths_allowed <= 1'b1;
     end else if (first_loaded) begin
       widths_allowed <= 1'b0;
