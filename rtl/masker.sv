@@ -180,8 +180,9 @@ module masker
   // Run buffer for masking
   // ==========================================================================
 
-  // Entry: {last of list, last, first}. A marker has first = 0xFFF and its
-  // flags in last (bit 0 drop, bit 1 sleep), which keeps every pixel out.
+  // Each entry holds {last of list, last, first}. A marker entry has first
+  // at 0xFFF and its flags in last (bit 0 drop, bit 1 sleep), so that it
+  // keeps every pixel out.
   // Entries pass a stage register on the way in, so that the write enables
   // of the array start at flops.
   logic [24:0]          buffer [BUFFER_DEPTH];
