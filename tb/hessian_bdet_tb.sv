@@ -248,9 +248,9 @@ module hessian_bdet_tb;
     received_count  = 0;
     expected_count  = 0;
 
-    pix_rst_n     = 1'b0;
-    core_rst_n    = 1'b0;
-    ahb_hresetn   = 1'b0;
+    pix_rst_n     = 1'b1;
+    core_rst_n    = 1'b1;
+    ahb_hresetn   = 1'b1;
     cam_pix_data  = '0;
     cam_pix_valid = 1'b0;
     cam_run_data  = '0;
@@ -296,10 +296,16 @@ module hessian_bdet_tb;
       if (expected[i][127:98] == '0) expected_count = i + 1;
     if (script[0][31:28] != OP_WATCHDOG) fail("script has no watchdog word");
 
-    // first reset of all three domains, released at random phases
-    #(20.0);
+    // first reset of all three domains, asserted with an edge so that
+    // flops starting from random states see it, and released at random
+    // phases; ports are judged once every clock has had edges in reset
+    #(1.0);
+    pix_rst_n   = 1'b0;
+    core_rst_n  = 1'b0;
+    ahb_hresetn = 1'b0;
+    #(60.0);
     checks_on = 1'b1;
-    #(150.0 + $urandom_range(0, 50000) / 1000.0);
+    #(100.0 + $urandom_range(0, 50000) / 1000.0);
     core_rst_n = 1'b1;
     #($urandom_range(0, 20000) / 1000.0);
     pix_rst_n = 1'b1;
