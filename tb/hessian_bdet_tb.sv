@@ -34,6 +34,7 @@ module hessian_bdet_tb;
   localparam logic [3:0] OP_PIPE     = 4'hB;
   localparam logic [3:0] OP_SWEEP    = 4'hC;
   localparam logic [3:0] OP_MEASURE  = 4'hD;
+  localparam logic [3:0] OP_MARK     = 4'hE;
   localparam logic [3:0] OP_END      = 4'hF;
 
   localparam logic [3:0] RESET_CORE  = 4'h1;
@@ -597,11 +598,12 @@ module hessian_bdet_tb;
     pc = next_pc;
   endtask
 
-  // a pixel-side reset ends the line, and the camera restarts at a list
+  // A pixel-side reset ends the line, and the camera restarts at a list,
+  // offered from the first pix_clk cycle after the release.
   task automatic finish_abort();
     cam_pix_valid = 1'b0;
     cam_run_valid = 1'b0;
-    wait (!reset_busy);
+    wait (pix_rst_n === 1'b1);
     camera_abort = 1'b0;
     next_line_start = $realtime;
   endtask
@@ -915,6 +917,16 @@ module hessian_bdet_tb;
         OP_SWEEP: begin
           sweep_reset(word[27:24], int'(word[7:0]), script[pc + 1], script[pc + 2]);
           pc += 3;
+        end
+
+        OP_MARK: begin
+          case (word[1:0])
+            2'd0: $display("FIGURE load_from_ns %0d", int'($realtime));
+            2'd1: $display("FIGURE load_to_ns %0d", int'($realtime));
+            2'd2: $display("FIGURE idle_from_ns %0d", int'($realtime));
+            default: $display("FIGURE idle_to_ns %0d", int'($realtime));
+          endcase
+          pc++;
         end
 
         OP_MEASURE: begin

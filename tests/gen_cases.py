@@ -251,6 +251,11 @@ class Case:
                            data or 0, mask]
         self.confirm_commit()
 
+    def mark(self, which):
+        """Print the time as a figure: load_from, load_to, idle_from, idle_to."""
+        names = ["load_from", "load_to", "idle_from", "idle_to"]
+        self.words.append((0xE << 28) | names.index(which))
+
     def measure(self, first, last):
         self.words += [(0xD << 28) | first, last]
 
@@ -389,7 +394,10 @@ def case_workload():
     case = Case("workload")
     case.pace(CAMERA_LINE_NS, ahead=True)
     for y in range(object_lines):
+        if y == 8:
+            case.mark("load_from")
         case.scene_line(scene, y)
+    case.mark("load_to")
     case.empty_lines(9)
     case.drain()
     case.poll(bm.REG_RECORDS, case.model.expected_register(bm.REG_RECORDS))
@@ -435,12 +443,14 @@ def case_idle():
     """Empty belt with the camera still streaming."""
     case = Case("idle")
     case.pace(CAMERA_LINE_NS)
-    case.empty_lines(20)
+    case.empty_lines(16)
     case.poll(bm.REG_STATUS, 0, mask=0x1F)
+    case.mark("idle_from")
     case.read(bm.REG_RECORDS)
     case.read(bm.REG_LINES)
     case.read(bm.REG_ERRORS)
-    case.empty_lines(2)
+    case.empty_lines(8)
+    case.mark("idle_to")
     case.quiet(5000)
     return case.finish()
 
