@@ -164,9 +164,11 @@ module regs
 
   // The hold register has no reset. It keeps the last committed values
   // through an hclk reset, so the core never samples it while it changes,
-  // and takes the reset values in the first cycle after the reset ends.
+  // and takes the reset values one cycle after the reset ends. hold_init
+  // is a single flop, so the load cannot glitch when the reset asserts.
   config_t hold;
   logic    hclk_alive;
+  logic    hold_init;
   logic    commit_queued;
   logic    fetch_seen;
   logic    load_start;
@@ -178,8 +180,10 @@ module regs
   always_ff @(posedge hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       hclk_alive <= 1'b0;
+      hold_init  <= 1'b0;
     end else begin
       hclk_alive <= 1'b1;
+      hold_init  <= ~hclk_alive;
     end
   end
 
@@ -187,7 +191,7 @@ module regs
   assign load_start   = commit_queued | commit_write | fetch_seen;
 
   always_ff @(posedge hclk) begin
-    if (!hclk_alive) begin
+    if (hold_init) begin
       hold <= CONFIG_RESET;
     end else if (commit_start) begin
       hold <= regs_q;
