@@ -457,9 +457,15 @@ class Model:
             self.registers[address] = data & WRITE_MASKS[address]
 
     def commit(self):
-        """COMMIT written: the core takes it at once when it holds no line."""
-        if self.commit_in_flight or any(c[0] == "idle_commit"
-                                        for c in self.checks):
+        """COMMIT written: the core takes it at once when it holds no line.
+
+        A commit written while one waits for a closing line is queued, and
+        copies the registers when the first one is taken.
+        """
+        if self.commit_in_flight:
+            self.commit_queued = True
+            return
+        if any(c[0] == "idle_commit" for c in self.checks):
             raise AmbiguousCase("commit while another one is pending")
         self.config_before_commit = self.core_config()
         self.held = dict(self.registers)
@@ -538,6 +544,7 @@ class Model:
         self.min_area = self.held[REG_MIN_AREA]
         self.waiting_widths = None
         self.commit_in_flight = False
+        self.commit_queued = False
         self.accum = Accumulators()
         self.records_since_reset = 0
         self.lines_labelled = 0
@@ -599,6 +606,9 @@ class Model:
         self.next_line = index + 1
         if self.commit_in_flight:
             self.take_commit()
+            if self.commit_queued:
+                self.commit_queued = False
+                self.commit()
 
         runs, cut, invalid = parse_list(words)
         self.invalid_runs += invalid

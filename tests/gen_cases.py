@@ -899,6 +899,22 @@ def case_ahb():
     case.empty_lines(8)
     case.drain()
 
+    # a commit written while one waits is queued and takes the registers
+    # as they stand when the first is taken
+    case.write(bm.REG_THRESHOLD, 100)
+    case.commit()
+    case.read(bm.REG_CTRL, 1)
+    case.write(bm.REG_THRESHOLD, 16)
+    case.commit()
+    case.empty_lines(4)
+    case.poll(bm.REG_CTRL, 0, mask=0x1)
+    contrast_object(5, 2600)
+    case.empty_lines(8)
+    case.drain()
+    case.write(bm.REG_THRESHOLD, 32)
+    case.commit()
+    case.empty_lines(2)
+
     # bus reset while widths wait in the core: they still load at the sleep
     scene = Scene(14, seed=50)
     width_probe(scene, 3, list(range(14)), 2000)
