@@ -607,25 +607,39 @@ def case_gaps():
 
 
 def case_labels():
-    """64 objects at once, and more new blemishes than labels."""
-    lines = 9
+    """64 objects at once, more new segments than labels, and label returns."""
+    lines = 14
     scene = Scene(lines, seed=16)
     rng = scene.rng
-    order = list(rng.permutation(bm.TAGS))
+    order = [int(t) for t in rng.permutation(bm.TAGS)]
+    firsts = [8 + index * 63 for index in range(bm.TAGS)]
     for index in range(bm.TAGS):
-        first = 8 + index * 63
-        scene.rect(int(order[index]), range(lines), first, first + 56)
-        # five isolated dots per object on line 3: 320 new segments
+        scene.rect(order[index], range(lines), firsts[index], firsts[index] + 56)
+
+    # line 3: five dots per object, 320 new segments for 255 labels
+    for first in firsts:
         scene.dots(3, [first + 10 + 8 * k for k in range(5)])
-    # before the exhaustion line: a few blemishes that close early
-    scene.dots(0, [8 + 63 * 7 + 30])
+    # they close at the end of line 4, so their labels serve line 6, not 5
+    for first in firsts[:10]:
+        scene.dots(5, [first + 30])
+        scene.dots(6, [first + 34])
+    # line 9: 250 dots; line 10 joins each object's five with a bar, so 200
+    # labels stop being roots and serve line 12, not line 11
+    for first in firsts[:50]:
+        scene.dots(9, [first + 10 + 8 * k for k in range(5)])
+        scene.dark(10, first + 10, first + 42)
+    for first in firsts:
+        scene.dots(11, [first + 50])
+        scene.dots(12, [first + 54])
 
     case = Case("labels")
     case.pace(BACK_TO_BACK_NS, eager=True)
     for y in range(lines):
         case.scene_line(scene, y)
     case.settle()
-    assert case.model.label_overflows == 320 - 255
+    lost = {y: a["lost"] for y, a in case.model.activity.items() if a["lost"]}
+    assert lost == {3: 65, 5: 10, 11: 59}, lost
+    assert case.model.activity[10]["merges"] == 200
     return case.finish()
 
 
