@@ -676,6 +676,36 @@ def width_probe(scene, tag, lines, first):
         scene.dark(y0 + 3 + k, first + 330 - half, first + 330 + half, 20)
 
 
+def case_areas():
+    """MIN_AREA above 1, and a component whose area saturates."""
+    lines = 134
+    scene = Scene(lines, seed=24)
+    wide = (0, 4031)
+    for y in range(lines):
+        scene.run(y, wide[0], wide[1], 6, texture=False)
+        scene.run(y, 4040, 4095, 7, texture=False)
+        # dark lines joined by bridges: one component of 66 x 4032 pixels
+        if y % 2 == 0:
+            scene.dark(y, wide[0] + 4, wide[1] - 4)
+        else:
+            scene.dots(y, [100 + 64 * k for k in range(60)])
+    # marks of one to four pixels in the small object
+    for y, size in ((10, 1), (20, 2), (30, 3), (40, 4), (50, 3), (60, 1)):
+        scene.dark(y, 4060, 4060 + size - 1)
+
+    case = Case("areas")
+    case.pace(BACK_TO_BACK_NS)
+    case.write(bm.REG_MIN_AREA, 3)
+    case.commit()
+    for y in range(lines):
+        case.scene_line(scene, y)
+    case.settle()
+    records = {r.tag: r for r in case.model.records}
+    assert records[6].sat and records[6].area == bm.COMP_AREA_MAX
+    assert (records[7].count, records[7].area) == (3, 10)
+    return case.finish()
+
+
 def probe_outcome(widths, mirrored=True):
     """Count and area of one width probe under the given element."""
     model = bm.Model(mirrored=mirrored)
@@ -956,7 +986,7 @@ def case_ahb():
 
 CASE_BUILDERS = [case_workload, case_capacity, case_idle, case_resets,
                  case_lists, case_gaps, case_labels, case_widths,
-                 case_merges, case_records, case_ahb]
+                 case_merges, case_records, case_ahb, case_areas]
 
 
 def main():
