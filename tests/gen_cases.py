@@ -477,7 +477,7 @@ def case_resets():
     scene.dots(62, [3200])
 
     case = Case("resets")
-    case.pace(BACK_TO_BACK_NS)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS)
     for y in range(64):
         if y == 13:
             case.reset(CORE, 0xFFF)
@@ -493,17 +493,17 @@ def case_resets():
             case.read(bm.REG_WIDTH_LO)
         if y == 61:
             case.read(bm.REG_MIN_AREA)
-    case.settle()
+    case.empty_lines(12)
+    case.drain()
 
     # resets in each hclk cycle of a commit, and at several beats of a line
     case.write(bm.REG_MIN_AREA, 1)
     sweep = [CORE, BUS, PIXEL, CORE | BUS, CORE | PIXEL | BUS]
     for cycles in range(16):
         case.sweep(sweep[cycles % len(sweep)], cycles)
-        case.empty_lines(1)
     for step in range(6):
         case.reset(PIXEL if step % 2 == 0 else CORE, (step * 173 + 5) % 1024)
-        case.empty_lines(2)
+        case.empty_lines(1)
     scene = Scene(6, seed=23)
     scene.rect(11, range(6), 700, 900)
     scene.dots(2, [750, 800])
@@ -583,7 +583,7 @@ def case_lists():
 def case_gaps():
     """Gaps of 12, 13 and 40 lines, each followed by a blemish at once."""
     case = Case("gaps")
-    case.pace(BACK_TO_BACK_NS, eager=True)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, eager=True)
 
     def object_at(tag, first, height):
         scene = Scene(height, seed=15 + tag)
@@ -678,23 +678,24 @@ def width_probe(scene, tag, lines, first):
 
 def case_areas():
     """MIN_AREA above 1, and a component whose area saturates."""
-    lines = 134
+    lines = 80
     scene = Scene(lines, seed=24)
     wide = (0, 4031)
     for y in range(lines):
         scene.run(y, wide[0], wide[1], 6, texture=False)
         scene.run(y, 4040, 4095, 7, texture=False)
-        # dark lines joined by bridges: one component of 66 x 4032 pixels
-        if y % 2 == 0:
+        # bands of six dark lines joined by bridges through every seventh,
+        # which the closing fills: one component of over 2^18 pixels
+        if y % 7:
             scene.dark(y, wide[0] + 4, wide[1] - 4)
-        else:
+        elif y:
             scene.dots(y, [100 + 64 * k for k in range(60)])
     # marks of one to four pixels in the small object
     for y, size in ((10, 1), (20, 2), (30, 3), (40, 4), (50, 3), (60, 1)):
         scene.dark(y, 4060, 4060 + size - 1)
 
     case = Case("areas")
-    case.pace(BACK_TO_BACK_NS)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS)
     case.write(bm.REG_MIN_AREA, 3)
     case.commit()
     for y in range(lines):
@@ -725,7 +726,7 @@ def probe_outcome(widths, mirrored=True):
 def case_widths():
     """Widths 1, 62 and 63, an asymmetric element, and when widths load."""
     case = Case("widths")
-    case.pace(BACK_TO_BACK_NS)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS)
 
     def probe(tag, first, height=14):
         scene = Scene(height, seed=20 + tag)
@@ -835,7 +836,7 @@ def case_merges():
 def case_records():
     """rec_ready toggling, held low, and tag reuse while a record waits."""
     case = Case("records")
-    case.pace(BACK_TO_BACK_NS, ahead=True)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
 
     # twenty objects finishing on one line, taken with toggling ready
     scene = Scene(6, seed=18)
@@ -877,7 +878,7 @@ def case_records():
 def case_ahb():
     """Bus transfers, errors, and commits around resets."""
     case = Case("ahb")
-    case.pace(BACK_TO_BACK_NS)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS)
 
     # zero-wait transfers with idle cycles between some
     case.pipe([
