@@ -69,25 +69,87 @@ module run_queue
     end
   end
 
-  // The flop half is clocked in the label region, so a word is taken only in
-  // a cycle whose label clock edge is enabled. A waiting word clears empty,
-  // which turns that clock on.
+  // --------------------------------------------------------------------------
+  // Flop half
+  // --------------------------------------------------------------------------
+
+  // Words are written in pairs through one clock gate a pair, so no flop
+  // needs a hold multiplexer. An even word waits in even_word until its odd
+  // partner arrives. The enables decode registers alone (wr_valid, both
+  // pointers, flush_pending and rd_clk_en), so they settle early in the
+  // cycle, and each gate's latch holds its enable while the label clock is
+  // high. wr_data and even_word are register outputs, stable all cycle.
+  localparam int PAIRS = HALF_WORDS / 2;
+
+  logic             upper_write;
+  logic             even_write;
+  logic             odd_write;
+  logic [7:0]       pair_row;
+  logic [15:0]      pair_column;
+  logic [PAIRS-1:0] pair_write;
+  logic [PAIRS-1:0] pair_clk;
+  logic             even_clk;
+  logic [31:0]      even_word;
+
   logic [HALF_WORDS-1:0][31:0] upper;
 
-  always_ff @(posedge rd_clk) begin
-    if (write_fire && write_ptr[RUN_QUEUE_BITS-1]) begin
-      upper[write_ptr[RUN_QUEUE_BITS-2:0]] <= wr_data;
+  assign upper_write = write_fire & write_ptr[RUN_QUEUE_BITS-1];
+  assign even_write  = upper_write & ~write_ptr[0];
+  assign odd_write   = upper_write & write_ptr[0];
+
+  // Pair address decode
+  always_comb begin
+    pair_row    = '0;
+    pair_column = '0;
+    pair_row[write_ptr[7:5]]    = odd_write;
+    pair_column[write_ptr[4:1]] = 1'b1;
+  end
+
+  // Even word staging
+  clock_gate u_even_gate (
+    .clk       (rd_clk),
+    .enable    (even_write),
+    .scan_en   (scan_en),
+    .gated_clk (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_word <= wr_data;
+  end
+
+  // Pair gates and words
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : u_pair
+    logic [31:0] even_stored;
+    logic [31:0] odd_stored;
+
+    assign pair_write[pair] = pair_row[pair / 16] & pair_column[pair % 16];
+
+    clock_gate u_gate (
+      .clk       (rd_clk),
+      .enable    (pair_write[pair]),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk[pair])
+    );
+
+    always_ff @(posedge pair_clk[pair]) begin
+      even_stored <= even_word;
+      odd_stored  <= wr_data;
     end
+
+    assign upper[2 * pair]     = even_stored;
+    assign upper[2 * pair + 1] = odd_stored;
   end
 
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
 
-  logic        read_pending;
-  logic        read_upper;
-  logic [31:0] upper_data;
-  logic [31:0] macro_data;
+  logic                      read_pending;
+  logic                      read_upper;
+  logic [RUN_QUEUE_BITS-2:0] read_address;
+  logic                      read_staged;
+  logic [31:0]               upper_data;
+  logic [31:0]               macro_data;
 
   always_ff @(posedge rd_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,11 +169,16 @@ module run_queue
     end
   end
 
+  // The flop half registers only the word address, as the macro does, and
+  // selects the word after the edge, straight into the labeler's run register.
   always_ff @(posedge rd_clk) begin
-    if (read_fire && read_ptr[RUN_QUEUE_BITS-1]) begin
-      upper_data <= upper[read_ptr[RUN_QUEUE_BITS-2:0]];
-    end
+    read_address <= read_ptr[RUN_QUEUE_BITS-2:0];
   end
+
+  // An even word whose odd partner is not yet written is read from even_word
+  assign read_staged = ~read_address[0]
+                     & (write_ptr[RUN_QUEUE_BITS-1:0] == {1'b1, read_address[7:1], 1'b1});
+  assign upper_data  = read_staged ? even_word : upper[read_address];
 
   // A word read just before a flush is held back
   assign rd_valid = read_pending & ~flush_pending;
