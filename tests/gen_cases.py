@@ -563,10 +563,15 @@ def case_lists():
     for tag in early:
         scene.dots(14, [places[tag][0] + 40])
 
-    # invalid runs inside one list, well before its 64th run
+    # invalid runs inside one list, well before its 64th run: first above
+    # last, far behind the previous run, and on its last pixel
     words = scene.list_words(12)
+    previous_last = (words[9] >> 12) & 0xFFF
     scene.words[12] = (words[:10] + [bm.run_word(100, 90, 1),
-                                     bm.run_word(5, 6, 2)] + words[10:])
+                                     bm.run_word(5, 6, 2),
+                                     bm.run_word(previous_last,
+                                                 previous_last + 2, 3)]
+                       + words[10:])
 
     case = Case("lists")
     case.pace(BACK_TO_BACK_NS, ahead=True, bubbles=5)
