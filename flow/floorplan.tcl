@@ -22,8 +22,14 @@ set dbu   [$block getDefUnits]
 # Outline
 # ----------------------------------------------------------------------------
 
+# The planned outline; a trial outline may be given by DIE_WIDTH and
+# DIE_HEIGHT until the outline is fixed from the placed cell area.
 set die_width   2680.0
 set die_height  2060.0
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+    set die_width  $::env(DIE_WIDTH)
+    set die_height $::env(DIE_HEIGHT)
+}
 set site_width  0.48
 set row_height  3.78
 
@@ -48,16 +54,19 @@ make_tracks TopMetal2
 # Macro rows
 # ----------------------------------------------------------------------------
 
-# Rows from south to north: the height of the channel below the row, then
-# the wrappers of its macros from west to east. Every macro is R0, so its
-# pin edge faces the channel that holds its logic.
+# Rows from south to north: the height of the channel below the row at the
+# planned outline, then the wrappers of its macros from west to east. Every
+# macro is R0, so its pin edge faces the channel that holds its logic. The
+# channels share out the height that the macros leave, in these proportions,
+# and the north strip keeps the rest.
 set macro_rows {
     A 240.0 {line_d1    line_d2     line_d3}
     B 180.0 {line_d4    line_d5     line_d6}
     C 230.0 {line_e1    line_e2     line_e3}
     D 180.0 {line_e4    line_e5     line_e6}
-    E 200.0 {label_line equiv_table run_queue_ram}
+    E 215.0 {label_line equiv_table run_queue_ram}
 }
+set north_share 45.0
 
 # Two gaps a row for north-south wires and clock trunks, aligned from row to
 # row. The columns follow the widest macro, so narrower ones widen the gaps.
@@ -66,6 +75,13 @@ set macro_halo  8.0
 
 set column_width [expr {[[[ord::get_db] findMaster $line_macro] getWidth] / double($dbu)}]
 set side_width   [expr {($core_right - $core_left - 3 * $column_width - 2 * $gap_width) / 2}]
+
+set macro_height [expr {[[[ord::get_db] findMaster $line_macro] getHeight] / double($dbu)}]
+set shares       $north_share
+foreach {row channel wrappers} $macro_rows {
+    set shares [expr {$shares + $channel}]
+}
+set channel_scale [expr {($core_top - $core_bottom - 5 * $macro_height) / $shares}]
 
 proc find_macro {wrapper} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -79,7 +95,7 @@ proc find_macro {wrapper} {
 
 set row_bottom $core_bottom
 foreach {row channel wrappers} $macro_rows {
-    set row_bottom [expr {$row_bottom + $channel}]
+    set row_bottom [expr {$row_bottom + $channel * $channel_scale}]
     set row_bottom [expr {$core_bottom + ceil(($row_bottom - $core_bottom) / $row_height) * $row_height}]
     set row_top    $row_bottom
     set column     0
@@ -97,6 +113,7 @@ foreach {row channel wrappers} $macro_rows {
         set row_top [expr {max($row_top, $row_bottom + $height)}]
         incr column
     }
+    dict set row_span $row [list $row_bottom $row_top]
 
     # Keep the gaps free for wires: the placer leaves them to the legalizer
     for {set gap 0} {$gap < 2} {incr gap} {
@@ -126,12 +143,18 @@ foreach {clock offset} {pix_clk -60.0 core_clk 0.0 hclk 60.0} {
     place_pin -pin_name $clock -layer Metal2 -location [list [expr {$die_middle + $offset}] 0.0]
 }
 
+# Camera ports beside channel A and row A, where the input stage sits;
+# records beside channel E; AHB over the middle of the north edge
+set camera_top   [lindex [dict get $row_span A] 1]
+set record_low   [expr {([lindex [dict get $row_span D] 0] + [lindex [dict get $row_span D] 1]) / 2}]
+set record_high  [lindex [dict get $row_span E] 1]
+
 set_io_pin_constraint -pin_names [concat [port_names cam_*] pix_rst_n] \
-    -region left:20-440
+    -region left:[expr {$core_bottom + 10}]-$camera_top
 set_io_pin_constraint -pin_names [port_names rec_*] \
-    -region right:1400-1820
+    -region right:$record_low-$record_high
 set_io_pin_constraint -pin_names [port_names ahb_*] \
-    -region top:700-1980
+    -region top:[expr {$die_width / 4}]-[expr {3 * $die_width / 4}]
 set_io_pin_constraint -pin_names core_rst_n \
     -region bottom:[expr {$die_middle - 120}]-[expr {$die_middle + 120}]
 set_io_pin_constraint -pin_names [concat scan_mode scan_en [port_names scan_in*]] \

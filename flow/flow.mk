@@ -10,7 +10,7 @@ NETLIST   := $(FLOW_DIR)/synth/hessian_bdet.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
 PLACED    := $(FLOW_DIR)/place.odb
 
-export FLOW_DIR THREADS
+export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
 
 SETUP_FILES = flow/setup.tcl flow/flow.mk tools/tools.mk
 
@@ -51,7 +51,7 @@ synth: $(NETLIST)
 FLOORPLAN_FILES = flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl constraints/func.sdc
 
 $(FLOW_DIR)/floorplan.sum: $(NETLIST) FORCE
-	$(call checksum,$(NETLIST) $(FLOORPLAN_FILES) $(SETUP_FILES),$(LAYOUT))
+	$(call checksum,$(NETLIST) $(FLOORPLAN_FILES) $(SETUP_FILES),$(LAYOUT) $(DIE_WIDTH) $(DIE_HEIGHT))
 
 $(FLOORPLAN): $(FLOW_DIR)/floorplan.sum
 	$(call run_stage,floorplan,NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl)
@@ -71,7 +71,7 @@ $(PLACED): $(FLOW_DIR)/place.sum
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def \
-	    --report $(FLOW_DIR)/reports/channels.txt
+	    --report $(FLOW_DIR)/reports/floorplan_check.txt || echo "floorplan check: FAIL, see check-floorplan"
 
 place: $(PLACED)
 

@@ -10,4 +10,5 @@ foreach lef $lef_files {
 }
 read_def $flow_dir/place.def
 
-save_image -width 1600 $flow_dir/reports/place.png
+# The TopMetal1 straps would hide the cells
+save_image -width 1600 -display_option {Layers/TopMetal1 false} $flow_dir/reports/place.png

@@ -49,22 +49,34 @@ write_def $flow_dir/place.def
 # Reports
 # ----------------------------------------------------------------------------
 
-set report $flow_dir/reports/place_timing.txt
-set out    [open $report w]
+set out [open $flow_dir/reports/place_timing.txt w]
 
+# Worst setup slack and failing endpoints by capturing clock
+puts $out [format "%-10s %10s %10s %10s" clock "wns ns" "tns ns" failing]
 foreach clock {core_clk pix_clk hclk} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]]
-    foreach path $paths {
-        puts $out [format "%-10s setup %8.3f ns" $clock [get_property $path slack]]
+    set worst 0.0
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -slack_max 0.0 \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr failing
     }
+    puts $out [format "%-10s %10.3f %10.3f %10d" $clock $worst $total $failing]
 }
 
-# The thirteen 512x64 read paths end in flops beside the pin edge
-foreach macro [get_cells -filter "ref_name == $line_macro"] {
-    set outputs [get_pins -of_objects $macro -filter "direction == output"]
-    set paths   [find_timing_paths -path_delay max -through $outputs]
-    foreach path $paths {
-        puts $out [format "%-48s read %8.3f ns" [get_full_name $macro] [get_property $path slack]]
+# Read paths of every macro; the 512x64 reads have the least margin
+puts $out ""
+puts $out [format "%-48s %10s  %s" macro "slack ns" endpoint]
+foreach master [list $line_macro $table_macro] {
+    foreach macro [get_cells -filter "ref_name == $master"] {
+        set outputs [get_pins -of_objects $macro -filter "direction == output"]
+        foreach path [find_timing_paths -path_delay max -through $outputs] {
+            puts $out [format "%-48s %10.3f  %s" [get_full_name $macro] [get_property $path slack] \
+                           [get_full_name [get_property $path endpoint]]]
+        }
     }
 }
 close $out
@@ -73,4 +85,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-report_checks -path_delay max -group_path_count 5 > $flow_dir/reports/place_paths.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 > $flow_dir/reports/place_paths.txt

@@ -30,15 +30,19 @@ read_liberty -corner fast $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.li
 # Layout views
 # ----------------------------------------------------------------------------
 
+# The views that sign-off reads the layout with: the kit flow's technology,
+# cell and 512x64 views, and the kit's own 256x32 view, which the flow lacks
+set kit_flow  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform  $kit_flow/platforms/ihp-sg13g2
+
 set lef_files [list \
-    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    $kit/sg13g2_sram/lef/${line_macro}.lef \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/${line_macro}.lef \
     $kit/sg13g2_sram/lef/${table_macro}.lef]
 
-# Wire estimates from the kit's flow, whose extraction rules sign-off uses too
-set kit_flow [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set rc_script $kit_flow/platforms/ihp-sg13g2/setRC.tcl
+# Wire estimates from the kit flow, whose extraction rules sign-off uses too
+set rc_script $platform/setRC.tcl
 
 # Signals route on Metal2 to Metal5 and reach the cells' pins on Metal1
 set signal_layers Metal2-Metal5
