@@ -140,7 +140,7 @@ set die_middle [expr {$die_width / 2}]
 # Clocks in the middle of the south edge, pix_clk towards the input stage
 # and hclk towards the register block
 foreach {clock offset} {pix_clk -60.0 core_clk 0.0 hclk 60.0} {
-    place_pin -pin_name $clock -layer Metal2 -location [list [expr {$die_middle + $offset}] 0.0]
+    place_pin -pin_name $clock -layer Metal2 -location [list [expr {$die_middle + $offset}] 0.0] -force_to_die_boundary
 }
 
 # Camera ports beside channel A and row A, where the input stage sits;

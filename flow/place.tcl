@@ -14,12 +14,70 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 file mkdir $flow_dir/reports
 
 # ----------------------------------------------------------------------------
+# Read capture flops
+# ----------------------------------------------------------------------------
+
+# A 512x64 read leaves a few hundred ps for wire, so each flop that takes a
+# DOUT bit alone stands right under its pin, in the two rows below the
+# keep-out, even bits in the upper row. They are held there through global
+# placement, before it can buffer the long wires to where their loads pull.
+set block       [ord::get_db_block]
+set dbu         [$block getDefUnits]
+set site_width  [expr {round(0.48 * $dbu)}]
+set row_height  [expr {round(3.78 * $dbu)}]
+set keep_out    [expr {round(8.0 * $dbu)}]
+set core_bottom [[$block getCoreArea] yMin]
+set capture_flops {}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $line_macro} continue
+
+    set limit     [expr {[[$inst getBBox] yMin] - $keep_out}]
+    set upper_row [expr {($limit - $core_bottom) / $row_height - 1}]
+    set pins      {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        foreach load [$net getITerms] {
+            set flop [$load getInst]
+            if {$flop ne $inst && [string match *dfrbp* [[$flop getMaster] getName]]} {
+                lappend pins [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $flop]
+            }
+        }
+    }
+
+    set row_end [dict create 0 0 1 0]
+    set index   0
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin pin_x flop
+        set row   [expr {$index % 2}]
+        set width [[$flop getMaster] getWidth]
+        set x     [expr {($pin_x - $width / 2) / $site_width * $site_width}]
+        set x     [expr {max($x, [dict get $row_end $row])}]
+        set row_index [expr {$upper_row - $row}]
+
+        $flop setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+        $flop setLocation $x [expr {$core_bottom + $row_index * $row_height}]
+        $flop setPlacementStatus FIRM
+        dict set row_end $row [expr {$x + $width}]
+        lappend capture_flops $flop
+        incr index
+    }
+}
+puts "read capture flops at their pins: [llength $capture_flops]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 set place_density 0.70
 
 global_placement -timing_driven -density $place_density
+
+foreach flop $capture_flops {
+    $flop setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Repair
