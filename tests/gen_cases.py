@@ -67,6 +67,14 @@ class Scene:
         for y in lines:
             self.run(y, first, last, tag, texture)
 
+    def random_block(self, lines, first, last, seed, low=60, high=255):
+        """Every pixel its own random gray: flags of every kind and size."""
+        rng = np.random.default_rng(seed)
+        for y in lines:
+            for x in range(first, last + 1):
+                gray = int(rng.integers(low, high + 1))
+                self.marks[y].append((x, x, gray))
+
     def dark(self, y, first, last, gray=0):
         self.marks[y].append((first, last, gray))
 
@@ -576,8 +584,14 @@ def case_lists():
     case = Case("lists")
     case.pace(BACK_TO_BACK_NS, ahead=True, bubbles=5)
     for y in range(lines):
+        # records held back while the tags return on line 13, so that the
+        # labeler stops with eight full lists in the run queue
+        if y == 5:
+            case.ready(READY_LOW_FOR, low_us=200)
         case.scene_line(scene, y)
     assert case.model.lists_cut == 1
+    case.empty_lines(12)
+    case.ready(READY_HIGH)
     case.settle()
     flagged = sorted(r.tag for r in case.model.records if r.ovf)
     assert flagged == sorted(middle + late)
@@ -663,7 +677,16 @@ def set_widths(case, widths):
 def width_probe(scene, tag, lines, first):
     """Marks whose flags depend on the element's width and shape."""
     y0 = lines[0]
-    scene.rect(tag, lines, first, first + 400)
+    scene.rect(tag, lines, first, first + 600)
+    scene.random_block(lines, first + 430, first + 590, seed=25)
+    # objects on both ends of the line, where the erosion meets the border
+    scene.rect(40 + tag, lines, 0, 150)
+    scene.rect(50 + tag, lines, 3945, 4095)
+    for y in lines[2:8]:
+        scene.dark(y, 0, 1, 30)
+        scene.dark(y, 4093, 4095, 30)
+    scene.dark(y0 + 4, 20, 24, 10)
+    scene.dark(y0 + 4, 4070, 4074, 10)
     # dark area 61 wide and 9 tall: only rows of 63 fill it
     for y in lines[2:11]:
         scene.dark(y, first + 100, first + 160, 20)
@@ -828,6 +851,9 @@ def case_merges():
     scene.rect(8, range(lines), 2000, 2049, texture=False)
     scene.rect(8, range(lines), 2050, 2100, texture=False)
     scene.dark(4, 2046, 2053)
+    # random gray: many merges of every shape
+    scene.rect(9, range(lines), 2300, 2700, texture=False)
+    scene.random_block(range(lines), 2304, 2696, seed=26)
 
     case = Case("merges")
     case.pace(BACK_TO_BACK_NS, ahead=True, bubbles=10)
@@ -864,6 +890,10 @@ def case_records():
         scene.dots(1, [first + 50])
         scene.rect(index + 30, range(5, 9), first, first + 150)
         scene.dots(5, [first + 60, first + 90])
+    # the line on which the tags return is cut, so the new objects get the
+    # overflow flag while the old records still wait
+    for k in range(60):
+        scene.run(5, 3300 + 2 * k, 3300 + 2 * k, 50)
     for y in range(10):
         case.scene_line(scene, y)
     case.empty_lines(8)
