@@ -6,7 +6,7 @@
 module hessian_bdet
   import hessian_bdet_pkg::*;
 #(
-  parameter int MAX_ROW_WIDTH = 63
+  parameter int MAX_ROW_WIDTH = 15
 ) (
   input  logic        core_clk,
   input  logic        pix_clk,
