@@ -5,6 +5,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import numpy as np
@@ -15,6 +16,17 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import bdet_model as bm  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
+
+
+def top_max_row_width():
+    """MAX_ROW_WIDTH as the top sets it, since the bench cannot override it."""
+    with open(os.path.join(HERE, "..", "rtl", "hessian_bdet.sv")) as top:
+        found = re.search(r"parameter\s+int\s+MAX_ROW_WIDTH\s*=\s*(\d+)",
+                          top.read())
+    return int(found.group(1))
+
+
+MAX_ROW_WIDTH = top_max_row_width()
 
 CAMERA_LINE_NS = 12500
 BACK_TO_BACK_NS = 0
@@ -111,7 +123,7 @@ def gray_line(paint):
 class Case:
     def __init__(self, name):
         self.name = name
-        self.model = bm.Model()
+        self.model = bm.Model(max_row_width=MAX_ROW_WIDTH)
         self.words = [0x0 << 28]
         self.line_us = 10.5
         self.extra_us = 0
@@ -687,9 +699,11 @@ def width_probe(scene, tag, lines, first):
         scene.dark(y, 4093, 4095, 30)
     scene.dark(y0 + 4, 20, 24, 10)
     scene.dark(y0 + 4, 4070, 4074, 10)
-    # dark area 61 wide and 9 tall: only rows of 63 fill it
+    # dark areas 9 tall: the first two pixels narrower than the widest row,
+    # so only rows of MAX_ROW_WIDTH fill it, the second wider than any row
     for y in lines[2:11]:
-        scene.dark(y, first + 100, first + 160, 20)
+        scene.dark(y, first + 60, first + 60 + MAX_ROW_WIDTH - 3, 20)
+        scene.dark(y, first + 145, first + 145 + MAX_ROW_WIDTH + 3, 20)
     # 1-wide column of 8 lines: rows of 1 keep it
     for y in lines[1:9]:
         scene.dark(y, first + 30, first + 30, 20)
@@ -735,9 +749,9 @@ def case_areas():
     return case.finish()
 
 
-def probe_outcome(widths, mirrored=True):
+def probe_outcome(widths, mirrored=True, max_row_width=MAX_ROW_WIDTH):
     """Count and area of one width probe under the given element."""
-    model = bm.Model(mirrored=mirrored)
+    model = bm.Model(max_row_width=max_row_width, mirrored=mirrored)
     low, high = width_registers(widths)
     model.ahb_write(bm.REG_WIDTH_LO, low)
     model.ahb_write(bm.REG_WIDTH_HI, high)
@@ -762,8 +776,11 @@ def case_widths():
         for y in range(height):
             case.scene_line(scene, y)
 
-    # widths of 62 load at once after reset, because morphology sleeps
-    set_widths(case, [62] * 7)
+    # even widths one below MAX_ROW_WIDTH act as MAX_ROW_WIDTH; they load at
+    # once after reset, because morphology holds no line
+    widest = [MAX_ROW_WIDTH] * 7
+    even = [MAX_ROW_WIDTH - 1] * 7
+    set_widths(case, even)
     case.commit()
     case.poll(bm.REG_STATUS, 0, mask=0x3)
     probe(1, 300)
@@ -792,23 +809,27 @@ def case_widths():
     case.poll(bm.REG_STATUS, 0, mask=0x3)
     probe(4, 3300)
 
-    # widths of 63
+    # MAX_ROW_WIDTH and 63 on alternate rows: 63 is clamped to the widest
     case.empty_lines(14)
-    set_widths(case, [63] * 7)
+    clamped = [63, MAX_ROW_WIDTH, 63, MAX_ROW_WIDTH, 63, MAX_ROW_WIDTH, 63]
+    set_widths(case, clamped)
     case.commit()
     case.poll(bm.REG_STATUS, 0, mask=0x3)
     probe(5, 500)
     case.settle()
 
     # each probe must tell the element it expects from a wrong one
-    assert probe_outcome([62] * 7) != probe_outcome([61] * 7)
+    assert probe_outcome(even) != probe_outcome([MAX_ROW_WIDTH - 2] * 7)
+    if MAX_ROW_WIDTH < 63:
+        assert probe_outcome(clamped) != probe_outcome(clamped,
+                                                       max_row_width=63)
     assert probe_outcome(asymmetric) != probe_outcome(asymmetric, False)
     assert probe_outcome([1] * 7) != probe_outcome(asymmetric)
     assert probe_outcome([1] * 7) != probe_outcome([5] * 7)
     assert probe_outcome([63] * 7) != probe_outcome([3] * 7)
     outcome = {r.tag: (r.count, r.area) for r in case.model.records}
     assert outcome[2] == probe_outcome(asymmetric)
-    assert outcome[1] == outcome[5] == probe_outcome([62] * 7)
+    assert outcome[1] == outcome[5] == probe_outcome(widest)
     assert outcome[4] == probe_outcome([1] * 7)
     return case.finish()
 
