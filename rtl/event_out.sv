@@ -85,14 +85,23 @@ module event_out
   logic [TAG_BITS-1:0] lost_tag;
   logic                lost_push;
 
-  // Lowest tag that lost a segment
+  // Lowest tag that lost a segment, by a tree of halves
   always_comb begin
-    lost_tag = '0;
-    for (int tag = TAGS - 1; tag >= 0; tag--) begin
-      if (lost[tag]) begin
-        lost_tag = TAG_BITS'(tag);
+    logic [TAGS-1:0]               found;
+    logic [TAGS-1:0][TAG_BITS-1:0] index;
+    found = lost;
+    index = '0;
+    for (int level = 0; level < TAG_BITS; level++) begin
+      for (int node = 0; node < (TAGS >> (level + 1)); node++) begin
+        if (found[2*node]) begin
+          index[node] = index[2*node];
+        end else begin
+          index[node] = index[2*node+1] | TAG_BITS'(1 << level);
+        end
+        found[node] = found[2*node] | found[2*node+1];
       end
     end
+    lost_tag = index[0];
   end
 
   assign lost_push  = (step == LOST) & (lost != '0) & (event_count < 3'(DEPTH));

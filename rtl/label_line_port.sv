@@ -28,7 +28,7 @@ module label_line_port (
   output logic        busy
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -89,12 +89,12 @@ module label_line_port (
   logic        captured;
   logic [63:0] read_data;
   logic [63:0] queue [DEPTH];
-  logic [1:0]  count;
+  logic [2:0]  count;
   logic [1:0]  in_flight;
   logic        room;
 
   assign in_flight = {1'b0, issued} + {1'b0, captured};
-  assign room      = ({1'b0, count} + {1'b0, in_flight}) < 3'(DEPTH);
+  assign room      = (count + {1'b0, in_flight}) < 3'(DEPTH);
 
   // Writes go first: they come at most once in two beats
   assign write_now = write_full;
@@ -122,7 +122,7 @@ module label_line_port (
       end
       issued   <= read_now;
       captured <= issued;
-      count    <= count + {1'b0, captured} - {1'b0, word_pop};
+      count    <= count + {2'b0, captured} - {2'b0, word_pop};
     end
   end
 
@@ -134,9 +134,9 @@ module label_line_port (
   // Word queue, oldest at 0
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [1:0] level;
-      level = count - {1'b0, word_pop};
-      if (captured && (2'(i) == level)) begin
+      logic [2:0] level;
+      level = count - {2'b0, word_pop};
+      if (captured && (3'(i) == level)) begin
         queue[i] <= read_data;
       end else if (word_pop && i < DEPTH - 1) begin
         queue[i] <= queue[i+1];
@@ -146,7 +146,7 @@ module label_line_port (
 
   assign word0 = queue[0];
   assign word1_first = queue[1][7:0];
-  assign words = count;
+  assign words = (count > 3'd2) ? 2'd3 : count[1:0];
 
   // Words read ahead wait across a stopped clock, since the macro holds its
   // output and the capture flops hold theirs

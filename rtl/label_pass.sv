@@ -21,6 +21,7 @@ module label_pass
   input  logic                        in_last,
   input  logic [3:0][2:0]             in_contact,
   input  logic [5:0][LABEL_BITS-1:0]  in_root,
+  input  logic [5:0][5:0]             in_same,
 
   // Labels of the finished beat
   output logic                        beat_valid,
@@ -41,7 +42,7 @@ module label_pass
   output logic [LABEL_BITS-1:0]       merge_from,
   output logic [LABEL_BITS-1:0]       merge_to,
 
-  // Table work
+  // Table work, one cycle after its pass
   input  logic                        push_room,
   output logic                        push_valid,
   output logic [1:0]                  push_flush,
@@ -76,11 +77,6 @@ module label_pass
   localparam logic [1:0] FRESH = 2'd2;
   localparam logic [1:0] LOST  = 2'd3;
 
-  // Sources of a label value: upper positions 0 to 5, the carried segment
-  // root, and the free label
-  localparam logic [2:0] SRC_CARRIED = 3'd6;
-  localparam logic [2:0] SRC_FREE    = 3'd7;
-
   // --------------------------------------------------------------------------
   // Carried state
   // --------------------------------------------------------------------------
@@ -94,346 +90,384 @@ module label_pass
   logic [TAGS-1:0]       lost_tags;
 
   // --------------------------------------------------------------------------
-  // Label values and their equalities
+  // Upper roots after the merge of the last cycle
   // --------------------------------------------------------------------------
 
-  logic [6:0][LABEL_BITS-1:0] value;
-  logic [6:0][6:0]            equal;
+  logic [5:0][LABEL_BITS-1:0] root;
+  logic [5:0][5:0]            same;
+  logic [5:0]                 on_carried;
+  logic [5:0]                 moved;
+  logic [5:0]                 touched_by_merge;
+  logic                       carried_is_target;
 
-  // Upper roots follow the merge of the last cycle
+  assign carried_is_target = (merge_to == seg_root);
+
   always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      if (merge_valid && in_root[j] == merge_from) begin
-        value[j] = merge_to;
-      end else begin
-        value[j] = in_root[j];
-      end
+    for (int p = 0; p < 6; p++) begin
+      moved[p]            = merge_valid & (in_root[p] == merge_from);
+      touched_by_merge[p] = merge_valid & ((in_root[p] == merge_from) | (in_root[p] == merge_to));
+      root[p]             = moved[p] ? merge_to : in_root[p];
+      on_carried[p]       = moved[p] ? carried_is_target : (in_root[p] == seg_root);
     end
-    value[6] = seg_root;
-    for (int a = 0; a < 7; a++) begin
-      for (int b = 0; b < 7; b++) begin
-        equal[a][b] = (value[a] == value[b]);
+    for (int p = 0; p < 6; p++) begin
+      for (int q = 0; q < 6; q++) begin
+        same[p][q] = in_same[p][q] | (touched_by_merge[p] & touched_by_merge[q]);
       end
     end
   end
 
-  function automatic logic same(input logic [2:0] a, input logic [2:0] b,
-                                input logic [6:0][6:0] eq);
-    if (a == b) begin
-      same = 1'b1;
-    end else if (a == SRC_FREE || b == SRC_FREE) begin
-      same = 1'b0;
-    end else begin
-      same = eq[a][b];
-    end
-  endfunction
-
-  function automatic logic [LABEL_BITS-1:0] pick(input logic [2:0] src,
-                                                 input logic [6:0][LABEL_BITS-1:0] val,
-                                                 input logic [LABEL_BITS-1:0] fresh);
-    if (src == SRC_FREE) begin
-      pick = fresh;
-    end else begin
-      pick = val[src];
-    end
-  endfunction
-
   // --------------------------------------------------------------------------
-  // Pixels, left to right
+  // Pixels still to take and the carried segment
   // --------------------------------------------------------------------------
 
-  logic                  go;
-  logic [1:0]            kind;
-  logic [2:0]            src;
-  logic [TAG_BITS-1:0]   tag;
-  logic                  carried;
-  logic [2:0]            count;
-  logic                  stop;
-  logic [2:0]            next;
-  logic [3:0][2:0]       label_src;
-  logic [3:0]            label_on;
-  logic [1:0]            ends;
-  logic [1:0][2:0]       end_src;
-  logic [1:0][TAG_BITS-1:0] end_tag;
-  logic [1:0]            end_carried;
-  logic [1:0][2:0]       end_count;
-  logic                  entry_used;
-  logic [2:0]            entry_label_src;
-  logic [2:0]            entry_root_src;
-  logic [TAG_BITS-1:0]   entry_tag;
-  logic                  alloc;
-  logic                  joined;
-  logic                  merge;
-  logic [2:0]            merge_from_src;
-  logic [2:0]            merge_to_src;
-  logic                  lost;
-  logic [TAG_BITS-1:0]   lost_tag;
-  logic                  line_end;
-  logic                  beat_done;
-
-  assign go = in_valid & push_room & ~hold;
+  logic [3:0] todo;
+  logic [3:0] part_a;
+  logic       a_active;
+  logic       a_through;
 
   always_comb begin
-    kind            = seg_kind;
-    src             = SRC_CARRIED;
-    tag             = seg_tag;
-    carried         = 1'b1;
-    count           = '0;
-    stop            = 1'b0;
-    next            = resume;
-    label_src       = '0;
-    label_on        = '0;
-    ends            = '0;
-    end_src         = '0;
-    end_tag         = '0;
-    end_carried     = '0;
-    end_count       = '0;
-    entry_used      = 1'b0;
-    entry_label_src = '0;
-    entry_root_src  = '0;
-    entry_tag       = '0;
-    alloc           = 1'b0;
-    joined            = 1'b0;
-    merge           = 1'b0;
-    merge_from_src  = '0;
-    merge_to_src    = '0;
-    lost            = 1'b0;
-    lost_tag        = '0;
-    line_end        = 1'b0;
-
+    logic run;
     for (int i = 0; i < 4; i++) begin
-      logic       active;
-      logic       continues;
-      logic       closes;
-      logic       starts;
-      logic       touches;
-      logic       new_label;
-      logic       blocked;
-      logic [2:0] left;
-      logic [2:0] right;
-
-      active    = (kind != NONE);
-      // A dropped segment ends with its run
-      continues = in_flag[i] & in_cont[i] & active & ~((kind == LOST) & in_rbnd[i]);
-      closes    = active & ~continues;
-      starts    = in_flag[i] & ~continues;
-      touches   = |in_contact[i];
-      new_label = starts & ~touches;
-
-      left  = 3'(i);
-      right = 3'(i);
-      for (int k = 2; k >= 0; k--) begin
-        if (in_contact[i][k]) begin
-          left = 3'(i + k);
-        end
-      end
-      for (int k = 0; k < 3; k++) begin
-        if (in_contact[i][k]) begin
-          right = 3'(i + k);
-        end
-      end
-
-      // A pixel waits for the next cycle when this one has used what it needs
-      blocked = 1'b0;
-      if (closes && kind != LOST && ends == 2'b11) begin
-        blocked = 1'b1;
-      end
-      if (new_label) begin
-        if (any_free) begin
-          blocked = blocked | entry_used;
-        end else if (end_pending) begin
-          blocked = 1'b1;
-        end else begin
-          blocked = blocked | lost;
-        end
-      end
-      if (continues && kind == FRESH && in_contact[i][2] && entry_used && src != SRC_FREE) begin
-        blocked = 1'b1;
-      end
-
-      if (!stop && 3'(i) >= resume) begin
-        if (blocked) begin
-          stop = 1'b1;
-        end else begin
-          next = 3'(i + 1);
-
-          // Segment to the left ends
-          if (closes && kind != LOST) begin
-            if (ends[0]) begin
-              ends[1]        = 1'b1;
-              end_src[1]     = src;
-              end_tag[1]     = tag;
-              end_carried[1] = carried;
-              end_count[1]   = count;
-            end else begin
-              ends[0]        = 1'b1;
-              end_src[0]     = src;
-              end_tag[0]     = tag;
-              end_carried[0] = carried;
-              end_count[0]   = count;
-            end
-          end
-          if (closes) begin
-            kind = NONE;
-          end
-
-          if (continues) begin
-            count = count + 3'd1;
-            if (in_contact[i][2]) begin
-              if (kind == ROOT && !same(src, 3'(i + 2), equal)) begin
-                merge          = 1'b1;
-                merge_from_src = 3'(i + 2);
-                merge_to_src   = src;
-                stop           = 1'b1;
-              end else if (kind == FRESH) begin
-                // The new label of this segment joins the component above
-                joined            = 1'b1;
-                entry_used      = 1'b1;
-                entry_label_src = src;
-                entry_root_src  = 3'(i + 2);
-                entry_tag       = tag;
-                kind            = ROOT;
-                src             = 3'(i + 2);
-              end
-            end
-          end else if (starts) begin
-            carried = 1'b0;
-            count   = 3'd1;
-            tag     = in_tag[i];
-            if (touches) begin
-              kind = ROOT;
-              src  = left;
-              if (!same(left, right, equal)) begin
-                merge          = 1'b1;
-                merge_from_src = right;
-                merge_to_src   = left;
-                stop           = 1'b1;
-              end
-            end else if (any_free) begin
-              kind            = FRESH;
-              src             = SRC_FREE;
-              alloc           = 1'b1;
-              entry_used      = 1'b1;
-              entry_label_src = SRC_FREE;
-              entry_root_src  = SRC_FREE;
-              entry_tag       = in_tag[i];
-            end else begin
-              kind     = LOST;
-              lost     = 1'b1;
-              lost_tag = in_tag[i];
-            end
-          end
-
-          label_src[i] = src;
-          label_on[i]  = in_flag[i] & (kind == ROOT || kind == FRESH);
-        end
+      todo[i] = (3'(i) >= resume);
+    end
+    a_active = (seg_kind != NONE);
+    run      = a_active;
+    for (int i = 0; i < 4; i++) begin
+      if (todo[i]) begin
+        part_a[i] = run & in_flag[i] & in_cont[i] & ~((seg_kind == LOST) & in_rbnd[i]);
+        run       = part_a[i];
+      end else begin
+        part_a[i] = 1'b0;
       end
     end
+    a_through = run;
+  end
 
-    // The last beat ends its segment and the line
-    if (in_last && next == 3'd4 && info_valid && end_free
-        && !(kind != NONE && kind != LOST && ends == 2'b11)) begin
-      line_end = 1'b1;
-      if (kind != NONE && kind != LOST) begin
-        if (ends[0]) begin
-          ends[1]        = 1'b1;
-          end_src[1]     = src;
-          end_tag[1]     = tag;
-          end_carried[1] = carried;
-          end_count[1]   = count;
-        end else begin
-          ends[0]        = 1'b1;
-          end_src[0]     = src;
-          end_tag[0]     = tag;
-          end_carried[0] = carried;
-          end_count[0]   = count;
-        end
-      end
-      kind = NONE;
+  // Contacts of the carried segment: a merge with another root, or the join
+  // of a new label with the first root it meets
+  logic [3:0] a_event;
+  logic [1:0] a_at;
+  logic       a_has;
+  logic       a_merge;
+  logic       a_join;
+  logic       a_join_stop;
+  logic       a_stop;
+  logic [LABEL_BITS-1:0] a_root;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      a_event[i] = part_a[i] & in_contact[i][2]
+                 & ((seg_kind == FRESH) | ((seg_kind == ROOT) & ~on_carried[i+2]));
     end
-
-    beat_done = (next == 3'd4) & (~in_last | line_end);
+    a_at  = '0;
+    a_has = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (a_event[i]) begin
+        a_at  = 2'(i);
+        a_has = 1'b1;
+      end
+    end
+    a_merge     = a_has & (seg_kind == ROOT);
+    a_join      = a_has & (seg_kind == FRESH);
+    // Further contacts after a join wait for the next cycle
+    a_join_stop = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (part_a[i] && in_contact[i][2] && 2'(i) > a_at) begin
+        a_join_stop = a_join;
+      end
+    end
+    a_stop = a_merge | a_join_stop;
+    a_root = a_join ? root[{1'b0, a_at} + 3'd2] : seg_root;
   end
 
   // --------------------------------------------------------------------------
-  // Outputs
+  // One new segment
+  // --------------------------------------------------------------------------
+
+  logic [3:0]            b_start_vec;
+  logic [1:0]            b_start;
+  logic                  b_has;
+  logic [2:0]            b_first;
+  logic                  b_touch;
+  logic [2:0]            b_left;
+  logic [2:0]            b_right;
+  logic                  b_start_merge;
+  logic                  b_wait;
+  logic [1:0]            b_kind;
+  logic [3:0]            part_b;
+  logic                  b_through;
+  logic [3:0]            b_event;
+  logic [1:0]            b_at;
+  logic                  b_has_event;
+  logic                  b_merge;
+  logic                  b_join;
+  logic                  b_join_stop;
+  logic                  b_stop;
+  logic [LABEL_BITS-1:0] b_root;
+  logic [3:0]            third_vec;
+  logic [1:0]            third;
+  logic                  third_has;
+
+  always_comb begin
+    b_start_vec = in_flag & todo & ~part_a;
+    if (a_stop) begin
+      b_start_vec = '0;
+    end
+    b_start = '0;
+    b_has   = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (b_start_vec[i]) begin
+        b_start = 2'(i);
+        b_has   = 1'b1;
+      end
+    end
+
+    // Contacts of the first pixel
+    b_first = in_contact[b_start];
+    b_touch = |b_first;
+    if (b_first[0]) begin
+      b_left = {1'b0, b_start};
+    end else if (b_first[1]) begin
+      b_left = {1'b0, b_start} + 3'd1;
+    end else begin
+      b_left = {1'b0, b_start} + 3'd2;
+    end
+    if (b_first[2]) begin
+      b_right = {1'b0, b_start} + 3'd2;
+    end else if (b_first[1]) begin
+      b_right = {1'b0, b_start} + 3'd1;
+    end else begin
+      b_right = {1'b0, b_start};
+    end
+    b_start_merge = b_has & b_touch & ~same[b_left][b_right];
+
+    // A new label is taken only when the carried segment did not join
+    b_wait = 1'b0;
+    b_kind = ROOT;
+    if (!b_touch) begin
+      if (a_join) begin
+        b_wait = 1'b1;
+      end else if (any_free) begin
+        b_kind = FRESH;
+      end else if (end_pending) begin
+        b_wait = 1'b1;
+      end else begin
+        b_kind = LOST;
+      end
+    end
+    if (!b_has) begin
+      b_wait = 1'b0;
+    end
+
+    // Pixels of the new segment
+    begin
+      logic run;
+      run = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (b_has && !b_wait && 2'(i) == b_start) begin
+          part_b[i] = 1'b1;
+        end else if (2'(i) > b_start) begin
+          part_b[i] = run & in_flag[i] & in_cont[i] & ~((b_kind == LOST) & in_rbnd[i]);
+        end else begin
+          part_b[i] = 1'b0;
+        end
+        run = part_b[i];
+      end
+      b_through = run;
+    end
+
+    // Contacts after the first pixel
+    for (int i = 0; i < 4; i++) begin
+      b_event[i] = part_b[i] & (2'(i) > b_start) & in_contact[i][2]
+                 & ((b_kind == FRESH) | ((b_kind == ROOT) & ~same[b_left][i+2]));
+    end
+    if (b_start_merge) begin
+      b_event = '0;
+    end
+    b_at        = '0;
+    b_has_event = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (b_event[i]) begin
+        b_at        = 2'(i);
+        b_has_event = 1'b1;
+      end
+    end
+    b_merge     = b_start_merge | (b_has_event & (b_kind == ROOT));
+    b_join      = b_has_event & (b_kind == FRESH);
+    b_join_stop = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (part_b[i] && in_contact[i][2] && 2'(i) > b_at) begin
+        b_join_stop = b_join;
+      end
+    end
+    if (b_start_merge) begin
+      b_at = b_start;
+    end
+    b_stop = b_merge | b_join_stop;
+
+    if (b_kind == ROOT) begin
+      b_root = root[b_left];
+    end else if (b_join) begin
+      b_root = root[{1'b0, b_at} + 3'd2];
+    end else begin
+      b_root = free_label;
+    end
+
+    // A third segment start waits for the next cycle
+    third_vec = in_flag & todo & ~part_a & ~part_b;
+    for (int i = 0; i < 4; i++) begin
+      if (2'(i) <= b_start) begin
+        third_vec[i] = 1'b0;
+      end
+    end
+    if (a_stop || b_stop || b_wait || !b_has) begin
+      third_vec = '0;
+    end
+    third     = '0;
+    third_has = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (third_vec[i]) begin
+        third     = 2'(i);
+        third_has = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Where this cycle stops
+  // --------------------------------------------------------------------------
+
+  logic [2:0] next;
+  logic [3:0] taken;
+  logic       a_ends;
+  logic       b_ends;
+  logic       line_end;
+  logic       beat_done;
+  logic       go;
+
+  always_comb begin
+    if (resume == 3'd4) begin
+      next = 3'd4;
+    end else if (a_stop) begin
+      next = {1'b0, a_at} + 3'd1;
+    end else if (b_wait) begin
+      next = {1'b0, b_start};
+    end else if (b_stop) begin
+      next = {1'b0, b_at} + 3'd1;
+    end else if (third_has) begin
+      next = {1'b0, third};
+    end else begin
+      next = 3'd4;
+    end
+    for (int i = 0; i < 4; i++) begin
+      taken[i] = todo[i] & (3'(i) < next);
+    end
+  end
+
+  // A segment ends when its last pixel lies before the end of the beat, or
+  // at the end of the line
+  assign line_end  = in_last & (next == 3'd4) & info_valid & end_free;
+  assign beat_done = (next == 3'd4) & (~in_last | line_end);
+  assign a_ends    = a_active & ~a_stop & ~(a_through & ~line_end) & (seg_kind != LOST);
+  assign b_ends    = b_has & ~b_wait & ~b_stop & ~(b_through & ~line_end) & (b_kind != LOST);
+  assign go        = in_valid & push_room & ~hold;
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
+  logic [1:0]                  ends;
+  logic [1:0][LABEL_BITS-1:0]  end_root;
+  logic [1:0][TAG_BITS-1:0]    end_tag;
+  logic [1:0][12:0]            end_area;
+  logic [2:0]                  count_a;
+  logic [2:0]                  count_b;
+  logic                        has_merge;
+  logic [LABEL_BITS-1:0]       from_root;
+  logic [LABEL_BITS-1:0]       to_root;
+  logic                        entry;
+  logic [LABEL_BITS-1:0]       entry_label;
+  logic [LABEL_BITS-1:0]       entry_root;
+  logic [TAG_BITS-1:0]         entry_tag;
+  logic                        lost;
+  logic [3:0][LABEL_BITS-1:0]  labels_now;
+  logic                        keep_b;
+  logic                        keep_a;
+  logic [LABEL_BITS-1:0]       held_root;
+
+  always_comb begin
+    count_a = '0;
+    count_b = '0;
+    for (int i = 0; i < 4; i++) begin
+      count_a = count_a + {2'd0, part_a[i] & taken[i]};
+      count_b = count_b + {2'd0, part_b[i] & taken[i]};
+    end
+
+    // Flushes, in line order
+    ends     = '0;
+    end_root = '0;
+    end_tag  = '0;
+    end_area = '0;
+    if (a_ends) begin
+      ends[0]     = 1'b1;
+      end_root[0] = a_root;
+      end_tag[0]  = seg_tag;
+      end_area[0] = seg_area + 13'(count_a);
+    end
+    if (b_ends) begin
+      ends[a_ends]     = 1'b1;
+      end_root[a_ends] = b_root;
+      end_tag[a_ends]  = in_tag[b_start];
+      end_area[a_ends] = 13'(count_b);
+    end
+
+    // Merge: the root above is absorbed by the segment's root
+    has_merge = a_merge | b_merge;
+    if (a_merge) begin
+      from_root = root[{1'b0, a_at} + 3'd2];
+      to_root   = seg_root;
+    end else if (b_start_merge) begin
+      from_root = root[b_right];
+      to_root   = root[b_left];
+    end else begin
+      from_root = root[{1'b0, b_at} + 3'd2];
+      to_root   = root[b_left];
+    end
+
+    // Map entry of a joined or new label
+    entry       = a_join | (b_has & ~b_wait & (b_kind == FRESH));
+    entry_label = a_join ? seg_root : free_label;
+    entry_root  = a_join ? a_root : b_root;
+    entry_tag   = a_join ? seg_tag : in_tag[b_start];
+
+    lost = b_has & ~b_wait & (b_kind == LOST);
+
+    // Labels written for the pixels taken
+    for (int i = 0; i < 4; i++) begin
+      labels_now[i] = '0;
+      if (part_a[i] && seg_kind != LOST) begin
+        labels_now[i] = (a_join && 2'(i) >= a_at) ? a_root : seg_root;
+      end
+      if (part_b[i] && b_kind != LOST) begin
+        if (b_kind == FRESH && !(b_join && 2'(i) >= b_at)) begin
+          labels_now[i] = free_label;
+        end else begin
+          labels_now[i] = b_root;
+        end
+      end
+    end
+
+    // Segment carried into the next cycle
+    keep_b = b_has & ~b_wait & (b_stop | b_through) & ~line_end;
+    keep_a = ~keep_b & a_active & (a_stop | a_through) & ~line_end & ~(b_has & ~b_wait);
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs and state
   // --------------------------------------------------------------------------
 
   assign in_take     = go & beat_done;
-  assign alloc_valid = go & alloc;
-
-  // The map entry is written one cycle late, following the merge of its own
-  // pass. Its label is read only on the next line.
-  logic [LABEL_BITS-1:0] write_label;
-  logic [LABEL_BITS-1:0] write_root;
-  logic [LABEL_BITS-1:0] held_root;
-  logic [TAG_BITS-1:0]   held_tag;
-
-  assign write_label = pick(entry_label_src, value, free_label);
-  assign write_root  = pick(entry_root_src, value, free_label);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      map_write <= 1'b0;
-    end else if (flush) begin
-      map_write <= 1'b0;
-    end else begin
-      map_write <= go & entry_used;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (go && entry_used) begin
-      map_label <= write_label;
-      held_root <= write_root;
-      held_tag  <= entry_tag;
-    end
-  end
-
-  assign map_root = (merge_valid && held_root == merge_from) ? merge_to : held_root;
-  assign map_tag  = held_tag;
-
-  assign push_valid      = go & ((ends != 2'b00) | joined | merge | line_end);
-  assign push_flush      = ends;
-  assign push_join       = joined;
-  assign push_join_label = write_label;
-  assign push_merge      = merge;
-  assign push_merge_from = pick(merge_from_src, value, free_label);
-  assign push_merge_to   = pick(merge_to_src, value, free_label);
-  assign push_end        = line_end;
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      push_root[e] = pick(end_src[e], value, free_label);
-      push_tag[e]  = end_tag[e];
-      push_area[e] = (end_carried[e] ? seg_area : 13'd0) + 13'(end_count[e]);
-    end
-  end
-
-  assign info_take = go & line_end;
-  assign end_load  = go & line_end;
-  assign end_tags  = info_tags;
-  assign end_cut   = info_cut;
-  assign end_lost  = lost_tags | ({{(TAGS-1){1'b0}}, lost} << lost_tag);
-
-  // Labels of the whole beat
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (3'(i) < resume) begin
-        beat_labels[8*i +: 8] = done_labels[i];
-      end else if (label_on[i]) begin
-        beat_labels[8*i +: 8] = pick(label_src[i], value, free_label);
-      end else begin
-        beat_labels[8*i +: 8] = '0;
-      end
-    end
-  end
-
-  assign beat_valid = go & beat_done;
-
-  // --------------------------------------------------------------------------
-  // State
-  // --------------------------------------------------------------------------
+  assign alloc_valid = go & b_has & ~b_wait & (b_kind == FRESH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -441,23 +475,38 @@ module label_pass
       seg_kind       <= NONE;
       lost_tags      <= '0;
       merge_valid    <= 1'b0;
+      map_write      <= 1'b0;
+      push_valid     <= 1'b0;
+      beat_valid     <= 1'b0;
       overflow_pulse <= 1'b0;
     end else if (flush) begin
       resume         <= '0;
       seg_kind       <= NONE;
       lost_tags      <= '0;
       merge_valid    <= 1'b0;
+      map_write      <= 1'b0;
+      push_valid     <= 1'b0;
+      beat_valid     <= 1'b0;
       overflow_pulse <= 1'b0;
     end else begin
-      merge_valid    <= go & merge;
+      merge_valid    <= go & has_merge;
+      map_write      <= go & entry;
+      push_valid     <= go & ((ends != 2'b00) | a_join | (b_join) | has_merge | line_end);
+      beat_valid     <= go & beat_done;
       overflow_pulse <= go & lost;
       if (go) begin
-        resume   <= beat_done ? 3'd0 : next;
-        seg_kind <= kind;
+        resume <= beat_done ? 3'd0 : next;
+        if (keep_b) begin
+          seg_kind <= b_join ? ROOT : b_kind;
+        end else if (keep_a) begin
+          seg_kind <= a_join ? ROOT : seg_kind;
+        end else begin
+          seg_kind <= NONE;
+        end
         if (line_end) begin
           lost_tags <= '0;
         end else if (lost) begin
-          lost_tags[lost_tag] <= 1'b1;
+          lost_tags[in_tag[b_start]] <= 1'b1;
         end
       end
     end
@@ -465,19 +514,52 @@ module label_pass
 
   always_ff @(posedge clk) begin
     if (go) begin
-      merge_from <= push_merge_from;
-      merge_to   <= push_merge_to;
-      seg_root   <= pick(src, value, free_label);
-      seg_tag    <= tag;
-      seg_area   <= (carried ? seg_area : 13'd0) + 13'(count);
+      merge_from      <= from_root;
+      merge_to        <= to_root;
+      push_flush      <= ends;
+      push_root       <= end_root;
+      push_tag        <= end_tag;
+      push_area       <= end_area;
+      push_join       <= a_join | b_join;
+      push_join_label <= a_join ? seg_root : free_label;
+      push_merge      <= has_merge;
+      push_merge_from <= from_root;
+      push_merge_to   <= to_root;
+      push_end        <= line_end;
+      if (keep_b) begin
+        seg_root <= b_root;
+        seg_tag  <= in_tag[b_start];
+        seg_area <= 13'(count_b);
+      end else begin
+        seg_root <= a_root;
+        seg_area <= seg_area + 13'(count_a);
+      end
       for (int i = 0; i < 4; i++) begin
-        if (3'(i) >= resume) begin
-          done_labels[i] <= beat_labels[8*i +: 8];
+        if (taken[i]) begin
+          done_labels[i] <= labels_now[i];
         end
       end
     end
+    if (go && entry) begin
+      map_label <= entry_label;
+      held_root <= entry_root;
+      map_tag   <= entry_tag;
+    end
+    for (int i = 0; i < 4; i++) begin
+      beat_labels[8*i +: 8] <= taken[i] ? labels_now[i] : done_labels[i];
+    end
   end
 
-  assign busy = (resume != 3'd0) | (seg_kind != NONE) | (lost_tags != '0);
+  // The map entry is written one cycle late, so it follows the merge of its
+  // own cycle. Its label is read only on the next line.
+  assign map_root = (merge_valid && held_root == merge_from) ? merge_to : held_root;
+
+  assign info_take = go & line_end;
+  assign end_load  = go & line_end;
+  assign end_tags  = info_tags;
+  assign end_cut   = info_cut;
+  assign end_lost  = lost ? (lost_tags | (TAGS'(1) << in_tag[b_start])) : lost_tags;
+
+  assign busy = (resume != 3'd0) | (seg_kind != NONE) | (lost_tags != '0) | push_valid | beat_valid;
 
 endmodule

@@ -40,11 +40,54 @@ module label_state
   logic [LABELS-1:0] free_vec;
   logic [LABELS-1:0] closing_vec;
   logic [LABELS-1:0] open_vec;
-  logic [LABELS-1:0] first_free;
+  logic [LABELS-1:0] taken;
+  logic [LABELS-1:0] hit;
+
+  // Lowest set bit of a label vector as {found, index}, by a tree of halves
+  function automatic logic [LABEL_BITS:0] lowest(input logic [LABELS-1:0] vec);
+    logic [LABELS-1:0]                 found;
+    logic [LABELS-1:0][LABEL_BITS-1:0] index;
+    found = vec;
+    index = '0;
+    for (int level = 0; level < LABEL_BITS; level++) begin
+      for (int node = 0; node < (LABELS >> (level + 1)); node++) begin
+        if (found[2*node]) begin
+          index[node] = index[2*node];
+        end else begin
+          index[node] = index[2*node+1] | LABEL_BITS'(1 << level);
+        end
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    lowest = {found[0], index[0]};
+  endfunction
+
+  always_comb begin
+    free_vec    = '0;
+    closing_vec = '0;
+    open_vec    = '0;
+    for (int label = 1; label < LABELS; label++) begin
+      free_vec[label]    = (state[label] == FREE);
+      closing_vec[label] = (state[label] == CLOSING);
+      open_vec[label]    = (state[label] == ROOT_IDLE) || (state[label] == ROOT_TOUCHED);
+    end
+  end
+
+  assign {any_free, free_label}       = lowest(free_vec);
+  assign {any_closing, closing_label} = lowest(closing_vec);
+  assign any_open                     = |open_vec;
+
+  // One-hot of the label taken and of the event's label
+  always_comb begin
+    taken = '0;
+    hit   = '0;
+    taken[free_label]  = alloc_valid;
+    hit[event_label]   = touch_valid | absorb_valid | close_valid;
+  end
 
   // A root that no flush touched on a line closes at its end. A closed or
-  // absorbed label waits one more line end before it is free, so that its
-  // label can still be read from the label line of the line that follows.
+  // absorbed label waits one more line end before it is free, so that it can
+  // still be read from the label line of the line that follows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int label = 1; label < LABELS; label++) begin
@@ -56,15 +99,13 @@ module label_state
       end
     end else begin
       for (int label = 1; label < LABELS; label++) begin
-        logic hit;
-        hit = (event_label == LABEL_BITS'(label));
-        if (alloc_valid && first_free[label]) begin
+        if (taken[label]) begin
           state[label] <= ROOT_TOUCHED;
-        end else if (absorb_valid && hit) begin
+        end else if (hit[label] && absorb_valid) begin
           state[label] <= ABSORBED;
-        end else if (touch_valid && hit && state[label] == ROOT_IDLE) begin
+        end else if (hit[label] && touch_valid && state[label] == ROOT_IDLE) begin
           state[label] <= ROOT_TOUCHED;
-        end else if (close_valid && hit) begin
+        end else if (hit[label] && close_valid) begin
           state[label] <= RETURNING;
         end else if (line_end) begin
           case (state[label])
@@ -78,36 +119,5 @@ module label_state
       end
     end
   end
-
-  // The free vector is known early in the cycle, so only the late allocation
-  // decision gates the selected entry
-  assign first_free = free_vec & ~(free_vec - LABELS'(1));
-
-  always_comb begin
-    free_vec    = '0;
-    closing_vec = '0;
-    open_vec    = '0;
-    for (int label = 1; label < LABELS; label++) begin
-      free_vec[label]    = (state[label] == FREE);
-      closing_vec[label] = (state[label] == CLOSING);
-      open_vec[label]    = (state[label] == ROOT_IDLE) || (state[label] == ROOT_TOUCHED);
-    end
-  end
-
-  // Lowest set bit of a label vector
-  function automatic logic [LABEL_BITS-1:0] lowest(input logic [LABELS-1:0] vec);
-    lowest = '0;
-    for (int label = LABELS - 1; label > 0; label--) begin
-      if (vec[label]) begin
-        lowest = LABEL_BITS'(label);
-      end
-    end
-  endfunction
-
-  assign free_label    = lowest(free_vec);
-  assign any_free      = |free_vec;
-  assign closing_label = lowest(closing_vec);
-  assign any_closing   = |closing_vec;
-  assign any_open      = |open_vec;
 
 endmodule

@@ -102,7 +102,8 @@ module label_table
   work_t      head;
   logic [5:0] parts;
 
-  assign push_room   = (queue_count < 3'(QUEUE));
+  // The pass registers its work, so one push may be on its way
+  assign push_room   = ({1'b0, queue_count} + {3'd0, push_valid}) < 4'(QUEUE);
   assign end_pending = (ends_queued != 2'd0);
   assign head        = queue[queue_read];
 

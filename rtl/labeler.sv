@@ -185,6 +185,7 @@ module labeler
   logic                        pass_last;
   logic [3:0][2:0]             pass_contact;
   logic [5:0][LABEL_BITS-1:0]  pass_root;
+  logic [5:0][5:0]             pass_same;
   logic                        window_busy;
 
   upper_window u_window (
@@ -218,6 +219,7 @@ module labeler
     .out_last    (pass_last),
     .out_contact (pass_contact),
     .out_root    (pass_root),
+    .out_same    (pass_same),
     .busy        (window_busy)
   );
 
@@ -278,6 +280,7 @@ module labeler
     .in_last         (pass_last),
     .in_contact      (pass_contact),
     .in_root         (pass_root),
+    .in_same         (pass_same),
     .beat_valid      (labels_valid),
     .beat_labels     (labels),
     .free_label      (free_label),

@@ -25,13 +25,16 @@ module merge_map
   input  logic [LABEL_BITS-1:0]                 merge_to
 );
 
-  // Label 0 is never given out, so it has no entry
-  logic [LABEL_BITS-1:0] roots [1:LABELS-1];
-  logic [TAG_BITS-1:0]   tags  [1:LABELS-1];
+  // Label 0 is never given out, so its entry is a constant
+  logic [LABEL_BITS-1:0] roots [LABELS];
+  logic [TAG_BITS-1:0]   tags  [LABELS];
+
+  assign roots[0] = '0;
+  assign tags[0]  = '0;
 
   // The entries need no reset: a label is written before its first lookup
-  always_ff @(posedge clk) begin
-    for (int label = 1; label < LABELS; label++) begin
+  for (genvar label = 1; label < LABELS; label++) begin : g_entry
+    always_ff @(posedge clk) begin
       if (write_valid && (write_label == LABEL_BITS'(label))) begin
         roots[label] <= write_root;
         tags[label]  <= write_tag;
@@ -42,17 +45,9 @@ module merge_map
   end
 
   // Lookups
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      look_root[port] = '0;
-      look_tag[port]  = '0;
-      for (int label = 1; label < LABELS; label++) begin
-        if (look_label[port] == LABEL_BITS'(label)) begin
-          look_root[port] = roots[label];
-          look_tag[port]  = tags[label];
-        end
-      end
-    end
+  for (genvar port = 0; port < 2; port++) begin : g_look
+    assign look_root[port] = roots[look_label[port]];
+    assign look_tag[port]  = tags[look_label[port]];
   end
 
 endmodule

@@ -46,17 +46,29 @@ module upper_window
   output logic                             out_last,
   output logic [3:0][2:0]                  out_contact,
   output logic [5:0][LABEL_BITS-1:0]       out_root,
+  output logic [5:0][5:0]                  out_same,
 
   output logic                             busy
 );
 
   // Upper positions 0 to 5 are pixels x-1 to x+4 of the line above
 
-  function automatic logic [LABEL_BITS-1:0] follow(input logic [LABEL_BITS-1:0] root,
+  typedef struct packed {
+    logic [3:0]                 flag;
+    logic [3:0][TAG_BITS-1:0]   tag;
+    logic [3:0]                 cont;
+    logic [3:0]                 rbnd;
+    logic                       last;
+    logic [3:0][2:0]            contact;
+    logic [5:0][LABEL_BITS-1:0] root;
+    logic [5:0][5:0]            same;
+  } beat_t;
+
+  function automatic logic [LABEL_BITS-1:0] follow(input logic [LABEL_BITS-1:0] value,
                                                    input logic valid,
                                                    input logic [LABEL_BITS-1:0] from,
                                                    input logic [LABEL_BITS-1:0] to);
-    follow = (valid && root == from) ? to : root;
+    follow = (valid && value == from) ? to : value;
   endfunction
 
   logic                          upper_valid;
@@ -73,10 +85,11 @@ module upper_window
   // Labels above
   // --------------------------------------------------------------------------
 
-  logic [5:0][LABEL_BITS-1:0] label;
+  logic [7:0][LABEL_BITS-1:0] label;
   logic                       have_words;
 
   always_comb begin
+    label = '0;
     if (!odd) begin
       label[0] = in_first ? '0 : prev_last;
       for (int j = 1; j < 6; j++) begin
@@ -149,15 +162,22 @@ module upper_window
   logic [5:0]                 upper_on;
   logic [5:0][LABEL_BITS-1:0] upper_root;
   logic [5:0][TAG_BITS-1:0]   upper_tag;
+  logic [1:0][LABEL_BITS-1:0] found_root;
   logic                       all_found;
+  logic [1:0]                 count;
   logic                       produce;
 
   assign all_found = ((pending & ~owner_now) == '0);
-  assign produce   = in_valid & have_words & all_found & ~skid_valid;
+  assign produce   = in_valid & have_words & all_found & (count != 2'd2);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      found_root[s] = follow(look_root[s], merge_valid, merge_from, merge_to);
+    end
+  end
 
   always_comb begin
     logic [2:0] own;
-    logic [1:0] slot_of;
     for (int j = 0; j < 6; j++) begin
       // Position holding the label of position j
       own = 3'(j);
@@ -166,98 +186,131 @@ module upper_window
           own = 3'(k);
         end
       end
-      slot_of = 2'd0;
-      if (slot_on[1] && slot_pos[1] == own) begin
-        slot_of = 2'd2;
-      end else if (slot_on[0] && slot_pos[0] == own) begin
-        slot_of = 2'd1;
-      end
 
       upper_on[j] = (label[j] != '0);
       if (!in_first && own < 3'd2) begin
         upper_root[j] = follow(keep_root[own[0]], merge_valid, merge_from, merge_to);
         upper_tag[j]  = keep_tag[own[0]];
         upper_on[j]   = keep_on[own[0]] & (label[j] != '0);
-      end else if (slot_of == 2'd1) begin
-        upper_root[j] = follow(look_root[0], merge_valid, merge_from, merge_to);
-        upper_tag[j]  = look_tag[0];
-      end else if (slot_of == 2'd2) begin
-        upper_root[j] = follow(look_root[1], merge_valid, merge_from, merge_to);
+      end else if (slot_on[1] && slot_pos[1] == own) begin
+        upper_root[j] = found_root[1];
         upper_tag[j]  = look_tag[1];
+      end else if (slot_on[0] && slot_pos[0] == own) begin
+        upper_root[j] = found_root[0];
+        upper_tag[j]  = look_tag[0];
       end else begin
-        upper_root[j] = follow(stored_root[own], merge_valid, merge_from, merge_to);
-        upper_tag[j]  = stored_tag[own];
+        upper_root[j] = '0;
+        upper_tag[j]  = '0;
+        for (int k = 0; k < 6; k++) begin
+          if (own == 3'(k)) begin
+            upper_root[j] = follow(stored_root[k], merge_valid, merge_from, merge_to);
+            upper_tag[j]  = stored_tag[k];
+          end
+        end
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Beat out
+  // --------------------------------------------------------------------------
+
+  beat_t made;
+
+  always_comb begin
+    made.flag = in_flag;
+    made.tag  = in_tag;
+    made.cont = in_cont;
+    made.rbnd = in_rbnd;
+    made.last = in_last;
+    made.root = upper_root;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        made.contact[i][k] = in_flag[i] & upper_on[i+k] & (upper_tag[i+k] == in_tag[i]);
+      end
+    end
+    for (int p = 0; p < 6; p++) begin
+      for (int q = 0; q < 6; q++) begin
+        made.same[p][q] = (upper_root[p] == upper_root[q]);
+      end
+    end
+  end
+
+  // Two beats wait for the pass. They follow every merge while they wait.
+  beat_t      beats [2];
+  logic       write_slot;
+  logic       read_slot;
+  logic [5:0] moved_root [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 6; p++) begin
+        moved_root[b][p] = merge_valid & ((beats[b].root[p] == merge_from)
+                                        | (beats[b].root[p] == merge_to));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (produce && write_slot == 1'(b)) begin
+        beats[b] <= made;
+      end else begin
+        for (int p = 0; p < 6; p++) begin
+          beats[b].root[p] <= follow(beats[b].root[p], merge_valid, merge_from, merge_to);
+          for (int q = 0; q < 6; q++) begin
+            beats[b].same[p][q] <= beats[b].same[p][q] | (moved_root[b][p] & moved_root[b][q]);
+          end
+        end
+      end
+    end
+  end
+
+  assign out_valid   = (count != 2'd0);
+  assign out_flag    = beats[read_slot].flag;
+  assign out_tag     = beats[read_slot].tag;
+  assign out_cont    = beats[read_slot].cont;
+  assign out_rbnd    = beats[read_slot].rbnd;
+  assign out_last    = beats[read_slot].last;
+  assign out_contact = beats[read_slot].contact;
+  assign out_root    = beats[read_slot].root;
+  assign out_same    = beats[read_slot].same;
 
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
-  logic [3:0][2:0] contact;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 3; k++) begin
-        contact[i][k] = in_flag[i] & upper_on[i+k] & (upper_tag[i+k] == in_tag[i]);
-      end
-    end
-  end
-
   assign in_take  = produce;
   assign word_pop = produce & odd;
-
-  // The pass reads the main register. The skid register takes a beat made
-  // while the main one is still in use, so that production needs no
-  // knowledge of the pass in its own cycle.
-  logic                       skid_valid;
-  logic [3:0]                 skid_flag;
-  logic [3:0][TAG_BITS-1:0]   skid_tag;
-  logic [3:0]                 skid_cont;
-  logic [3:0]                 skid_rbnd;
-  logic                       skid_last;
-  logic [3:0][2:0]            skid_contact;
-  logic [5:0][LABEL_BITS-1:0] skid_root;
-  logic                       to_main;
-  logic                       to_skid;
-  logic                       skid_to_main;
-
-  assign to_main      = produce & (~out_valid | out_take);
-  assign to_skid      = produce & out_valid & ~out_take;
-  assign skid_to_main = ~produce & skid_valid & out_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_valid <= 1'b0;
       odd         <= 1'b0;
       stored      <= '0;
-      out_valid   <= 1'b0;
-      skid_valid  <= 1'b0;
+      count       <= '0;
+      write_slot  <= 1'b0;
+      read_slot   <= 1'b0;
     end else if (flush) begin
       upper_valid <= 1'b0;
       odd         <= 1'b0;
       stored      <= '0;
-      out_valid   <= 1'b0;
-      skid_valid  <= 1'b0;
+      count       <= '0;
+      write_slot  <= 1'b0;
+      read_slot   <= 1'b0;
     end else begin
-      if (to_main || skid_to_main) begin
-        out_valid <= 1'b1;
-      end else if (out_take) begin
-        out_valid <= 1'b0;
-      end
-      if (to_skid) begin
-        skid_valid <= 1'b1;
-      end else if (skid_to_main) begin
-        skid_valid <= 1'b0;
+      count <= count + {1'b0, produce} - {1'b0, out_take};
+      if (out_take) begin
+        read_slot <= ~read_slot;
       end
       if (produce) begin
-        odd    <= ~odd;
-        stored <= '0;
+        write_slot <= ~write_slot;
+        odd        <= ~odd;
+        stored     <= '0;
         if (in_last) begin
           upper_valid <= 1'b1;
         end
-      end else if (in_valid && have_words && !all_found && !skid_valid) begin
+      end else if (in_valid && have_words && !all_found && count != 2'd2) begin
         stored <= stored | owner_now;
       end
     end
@@ -270,38 +323,6 @@ module upper_window
     end
     for (int j = 0; j < 6; j++) begin
       stored_root[j] <= follow(stored_root[j], merge_valid, merge_from, merge_to);
-      out_root[j]    <= follow(out_root[j], merge_valid, merge_from, merge_to);
-      skid_root[j]   <= follow(skid_root[j], merge_valid, merge_from, merge_to);
-    end
-
-    if (to_main) begin
-      out_flag    <= in_flag;
-      out_tag     <= in_tag;
-      out_cont    <= in_cont;
-      out_rbnd    <= in_rbnd;
-      out_last    <= in_last;
-      out_contact <= contact;
-      out_root    <= upper_root;
-    end else if (skid_to_main) begin
-      out_flag    <= skid_flag;
-      out_tag     <= skid_tag;
-      out_cont    <= skid_cont;
-      out_rbnd    <= skid_rbnd;
-      out_last    <= skid_last;
-      out_contact <= skid_contact;
-      for (int j = 0; j < 6; j++) begin
-        out_root[j] <= follow(skid_root[j], merge_valid, merge_from, merge_to);
-      end
-    end
-
-    if (to_skid) begin
-      skid_flag    <= in_flag;
-      skid_tag     <= in_tag;
-      skid_cont    <= in_cont;
-      skid_rbnd    <= in_rbnd;
-      skid_last    <= in_last;
-      skid_contact <= contact;
-      skid_root    <= upper_root;
     end
 
     if (produce) begin
@@ -311,16 +332,18 @@ module upper_window
       if (odd) begin
         prev_last <= word0[63:56];
       end
-    end else if (in_valid && have_words && !all_found && !skid_valid) begin
-      for (int s = 0; s < 2; s++) begin
-        if (slot_on[s]) begin
-          stored_root[slot_pos[s]] <= follow(look_root[s], merge_valid, merge_from, merge_to);
-          stored_tag[slot_pos[s]]  <= look_tag[s];
+    end else if (in_valid && have_words && !all_found && count != 2'd2) begin
+      for (int j = 0; j < 6; j++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (slot_on[s] && slot_pos[s] == 3'(j)) begin
+            stored_root[j] <= found_root[s];
+            stored_tag[j]  <= look_tag[s];
+          end
         end
       end
     end
   end
 
-  assign busy = out_valid | skid_valid | (stored != '0);
+  assign busy = (count != 2'd0) | (stored != '0);
 
 endmodule
