@@ -9,8 +9,12 @@ THREADS ?= 8
 # Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..
 SYNTHESIS = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Layout: one Tcl script a stage
-LAYOUT    = laypnr -threads $(THREADS) -no_splash -exit
+# Layout: one Tcl script a stage, with the tool's own settings for each
+# stage in tools/settings
+LAYOUT    = LAYOUT_SETTINGS=tools/settings laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_FILES..
+EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
 
 # Pictures, which the layout tool does not draw
 PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
