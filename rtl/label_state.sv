@@ -10,7 +10,7 @@ module label_state
   input  logic                  rst_n,
   input  logic                  flush,
 
-  // The lowest free label taken by a new segment
+  // The free label shown in this cycle is taken by a new segment
   input  logic                  alloc_valid,
 
   // Events in table order
@@ -62,6 +62,12 @@ module label_state
     lowest = {found[0], index[0]};
   endfunction
 
+  // A label taken in one cycle changes state in the next, and is kept out of
+  // the free search meanwhile
+  logic                  alloc_held;
+  logic [LABEL_BITS-1:0] alloc_label;
+  logic [LABELS-1:0]     pending;
+
   always_comb begin
     free_vec    = '0;
     closing_vec = '0;
@@ -71,17 +77,58 @@ module label_state
       closing_vec[label] = (state[label] == CLOSING);
       open_vec[label]    = (state[label] == ROOT_IDLE) || (state[label] == ROOT_TOUCHED);
     end
+    pending = '0;
+    pending[alloc_label] = alloc_held;
   end
 
-  assign {any_free, free_label}       = lowest(free_vec);
+  logic free_found_unused;
+
+  assign {free_found_unused, free_label} = lowest(free_vec & ~pending);
   assign {any_closing, closing_label} = lowest(closing_vec);
   assign any_open                     = |open_vec;
+
+  // Label counts, so that the free test is a register. Absorbed and closed
+  // labels return at the second line end after their event.
+  logic [LABEL_BITS-1:0] free_count;
+  logic [LABEL_BITS-1:0] returning_count;
+  logic [LABEL_BITS-1:0] absorbed_count;
+
+  assign any_free = (free_count != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_held      <= 1'b0;
+      free_count      <= LABEL_BITS'(LABELS - 1);
+      returning_count <= '0;
+      absorbed_count  <= '0;
+    end else if (flush) begin
+      alloc_held      <= 1'b0;
+      free_count      <= LABEL_BITS'(LABELS - 1);
+      returning_count <= '0;
+      absorbed_count  <= '0;
+    end else begin
+      alloc_held <= alloc_valid;
+      if (line_end) begin
+        free_count      <= free_count + returning_count - {7'd0, alloc_valid};
+        returning_count <= absorbed_count;
+        absorbed_count  <= '0;
+      end else begin
+        free_count      <= free_count - {7'd0, alloc_valid};
+        returning_count <= returning_count + {7'd0, close_valid};
+        absorbed_count  <= absorbed_count + {7'd0, absorb_valid};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_label <= free_label;
+  end
 
   // One-hot of the label taken and of the event's label
   always_comb begin
     taken = '0;
     hit   = '0;
-    taken[free_label]  = alloc_valid;
+    taken[alloc_label] = alloc_held;
     hit[event_label]   = touch_valid | absorb_valid | close_valid;
   end
 

@@ -54,39 +54,46 @@ module run_walker
   // Run prefetch
   // --------------------------------------------------------------------------
 
+  // The run queue's read data is captured before it enters the window, and
+  // the window keeps its two oldest runs in fixed places.
   logic [31:0] runs [4];
-  logic [1:0]  run_read;
-  logic [1:0]  run_write;
   logic [2:0]  run_count;
   logic        fetch_pending;
+  logic        word_held;
+  logic [31:0] word_hold;
   logic [1:0]  run_pops;
+  logic [2:0]  run_level;
 
-  assign rq_pop = ~flush & ~rq_empty & ((run_count + {2'd0, fetch_pending}) < 3'd4);
+  assign rq_pop    = ~flush & ~rq_empty
+                   & ((run_count + {2'd0, fetch_pending} + {2'd0, word_held}) < 3'd4);
+  assign run_level = run_count - {1'b0, run_pops};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_read      <= '0;
-      run_write     <= '0;
       run_count     <= '0;
       fetch_pending <= 1'b0;
+      word_held     <= 1'b0;
     end else if (flush) begin
-      run_read      <= '0;
-      run_write     <= '0;
       run_count     <= '0;
       fetch_pending <= 1'b0;
+      word_held     <= 1'b0;
     end else begin
       fetch_pending <= rq_pop;
-      if (rq_valid) begin
-        run_write <= run_write + 2'd1;
-      end
-      run_read  <= run_read + run_pops;
-      run_count <= run_count + {2'd0, rq_valid} - {1'b0, run_pops};
+      word_held     <= rq_valid;
+      run_count     <= run_level + {2'd0, word_held};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rq_valid) begin
-      runs[run_write] <= rq_data;
+    word_hold <= rq_data;
+    for (int i = 0; i < 4; i++) begin
+      if (word_held && (3'(i) == run_level)) begin
+        runs[i] <= word_hold;
+      end else if (run_pops == 2'd1 && i < 3) begin
+        runs[i] <= runs[i+1];
+      end else if (run_pops == 2'd2 && i < 2) begin
+        runs[i] <= runs[i+2];
+      end
     end
   end
 
@@ -107,8 +114,8 @@ module run_walker
   logic [TAG_BITS-1:0] next_tag;
   logic                next_end;
 
-  assign cur_word   = runs[run_read];
-  assign next_word  = runs[run_read + 2'd1];
+  assign cur_word   = runs[0];
+  assign next_word  = runs[1];
   assign cur_ok     = (run_count != 3'd0);
   assign next_ok    = (run_count > 3'd1);
   assign cur_first  = cur_word[11:0];
@@ -210,8 +217,10 @@ module run_walker
   logic            handover;
   logic [TAGS-1:0] tags_added;
 
+  logic handover_held;
+
   assign out_free  = ~out_valid | out_take;
-  assign info_free = ~info_valid | info_take;
+  assign info_free = ~info_valid & ~handover_held;
 
   always_comb begin
     pop_cur    = 1'b0;
@@ -267,15 +276,44 @@ module run_walker
   assign end_popped = (pop_cur & cur_end) | (pop_next & next_end);
   assign cut_popped = (pop_cur & cur_end & cur_word[31]) | (pop_next & next_end & next_word[31]);
 
+  // Tags of the runs that leave, added one cycle later
+  logic                pop_cur_tag_on;
+  logic                pop_next_tag_on;
+  logic [TAG_BITS-1:0] pop_cur_tag;
+  logic [TAG_BITS-1:0] pop_next_tag;
+  logic                cut_held;
+
   always_comb begin
     tags_added = '0;
-    if (mode != SKIP) begin
-      if (pop_cur && (cur_first <= cur_last)) begin
-        tags_added[cur_tag] = 1'b1;
-      end
-      if (pop_next && (next_first <= next_last)) begin
-        tags_added[next_tag] = 1'b1;
-      end
+    if (pop_cur_tag_on) begin
+      tags_added[pop_cur_tag] = 1'b1;
+    end
+    if (pop_next_tag_on) begin
+      tags_added[pop_next_tag] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_cur_tag_on  <= 1'b0;
+      pop_next_tag_on <= 1'b0;
+      handover_held   <= 1'b0;
+    end else if (flush) begin
+      pop_cur_tag_on  <= 1'b0;
+      pop_next_tag_on <= 1'b0;
+      handover_held   <= 1'b0;
+    end else begin
+      pop_cur_tag_on  <= (mode != SKIP) & pop_cur & (cur_first <= cur_last);
+      pop_next_tag_on <= (mode != SKIP) & pop_next & (next_first <= next_last);
+      handover_held   <= handover;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_cur_tag  <= cur_tag;
+    pop_next_tag <= next_tag;
+    if (handover) begin
+      cut_held <= cut_popped;
     end
   end
 
@@ -308,9 +346,9 @@ module run_walker
         info_valid <= 1'b0;
       end
 
-      if (handover) begin
+      if (handover_held) begin
         info_valid <= 1'b1;
-        info_cut   <= cut_popped;
+        info_cut   <= cut_held;
         tags_seen  <= '0;
       end else begin
         tags_seen  <= tags_seen | tags_added;
@@ -348,9 +386,9 @@ module run_walker
     end
   end
 
-  // Tags of the list so far, with the runs leaving now
+  // Tags of the list so far, with the runs that left last
   always_ff @(posedge clk) begin
-    if (handover) begin
+    if (handover_held) begin
       info_tags <= tags_seen | tags_added;
     end
     if (partial) begin
@@ -369,6 +407,6 @@ module run_walker
     end
   end
 
-  assign busy = (mode != WALK) | (beat != '0) | (done != '0) | out_valid | info_valid;
+  assign busy = (mode != WALK) | (beat != '0) | (done != '0) | out_valid | info_valid | handover_held;
 
 endmodule

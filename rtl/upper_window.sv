@@ -236,45 +236,47 @@ module upper_window
     end
   end
 
-  // Two beats wait for the pass. They follow every merge while they wait.
+  // Two beats wait for the pass, the oldest in place 0, which the pass reads
+  // directly. They follow every merge while they wait.
   beat_t      beats [2];
-  logic       write_slot;
-  logic       read_slot;
   logic [5:0] moved_root [2];
+  beat_t      held [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      held[b] = beats[b];
       for (int p = 0; p < 6; p++) begin
         moved_root[b][p] = merge_valid & ((beats[b].root[p] == merge_from)
                                         | (beats[b].root[p] == merge_to));
+        held[b].root[p]  = follow(beats[b].root[p], merge_valid, merge_from, merge_to);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (produce && write_slot == 1'(b)) begin
-        beats[b] <= made;
-      end else begin
-        for (int p = 0; p < 6; p++) begin
-          beats[b].root[p] <= follow(beats[b].root[p], merge_valid, merge_from, merge_to);
-          for (int q = 0; q < 6; q++) begin
-            beats[b].same[p][q] <= beats[b].same[p][q] | (moved_root[b][p] & moved_root[b][q]);
-          end
+      for (int p = 0; p < 6; p++) begin
+        for (int q = 0; q < 6; q++) begin
+          held[b].same[p][q] = beats[b].same[p][q] | (moved_root[b][p] & moved_root[b][q]);
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (out_take) begin
+      beats[0] <= (count == 2'd2) ? held[1] : made;
+      beats[1] <= made;
+    end else begin
+      beats[0] <= (count == 2'd0) ? made : held[0];
+      beats[1] <= (count == 2'd1) ? made : held[1];
+    end
+  end
+
   assign out_valid   = (count != 2'd0);
-  assign out_flag    = beats[read_slot].flag;
-  assign out_tag     = beats[read_slot].tag;
-  assign out_cont    = beats[read_slot].cont;
-  assign out_rbnd    = beats[read_slot].rbnd;
-  assign out_last    = beats[read_slot].last;
-  assign out_contact = beats[read_slot].contact;
-  assign out_root    = beats[read_slot].root;
-  assign out_same    = beats[read_slot].same;
+  assign out_flag    = beats[0].flag;
+  assign out_tag     = beats[0].tag;
+  assign out_cont    = beats[0].cont;
+  assign out_rbnd    = beats[0].rbnd;
+  assign out_last    = beats[0].last;
+  assign out_contact = beats[0].contact;
+  assign out_root    = beats[0].root;
+  assign out_same    = beats[0].same;
 
   // --------------------------------------------------------------------------
   // State
@@ -289,22 +291,14 @@ module upper_window
       odd         <= 1'b0;
       stored      <= '0;
       count       <= '0;
-      write_slot  <= 1'b0;
-      read_slot   <= 1'b0;
     end else if (flush) begin
       upper_valid <= 1'b0;
       odd         <= 1'b0;
       stored      <= '0;
       count       <= '0;
-      write_slot  <= 1'b0;
-      read_slot   <= 1'b0;
     end else begin
       count <= count + {1'b0, produce} - {1'b0, out_take};
-      if (out_take) begin
-        read_slot <= ~read_slot;
-      end
       if (produce) begin
-        write_slot <= ~write_slot;
         odd        <= ~odd;
         stored     <= '0;
         if (in_last) begin
