@@ -90,12 +90,12 @@ set_output_delay {*}$hclk_outside -max 10.0 $ahb_out
 set_output_delay {*}$hclk_outside -min 0.0  $ahb_out
 
 # Test ports at a quarter of the period of their chain's clock. Chains 0 to
-# 29 are core_clk chains, 30 is the pix_clk chain and 31 the hclk chain.
+# 28 are core_clk chains, 29 and 30 the pix_clk chains and 31 the hclk chain.
 set test_core    {scan_mode scan_en}
-for {set chain 0} {$chain < 30} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
     lappend test_core "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set test_pixel   {scan_in[30] scan_out[30]}
+set test_pixel   {scan_in[29] scan_out[29] scan_in[30] scan_out[30]}
 set test_bus     {scan_in[31] scan_out[31]}
 
 foreach {names outside quarter} [list \
@@ -148,7 +148,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # pix_rst_n and core_rst_n assert asynchronously and are released through
 # two-flop synchronizers, so the assertion need only reach every synchronizer
-# within one core_clk period.
+# within one core_clk period. The zero delay on core_clk only gives the bound
+# a start, so that it also covers the reset status synchronizer in hclk.
+set_input_delay 0.0 -clock core_clk [get_ports {pix_rst_n core_rst_n}]
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {pix_rst_n core_rst_n}]
 
 # The release is resynchronized, so the raw ports carry no hold check

@@ -12,7 +12,7 @@ PLACED    := $(FLOW_DIR)/place.odb
 
 export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
 
-SETUP_FILES = flow/setup.tcl flow/flow.mk tools/tools.mk
+SETUP_FILES = flow/setup.tcl flow/flow.mk tools/tools.mk $(wildcard tools/settings/*.tcl)
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage hangs on a checksum file that is rewritten only when it differs.
@@ -62,7 +62,7 @@ floorplan: $(FLOORPLAN)
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_FILES = flow/place.tcl flow/picture.tcl scripts/check_floorplan.py constraints/func.sdc
+PLACE_FILES = flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl scripts/check_floorplan.py constraints/func.sdc
 
 $(FLOW_DIR)/place.sum: $(FLOORPLAN) FORCE
 	$(call checksum,$(FLOORPLAN) $(PLACE_FILES) $(SETUP_FILES),$(LAYOUT))

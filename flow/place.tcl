@@ -11,6 +11,12 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# scan_en stays free in layout, so that repair builds its buffer tree and
+# times the shift paths for hold. Sign-off holds it per mode.
+unset_case_analysis [get_ports scan_en]
+
+stage_settings place
+
 file mkdir $flow_dir/reports
 
 # ----------------------------------------------------------------------------
@@ -80,6 +86,12 @@ foreach flop $capture_flops {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -96,12 +108,20 @@ repair_timing -setup
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# Legalization moves cells up to about 130 um out of crowded spots, which
+# broke a few morphology paths by over 2 ns: repair once more and legalize
+# the few cells that this changes.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 
-write_db  $flow_dir/place.odb
-write_def $flow_dir/place.def
+write_db      $flow_dir/place.odb
+write_def     $flow_dir/place.def
+write_verilog $flow_dir/place.v
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -137,7 +157,97 @@ foreach master [list $line_macro $table_macro] {
         }
     }
 }
+# Paths that fail or come within 0.25 ns of it, by the units of their ends,
+# worst first
+set classes [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0.25 -group_path_count 1000000 -endpoint_path_count 1] {
+    set ends {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        regexp {^(u_morph\.(g_dilate|g_erode|u_line_[de])|u_[a-z_]+\.u_[a-z_0-9]+|u_[a-z_]+)} $name name
+        lappend ends $name
+    }
+    set key   [join $ends " -> "]
+    set slack [get_property $path slack]
+    if {![dict exists $classes $key]} {
+        dict set classes $key [list $slack 0.0 0]
+    }
+    lassign [dict get $classes $key] worst total count
+    dict set classes $key [list [expr {min($worst, $slack)}] [expr {$total + $slack}] [incr count]]
+}
+puts $out ""
+puts $out [format "%10s %10s %8s  %s" "worst ns" "total ns" endpoints "start -> end"]
+foreach {key figures} [lsort -stride 2 -index {1 0} -real [dict get $classes]] {
+    lassign $figures worst total count
+    puts $out [format "%10.3f %10.3f %8d  %s" $worst $total $count $key]
+}
 close $out
+
+# ----------------------------------------------------------------------------
+# Figures for the pending check
+# ----------------------------------------------------------------------------
+
+set figures [open $flow_dir/reports/place_figures.txt w]
+
+# Worst setup slack by capturing clock
+foreach clock {core_clk pix_clk hclk} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst ne ""} {
+        set worst [format %.3f $worst]
+    } else {
+        set worst none
+    }
+    puts $figures [format "%-28s %s" setup_$clock $worst]
+}
+
+# Untimed data pins and output ports
+check_setup -verbose -unconstrained_endpoints > $flow_dir/reports/place_unconstrained.txt
+set listing [read [open $flow_dir/reports/place_unconstrained.txt]]
+set unconstrained 0
+if {[string trim $listing] ne "" &&
+    ![regexp {There (?:is|are) (\d+) unconstrained endpoint} $listing -> unconstrained]} {
+    error "unread check_setup report"
+}
+puts $figures [format "%-28s %d" unconstrained_endpoints $unconstrained]
+
+# Macros outside the core, off the 5 nm grid or on one another
+set core    [$block getCoreArea]
+set macros  [lsearch -all -inline -exact -index 0 [lmap inst [$block getInsts] {list [[$inst getMaster] getType] $inst}] BLOCK]
+set illegal 0
+foreach entry $macros {
+    set box [[lindex $entry 1] getBBox]
+    set bad [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+                   [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] ||
+                   [$box xMin] % 5 || [$box yMin] % 5}]
+    foreach other $macros {
+        set other_box [[lindex $other 1] getBBox]
+        if {$other ne $entry &&
+            min([$box xMax], [$other_box xMax]) > max([$box xMin], [$other_box xMin]) &&
+            min([$box yMax], [$other_box yMax]) > max([$box yMin], [$other_box yMin])} {
+            set bad 1
+        }
+    }
+    incr illegal $bad
+}
+puts $figures [format "%-28s %d" illegal_macros $illegal]
+
+# Supply pins of cells and macros on no net
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+puts $figures [format "%-28s %d" unconnected_supply_pins $open_supply]
+close $figures
 
 report_worst_slack -max
 report_worst_slack -min

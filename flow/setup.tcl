@@ -49,3 +49,17 @@ set signal_layers Metal2-Metal5
 
 # The hold cell serves only a bus keeper
 set dont_use_cells {sg13g2_sighold}
+
+# ----------------------------------------------------------------------------
+# Settings of the layout tool's own
+# ----------------------------------------------------------------------------
+
+# Each stage reads the tool's own settings for it from LAYOUT_SETTINGS, so
+# that the flow scripts keep to common commands.
+proc stage_settings {stage} {
+    if {![info exists ::env(LAYOUT_SETTINGS)]} return
+    set file [file join $::env(LAYOUT_SETTINGS) $stage.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}

@@ -31,6 +31,12 @@ SCAN_TWINS          = {
 }
 NOT_LOGIC           = re.compile(r"sg13g2_(fill|decap|antenna)")
 
+# Chains by clock, as the constraints budget the scan ports: 0 to 28 on
+# core_clk, 29 and 30 on pix_clk, 31 on hclk. No chain ends on a synchronizer.
+CHAIN_COUNT         = 32
+CHAIN_CLOCKS        = ["core_clk"] * 29 + ["pix_clk", "pix_clk", "hclk"]
+SYNCHRONIZER        = re.compile(r"sync_stage[12]|_rst_[a-z]+\.stage\[")
+
 
 class Report:
     def __init__(self):
@@ -413,45 +419,116 @@ def check_scan(design, report):
                     return source_port(pin_net.get((instance, "A")), not inverted, depth + 1)
         return None
 
-    wrong_enable = [name for name in scan if source_port(pin_net.get((name, "SCE"))) != "scan_en"]
+    gates = [name for name, value in components.items() if re.match(r"sg13g2_\w*lgcp", value[0])]
+    report.info("clock gates: %d" % len(gates))
+    wrong_enable = [name for name in scan + gates if source_port(pin_net.get((name, "SCE"))) != "scan_en"]
     for name in wrong_enable[:5]:
         report.fail("scan: %s has its enable off scan_en" % name)
     if wrong_enable:
-        report.fail("scan: %d flops have their enable off scan_en" % len(wrong_enable))
+        report.fail("scan: %d flops and clock gates have their test enable off scan_en" % len(wrong_enable))
 
+    check_chains(design, scan, loads, pin_net, report)
+
+
+def check_chains(design, scan, loads, pin_net, report):
+    components = design["components"]
     stitched = [name for name in scan if (name, "SCD") in pin_net]
     if not stitched:
-        report.info("scan chains: not stitched yet")
+        report.fail("scan chains: not stitched")
         return
     if len(stitched) != len(scan):
         report.fail("scan chains: %d of %d scan flops stitched" % (len(stitched), len(scan)))
+
+    # Each flop's scan input back to the flop or port ahead of it
     next_flop = {}
     for name in stitched:
         previous = source_or_flop(pin_net.get((name, "SCD")), loads, components, pin_net)
-        next_flop[previous] = name
-    chains = 0
-    for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
-        length = 0
-        current = next_flop.get(("PIN", port))
-        while current and length <= len(scan):
-            length += 1
+        if previous is None:
+            report.fail("scan: %s takes its scan input from no flop or scan port" % name)
+        elif previous in next_flop:
+            report.fail("scan: %s feeds two scan inputs" % "/".join(previous))
+        else:
+            next_flop[previous] = name
+
+    clocks = {}
+    chained = set()
+    lengths = defaultdict(list)
+    for chain in range(CHAIN_COUNT):
+        flops = []
+        current = next_flop.get(("PIN", "scan_in[%d]" % chain))
+        while current and len(flops) <= len(scan):
+            flops.append(current)
             current = next_flop.get((current, "Q"))
-        if length:
-            chains += 1
-            report.info("scan chain from %s: %d flops" % (port, length))
-    report.info("scan chains: %d" % chains)
+        if not flops:
+            report.fail("scan chain %d: nothing follows scan_in[%d]" % (chain, chain))
+            continue
+        chained.update(flops)
+
+        expected = CHAIN_CLOCKS[chain]
+        found = defaultdict(int)
+        for name in flops:
+            found[clock_of(pin_net.get((name, "CLK")), loads, components, pin_net, clocks)] += 1
+        if set(found) != {expected}:
+            report.fail("scan chain %d: clocks %s, %s expected" % (
+                chain, ", ".join("%s %d" % item for item in sorted(found.items(), key=lambda item: str(item[0]))), expected))
+        lengths[expected].append(len(flops))
+
+        last = flops[-1]
+        if SYNCHRONIZER.search(last):
+            report.fail("scan chain %d: ends on the synchronizer stage %s" % (chain, last))
+        ending = source_or_flop(design_pin_net(loads, "scan_out[%d]" % chain), loads, components, pin_net, ports=False)
+        if ending != (last, "Q"):
+            report.fail("scan chain %d: scan_out[%d] is not driven by its last flop %s" % (chain, chain, last))
+        report.info("scan chain %2d: %-8s %5d flops, last %s" % (chain, expected, len(flops), last))
+
+    missing = len(scan) - len(chained)
+    if missing:
+        report.fail("scan chains: %d scan flops on no chain" % missing)
+    for clock, counts in sorted(lengths.items()):
+        report.info("scan chains on %s: %d, %d to %d flops" % (clock, len(counts), min(counts), max(counts)))
+        if max(counts) - min(counts) > 1:
+            report.fail("scan chains on %s: lengths %d to %d, not balanced" % (clock, min(counts), max(counts)))
+    report.info("scan chains: %d" % sum(len(counts) for counts in lengths.values()))
 
 
-def source_or_flop(net, loads, components, pin_net, depth=0):
+def design_pin_net(loads, port):
+    for net, connections in loads.items():
+        if ("PIN", port) in connections:
+            return net
+    return None
+
+
+def source_or_flop(net, loads, components, pin_net, depth=0, ports=True):
     for instance, pin in loads.get(net, []):
-        if instance == "PIN" and pin.startswith("scan_in"):
+        if ports and instance == "PIN" and pin.startswith("scan_in"):
             return ("PIN", pin)
         if instance in components and pin in ("Q", "Q_N"):
             return (instance, "Q")
     for instance, pin in loads.get(net, []):
         if instance in components and pin in ("X", "Y") and depth < 16:
-            return source_or_flop(pin_net.get((instance, "A")), loads, components, pin_net, depth + 1)
+            return source_or_flop(pin_net.get((instance, "A")), loads, components, pin_net, depth + 1, ports)
     return None
+
+
+def clock_of(net, loads, components, pin_net, memo, depth=0):
+    """The clock port behind a clock pin, through gates and buffers."""
+    if net in memo:
+        return memo[net]
+    port = None
+    for instance, pin in loads.get(net, []):
+        if instance == "PIN":
+            port = pin
+    if port is None and depth < 32:
+        for instance, pin in loads.get(net, []):
+            if instance not in components:
+                continue
+            master = components[instance][0]
+            if pin == "GCLK":
+                port = clock_of(pin_net.get((instance, "CLK")), loads, components, pin_net, memo, depth + 1)
+            elif pin in ("X", "Y") and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                port = clock_of(pin_net.get((instance, "A")), loads, components, pin_net, memo, depth + 1)
+    memo[net] = port
+    return port
 
 
 # ----------------------------------------------------------------------------
@@ -492,11 +569,20 @@ def cell_in_halo(text):
     return re.sub(r"(- \S+ sg13g2_\w+ \+ PLACED \( )-?\d+ -?\d+", r"\g<1>%d %d" % (x + 100000, y - 4000), text, count=1)
 
 
+def swap_chains(text):
+    head, nets = text.split("\nNETS ", 1)
+    nets = nets.replace("( PIN scan_in[0] )", "( PIN swapped )")
+    nets = nets.replace("( PIN scan_in[30] )", "( PIN scan_in[0] )")
+    nets = nets.replace("( PIN swapped )", "( PIN scan_in[30] )")
+    return head + "\nNETS " + nets
+
+
 def self_test(text, sizes, lef_pins, settings, limit):
     good = run_checks(text, sizes, lef_pins, settings, limit)
     print("good input: %d failures" % len(good.failures))
     caught = True
-    for name, mutate in (("flipped macro", flip_macro), ("record pin moved west", move_pin), ("cell in a keep-out", cell_in_halo)):
+    for name, mutate in (("flipped macro", flip_macro), ("record pin moved west", move_pin), ("cell in a keep-out", cell_in_halo),
+                         ("chains 0 and 30 swapped at their inputs", swap_chains)):
         bad = mutate(text)
         if bad == text:
             print("%s: the mutation found nothing to change" % name)
