@@ -28,7 +28,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan clean FORCE
+.PHONY: synth floorplan place check-floorplan equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -77,6 +77,32 @@ place: $(PLACED)
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow, now the placed one, and the synthesized one
+equiv: $(PLACED)
+	$(EQUIVALENCE) $(FLOW_DIR)/equiv/place $(FLOW_DIR)/place.v $(FLOW_DIR)/synth/stages $(RTL_FILES)
+
+equiv-synth: $(NETLIST)
+	$(EQUIVALENCE) $(FLOW_DIR)/equiv/synth $(NETLIST) $(FLOW_DIR)/synth/stages $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The flow as far as it goes, then every check on its result. Each check runs
+# even when one before it failed, and any failure fails the target.
+ci-flow: $(PLACED)
+	@status=0; \
+	signoff run signoff/hessian_bdet.toml --early $(FLOW_DIR)/place.def --out build/signoff/early || status=1; \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def \
+	    --report $(FLOW_DIR)/reports/floorplan_check.txt || status=1; \
+	$(MAKE) --no-print-directory equiv || status=1; \
+	python3 scripts/check_pending.py $(FLOW_DIR)/reports/place_figures.txt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)
