@@ -7,3 +7,20 @@
 
 include tools/tools.mk
 include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Function and continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/hessian_bdet.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: model-check function ci
+
+model-check:
+	python3 tests/test_model.py
+
+function: model-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+ci: function ci-flow
