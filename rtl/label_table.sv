@@ -104,7 +104,7 @@ module label_table
 
   // The pass registers its work, so one push may be on its way
   assign push_room   = ({1'b0, queue_count} + {3'd0, push_valid}) < 4'(QUEUE);
-  assign end_pending = (ends_queued != 2'd0);
+  assign end_pending = (ends_queued != 2'd0) | (push_valid & push_end);
   assign head        = queue[queue_read];
 
   always_ff @(posedge clk) begin
