@@ -132,6 +132,7 @@ class Case:
         self.ready_mode = READY_HIGH
         self.record_flags = []
         self.emitted = 0
+        self.queue_words = 0
 
     # --- script words -------------------------------------------------------
 
@@ -162,9 +163,11 @@ class Case:
         reset = self.pending_reset
         self.pending_reset = None
         if reset is None:
+            self.count_queue_words(runs_words)
             self.model.line(y, runs_words, gray_line(paint))
         else:
             domains, write = reset
+            self.queue_words = None
             if domains & BUS:
                 self.model.ahb_reset()
                 self.model.ahb_write(*write)
@@ -178,6 +181,18 @@ class Case:
                 self.model.line(y, runs_words, gray_line(paint))
         self.note_records()
         return y
+
+    def count_queue_words(self, runs_words):
+        """Run queue words written so far, known until the first reset.
+
+        Every list that the core keeps takes one queue word per kept run, or
+        one marker word when it keeps none. Lists dropped while morphology
+        sleeps take none.
+        """
+        runs, _, _ = bm.parse_list(runs_words)
+        if self.queue_words is not None and (runs
+                                             or self.model.state != "asleep"):
+            self.queue_words += max(1, len(runs))
 
     def scene_line(self, scene, y):
         return self.line(scene.list_words(y), scene.paint(y))
@@ -197,6 +212,7 @@ class Case:
         """COMMIT, then resets `cycles` hclk cycles later, between lines."""
         self.words += [(0xC << 28) | (domains << 24) | cycles,
                        write[0], write[1]]
+        self.queue_words = None
         self.model.ahb_write(bm.REG_CTRL, 1)
         if domains & BUS:
             self.model.ahb_reset()
@@ -616,9 +632,12 @@ def case_gaps():
     case = Case("gaps")
     case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, eager=True)
 
-    def object_at(tag, first, height):
+    def object_at(tag, first, height, pieces=1):
+        """An object of adjacent runs of one tag, which join as one."""
         scene = Scene(height, seed=15 + tag)
-        scene.rect(tag, range(height), first, first + 150)
+        edges = [first + 151 * k // pieces for k in range(pieces + 1)]
+        for left, right in zip(edges, edges[1:]):
+            scene.rect(tag, range(height), left, right - 1)
         scene.dots(0, [first + 40, first + 100])
         scene.dark(0, first + 60, first + 64)
         scene.dots(height - 1, [first + 75])
@@ -627,12 +646,20 @@ def case_gaps():
 
     object_at(1, 200, 4)
     case.empty_lines(12)
-    object_at(2, 800, 3)
+    object_at(2, 800, 3, pieces=bm.RUN_LIST_MAX)
     case.empty_lines(13)
     case.poll(bm.REG_STATUS, 0, mask=0x04)
-    object_at(3, 1600, 3)
+    object_at(3, 1600, 3, pieces=bm.RUN_LIST_MAX)
     case.empty_lines(40)
-    object_at(4, 2400, 4)
+
+    # The wake list's runs reach the run queue while the label clock is
+    # still stopped, and the labeler reads them at once. The long lists
+    # above put its last word on an even word of the queue's flop half,
+    # before its odd partner is written.
+    wake_runs = 3
+    last_word = case.queue_words + wake_runs - 1
+    assert last_word % 2 == 0 and 256 <= last_word % 512 < 511, last_word
+    object_at(4, 2400, 4, pieces=wake_runs)
     case.settle()
     return case.finish()
 
