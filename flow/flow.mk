@@ -9,10 +9,11 @@ RTL_FILES ?= rtl/hessian_bdet_pkg.sv $(filter-out rtl/hessian_bdet_pkg.sv,$(sort
 NETLIST   := $(FLOW_DIR)/synth/hessian_bdet.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
 PLACED    := $(FLOW_DIR)/place.odb
+CLOCKED   := $(FLOW_DIR)/cts.odb
 
 export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
 
-SETUP_FILES = flow/setup.tcl flow/flow.mk tools/tools.mk $(wildcard tools/settings/*.tcl)
+SETUP_FILES = flow/setup.tcl flow/flow.mk tools/tools.mk
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage hangs on a checksum file that is rewritten only when it differs.
@@ -28,7 +29,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -62,7 +63,8 @@ floorplan: $(FLOORPLAN)
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_FILES = flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl scripts/check_floorplan.py constraints/func.sdc
+PLACE_FILES = flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl scripts/check_floorplan.py constraints/func.sdc \
+              $(wildcard tools/settings/place.tcl)
 
 $(FLOW_DIR)/place.sum: $(FLOORPLAN) FORCE
 	$(call checksum,$(FLOORPLAN) $(PLACE_FILES) $(SETUP_FILES),$(LAYOUT))
@@ -77,6 +79,20 @@ place: $(PLACED)
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+CTS_FILES = flow/cts.tcl constraints/func.sdc $(wildcard tools/settings/cts.tcl)
+
+$(FLOW_DIR)/cts.sum: $(PLACED) FORCE
+	$(call checksum,$(PLACED) $(CTS_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(CLOCKED): $(FLOW_DIR)/cts.sum
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+
+cts: $(CLOCKED)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
