@@ -190,9 +190,15 @@ global_connect
 # Timing with the built tree
 # ----------------------------------------------------------------------------
 
+# The constraints again, now with propagated clocks and port budgets that
+# follow the tree. scan_en keeps its functional value from here on: its tree
+# is built, and the shift paths get their own hold repair.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_timing -setup
+detailed_placement
 estimate_parasitics -placement
 
 write_db  $flow_dir/cts.odb
