@@ -395,6 +395,15 @@ module label_pass
   logic                        keep_a;
   logic [LABEL_BITS-1:0]       held_root;
 
+  // The carried area plus each possible count, ready before the count is
+  logic [7:0][12:0] area_plus;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      area_plus[k] = seg_area + 13'((k < 4) ? k : 4);
+    end
+  end
+
   always_comb begin
     count_a = '0;
     count_b = '0;
@@ -412,7 +421,7 @@ module label_pass
       ends[0]     = 1'b1;
       end_root[0] = a_root;
       end_tag[0]  = seg_tag;
-      end_area[0] = seg_area + 13'(count_a);
+      end_area[0] = area_plus[count_a];
     end
     if (b_ends) begin
       ends[a_ends]     = 1'b1;
@@ -532,7 +541,7 @@ module label_pass
         seg_area <= 13'(count_b);
       end else begin
         seg_root <= a_root;
-        seg_area <= seg_area + 13'(count_a);
+        seg_area <= area_plus[count_a];
       end
       for (int i = 0; i < 4; i++) begin
         if (taken[i]) begin
