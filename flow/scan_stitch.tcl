@@ -121,7 +121,7 @@ proc walk_stripes {members} {
     # The last flop drives the scan port, so it must not be a synchronizer
     set last [expr {[llength $order] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-        if {![regexp $::synchronizer [[lindex $order $index] getName]]} break
+        if {![regexp $::synchronizer [string map {\\ {}} [[lindex $order $index] getName]]]} break
     }
     if {$index < 0} {
         error "a chain of synchronizer stages alone"
