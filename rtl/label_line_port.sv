@@ -85,7 +85,7 @@ module label_line_port (
 
   logic [8:0]  read_addr;
   logic        read_now;
-  logic        issued;
+  logic        requested;
   logic        captured;
   logic [63:0] read_data;
   logic [63:0] queue [DEPTH];
@@ -93,7 +93,7 @@ module label_line_port (
   logic [1:0]  in_flight;
   logic        room;
 
-  assign in_flight = {1'b0, issued} + {1'b0, captured};
+  assign in_flight = {1'b0, requested} + {1'b0, captured};
   assign room      = (count + {1'b0, in_flight}) < 3'(DEPTH);
 
   // Writes go first: they come at most once in two beats
@@ -108,20 +108,20 @@ module label_line_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_addr <= '0;
-      issued    <= 1'b0;
+      requested    <= 1'b0;
       captured  <= 1'b0;
       count     <= '0;
     end else if (flush) begin
       read_addr <= '0;
-      issued    <= 1'b0;
+      requested    <= 1'b0;
       captured  <= 1'b0;
       count     <= '0;
     end else begin
       if (read_now) begin
         read_addr <= read_addr + 9'd1;
       end
-      issued   <= read_now;
-      captured <= issued;
+      requested   <= read_now;
+      captured <= requested;
       count    <= count + {2'b0, captured} - {2'b0, word_pop};
     end
   end

@@ -124,11 +124,11 @@ module label_table
     end
   end
 
-  // Parts of the head, in issue order
+  // Parts of the head, in launch order
   assign parts = {head.line_end, head.merge, head.merge, head.joined, head.flush[1], head.flush[0]};
 
   // --------------------------------------------------------------------------
-  // Issue
+  // Launch
   // --------------------------------------------------------------------------
 
   logic [7:0] sweep_addr;
@@ -136,10 +136,10 @@ module label_table
   logic       has_part;
   logic       more_parts;
   logic       part_blocked;
-  logic       issue_part;
-  logic       issue_close;
-  op_kind_t   issue_kind;
-  op_t        issue_op;
+  logic       launch_part;
+  logic       launch_close;
+  op_kind_t   launch_kind;
+  op_t        launch_op;
 
   always_comb begin
     next_part  = 3'd0;
@@ -159,52 +159,52 @@ module label_table
   end
 
   assign part_blocked = (next_part == 3'd5) & ~marker_ok;
-  assign issue_part   = ~sweeping & (queue_count != 3'd0) & has_part & ~part_blocked;
-  assign issue_close  = ~sweeping & ~issue_part & close_enable & any_closing
+  assign launch_part   = ~sweeping & (queue_count != 3'd0) & has_part & ~part_blocked;
+  assign launch_close  = ~sweeping & ~launch_part & close_enable & any_closing
                       & (close_room > {1'b0, close_in_flight});
-  assign queue_pop    = issue_part & ~more_parts;
-  assign marker       = issue_part & (next_part == 3'd5);
+  assign queue_pop    = launch_part & ~more_parts;
+  assign marker       = launch_part & (next_part == 3'd5);
 
   always_comb begin
-    issue_kind = OP_NONE;
-    issue_op   = '{addr: '0, root: '0, tag: '0, area: '0};
+    launch_kind = OP_NONE;
+    launch_op   = '{addr: '0, root: '0, tag: '0, area: '0};
     if (sweeping) begin
-      issue_kind    = OP_INIT;
-      issue_op.addr = sweep_addr;
-    end else if (issue_part) begin
+      launch_kind    = OP_INIT;
+      launch_op.addr = sweep_addr;
+    end else if (launch_part) begin
       case (next_part)
         3'd0: begin
-          issue_kind = OP_FLUSH;
-          issue_op   = '{addr: head.root[0], root: head.root[0], tag: head.tag[0], area: head.area[0]};
+          launch_kind = OP_FLUSH;
+          launch_op   = '{addr: head.root[0], root: head.root[0], tag: head.tag[0], area: head.area[0]};
         end
         3'd1: begin
-          issue_kind = OP_FLUSH;
-          issue_op   = '{addr: head.root[1], root: head.root[1], tag: head.tag[1], area: head.area[1]};
+          launch_kind = OP_FLUSH;
+          launch_op   = '{addr: head.root[1], root: head.root[1], tag: head.tag[1], area: head.area[1]};
         end
         3'd3: begin
-          issue_kind = OP_MERGE_FROM;
-          issue_op   = '{addr: head.merge_from, root: head.merge_to, tag: '0, area: '0};
+          launch_kind = OP_MERGE_FROM;
+          launch_op   = '{addr: head.merge_from, root: head.merge_to, tag: '0, area: '0};
         end
         3'd4: begin
-          issue_kind = OP_MERGE_TO;
-          issue_op   = '{addr: head.merge_to, root: head.merge_to, tag: '0, area: '0};
+          launch_kind = OP_MERGE_TO;
+          launch_op   = '{addr: head.merge_to, root: head.merge_to, tag: '0, area: '0};
         end
         default: begin
         end
       endcase
-    end else if (issue_close) begin
-      issue_kind    = OP_CLOSE;
-      issue_op.addr = closing_label;
+    end else if (launch_close) begin
+      launch_kind    = OP_CLOSE;
+      launch_op.addr = closing_label;
     end
   end
 
   // Label events
-  assign touch_valid  = issue_part & (next_part <= 3'd1);
-  assign absorb_valid = issue_part & ((next_part == 3'd2) | (next_part == 3'd3));
-  assign close_valid  = issue_close;
+  assign touch_valid  = launch_part & (next_part <= 3'd1);
+  assign absorb_valid = launch_part & ((next_part == 3'd2) | (next_part == 3'd3));
+  assign close_valid  = launch_close;
 
   always_comb begin
-    if (!issue_part) begin
+    if (!launch_part) begin
       event_label = closing_label;
     end else begin
       case (next_part)
@@ -240,7 +240,7 @@ module label_table
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
         part       <= '0;
-      end else if (issue_part) begin
+      end else if (launch_part) begin
         part       <= next_part + 3'd1;
       end
       queue_count <= queue_count + {2'd0, push_valid} - {2'd0, queue_pop};
@@ -279,8 +279,8 @@ module label_table
   logic                      writes;
   logic                      read_writes;
 
-  assign mem_read      = (issue_kind != OP_NONE) & (issue_kind != OP_INIT);
-  assign mem_read_addr = issue_op.addr;
+  assign mem_read      = (launch_kind != OP_NONE) & (launch_kind != OP_INIT);
+  assign mem_read_addr = launch_op.addr;
 
   assign writes      = (write_kind != OP_NONE);
   assign read_writes = (read_kind != OP_NONE);
@@ -299,7 +299,7 @@ module label_table
       use_newer   <= 1'b0;
       use_older   <= 1'b0;
     end else begin
-      read_kind   <= issue_kind;
+      read_kind   <= launch_kind;
       write_kind  <= read_kind;
       newer_valid <= writes;
       // A read meets the write of the op before it and the write in its own
@@ -311,7 +311,7 @@ module label_table
 
   // The macro output goes straight into a flop
   always_ff @(posedge clk) begin
-    read_op    <= issue_op;
+    read_op    <= launch_op;
     write_op   <= read_op;
     read_data  <= mem_rdata;
     newer_addr <= write_op.addr;

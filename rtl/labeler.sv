@@ -325,7 +325,7 @@ module labeler
 
   logic                  touch_valid;
   logic                  absorb_valid;
-  logic                  close_issue;
+  logic                  close_launch;
   logic [LABEL_BITS-1:0] event_label;
   logic                  marker;
   logic [LABEL_BITS-1:0] closing_label;
@@ -339,7 +339,7 @@ module labeler
     .alloc_valid   (alloc_valid),
     .touch_valid   (touch_valid),
     .absorb_valid  (absorb_valid),
-    .close_valid   (close_issue),
+    .close_valid   (close_launch),
     .event_label   (event_label),
     .line_end      (marker),
     .free_label    (free_label),
@@ -400,7 +400,7 @@ module labeler
     .result_sat      (result_sat),
     .touch_valid     (touch_valid),
     .absorb_valid    (absorb_valid),
-    .close_valid     (close_issue),
+    .close_valid     (close_launch),
     .event_label     (event_label),
     .mem_read        (table_read),
     .mem_read_addr   (table_read_addr),

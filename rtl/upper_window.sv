@@ -79,7 +79,7 @@ module upper_window
   logic                       upper_valid;
   logic                       odd;
   logic [LABEL_BITS-1:0]      prev_last;
-  logic [5:0]                 issued;
+  logic [5:0]                 asked;
 
   // Labels above
   logic [7:0][LABEL_BITS-1:0] label;
@@ -123,7 +123,7 @@ module upper_window
     for (int j = 2; j < 6; j++) begin
       fresh[j] = (label[j] != '0) && (label[j] != label[j-1]);
     end
-    pending = fresh & ~issued;
+    pending = fresh & ~asked;
 
     slot_on  = '0;
     slot_pos = '0;
@@ -175,43 +175,43 @@ module upper_window
   logic                       record_valid;
   record_t                    record;
   logic                       read_hold;
-  logic                       issue;
+  logic                       ask;
   logic                       last_batch;
   logic                       form_free;
 
   assign read_hold  = record_valid & ~form_free;
-  assign issue      = in_valid & have_words & ~read_hold;
+  assign ask      = in_valid & have_words & ~read_hold;
   assign last_batch = ((pending & ~owner_now) == '0);
-  assign in_take    = issue & last_batch;
+  assign in_take    = ask & last_batch;
   assign word_pop   = in_take & odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_valid  <= 1'b0;
       odd          <= 1'b0;
-      issued       <= '0;
+      asked       <= '0;
       look_on_0    <= 1'b0;
       look_on_1    <= 1'b0;
       record_valid <= 1'b0;
     end else if (flush) begin
       upper_valid  <= 1'b0;
       odd          <= 1'b0;
-      issued       <= '0;
+      asked       <= '0;
       look_on_0    <= 1'b0;
       look_on_1    <= 1'b0;
       record_valid <= 1'b0;
     end else if (!read_hold) begin
-      look_on_0    <= issue & slot_on[0];
-      look_on_1    <= issue & slot_on[1];
+      look_on_0    <= ask & slot_on[0];
+      look_on_1    <= ask & slot_on[1];
       record_valid <= in_take;
       if (in_take) begin
         odd    <= ~odd;
-        issued <= '0;
+        asked <= '0;
         if (in_last) begin
           upper_valid <= 1'b1;
         end
-      end else if (issue) begin
-        issued <= issued | owner_now;
+      end else if (ask) begin
+        asked <= asked | owner_now;
       end
     end
   end
@@ -448,6 +448,6 @@ module upper_window
   assign out_root    = beats[0].root;
   assign out_same    = beats[0].same;
 
-  assign busy = (issued != '0) | record_valid | form_valid | (count != 2'd0);
+  assign busy = (asked != '0) | record_valid | form_valid | (count != 2'd0);
 
 endmodule
