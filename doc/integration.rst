@@ -19,18 +19,19 @@ address.
 
 A copy may be placed at R0, MX, MY or R180. It must not be turned by 90
 degrees, because its TopMetal1 supply pins must run north-south to cross the
-chip's TopMetal2 straps. The first outline is 2,680 x 2,060 um, and the LEF
-view gives the outline that is fixed at RTL freeze.
+chip's TopMetal2 straps. The outline is 3,077 x 2,367 um (7.28 mm2). It is
+fixed again at RTL freeze, and the LEF view gives the final one.
 
 2 Pins
 ======
 
 The pins sit on the edges that the hessian_bdet specification gives (section
-6.3). The camera ports and pix_rst_n are on the lower half of the west edge, the
-record ports on the east edge, the AHB ports and ahb_hresetn on the north edge,
-and the clocks, core_rst_n and the scan ports in the middle of the south edge.
-The LEF view gives the position and layer of every pin. Signals inside the
-block use Metal1 to Metal5, and the chip may route over it only on TopMetal2.
+6.3). The camera ports and pix_rst_n are on the lower part of the west edge,
+the record ports on the upper part of the east edge, the AHB ports and
+ahb_hresetn on the middle half of the north edge, and the clocks, core_rst_n
+and the scan ports around the middle of the south edge. The LEF view gives the
+position and layer of every pin. Signals inside the block use Metal1 to
+Metal5, and the chip may route over it only on TopMetal2.
 
 3 Power
 =======
@@ -97,13 +98,14 @@ port. Every port is timed with an sg13g2_buf_4 driving it and 10 fF of load.
 6 Scan
 ======
 
-The block has about 32 scan chains from scan_in[i] to scan_out[i]. Each chain
-stays within one clock domain and ends on no first stage of a synchronizer.
-The block has no scan clock port. In shift mode the chip sets scan_mode and
-scan_en to 1, drives the tester clock (scan_clk, 25 MHz) into core_clk, pix_clk
-and hclk, and holds all three resets at 1. The clock muxes for this sit in the
-chip, outside the block. The block is timed in shift mode only, so capture at
-speed is not part of its sign-off. The chain lengths come with the netlist.
+The block has 32 scan chains from scan_in[i] to scan_out[i]. Chains 0 to 28
+are on core_clk, 29 and 30 on pix_clk and 31 on hclk. Each chain stays within
+one clock domain and ends on no stage of a synchronizer. The block has no
+scan clock port. In shift mode the chip sets scan_mode and scan_en to 1, drives
+the tester clock (scan_clk, 25 MHz) into core_clk, pix_clk and hclk, and holds
+all three resets at 1. The clock muxes for this sit in the chip, outside the
+block. The block is timed in shift mode only, so capture at speed is not part
+of its sign-off. The chain lengths come with the netlist.
 
 7 Hand-off views
 ================

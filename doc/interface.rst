@@ -154,8 +154,9 @@ several runs of one line may carry the same tag.
 - An invalid run is dropped and counted in ERRORS.invalid_runs.
 - The first 64 valid runs of a list are kept.
 - A valid run after 64 kept ones cuts the list. It and every later valid run
-  are dropped, and ERRORS.lists_cut counts the list once. A cut line finishes no object and sets
-  the overflow flag of every object open on it (specification, section 2.5).
+  are dropped, and ERRORS.lists_cut counts the list once. A cut line finishes
+  no object and sets the overflow flag of every object open on it
+  (specification, section 2.5).
 - The end of a list is never dropped, so later lines stay aligned.
 
 3.4 Records
@@ -180,10 +181,11 @@ The block sends one record for each object that finishes, in the format below.
 +--------+-----------+----------------------------------------------------------+
 
 Records leave in the order of their finishing lines, and records of objects
-that finish on the same line leave in increasing tag order. The sequence number counts the records taken since the last core reset, so the
-first record after a core reset carries 0. A record shown in one cycle and
-taken at the next edge is never shown again. The record deadline and the
-meaning of the totals are defined in the specification (sections 2.5 and 9.5).
+that finish on the same line leave in increasing tag order. The sequence
+number counts the records taken since the last core reset, so the first record
+after a core reset carries 0. A record shown in one cycle and taken at the
+next edge is never shown again. The record deadline and the meaning of the
+totals are defined in the specification (sections 2.5 and 9.5).
 
 4 Registers
 ===========
@@ -292,6 +294,9 @@ as their sources do, so after ahb_hresetn alone bit 0 reads 0, bits 1 to 4 read
 +-----------+-------+-----------------+------------------------------------------------------------+
 | ERRORS    | 23:16 | label_overflows | Segments dropped for lack of a label, saturating at 255    |
 +-----------+-------+-----------------+------------------------------------------------------------+
+
+Each width field holds 6 bits. With MAX_ROW_WIDTH at 15, a width from 15 to
+63 acts as 15 (specification, section 2.2).
 
 STATUS[4:1] comes from the status snapshots (section 5.2). STATUS[5] and
 STATUS[6] follow core_rst_n and pix_rst_n through a two-flop synchronizer,
@@ -435,13 +440,27 @@ asserted and released in any order.
 No port takes a transfer while the logic behind it is in reset.
 
 - cam_pix_ready and cam_run_ready are 0 while pix_rst_n or core_rst_n is
-  asserted, and until both sides of the input FIFOs have left reset. They rise
-  within 10 pix_clk cycles after the later of the two resets is released.
+  asserted, and until both sides of the input FIFOs have left reset. Their
+  rise is given exactly below.
 - rec_valid is 0 while the core is in reset. A record shown when the reset is
   asserted is dropped.
 - While ahb_hresetn is 0 no transfer is taken, ahb_hreadyout is 1 and ahb_hresp
   is 0. A transfer whose address phase is in the first hclk cycle after the
   release is taken with zero wait states.
+
+core_rst_n and pix_rst_n each reach a clock domain through a two-flop
+synchronizer, so the logic of that domain leaves reset at the second rising
+edge of its clock after the release. Both resets hold the input FIFOs, so
+their core_clk side leaves reset at the second core_clk edge, and their
+pix_clk side at the second pix_clk edge, after the later of the two releases.
+The core_clk side sets a running flag at the next core_clk edge, the third,
+and the pix_clk side sees that flag through a two-flop synchronizer.
+cam_run_ready therefore rises exactly at the third pix_clk edge after both the
+third core_clk edge and the second pix_clk edge that follow the later release.
+cam_pix_ready never rises earlier, and it rises later when the next beat is
+beat 0 of a line whose list has not been taken (section 3.2). This count holds
+in simulation. In silicon a synchronizer can take one more edge when its input
+changes close to a clock edge.
 
 7.3 Each reset alone
 --------------------
@@ -456,7 +475,11 @@ core sides of the handshakes.
   the reset ended. The first line with such a list is the first line of a
   start.
 - Objects open at the reset and records not yet taken are lost without a
-  record.
+  record. If the reset is asserted while the list or the beats of line y are
+  sent, the objects that finish on closing line y-11 or earlier have sent
+  their records, provided rec_ready was high. For objects that finish on
+  closing lines y-10 to y-5, whether the record leaves before the reset is
+  free.
 - Sequence numbers, RECORDS, LINES and ERRORS restart at 0.
 - The core takes a fresh copy of the hold register, widths included, before it
   processes its first line. That copy is the last commit, a pending commit
@@ -474,9 +497,12 @@ core sides of the handshakes.
   of a start. Waiting widths are taken, since the line delays count as zero.
 - Every object open at the flush is closed with the overflow flag, in tag
   order. Its totals hold the components that closed before the flush reached
-  the labeler, and how many those are depends on timing. An object seen only
-  on lines that were not labelled gives no record. Records already waiting are
-  kept.
+  the labeler. If the reset is asserted while the list or the beats of line y
+  are sent, they hold every component that closed on closing line y-11 or
+  earlier and none that closed after closing line y-5. Objects that finish on
+  closing lines y-10 to y-5 get either their ordinary record or a record of
+  the flush, and which one is free. An object seen only on lines that were not
+  labelled gives no record. Records already waiting are kept.
 - Sequence numbers, counters and the configuration continue.
 
 **ahb_hresetn** clears the registers to their reset values, the hold register
@@ -508,6 +534,7 @@ In functional mode scan_mode and scan_en are 0, scan_in is ignored and scan_out
 carries no defined value. In shift mode both are 1 and the chip drives the
 tester clock (scan_clk, 25 MHz) into core_clk, pix_clk and hclk. scan_mode then
 bypasses the reset synchronizers, so the chip holds all three resets at 1. The
-clock gates pass the clock and the SRAMs are disabled while scan_en is 1. About
-32 chains run from scan_in[i] to scan_out[i], each within one clock domain. The
-camera, record and AHB ports carry no defined traffic in shift mode.
+clock gates pass the clock and the SRAMs are disabled while scan_en is 1. The
+32 chains run from scan_in[i] to scan_out[i], each within one clock domain.
+Chains 0 to 28 are on core_clk, chains 29 and 30 on pix_clk and chain 31 on
+hclk. The camera, record and AHB ports carry no defined traffic in shift mode.

@@ -19,16 +19,16 @@ closing. Flagged pixels are labelled in one pass, and every finished object
 leaves one 64-bit record with its tag, blemish count and blemish area.
 
 The chip carries two copies of the block, one for each camera view. The block
-is one flat hardened level on IHP SG13G2 with 15 SRAM macros and about 105,000
-instances. It is signed off at 130 MHz on core_clk at the slow corner (1.08 V,
-125 C) and takes four pixels in each core_clk cycle. Its ports, registers and
-resets are defined in the hessian_bdet interface document.
+is one flat hardened level on IHP SG13G2 with 15 SRAM macros. It is signed off
+at 130 MHz on core_clk at the slow corner (1.08 V, 125 C) and takes four
+pixels in each core_clk cycle. Its ports, registers and resets are defined in
+the hessian_bdet interface document.
 
 The parameter MAX_ROW_WIDTH is the widest row of the structuring element in
-pixels, and it moves the size of the block more than any other choice. It is
-planned at 63 and accepted at any odd value from 15 to 79. Its final value is
-to be set at the first synthesis, to the value that comes nearest 105,000
-instances. The RTL is not frozen.
+pixels. It is accepted at any odd value from 15 to 79 and is set to 15, the
+value nearest the planned 105,000 instances. Even at 15 the block synthesizes
+to 136,168 cells, 30% above the plan, because the logic outside the row units
+takes about twice its planned share (section 9.9). The RTL is not frozen.
 
 2 Function
 ==========
@@ -54,14 +54,16 @@ before the first line of a start are 0.
 -----------------------
 
 The element has seven rows, k = -3 to 3, where row -3 lies on the oldest line.
-Each row k has a programmed width w_k (WIDTH_LO and WIDTH_HI) and a radius
+Each row k has a programmed width w_k (a 6-bit field of WIDTH_LO or WIDTH_HI)
+and a radius
 
 ::
 
-    r_k = min(w_k >> 1, MAX_RADIUS)        MAX_RADIUS = (MAX_ROW_WIDTH - 1) / 2
+    r_k = min(w_k >> 1, MAX_RADIUS)        MAX_RADIUS = (MAX_ROW_WIDTH - 1) / 2 = 7
 
-A width of 0 or 1 therefore gives a single pixel, an even width acts as the
-next odd one, and a width above MAX_ROW_WIDTH is clamped.
+A width of 0 or 1 therefore gives a single pixel, and an even width acts as
+the next odd one. With MAX_ROW_WIDTH at 15, every width from 15 to 63 acts as
+15.
 
 2.3 Closing and flags
 ---------------------
@@ -102,9 +104,8 @@ otherwise it is ignored.
 Tag t is present on line y when a kept run of line y carries it. An object
 opens on the first line on which its tag is present. It finishes on the first
 later line f on which its tag is absent, and its record is emitted after the
-components that close at the end of line f have been added. Records are
-emitted in the order of their finishing lines, and by increasing tag
-within one finishing line.
+components that close at the end of line f have been added. The order of the
+records at the port is given in the interface document (section 3.4).
 
 A line whose list was cut finishes no object. Tags absent from such a line stay
 open, and every object open after the line, including those that it opened,
@@ -116,8 +117,8 @@ the record of the old one holds exactly the old totals.
 The count (16 bits) and the area (24 bits) saturate. The saturation flag is set
 when a component area, the count or the area of the object reaches its largest
 value (2^18 - 1, 0xFFFF or 0xFFFFFF), whether or not it would have passed it.
-The overflow flag is set when the totals are known to be
-incomplete, which happens when:
+The overflow flag is set when the totals are known to be incomplete, which
+happens when:
 
 - a segment of the object got no label (section 2.6),
 - the list of a line on which the object was open was cut, or
@@ -130,12 +131,13 @@ The labeler holds 255 labels (1 to 255, with 0 for no label). The label supply
 changes results only when it runs out, and the rules below make that case
 exact.
 
-A segment is a largest run of flagged pixels inside one kept run of line y, and
-the segments of a line are taken from left to right. A segment needs a new
-label when it is connected neither to a labelled pixel of line y-1 nor to a
-segment to its left on line y. Every other segment joins the components that
-it touches, and a segment that touches several components merges them without
-a new label.
+A segment is a largest run of adjacent flagged pixels of line y that lie in
+kept runs of one tag, and the segments of a line are taken from left to
+right. A segment gets a new label when its first pixel is connected neither
+to a labelled pixel of line y-1 with the same tag nor to a segment on its
+left. If a later pixel of the segment touches a component, the new label is
+merged into that component. A segment whose first pixel touches a component
+joins it, and a segment that touches several components merges them.
 
 If no label is free when a segment needs one, the segment is dropped. Its
 pixels are treated as unflagged from then on, so they add no area and connect
@@ -144,7 +146,8 @@ nothing. The object gets the overflow flag and ERRORS counts the event.
 Labels return on a fixed schedule. The label of a component that closes at the
 end of line f can be given out again from line f+2. When a merge on line m
 joins components, each label that stops being a root can be given out again
-from line m+2.
+from line m+2. This includes a new label merged into a component on the line
+on which it was given out.
 
 2.7 Starts, sleep and wake
 --------------------------
@@ -169,22 +172,27 @@ is empty, so sleep changes no record. It shows only in the width load (section
 
 The ratio and MIN_AREA of one commit take effect together at one closing line
 c. Flags of line c and later use the new ratio, and components that close at
-the end of line c or later are compared with the new MIN_AREA. Line c is the
-first closing line whose first flag beat leaves the threshold unit after the
-core has taken the commit. While morphology holds no line (from a start to its
-first line, and while it sleeps), the core takes the commit at once.
+the end of line c or later are compared with the new MIN_AREA. The core takes
+a commit as the first flag beat of a closing line leaves morphology, and c is
+the next closing line. The threshold loads the ratio at the first beat of each
+closing line, and the accumulators load MIN_AREA once they have ended every
+closing line up to line c-1. The core takes no further commit until then.
+While morphology holds no line (from a start to its first line, and while it
+sleeps), the core takes a commit at once.
 
 The widths of a commit take effect only while the line delays hold only zeros,
-so that every closing is formed with one set of widths. The core takes waiting
-widths while morphology holds no line, and they apply from the first line of
-the next start. Until then STATUS shows them as pending, and a later commit
-replaces them.
+so that every closing is formed with one set of widths. The core takes
+waiting widths while morphology holds no line, and they apply from the first
+line of the next start. Until then STATUS shows them as pending, and a later
+commit replaces them. The first beat of a start waits while waiting widths, a
+commit in flight or the fresh copy after a core reset is still to be loaded,
+which takes a few cycles of each clock.
 
 3 Units and pipeline
 ====================
 
 The pipeline moves four pixels a core_clk cycle. Its units are listed below in
-the order of the data flow, one module each under the top.
+the order of the data flow.
 
 +--------------------------------+----------------------+------------------------------------------------------+
 | Unit                           | Region               | Function                                             |
@@ -197,7 +205,9 @@ the order of the data flow, one module each under the top.
 |                                |                      | to sleep or wakes it.                                |
 +--------------------------------+----------------------+------------------------------------------------------+
 | run_queue                      | control (write),     | 512 words in order, 256 in a two-port SRAM and 256   |
-|                                | label (read)         | in flops, with one read latency for both.            |
+|                                | label (read)         | in flops, with one read latency for both. The flop   |
+|                                |                      | words are written in pairs, each pair behind its own |
+|                                |                      | clock gate under the label clock.                    |
 +--------------------------------+----------------------+------------------------------------------------------+
 | row_unit (14)                  | morph                | Running maximum (dilation) or minimum (erosion) over |
 |                                |                      | 2r+1 pixels, r up to MAX_RADIUS, four outputs a      |
@@ -206,16 +216,17 @@ the order of the data flow, one module each under the top.
 | line_delay (12)                | morph                | One 512x64 SRAM each, eight pixels a word, read and  |
 |                                |                      | written on alternate cycles.                         |
 +--------------------------------+----------------------+------------------------------------------------------+
-| dilate_combine, erode_combine  | morph                | Maximum (minimum) over the seven row outputs,        |
+| morph_combine (2)              | morph                | Maximum (minimum) over the seven row outputs,        |
 |                                |                      | pipelined.                                           |
 +--------------------------------+----------------------+------------------------------------------------------+
 | threshold                      | morph                | Residue and flag of each pixel against the centre    |
 |                                |                      | line, which comes from the sixth raw line delay      |
 |                                |                      | through a short delay in flops.                      |
 +--------------------------------+----------------------+------------------------------------------------------+
-| labeler                        | label                | Blemish FIFO (128 beats), run walker, label line,    |
-|                                |                      | equivalence table, two-cycle merge loop, merge map,  |
-|                                |                      | free labels and component completion.                |
+| labeler                        | label                | Blemish FIFO (128 beats), run walker, upper window,  |
+|                                |                      | label pass, label line, merge map, equivalence table |
+|                                |                      | with its work queue, label states and the close and  |
+|                                |                      | line events.                                         |
 +--------------------------------+----------------------+------------------------------------------------------+
 | accum                          | accum                | Count, area and flags for 64 tags, object completion |
 |                                |                      | and the order of waiting records.                    |
@@ -238,23 +249,34 @@ Morphology must emit every beat of a closing line once the last beat of the
 line that completes it has been taken, without waiting for the next line,
 because the run queue is sized on that (section 9.2).
 
-The labeler takes the flag beats through the blemish FIFO and labels closing
-line y with the runs of line y, which it reads from the run queue. It sends one
-close event for each component that closes and then one line event with the
-tags present and the cut mark. The merge loop takes two cycles, a registered
-read of the equivalence table followed by compare, bypass and write-back. One
-read must always give a root, so every read passes through the merge map, which
-holds in flops a root for each label absorbed on the current line. The map is
-indexed by label, so every merge fits, and it is written back into the table
-during the next line on the table's second port.
+The labeler takes the flag beats through the blemish FIFO and masks them with
+the runs of their line, which the run walker reads from the run queue. The
+upper window reads the labels of the line above from the label line macro and
+looks up their roots. The label pass then labels one beat a cycle and writes
+the beat's labels back into the label line.
+
+The merge map holds in flops the current root and tag of all 255 labels. A
+merge moves every label of the absorbed root to the surviving root in one
+cycle, so one lookup always gives a root, however many merges a line holds.
+This is the fix of review case R6 (hessian_bdet design review, section 1).
+The equivalence table holds the parent, tag and area of each label. It is
+updated through a two-cycle loop, a registered read followed by compare,
+bypass and write-back, which runs behind the pass through a four-entry work
+queue. The parent is written at each merge and is never read for a lookup,
+so the map is never written back into the table. After a reset or a
+pixel-side flush the table clears its 256 entries in 256 cycles before it
+takes the first line.
+
+For each line the labeler sends one close event for each component that
+closes and then one line event with the tags present and the cut mark.
 
 The accumulators add each close event to the count and area of its tag and
 apply each line event. Objects that finish wait with their totals and move one
-at a time into the record register, in the order of their finishing lines and
-by tag within a line. An event for a tag whose record still waits stalls the
-accumulators until that record has moved, which keeps the totals of a reused
-tag apart. A line event that finishes objects also waits until every older
-record has moved.
+at a time into the record register, lowest tag first. An event for a tag whose
+record still waits stalls the accumulators until that record has moved, which
+keeps the totals of a reused tag apart. A line event that finishes objects
+also waits until every older record has moved, which keeps the records in the
+order of their finishing lines.
 
 The run queue keeps words in its own format, shown below. An empty list is one
 word with the end bit set, first at 4095, last at 0 and tag 0.
@@ -276,14 +298,17 @@ word with the end bit set, first at 4095, last at 0 and tag 0.
 The core_clk logic is split into four regions. Control runs on the ungated
 clock and holds the masker, the write side of the run queue, record_out, the
 core side of regs and clock_ctrl. Morph, label and accum each sit behind one
-clock gate with a registered enable.
+clock gate with a registered enable. Every region runs while either core_clk
+reset is applied and for four cycles after it, so that the restart and flush
+pulses reach the gated units.
 
-- morph_en is set before the first beat of a start and cleared once morphology
-  has drained.
-- label_en is morph_en, a busy labeler, a non-empty run queue or a non-empty
-  blemish FIFO, registered.
-- accum_en is label_en, an open or waiting object, or a waiting record,
-  registered.
+- morph_en follows morphology's awake state. It is set before the first beat
+  of a start and cleared once morphology has drained.
+- label_en is set while morph_en is set or about to be, the labeler is busy or
+  has an event waiting, the run queue holds or takes a word, or the blemish
+  FIFO holds a beat.
+- accum_en is set while label_en is set or about to be, or while an object is
+  open or waits as a record.
 
 A producer only sends while its consumer's region runs. The flop words of the
 run queue are clocked in the label region, so the masker writes a list only
@@ -307,7 +332,7 @@ single-port macros, sram_table for the two-port ones), as listed below.
 |                    |                                 |                 |              | line, eight 8-bit labels a |
 |                    |                                 |                 |              | word                       |
 +--------------------+---------------------------------+-----------------+--------------+----------------------------+
-| run_queue          | RM_IHPSG13_2P_256x32_c2_bm_bist | 702.83 x 136.97 | control      | Queue words 0 to 255       |
+| run_queue_ram      | RM_IHPSG13_2P_256x32_c2_bm_bist | 702.83 x 136.97 | control      | Queue words 0 to 255       |
 |                    |                                 |                 | (port A),    |                            |
 |                    |                                 |                 | label (port  |                            |
 |                    |                                 |                 | B)           |                            |
@@ -353,9 +378,10 @@ pix_rst_n and core_rst_n are asserted asynchronously and released through a
 two-flop synchronizer (reset_sync) in every clock domain that they reach.
 scan_mode bypasses the synchronizers. ahb_hresetn is released synchronously to
 hclk by the bus, so it drives the hclk logic directly and is timed as an AHB
-input. Otherwise the subordinate would miss the first transfers after reset. It
-passes through a synchronizer only where it enters core_clk logic. What each
-reset does is defined in the interface document (section 7).
+input. Otherwise the subordinate would miss the first transfers after reset.
+The core sees the reset state of the hclk side through a two-flop
+synchronizer. What each reset does is defined in the interface document
+(section 7).
 
 The clock-domain crossings are listed below. No other signal crosses between
 domains.
@@ -379,8 +405,14 @@ domains.
 | Core reset seen by the   | core_rst_n        | pix_clk    | reset_sync                                    |
 | pix_clk side             |                   |            |                                               |
 +--------------------------+-------------------+------------+-----------------------------------------------+
-| AHB reset seen by the    | ahb_hresetn       | core_clk   | reset_sync                                    |
-| core                     |                   |            |                                               |
+| hclk side in reset, seen | hclk              | core_clk   | Two-flop synchronizer                         |
+| by the core              |                   |            |                                               |
++--------------------------+-------------------+------------+-----------------------------------------------+
+| Core side running, for   | core_clk          | pix_clk    | Two-flop synchronizer                         |
+| the camera ready flops   |                   |            |                                               |
++--------------------------+-------------------+------------+-----------------------------------------------+
+| Request for a fresh copy | core_clk          | hclk       | Two-flop synchronizer                         |
+| after a core reset       |                   |            |                                               |
 +--------------------------+-------------------+------------+-----------------------------------------------+
 
 6 Floorplan
@@ -389,80 +421,109 @@ domains.
 6.1 Outline
 -----------
 
-The first outline is 2,680 x 2,060 um (5.52 mm2, 1.30:1). About 1.9 mm2 of
-instances at 62% utilization need 3.06 mm2, the macros take 2.14 mm2
-(13 x 150,102 um2 + 2 x 96,267 um2) and the halos about 0.3 mm2, which sums to
-5.5 mm2. The outline is computed again at RTL freeze from the placed cell area
-after repair and the halos that routing needed, and then fixed. Utilization is
-checked in each channel as well as over the core, because the row units make up
-most of the logic.
+The outline is 3,077 x 2,367 um (7.28 mm2, 1.30:1). It follows from 62%
+utilization of the core area that the macros and their keep-outs leave. A
+placement at MAX_ROW_WIDTH 15, after repair and with scan flops, took
+3,001,901 um2 of cells. The arithmetic is shown below.
+
+::
+
+    free core needed   3,001,901 / 0.62         = 4,841,776 um2
+    macros, keep-outs                            = 2,321,537 um2
+    core needed        4,841,776 + 2,321,537    = 7,163,313 um2
+    core of the die    3,056.64 x 2,343.60 um   = 7,163,542 um2
+    free core          7,163,542 - 2,321,537    = 4,842,005 um2 (62.0%)
+
+The core lies 10.08 um inside the die at the sides and 11.34 um at the top
+and bottom, with its edges on the site and row grid (0.48 um and 3.78 um), so
+a 1.3:1 die of 3,077 x 2,367 um gives the core above. The outline is fixed
+again at RTL freeze from the placed cell area at that time. Utilization is
+also checked in each channel, because the channels hold logic of very
+different density.
 
 6.2 Rows and channels
 ---------------------
 
 The macros stand in five rows of three, all R0, so that the pin edge of every
 row faces its own channel below it. Each channel holds the logic that reads and
-writes the macros above it, and its height follows the measured area of that
-logic. The rows, from north to south, are listed below.
+writes the macros above it. The height left by the macros (2,343.60 - 5 x
+191.34 = 1,386.9 um) is shared out in proportion to the placed area of each
+channel's units at MAX_ROW_WIDTH 15, and each row edge is rounded up to the row
+grid. The rows, from north to south, are listed below.
 
-+------+--------------------------------------+----------------------------------------------------------+
-| Row  | Macros, west to east                 | Channel below the row                                    |
-+======+======================================+==========================================================+
-| E    | label_line, equiv_table, run_queue   | Labeler and merge loop under the junction of label_line  |
-|      |                                      | and equiv_table, run walker, accumulators, record_out    |
-+------+--------------------------------------+----------------------------------------------------------+
-| D    | line_e4, line_e5, line_e6            | Erosion row units 4 to 6, erosion combine, threshold     |
-+------+--------------------------------------+----------------------------------------------------------+
-| C    | line_e1, line_e2, line_e3            | Erosion row units 0 to 3, centre-line delay              |
-+------+--------------------------------------+----------------------------------------------------------+
-| B    | line_d4, line_d5, line_d6            | Dilation row units 4 to 6, dilation combine              |
-+------+--------------------------------------+----------------------------------------------------------+
-| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation row units 0 to 3   |
-+------+--------------------------------------+----------------------------------------------------------+
++------+--------------------------------------+-----------------------------------------------+--------------+------------+
+| Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    |
+|      |                                      |                                               | (1000 um2)   | height (um)|
++======+======================================+===============================================+==============+============+
+| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,821        | 885.96     |
+|      | run_queue_ram                        |                                               |              |            |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+
+| D    | line_e4, line_e5, line_e6            | Erosion row units 4 to 6, erosion combine,    | 171          | 84.60      |
+|      |                                      | threshold                                     |              |            |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+
+| C    | line_e1, line_e2, line_e3            | Erosion row units 0 to 3, centre-line delay   | 205          | 99.72      |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+
+| B    | line_d4, line_d5, line_d6            | Dilation row units 4 to 6, dilation combine   | 152          | 77.04      |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+
+| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation row     | 463          | 226.80     |
+|      |                                      | units 0 to 3                                  |              |            |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+
 
-A band along the north edge holds the AHB subordinate, the register file and the
-hold register. A band along the south edge holds the clock ports, their port
-buffers, the regional clock gates, the enable flops, the reset synchronizers
-and the scan ports. The morphology data flows north from channel A to channel
-D, and the flags enter the labeler in channel E. The masker's writes to the run
+The share of the AHB subordinate and register file (49,000 um2) is meant for
+a band above row E, but rounding the row edges up leaves that band only
+12.78 um high. The port, reset and tie buffers (140,000 um2) spread over the
+whole core. The regional clock gates and their enable flops stand in the
+bottom rows of channel A, just above the core_clk pin (section 8). The
+morphology data flows north from channel A to channel D, and the flags enter
+the labeler in channel E. The masker's writes to the run
 queue cross the die, so they are registered beside the macro.
 
 Metal2 and Metal4 are blocked over the macros. Each row therefore keeps two
-vertical gaps of at least 60 um, aligned from row to row, for north-south
-signals and clock trunks. Three 512x64 macros and two gaps take 2,473 um of the
-2,680 um width. Halos, blockages over the gaps and channel mouths, and pin
-positions are placed by scripts that find the macros by query.
+vertical gaps of 80 um, aligned from row to row and covered by soft
+blockages, for north-south signals and clock trunks. Three 512x64 macros and
+two gaps take 2,513.44 um of the 3,056.64 um core width, which leaves 271.6 um
+on each side. Every macro has an 8 um keep-out. Macros, keep-outs, gaps and
+pins are placed by scripts that find the macros by query.
 
 6.3 Port sides
 --------------
 
-The ports sit on the edges listed below. Signals route on Metal1 to Metal5.
+The ports sit on the edges listed below. Pins use Metal2 on the north and
+south edges and Metal3 on the east and west edges. Signals route on Metal1 to
+Metal5.
 
 +--------------------------+--------------------------------------------------------------------------+
 | Edge                     | Ports                                                                    |
 +==========================+==========================================================================+
-| West, lower half         | cam_pix_data, cam_pix_valid, cam_pix_ready, cam_run_data, cam_run_valid, |
-|                          | cam_run_ready, pix_rst_n                                                 |
+| West, beside channel A   | cam_pix_data, cam_pix_valid, cam_pix_ready, cam_run_data, cam_run_valid, |
+| and row A                | cam_run_ready, pix_rst_n                                                 |
 +--------------------------+--------------------------------------------------------------------------+
-| East, beside channel E   | rec_data, rec_valid, rec_ready                                           |
+| East, from the middle of | rec_data, rec_valid, rec_ready                                           |
+| row D to the top of row E|                                                                          |
 +--------------------------+--------------------------------------------------------------------------+
-| North                    | ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata,      |
+| North, middle half       | ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata,      |
 |                          | ahb_hready, ahb_hreadyout, ahb_hrdata, ahb_hresp, ahb_hresetn            |
 +--------------------------+--------------------------------------------------------------------------+
-| South, middle            | core_clk, pix_clk, hclk, core_rst_n                                      |
+| South, middle            | pix_clk, core_clk and hclk 60 um apart in that order from west to east,  |
+|                          | core_rst_n within 120 um of the middle                                   |
 +--------------------------+--------------------------------------------------------------------------+
-| South, beside the clocks | scan_mode, scan_en, scan_in, scan_out                                    |
+| South, 130 um to 460 um  | scan_mode, scan_en and scan_in to the west, scan_out to the east         |
+| each side of the middle  |                                                                          |
 +--------------------------+--------------------------------------------------------------------------+
 
 7 Power grid
 ============
 
-Metal1 carries the cell rails. TopMetal1 straps, 2.2 um wide at a 50 um pitch,
-run north-south over the whole block and are its supply pins. They feed the
-rails through stacked vias. Over each SRAM, Metal5 straps run east-west and join
-the macro's vertical Metal4 supply pins to the TopMetal1 straps above. Metal5
-stays off the channels, where straps parallel to the rails would feed nothing
-and only take signal tracks. TopMetal2 belongs to the chip and is not used.
+Metal1 carries the cell rails, 0.44 um wide. TopMetal1 straps, 2.2 um wide at
+a 50 um pitch, run north-south over the whole block and are its supply pins.
+They feed the rails through stacked vias. Over each SRAM, Metal5 straps 2.0 um
+wide at a 30 um pitch run east-west, cross the macro's vertical Metal4 supply
+pins and join them to the TopMetal1 straps above. VDDARRAY! joins VDD.
+
+Metal5 runs east-west, parallel to the Metal1 rails, so a Metal5 strap over a
+channel could feed no rail and would only take signal tracks. The channels are
+therefore fed from TopMetal1 alone, and Metal5 is used only over the SRAMs.
+TopMetal2 belongs to the chip and is not used.
 
 Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. It is analysed
 with the supply fed only where the chip's TopMetal2 straps cross the TopMetal1
@@ -471,15 +532,21 @@ pins, at the pitch assumed in the integration notes (section 3).
 8 Clock structure
 =================
 
-core_clk enters in the middle of the south edge. Its port buffer drives, within
-50 um, the three regional clock gates (morph, label and accum) and the ungated
-control branch. Each gate is a latch-based gate (sg13g2_slgcp_1 behind the
-clock_gate wrapper) whose test input is scan_en, and each lies at most two
-buffers from its port. Each region then gets a planned trunk, an H-tree over its
-area, with leaf clusters of at most eight sinks. Every macro clock pin sits in a
-leaf cluster with its capture flops and is driven from the parent of their
-leaves, so that it leads them by one buffer stage (about 0.15 ns). At least 90%
-of the core_clk flops sit behind the three gates.
+core_clk enters in the middle of the south edge. The three regional clock
+gates (morph, label and accum) and their enable flops stand in the rows just
+above the pin and hang directly on the port net. Each gate is a latch-based
+gate (sg13g2_slgcp_1 behind the clock_gate wrapper) whose test input is
+scan_en. Every other core_clk sink, which is the ungated control branch, goes
+behind one buffer beside the gates. The tree of each clock is then built from
+its port, so that the branches behind the regional gates and behind the run
+queue's word-pair gates are balanced against one another, with leaves of at
+most eight sinks. Where the builder puts more than two buffers ahead of a
+regional gate, the extra buffers are moved behind it, so each gate lies at
+most two buffers from its port.
+
+Every macro clock pin with capture flops is driven from the parent of the leaf
+that clocks those flops, so that it leads them by one buffer stage (about
+0.15 ns). At least 90% of the core_clk flops sit behind the three gates.
 
 The insertion budget of each clock is shown below. The core_clk split has no
 margin.
@@ -487,10 +554,10 @@ margin.
 +-----------+-----------------+--------------------------+--------------------------------------------------+
 | Clock     | Insertion       | Skew                     | Structure                                        |
 +===========+=================+==========================+==================================================+
-| core_clk  | at most 3.0 ns  | 0.6 ns in a region, 0.8  | 0.35 ns port buffer and gate, 0.75 ns trunk, 0.9 |
-|           |                 | ns across the domain     | ns H-tree, 1.0 ns leaf levels                    |
+| core_clk  | at most 3.0 ns  | 0.6 ns in a region, 0.8  | 0.35 ns port and gate, 0.75 ns trunk, 0.9 ns     |
+|           |                 | ns across the domain     | branches, 1.0 ns leaf levels                     |
 +-----------+-----------------+--------------------------+--------------------------------------------------+
-| pix_clk   | at most 2.7 ns  | 0.5 ns                   | Short trunk to the input stage in the south-west |
+| pix_clk   | at most 2.7 ns  | 0.5 ns                   | Short tree to the input stage in the south-west  |
 +-----------+-----------------+--------------------------+--------------------------------------------------+
 | hclk      | at most 2.7 ns  | 0.5 ns                   | Trunk through an aligned gap to the register     |
 |           |                 |                          | block in the north                               |
@@ -502,21 +569,32 @@ margin.
 9.1 Line budget
 ---------------
 
-A line is 1,024 beats of four pixels. The labeler takes one beat a cycle and
-two more cycles for each merge, so a line with up to 64 merges takes at most
+A line is 1,024 beats of four pixels. The budget for a line is 1,152 core_clk
+cycles with up to 64 merges, which gives
 
 ::
 
-    1,024 + 64 x 2 = 1,152 cycles        130 MHz / 1,152 = 112,847 lines/s
+    130 MHz / 1,152 = 112,847 lines/s
 
 against the camera's 80,000 lines/s, a margin of 41%. The masker needs at most
-1,024 cycles plus one for each run, 1,088 in all, and other per-line work must
-overlap these cycles.
+1,024 cycles plus one for each run, 1,088 in all, and other per-line work
+overlaps these cycles.
 
-At the camera's rate a line lasts 12.5 us, or 1,625 core_clk cycles. A line can
-hold at most 254 merges, because each merge joins two of at most 255 labels,
-and 1,024 + 2 x 254 = 1,532 cycles still fit. A line with more than 64 merges
-can hold cam_pix_ready low within the line, but the average rate is kept.
+The label pass takes one beat a cycle. It ends a cycle early, and takes the
+rest of the beat in the next cycle, at each merge, at a further contact after
+a new label has been merged into a component, at each segment start after the
+first new segment of the beat, and while a new segment waits for a label. The
+upper window takes a second cycle for a beat with more than two new labels
+above it. A merge therefore costs at most one cycle, while the table's read
+and write-back run behind in its work queue. The capacity run of the
+testbench, with 64 merges in every line, measures 1,150 cycles a line
+(section 10).
+
+The budget holds for lines like the capacity run's, not for every line. A line
+in which every beat holds two separate segment starts (flags on every other
+pixel) takes two cycles a beat, 2,048 cycles, more than the 1,625 core_clk
+cycles of a camera line. Such lines hold the camera ports back, and a stream
+of them falls below the camera's rate.
 
 9.2 Run lists and run queue
 ---------------------------
@@ -537,11 +615,11 @@ cam_pix_ready fall once the input FIFOs fill.
 9.3 Blemish FIFO
 ----------------
 
-While the labeler spends two cycles on a merge, morphology can go on making one
-flag beat a cycle. The FIFO holds 128 beats, which is what morphology makes at
-full rate during 64 merges (64 x 2 cycles). At the camera's 100 MHz pixel rate
-morphology makes about 0.77 beats a cycle, so 64 merges leave about 98 beats in
-the FIFO. Beyond its depth morphology waits by credit, and no flag is lost.
+While the label pass spends an extra cycle on a beat, morphology can go on
+making one flag beat a cycle. The FIFO holds 128 beats, which covers 128 such
+cycles at full rate. At the camera's 100 MHz pixel rate morphology makes about
+0.77 beats a cycle, so the FIFO fills more slowly. Beyond its depth morphology
+waits by credit, and no flag is lost.
 
 9.4 Sleep after 13 empty lines
 ------------------------------
@@ -555,30 +633,34 @@ since those lines are empty.
 9.5 Record deadline
 -------------------
 
-A record is due within eight line times of the object's last line, that is
-13,000 cycles at the camera's rate, provided rec_ready is high. The object's
-last line is L, and it finishes on line L+1. The closing of line L+1 is made
-while line L+7 arrives, so it is labelled seven line times (11,375 cycles)
-after the end of line L, and then the record waits only for the steps below.
+A record is due within eight camera line times (100 us) of the last beat of
+line f-1, where f is the object's finishing line. Without a cut line, f-1 is
+the object's last line L. When a cut line delays the finishing line, the
+deadline still counts from line f-1. The deadline holds while rec_ready is
+high or toggles every cycle and the camera keeps sending lines, since a
+closing needs the six lines after it. Records of objects closed by a
+pixel-side reset have no deadline.
+
+At the camera's rate 100 us is 13,000 cycles. The closing of line f is made
+while line f+6 arrives, so it is labelled seven line times (11,375 cycles)
+after the end of line f-1, and then the record waits only for the steps below.
 
 +--------------------------------------------------------------------+----------------------+
-| Step after the last beat of line L+7                               | Allowance (cycles)   |
+| Step after the last beat of line f+6                               | Allowance (cycles)   |
 +====================================================================+======================+
 | Morphology pipeline and end-of-line flush                          | 100                  |
 +--------------------------------------------------------------------+----------------------+
 | Blemish FIFO backlog                                               | 128                  |
 +--------------------------------------------------------------------+----------------------+
-| Close events of line L+1, one a cycle for up to 255 components     | 255                  |
+| Close events of line f, one a cycle for up to 255 components       | 255                  |
 +--------------------------------------------------------------------+----------------------+
-| Records ahead in tag order, one a cycle                            | 63                   |
+| Records ahead in tag order, one every two cycles                   | 126                  |
 +--------------------------------------------------------------------+----------------------+
-| Total                                                              | 546                  |
+| Total                                                              | 609                  |
 +--------------------------------------------------------------------+----------------------+
 
-The total is about seven line times and 550 cycles, which leaves about 1,080
-cycles of margin. When a cut line delays the finishing line, the deadline
-counts from the line before the finishing line. The deadline assumes that the
-camera keeps sending lines, because a closing needs the six lines after it.
+The total is about seven line times and 610 cycles, which leaves about 1,010
+cycles of margin.
 
 9.6 Reset length
 ----------------
@@ -615,10 +697,10 @@ setup is about 0.30 ns.
 +------------------------+------------------------------------------------------+------------+
 
 The 0.35 ns left on the 512x64 reads must hold wire and skew, so each capture
-flop sits at its pin and each macro is clocked one buffer stage ahead of its
-capture flops (section 8). The 256x32 reads leave room only for trivial logic,
-which is why the merge loop registers its read. Hold into the SRAMs takes a
-0.1 ns margin in repair.
+flop that takes a DOUT bit alone is placed in the two rows under its pin, and
+each macro is clocked one buffer stage ahead of its capture flops (section 8).
+The 256x32 reads leave room only for trivial logic, which is why the table
+loop registers its read. Hold into the SRAMs takes a 0.1 ns margin in repair.
 
 9.8 Other path budgets
 ----------------------
@@ -650,19 +732,87 @@ The other budgets that shape the RTL and the floorplan are listed below, with
 9.9 Size
 --------
 
-Every unit is built at full size. Beside the 15 macros, the largest flop stores
-are the run queue's 256 flop words, the merge map (256 labels), the blemish
-FIFO and the 64 accumulators, all in gated regions. MAX_ROW_WIDTH sets the size
-of the 14 row units and is chosen at the first synthesis (section 1).
+The plan counted about 105,000 instances at MAX_ROW_WIDTH 63. The first
+synthesis at 63 gave 173,477 cells (run 01). The 14 row units took 68,300 of
+them and are the only logic that follows MAX_ROW_WIDTH, at about 2,050 cells
+each for a width of 15 and 4,880 for 63. The rest came to about 105,000
+cells, the whole planned count, as the table below shows.
+
++--------------------------+------------------+
+| Unit                     | Cells (run 01)   |
++==========================+==================+
+| labeler                  | 53,182           |
++--------------------------+------------------+
+| run_queue                | 16,739           |
++--------------------------+------------------+
+| accum                    | 14,599           |
++--------------------------+------------------+
+| input_stage              | 13,375           |
++--------------------------+------------------+
+| line delays              | 5,640            |
++--------------------------+------------------+
+| morphology glue          | 4,448            |
++--------------------------+------------------+
+| regs                     | 2,001            |
++--------------------------+------------------+
+
+The labeler is large because its merge map keeps a root and a tag for each of
+the 255 labels in flops (3,570 flops), with a comparator per entry for merges
+and two 255-way lookups. A trial synthesis of the labeler alone at the current
+RTL, outside the run records, gives about 52,700 cells, of which the merge
+map takes about 25,000. The run queue's 256 flop words, the 64 accumulators
+and the input stage's FIFOs and counters make up most of the rest.
+
+No width in the accepted range can therefore reach 105,000 instances.
+MAX_ROW_WIDTH is set to 15, the nearest, where the block synthesizes to
+136,168 cells with 27,546 registers and 2.35 mm2 of standard cells (run 02).
+This is a deviation of 30% from the planned instance count. It stays under the
+150,000 cells that the sign-off machine serves at 130 nm and under the
+sign-off ceiling of 210,000 cells. The width fields keep 6 bits, and a width
+above 15 acts as 15 (section 2.2).
 
 10 Status
 =========
 
-The RTL is not frozen, and MAX_ROW_WIDTH is not yet set. No figure in this
-document comes from a run yet. The SRAM delays of section 9.7 come from the
-kit's slow Liberty at an assumed slew and load, and they are estimates until
-timing after the clock tree gives the real ones. The kit's fast Liberty of the
-SRAMs is characterized at -55 C rather than at the fast corner's -40 C, so hold
-at the SRAM pins at the fast corner rests on that view. The SRAMs enter the
-power grid and IR drop analysis only through their abstract views, so the
-drop inside them is an estimate.
+The RTL is not frozen. MAX_ROW_WIDTH is 15 and the outline is 3,077 x
+2,367 um. The figures below come from the sign-off command's bench, coverage
+and mutant checks on commit 7900910.
+
++--------------------------+---------------------------------------------------------------------+
+| Check                    | Result                                                              |
++==========================+=====================================================================+
+| Testbench                | All twelve runs pass (workload, capacity, idle, resets, lists,      |
+|                          | gaps, labels, widths, merges, records, ahb, areas)                  |
++--------------------------+---------------------------------------------------------------------+
+| Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152       |
++--------------------------+---------------------------------------------------------------------+
+| Coverage                 | Passes, 99.3% of lines and 98.2% of branches                        |
++--------------------------+---------------------------------------------------------------------+
+| Mutants                  | Pass, 28 of 30 caught and 20 of 20 on control logic, with two       |
+|                          | survivors (below)                                                   |
++--------------------------+---------------------------------------------------------------------+
+
+The two surviving mutants hold core_alive in the input stage at 1 and the
+scan_mode select of a reset synchronizer at 1. Each only moves the rise of
+cam_run_ready after a reset, and the move stays within the testbench's bound
+of 10 pix_clk cycles. They survive until the testbench checks the exact rise
+given in the interface document (section 7.2).
+
+The testbench checks less than this document defines in three places. It
+commits the ratio and MIN_AREA only while no object is in view, so the load
+line c of section 2.8 is not checked to the line. Its cases never exhaust the
+labels with a segment whose first pixel is free but a later pixel touches a
+component, which is the case in which the label rule of section 2.6 differs
+from a rule on the whole segment. The reference model takes the label
+decision on the whole segment, so it does not yet follow section 2.6 in that
+case. No run holds lines that exceed the line budget as section 9.1 describes.
+
+The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
+125 C) at an assumed slew and load, and they are estimates until timing after
+the clock tree gives the real ones. The kit ships slow, typical (1.20 V, 25 C)
+and fast (1.32 V, -55 C) Liberty for both macros. Timing uses the slow and fast
+views, and no figure rests on the typical one. The fast view is characterized
+at -55 C rather than at the fast corner's -40 C, so hold at the SRAM pins at
+the fast corner rests on that view. The SRAMs enter the power grid and the IR
+drop analysis only through their abstract layout views, so the drop inside
+them is an estimate.
