@@ -800,12 +800,12 @@ given in the interface document (section 7.2).
 
 The testbench checks less than this document defines in three places. It
 commits the ratio and MIN_AREA only while no object is in view, so the load
-line c of section 2.8 is not checked to the line. Its cases never exhaust the
-labels with a segment whose first pixel is free but a later pixel touches a
-component, which is the case in which the label rule of section 2.6 differs
-from a rule on the whole segment. The reference model takes the label
-decision on the whole segment, so it does not yet follow section 2.6 in that
-case. No run holds lines that exceed the line budget as section 9.1 describes.
+line c of section 2.8 is not checked to the line. The reference model takes
+the label decision of section 2.6 on the whole segment rather than on its
+first pixel. The two rules give different records only when labels run out
+around a segment whose first pixel is free and whose later pixels touch a
+component. The testbench passes, so its cases do not show that difference.
+No run holds lines that exceed the line budget as section 9.1 describes.
 
 The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
 125 C) at an assumed slew and load, and they are estimates until timing after
