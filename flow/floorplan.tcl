@@ -24,14 +24,14 @@ set dbu   [$block getDefUnits]
 
 # Outline at 62% cell utilization of the core left by the macros and their
 # keep-outs, 1.3:1. Cells after placement repair, scan flops included, took
-# 3,001,901 um2 at MAX_ROW_WIDTH 15, so they need 4,841,776 um2 of free core.
+# 3,092,325 um2 at MAX_ROW_WIDTH 15, so they need 4,987,621 um2 of free core.
 # The fifteen macros with their 8 um keep-outs take 2,321,537 um2, which
-# makes a core of 7,163,313 um2. With the core 10.08 um and 11.34 um inside
-# the die, a 1.3:1 die is 3077 x 2367 um, whose 3056.64 x 2343.60 um core
-# leaves 4,842,005 um2 free (62.0%). DIE_WIDTH and DIE_HEIGHT give a trial
+# makes a core of 7,309,158 um2. With the core 10.08 um and 11.34 um inside
+# the die, a 1.3:1 die is 3108 x 2391 um, whose 3087.84 x 2366.28 um core
+# leaves 4,985,157 um2 free (62.0%). DIE_WIDTH and DIE_HEIGHT give a trial
 # outline.
-set die_width   3077.0
-set die_height  2367.0
+set die_width   3108.0
+set die_height  2391.0
 if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
     set die_width  $::env(DIE_WIDTH)
     set die_height $::env(DIE_HEIGHT)
@@ -66,22 +66,22 @@ make_tracks TopMetal2
 # height that the macros leave in proportion to the placed area of their
 # units, in 1000 um2 at MAX_ROW_WIDTH 15:
 #
-#   A      463   input stage, dilation rows 0 to 3, line_d1 to line_d3
-#   B      152   dilation rows 4 to 6, dilation combine, line_d4 to line_d6
-#   C      205   erosion rows 0 to 3, centre-line delay, line_e1 to line_e3
-#   D      171   erosion rows 4 to 6, erosion combine, threshold
-#   E     1821   labeler, run queue, accumulators, record register
-#   north   49   AHB subordinate and register file
+#   A      487   input stage, dilation rows 0 to 3, line_d1 to line_d3
+#   B      164   dilation rows 4 to 6, dilation combine, line_d4 to line_d6
+#   C      218   erosion rows 0 to 3, centre-line delay, line_e1 to line_e3
+#   D      187   erosion rows 4 to 6, erosion combine, threshold
+#   E     1960   labeler, run queue, accumulators, record register
+#   north   50   AHB subordinate and register file
 #
-# The other 140 (port, reset and tie buffers) spread over the whole core.
+# The other 26 (port, reset and tie buffers) spread over the whole core.
 set macro_rows {
-    A  463.0 {line_d1    line_d2     line_d3}
-    B  152.0 {line_d4    line_d5     line_d6}
-    C  205.0 {line_e1    line_e2     line_e3}
-    D  171.0 {line_e4    line_e5     line_e6}
-    E 1821.0 {label_line equiv_table run_queue_ram}
+    A  487.0 {line_d1    line_d2     line_d3}
+    B  164.0 {line_d4    line_d5     line_d6}
+    C  218.0 {line_e1    line_e2     line_e3}
+    D  187.0 {line_e4    line_e5     line_e6}
+    E 1960.0 {label_line equiv_table run_queue_ram}
 }
-set north_share 49.0
+set north_share 50.0
 
 # Two gaps a row for north-south wires and clock trunks, aligned from row to
 # row. The columns follow the widest macro, so narrower ones widen the gaps.
