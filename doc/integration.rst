@@ -19,7 +19,7 @@ address.
 
 A copy may be placed at R0, MX, MY or R180. It must not be turned by 90
 degrees, because its TopMetal1 supply pins must run north-south to cross the
-chip's TopMetal2 straps. The outline is 3,077 x 2,367 um (7.28 mm2). It is
+chip's TopMetal2 straps. The outline is 3,108 x 2,391 um (7.43 mm2). It is
 fixed again at RTL freeze, and the LEF view gives the final one.
 
 2 Pins

@@ -421,22 +421,22 @@ domains.
 6.1 Outline
 -----------
 
-The outline is 3,077 x 2,367 um (7.28 mm2, 1.30:1). It follows from 62%
+The outline is 3,108 x 2,391 um (7.43 mm2, 1.30:1). It follows from 62%
 utilization of the core area that the macros and their keep-outs leave. A
-placement at MAX_ROW_WIDTH 15, after repair and with scan flops, took
-3,001,901 um2 of cells. The arithmetic is shown below.
+placement at MAX_ROW_WIDTH 15 of the current RTL, after repair and with scan
+flops, took 3,092,325 um2 of cells. The arithmetic is shown below.
 
 ::
 
-    free core needed   3,001,901 / 0.62         = 4,841,776 um2
+    free core needed   3,092,325 / 0.62         = 4,987,621 um2
     macros, keep-outs                            = 2,321,537 um2
-    core needed        4,841,776 + 2,321,537    = 7,163,313 um2
-    core of the die    3,056.64 x 2,343.60 um   = 7,163,542 um2
-    free core          7,163,542 - 2,321,537    = 4,842,005 um2 (62.0%)
+    core needed        4,987,621 + 2,321,537    = 7,309,158 um2
+    core of the die    3,087.84 x 2,366.28 um   = 7,306,694 um2
+    free core          7,306,694 - 2,321,537    = 4,985,157 um2 (62.0%)
 
 The core lies 10.08 um inside the die at the sides and 11.34 um at the top
 and bottom, with its edges on the site and row grid (0.48 um and 3.78 um), so
-a 1.3:1 die of 3,077 x 2,367 um gives the core above. The outline is fixed
+a 1.3:1 die of 3,108 x 2,391 um gives the core above. The outline is fixed
 again at RTL freeze from the placed cell area at that time. Utilization is
 also checked in each channel, because the channels hold logic of very
 different density.
@@ -446,8 +446,8 @@ different density.
 
 The macros stand in five rows of three, all R0, so that the pin edge of every
 row faces its own channel below it. Each channel holds the logic that reads and
-writes the macros above it. The height left by the macros (2,343.60 - 5 x
-191.34 = 1,386.9 um) is shared out in proportion to the placed area of each
+writes the macros above it. The height left by the macros (2,366.28 - 5 x
+191.34 = 1,409.58 um) is shared out in proportion to the placed area of each
 channel's units at MAX_ROW_WIDTH 15, and each row edge is rounded up to the row
 grid. The rows, from north to south, are listed below.
 
@@ -455,23 +455,23 @@ grid. The rows, from north to south, are listed below.
 | Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    |
 |      |                                      |                                               | (1000 um2)   | height (um)|
 +======+======================================+===============================================+==============+============+
-| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,821        | 885.96     |
+| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 904.86     |
 |      | run_queue_ram                        |                                               |              |            |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| D    | line_e4, line_e5, line_e6            | Erosion row units 4 to 6, erosion combine,    | 171          | 84.60      |
+| D    | line_e4, line_e5, line_e6            | Erosion row units 4 to 6, erosion combine,    | 187          | 88.38      |
 |      |                                      | threshold                                     |              |            |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| C    | line_e1, line_e2, line_e3            | Erosion row units 0 to 3, centre-line delay   | 205          | 99.72      |
+| C    | line_e1, line_e2, line_e3            | Erosion row units 0 to 3, centre-line delay   | 218          | 103.50     |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| B    | line_d4, line_d5, line_d6            | Dilation row units 4 to 6, dilation combine   | 152          | 77.04      |
+| B    | line_d4, line_d5, line_d6            | Dilation row units 4 to 6, dilation combine   | 164          | 77.04      |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation row     | 463          | 226.80     |
+| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation row     | 487          | 226.80     |
 |      |                                      | units 0 to 3                                  |              |            |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+
 
-The share of the AHB subordinate and register file (49,000 um2) is meant for
+The share of the AHB subordinate and register file (50,000 um2) is meant for
 a band above row E, but rounding the row edges up leaves that band only
-12.78 um high. The port, reset and tie buffers (140,000 um2) spread over the
+9.0 um high. The port, reset and tie buffers (26,000 um2) spread over the
 whole core. The regional clock gates and their enable flops stand in the
 bottom rows of channel A, just above the core_clk pin (section 8). The
 morphology data flows north from channel A to channel D, and the flags enter
@@ -481,7 +481,7 @@ queue cross the die, so they are registered beside the macro.
 Metal2 and Metal4 are blocked over the macros. Each row therefore keeps two
 vertical gaps of 80 um, aligned from row to row and covered by soft
 blockages, for north-south signals and clock trunks. Three 512x64 macros and
-two gaps take 2,513.44 um of the 3,056.64 um core width, which leaves 271.6 um
+two gaps take 2,513.44 um of the 3,087.84 um core width, which leaves 287.2 um
 on each side. Every macro has an 8 um keep-out. Macros, keep-outs, gaps and
 pins are placed by scripts that find the macros by query.
 
@@ -774,8 +774,8 @@ above 15 acts as 15 (section 2.2).
 10 Status
 =========
 
-The RTL is not frozen. MAX_ROW_WIDTH is 15 and the outline is 3,077 x
-2,367 um. The figures below come from the sign-off command's bench, coverage
+The RTL is not frozen. MAX_ROW_WIDTH is 15 and the outline is 3,108 x
+2,391 um. The figures below come from the sign-off command's bench, coverage
 and mutant checks on commit 7900910.
 
 +--------------------------+---------------------------------------------------------------------+
