@@ -298,9 +298,9 @@ word with the end bit set, first at 4095, last at 0 and tag 0.
 The core_clk logic is split into four regions. Control runs on the ungated
 clock and holds the masker, the write side of the run queue, record_out, the
 core side of regs and clock_ctrl. Morph, label and accum each sit behind one
-clock gate with a registered enable. Every region runs while either core_clk
-reset is applied and for four cycles after it, so that the restart and flush
-pulses reach the gated units.
+clock gate with a registered enable. Every region runs while core_rst_n or
+pix_rst_n is applied on the core_clk side and for four cycles after it, so
+that the restart and flush pulses reach the gated units.
 
 - morph_en follows morphology's awake state. It is set before the first beat
   of a start and cleared once morphology has drained.
