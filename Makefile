@@ -24,3 +24,8 @@ function: model-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 ci: function ci-flow
+
+# Picture of the latest layout for the README
+readme-picture:
+	@mkdir -p doc/images
+	PICTURE_DEF=$(or $(PICTURE_DEF),$(FLOW_DIR)/place.def) $(PICTURE) flow/readme_picture.tcl
