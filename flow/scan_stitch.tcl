@@ -4,9 +4,8 @@
 # ============================================================================
 
 # Chains by clock, in the order of the scan ports; the constraints budget
-# scan_in and scan_out on these clocks. Two pix_clk chains keep the pixel
-# side below the core_clk chains (at MAX_ROW_WIDTH 15 the longest chain has
-# 911 flops, against 1,101 in one pix_clk chain).
+# scan_in and scan_out on these clocks. The pixel side has two chains, since
+# its 1,101 flops in one chain would be a fifth longer than a core_clk chain.
 set chain_clocks {
     core_clk 29
     pix_clk  2
@@ -17,8 +16,8 @@ set chain_clocks {
 # port, so no chain ends on one.
 set synchronizer {sync_stage[12]|_rst_[a-z]+\.stage\[}
 
-# Flops that take a cell of this height in y fall in one stripe of a chain,
-# which is walked west to east and back.
+# Within a chain the flops are walked in stripes of this height, west to
+# east and back.
 set stripe_height 40.0
 
 set block    [ord::get_db_block]
