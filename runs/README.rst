@@ -17,6 +17,7 @@ Run  Purpose                      Stage     WNS (ns)  TNS (ns)  Hold   Overflow 
 01   first synthesis, width 63    synthesis -10.22 e  \-        \-     \-       \-    173,477      2.95
 02   width set to 15              synthesis -9.52 e   \-        \-     \-       \-    136,168      2.35
 03   trial placement, width 63    placement -1.358    -974      \-     0        \-    173,477      3.69 placed
+04   placement, width 15          placement +0.293    0         \-     \-       \-    155,658      3.09 placed
 ==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
 
 Figures marked e are the synthesis tool's estimate of the placed design,
