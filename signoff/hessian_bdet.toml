@@ -8,9 +8,9 @@ design  = "design.json"
 
 # Layout results ---------------------------------------------------------------
 [files]
-synth = "build/synth/hessian_bdet.synth.v"
-def   = "build/route/hessian_bdet.final.def"
-gds   = "build/gds/hessian_bdet.gds"
+synth = "build/flow/synth/hessian_bdet.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # Modes ------------------------------------------------------------------------
 [[mode]]
