@@ -21,3 +21,10 @@ PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -e
 
 # Versions that a run records
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version
+
+# Four-state simulation: $(call simulate,FILE_LIST,TOP,SEED), plusargs after
+# it. The kit's SRAM models take their functional form.
+simulate       = poppy sim --threads $(THREADS) +define+FUNCTIONAL -f $(1) --top $(2) --seed $(3)
+
+# The same on a netlist, with the kit's cell models and without their timing
+simulate_gates = poppy sim --threads $(THREADS) +define+FUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(3)
