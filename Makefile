@@ -7,6 +7,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Function and continuous integration
