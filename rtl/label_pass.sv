@@ -204,8 +204,10 @@ module label_pass
   logic                  b_join_stop;
   logic                  b_stop;
   logic [LABEL_BITS-1:0] b_root;
+  logic [3:0]            b_span;
   logic [3:0]            third_vec;
   logic [1:0]            third;
+  logic                  third_raw;
   logic                  third_has;
 
   always_comb begin
@@ -313,24 +315,174 @@ module label_pass
       b_root = free_label;
     end
 
-    // A third segment start waits for the next cycle
-    third_vec = in_flag & todo & ~part_a & ~part_b;
+    // Third start, taken as if the new segment runs. It is the real one
+    // whenever the carried and new segments neither stop nor wait.
+    begin
+      logic run;
+      run = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (b_has && 2'(i) == b_start) begin
+          b_span[i] = 1'b1;
+        end else if (2'(i) > b_start) begin
+          b_span[i] = run & in_flag[i] & in_cont[i] & ~((b_kind == LOST) & in_rbnd[i]);
+        end else begin
+          b_span[i] = 1'b0;
+        end
+        run = b_span[i];
+      end
+    end
+    third_vec = in_flag & todo & ~part_a & ~b_span;
     for (int i = 0; i < 4; i++) begin
       if (2'(i) <= b_start) begin
         third_vec[i] = 1'b0;
       end
     end
-    if (a_stop || b_stop || b_wait || !b_has) begin
-      third_vec = '0;
-    end
     third     = '0;
-    third_has = 1'b0;
+    third_raw = 1'b0;
     for (int i = 3; i >= 0; i--) begin
       if (third_vec[i]) begin
         third     = 2'(i);
-        third_has = 1'b1;
+        third_raw = 1'b1;
       end
     end
+    third_has = third_raw & b_has & ~a_stop & ~b_stop & ~b_wait;
+  end
+
+  // --------------------------------------------------------------------------
+  // Second new segment
+  // --------------------------------------------------------------------------
+
+  // The segment at the third start is taken in the same cycle when it needs
+  // no merge, no join and no label beyond the one left by the others, and
+  // the cycle then holds at most two segment ends. Otherwise it waits for the
+  // next cycle. Each start position is decided ahead and then selected.
+  logic [3:1][1:0]            at_kind;
+  logic [3:1]                 at_ready;
+  logic [3:1][3:0]            at_part;
+  logic [3:1][2:0]            at_count;
+  logic [3:1][2:0]            at_next;
+  logic [3:1][LABEL_BITS-1:0] at_root;
+
+  always_comb begin
+    for (int p = 1; p < 4; p++) begin
+      logic [2:0] first;
+      logic [2:0] left;
+      logic [2:0] right;
+      logic       event_found;
+      logic       run;
+      first = in_contact[p];
+      if (first[0]) begin
+        left = 3'(p);
+      end else if (first[1]) begin
+        left = 3'(p + 1);
+      end else begin
+        left = 3'(p + 2);
+      end
+      if (first[2]) begin
+        right = 3'(p + 2);
+      end else if (first[1]) begin
+        right = 3'(p + 1);
+      end else begin
+        right = 3'(p);
+      end
+
+      // Kind and its resources
+      at_kind[p]  = ROOT;
+      at_ready[p] = same[left][right];
+      if (first == 3'b000) begin
+        if (any_free) begin
+          at_kind[p]  = FRESH;
+          at_ready[p] = 1'b1;
+        end else if (end_pending) begin
+          at_ready[p] = 1'b0;
+        end else begin
+          at_kind[p]  = LOST;
+          at_ready[p] = 1'b1;
+        end
+      end
+
+      // Pixels, contacts after the first pixel, and the next start
+      run         = 1'b0;
+      event_found = 1'b0;
+      at_next[p]  = 3'd4;
+      for (int i = 0; i < 4; i++) begin
+        if (i == p) begin
+          at_part[p][i] = 1'b1;
+        end else if (i > p) begin
+          at_part[p][i] = run & in_flag[i] & in_cont[i] & ~((at_kind[p] == LOST) & in_rbnd[i]);
+        end else begin
+          at_part[p][i] = 1'b0;
+        end
+        run = at_part[p][i];
+      end
+      for (int i = 3; i > p; i--) begin
+        if (at_part[p][i] && in_contact[i][2]
+            && ((at_kind[p] == FRESH) || ((at_kind[p] == ROOT) && !same[left][i+2]))) begin
+          event_found = 1'b1;
+        end
+        if (in_flag[i] && !at_part[p][i]) begin
+          at_next[p] = 3'(i);
+        end
+      end
+      if (event_found) begin
+        at_ready[p] = 1'b0;
+      end
+
+      at_count[p] = '0;
+      for (int i = 0; i < 4; i++) begin
+        at_count[p] = at_count[p] + {2'd0, at_part[p][i]};
+      end
+      at_root[p] = (at_kind[p] == ROOT) ? root[left] : free_label;
+    end
+  end
+
+  logic [1:0]            c_kind;
+  logic [3:0]            part_c;
+  logic                  c_through;
+  logic [2:0]            count_c;
+  logic [2:0]            c_next;
+  logic [LABEL_BITS-1:0] c_root;
+  logic [TAG_BITS-1:0]   c_tag;
+  logic                  b_fresh;
+  logic                  three_ends;
+  logic                  c_fine;
+  logic                  c_go;
+
+  always_comb begin
+    c_kind  = ROOT;
+    part_c  = '0;
+    count_c = '0;
+    c_next  = 3'd4;
+    c_root  = free_label;
+    c_fine  = 1'b0;
+    for (int p = 1; p < 4; p++) begin
+      if (third == 2'(p)) begin
+        c_kind  = at_kind[p];
+        part_c  = at_part[p];
+        count_c = at_count[p];
+        c_next  = at_next[p];
+        c_root  = at_root[p];
+        c_fine  = at_ready[p];
+      end
+    end
+    if (!third_raw) begin
+      part_c = '0;
+      c_fine = 1'b0;
+    end
+    c_through = part_c[3];
+    c_tag     = in_tag[third];
+
+    // One new label a cycle, and at most two segment ends
+    b_fresh    = b_has & ~b_wait & (b_kind == FRESH);
+    three_ends = a_active & (seg_kind != LOST) & (b_kind != LOST) & (c_kind != LOST)
+               & (~c_through | in_last);
+    if ((c_kind == FRESH) && (b_fresh || a_join)) begin
+      c_fine = 1'b0;
+    end
+    if (three_ends) begin
+      c_fine = 1'b0;
+    end
+    c_go = third_has & c_fine;
   end
 
   // --------------------------------------------------------------------------
@@ -341,6 +493,7 @@ module label_pass
   logic [3:0] taken;
   logic       a_ends;
   logic       b_ends;
+  logic       c_ends;
   logic       line_end;
   logic       beat_done;
   logic       go;
@@ -355,7 +508,7 @@ module label_pass
     end else if (b_stop) begin
       next = {1'b0, b_at} + 3'd1;
     end else if (third_has) begin
-      next = {1'b0, third};
+      next = c_fine ? c_next : {1'b0, third};
     end else begin
       next = 3'd4;
     end
@@ -370,6 +523,7 @@ module label_pass
   assign beat_done = (next == 3'd4) & (~in_last | line_end);
   assign a_ends    = a_active & ~a_stop & ~(a_through & ~line_end) & (seg_kind != LOST);
   assign b_ends    = b_has & ~b_wait & ~b_stop & ~(b_through & ~line_end) & (b_kind != LOST);
+  assign c_ends    = c_go & ~(c_through & ~line_end) & (c_kind != LOST);
   assign go        = in_valid & push_room & ~hold;
 
   // --------------------------------------------------------------------------
@@ -382,6 +536,10 @@ module label_pass
   logic [1:0][12:0]            end_area;
   logic [2:0]                  count_a;
   logic [2:0]                  count_b;
+  logic [2:0]                  span_a;
+  logic [2:0]                  span_b;
+  logic                        b_runs;
+  logic                        c_sel;
   logic                        has_merge;
   logic [LABEL_BITS-1:0]       from_root;
   logic [LABEL_BITS-1:0]       to_root;
@@ -389,7 +547,10 @@ module label_pass
   logic [LABEL_BITS-1:0]       entry_label;
   logic [LABEL_BITS-1:0]       entry_root;
   logic [TAG_BITS-1:0]         entry_tag;
-  logic                        lost;
+  logic                        lost_b;
+  logic                        lost_c;
+  logic                        b_entry;
+  logic                        lost_c_line;
   logic [3:0][LABEL_BITS-1:0]  labels_now;
   logic                        keep_b;
   logic                        keep_a;
@@ -407,27 +568,35 @@ module label_pass
   always_comb begin
     count_a = '0;
     count_b = '0;
+    span_a  = '0;
+    span_b  = '0;
     for (int i = 0; i < 4; i++) begin
       count_a = count_a + {2'd0, part_a[i] & taken[i]};
       count_b = count_b + {2'd0, part_b[i] & taken[i]};
+      span_a  = span_a + {2'd0, part_a[i]};
+      span_b  = span_b + {2'd0, part_b[i]};
     end
 
-    // Flushes, in line order
-    ends     = '0;
-    end_root = '0;
-    end_tag  = '0;
-    end_area = '0;
+    // Flushes, in line order. A segment that ends has every pixel taken, so
+    // its area needs no taken mask.
+    b_runs      = b_has & ~b_wait & (b_kind != LOST);
+    ends[0]     = a_ends | b_ends | c_ends;
+    ends[1]     = (a_ends & (b_ends | c_ends)) | (b_ends & c_ends);
+    end_root[1] = (a_ends & b_runs) ? b_root : c_root;
+    end_tag[1]  = (a_ends & b_runs) ? in_tag[b_start] : c_tag;
+    end_area[1] = (a_ends & b_runs) ? 13'(span_b) : 13'(count_c);
     if (a_ends) begin
-      ends[0]     = 1'b1;
       end_root[0] = a_root;
       end_tag[0]  = seg_tag;
-      end_area[0] = area_plus[count_a];
-    end
-    if (b_ends) begin
-      ends[a_ends]     = 1'b1;
-      end_root[a_ends] = b_root;
-      end_tag[a_ends]  = in_tag[b_start];
-      end_area[a_ends] = 13'(count_b);
+      end_area[0] = area_plus[span_a];
+    end else if (b_runs) begin
+      end_root[0] = b_root;
+      end_tag[0]  = in_tag[b_start];
+      end_area[0] = 13'(span_b);
+    end else begin
+      end_root[0] = c_root;
+      end_tag[0]  = c_tag;
+      end_area[0] = 13'(count_c);
     end
 
     // Merge: the root above is absorbed by the segment's root
@@ -444,12 +613,26 @@ module label_pass
     end
 
     // Map entry of a joined or new label
-    entry       = a_join | (b_has & ~b_wait & (b_kind == FRESH));
+    b_entry     = b_has & ~b_wait & (b_kind == FRESH);
+    entry       = a_join | b_entry | (c_go & (c_kind == FRESH));
     entry_label = a_join ? seg_root : free_label;
-    entry_root  = a_join ? a_root : b_root;
-    entry_tag   = a_join ? seg_tag : in_tag[b_start];
+    if (a_join) begin
+      entry_root = a_root;
+      entry_tag  = seg_tag;
+    end else if (b_entry) begin
+      entry_root = b_root;
+      entry_tag  = in_tag[b_start];
+    end else begin
+      entry_root = c_root;
+      entry_tag  = c_tag;
+    end
 
-    lost = b_has & ~b_wait & (b_kind == LOST);
+    lost_b = b_has & ~b_wait & (b_kind == LOST);
+    lost_c = c_go & (c_kind == LOST);
+
+    // A dropped third segment that waits is dropped in a later cycle of the
+    // same line with the same tag, so the line's set of tags can take it now
+    lost_c_line = third_raw & b_has & ~b_wait & (c_kind == LOST);
 
     // Labels written for the pixels taken
     for (int i = 0; i < 4; i++) begin
@@ -464,11 +647,19 @@ module label_pass
           labels_now[i] = b_root;
         end
       end
+      if (part_c[i] && c_kind != LOST) begin
+        labels_now[i] = c_root;
+      end
     end
 
     // Segment carried into the next cycle
     keep_b = b_has & ~b_wait & (b_stop | b_through) & ~line_end;
     keep_a = ~keep_b & a_active & (a_stop | a_through) & ~line_end & ~(b_has & ~b_wait);
+
+    // With keep_b clear and no line end, c_sel is exactly a carried third
+    // segment. It may be set when nothing is carried, where the segment
+    // registers are not read.
+    c_sel = b_has & ~b_wait & c_fine & c_through;
   end
 
   // --------------------------------------------------------------------------
@@ -476,7 +667,35 @@ module label_pass
   // --------------------------------------------------------------------------
 
   assign in_take     = go & beat_done;
-  assign alloc_valid = go & b_has & ~b_wait & (b_kind == FRESH);
+  assign alloc_valid = go & (b_entry | (c_go & (c_kind == FRESH)));
+
+  // Two segments can be dropped in one cycle. Drops are registered and then
+  // wait in a count for their pulses. A flush keeps them, and the count
+  // saturates where the error counter does.
+  logic       dropped_b;
+  logic       dropped_c;
+  logic [7:0] lost_waiting;
+  logic [8:0] lost_total;
+
+  assign lost_total = {1'b0, lost_waiting} + {8'd0, dropped_b} + {8'd0, dropped_c};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_b      <= 1'b0;
+      dropped_c      <= 1'b0;
+      lost_waiting   <= '0;
+      overflow_pulse <= 1'b0;
+    end else begin
+      dropped_b      <= go & lost_b & ~flush;
+      dropped_c      <= go & lost_c & ~flush;
+      overflow_pulse <= (lost_total != '0);
+      if (lost_total > 9'd256) begin
+        lost_waiting <= 8'hFF;
+      end else if (lost_total != '0) begin
+        lost_waiting <= 8'(lost_total - 9'd1);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -487,7 +706,6 @@ module label_pass
       map_write      <= 1'b0;
       push_valid     <= 1'b0;
       beat_valid     <= 1'b0;
-      overflow_pulse <= 1'b0;
     end else if (flush) begin
       resume         <= '0;
       seg_kind       <= NONE;
@@ -496,17 +714,17 @@ module label_pass
       map_write      <= 1'b0;
       push_valid     <= 1'b0;
       beat_valid     <= 1'b0;
-      overflow_pulse <= 1'b0;
     end else begin
       merge_valid    <= go & has_merge;
       map_write      <= go & entry;
       push_valid     <= go & ((ends != 2'b00) | a_join | (b_join) | has_merge | line_end);
       beat_valid     <= go & beat_done;
-      overflow_pulse <= go & lost;
       if (go) begin
         resume <= beat_done ? 3'd0 : next;
         if (keep_b) begin
           seg_kind <= b_join ? ROOT : b_kind;
+        end else if (c_sel && !line_end) begin
+          seg_kind <= c_kind;
         end else if (keep_a) begin
           seg_kind <= a_join ? ROOT : seg_kind;
         end else begin
@@ -514,8 +732,13 @@ module label_pass
         end
         if (line_end) begin
           lost_tags <= '0;
-        end else if (lost) begin
-          lost_tags[in_tag[b_start]] <= 1'b1;
+        end else begin
+          if (lost_b) begin
+            lost_tags[in_tag[b_start]] <= 1'b1;
+          end
+          if (lost_c_line) begin
+            lost_tags[c_tag] <= 1'b1;
+          end
         end
       end
     end
@@ -539,6 +762,10 @@ module label_pass
         seg_root <= b_root;
         seg_tag  <= in_tag[b_start];
         seg_area <= 13'(count_b);
+      end else if (c_sel) begin
+        seg_root <= c_root;
+        seg_tag  <= c_tag;
+        seg_area <= 13'(count_c);
       end else begin
         seg_root <= a_root;
         seg_area <= area_plus[count_a];
@@ -567,8 +794,17 @@ module label_pass
   assign end_load  = go & line_end;
   assign end_tags  = info_tags;
   assign end_cut   = info_cut;
-  assign end_lost  = lost ? (lost_tags | (TAGS'(1) << in_tag[b_start])) : lost_tags;
+  always_comb begin
+    end_lost = lost_tags;
+    if (lost_b) begin
+      end_lost[in_tag[b_start]] = 1'b1;
+    end
+    if (lost_c_line) begin
+      end_lost[c_tag] = 1'b1;
+    end
+  end
 
-  assign busy = (resume != 3'd0) | (seg_kind != NONE) | (lost_tags != '0) | push_valid | beat_valid;
+  assign busy = (resume != 3'd0) | (seg_kind != NONE) | (lost_tags != '0) | (lost_waiting != '0)
+              | dropped_b | dropped_c | push_valid | beat_valid;
 
 endmodule

@@ -60,10 +60,10 @@ module label_table
   localparam logic [COMP_AREA_BITS-1:0] AREA_LIMIT = '1;
 
   typedef struct packed {
-    logic [1:0]                 flush;
-    logic [1:0][LABEL_BITS-1:0] root;
-    logic [1:0][TAG_BITS-1:0]   tag;
-    logic [1:0][12:0]           area;
+    logic [2:0]                 flush;
+    logic [2:0][LABEL_BITS-1:0] root;
+    logic [2:0][TAG_BITS-1:0]   tag;
+    logic [2:0][12:0]           area;
     logic                       joined;
     logic [LABEL_BITS-1:0]      join_label;
     logic                       merge;
@@ -89,6 +89,90 @@ module label_table
   } op_t;
 
   // --------------------------------------------------------------------------
+  // Flush combining
+  // --------------------------------------------------------------------------
+
+  // The last flush is held back and takes the areas of later flushes to the
+  // same root, so that a line of short segments of one component costs one
+  // table update. A held root follows each merge, and the line end releases
+  // it. The order of touches and areas within a line does not change a result.
+  logic                       held_valid;
+  logic [LABEL_BITS-1:0]      held_root;
+  logic [TAG_BITS-1:0]        held_tag;
+  logic [12:0]                held_area;
+  logic                       next_valid;
+  logic [LABEL_BITS-1:0]      next_root;
+  logic [TAG_BITS-1:0]        next_tag;
+  logic [12:0]                next_area;
+  logic [2:0]                 out_flush;
+  logic [2:0][LABEL_BITS-1:0] out_root;
+  logic [2:0][TAG_BITS-1:0]   out_tag;
+  logic [2:0][12:0]           out_area;
+  logic                       queue_push;
+
+  always_comb begin
+    logic [1:0] count;
+    next_valid = held_valid;
+    next_root  = held_root;
+    next_tag   = held_tag;
+    next_area  = held_area;
+    out_flush  = '0;
+    out_root   = '0;
+    out_tag    = '0;
+    out_area   = '0;
+    count      = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (push_flush[k]) begin
+        if (next_valid && next_root == push_root[k]) begin
+          next_area = next_area + push_area[k];
+        end else begin
+          if (next_valid) begin
+            out_flush[count] = 1'b1;
+            out_root[count]  = next_root;
+            out_tag[count]   = next_tag;
+            out_area[count]  = next_area;
+            count            = count + 2'd1;
+          end
+          next_valid = 1'b1;
+          next_root  = push_root[k];
+          next_tag   = push_tag[k];
+          next_area  = push_area[k];
+        end
+      end
+    end
+    if (push_end && next_valid) begin
+      out_flush[count] = 1'b1;
+      out_root[count]  = next_root;
+      out_tag[count]   = next_tag;
+      out_area[count]  = next_area;
+      next_valid       = 1'b0;
+    end
+    if (push_merge && next_root == push_merge_from) begin
+      next_root = push_merge_to;
+    end
+  end
+
+  assign queue_push = push_valid & ((out_flush != '0) | push_join | push_merge | push_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (flush) begin
+      held_valid <= 1'b0;
+    end else if (push_valid) begin
+      held_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      held_root <= next_root;
+      held_tag  <= next_tag;
+      held_area <= next_area;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Work queue
   // --------------------------------------------------------------------------
 
@@ -100,7 +184,7 @@ module label_table
   logic [1:0] ends_queued;
   logic       queue_pop;
   work_t      head;
-  logic [5:0] parts;
+  logic [6:0] parts;
 
   // The pass registers its work, so one push may be on its way
   assign push_room   = ({1'b0, queue_count} + {3'd0, push_valid}) < 4'(QUEUE);
@@ -108,12 +192,12 @@ module label_table
   assign head        = queue[queue_read];
 
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (queue_push) begin
       queue[queue_write] <= '{
-        flush:      push_flush,
-        root:       push_root,
-        tag:        push_tag,
-        area:       push_area,
+        flush:      out_flush,
+        root:       out_root,
+        tag:        out_tag,
+        area:       out_area,
         joined:     push_join,
         join_label: push_join_label,
         merge:      push_merge,
@@ -125,7 +209,7 @@ module label_table
   end
 
   // Parts of the head, in launch order
-  assign parts = {head.line_end, head.merge, head.merge, head.joined, head.flush[1], head.flush[0]};
+  assign parts = {head.line_end, head.merge, head.merge, head.joined, head.flush};
 
   // --------------------------------------------------------------------------
   // Launch
@@ -145,25 +229,25 @@ module label_table
     next_part  = 3'd0;
     has_part   = 1'b0;
     more_parts = 1'b0;
-    for (int i = 5; i >= 0; i--) begin
+    for (int i = 6; i >= 0; i--) begin
       if (parts[i] && (3'(i) >= part)) begin
         next_part = 3'(i);
         has_part  = 1'b1;
       end
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (parts[i] && (3'(i) > next_part)) begin
         more_parts = 1'b1;
       end
     end
   end
 
-  assign part_blocked = (next_part == 3'd5) & ~marker_ok;
+  assign part_blocked = (next_part == 3'd6) & ~marker_ok;
   assign launch_part   = ~sweeping & (queue_count != 3'd0) & has_part & ~part_blocked;
   assign launch_close  = ~sweeping & ~launch_part & close_enable & any_closing
                       & (close_room > {1'b0, close_in_flight});
   assign queue_pop    = launch_part & ~more_parts;
-  assign marker       = launch_part & (next_part == 3'd5);
+  assign marker       = launch_part & (next_part == 3'd6);
 
   always_comb begin
     launch_kind = OP_NONE;
@@ -181,11 +265,15 @@ module label_table
           launch_kind = OP_FLUSH;
           launch_op   = '{addr: head.root[1], root: head.root[1], tag: head.tag[1], area: head.area[1]};
         end
-        3'd3: begin
+        3'd2: begin
+          launch_kind = OP_FLUSH;
+          launch_op   = '{addr: head.root[2], root: head.root[2], tag: head.tag[2], area: head.area[2]};
+        end
+        3'd4: begin
           launch_kind = OP_MERGE_FROM;
           launch_op   = '{addr: head.merge_from, root: head.merge_to, tag: '0, area: '0};
         end
-        3'd4: begin
+        3'd5: begin
           launch_kind = OP_MERGE_TO;
           launch_op   = '{addr: head.merge_to, root: head.merge_to, tag: '0, area: '0};
         end
@@ -199,8 +287,8 @@ module label_table
   end
 
   // Label events
-  assign touch_valid  = launch_part & (next_part <= 3'd1);
-  assign absorb_valid = launch_part & ((next_part == 3'd2) | (next_part == 3'd3));
+  assign touch_valid  = launch_part & (next_part <= 3'd2);
+  assign absorb_valid = launch_part & ((next_part == 3'd3) | (next_part == 3'd4));
   assign close_valid  = launch_close;
 
   always_comb begin
@@ -210,7 +298,8 @@ module label_table
       case (next_part)
         3'd0:    event_label = head.root[0];
         3'd1:    event_label = head.root[1];
-        3'd2:    event_label = head.join_label;
+        3'd2:    event_label = head.root[2];
+        3'd3:    event_label = head.join_label;
         default: event_label = head.merge_from;
       endcase
     end
@@ -234,7 +323,7 @@ module label_table
       sweeping    <= 1'b1;
       sweep_addr  <= '0;
     end else begin
-      if (push_valid) begin
+      if (queue_push) begin
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
@@ -243,7 +332,7 @@ module label_table
       end else if (launch_part) begin
         part       <= next_part + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, push_valid} - {2'd0, queue_pop};
+      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
       ends_queued <= ends_queued + {1'b0, push_valid & push_end} - {1'b0, marker};
       if (sweeping) begin
         sweep_addr <= sweep_addr + 8'd1;
@@ -367,6 +456,6 @@ module label_table
 
   assign close_in_flight = {1'b0, read_kind == OP_CLOSE} + {1'b0, write_kind == OP_CLOSE};
 
-  assign busy = (queue_count != 3'd0) | read_writes | writes | sweeping;
+  assign busy = (queue_count != 3'd0) | held_valid | read_writes | writes | sweeping;
 
 endmodule
