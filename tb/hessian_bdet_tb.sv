@@ -18,6 +18,8 @@ module hessian_bdet_tb;
   localparam real CAMERA_STALL_NS = 400000.0;
   localparam real RESET_NS        = 100.0;
   localparam int  READY_RISE      = 10;
+  localparam int  RUN_READY_EDGE  = 3;
+  localparam int  READY_SLACK     = 1;
   localparam real EDGE_SKEW       = 0.2;
 
   localparam logic [3:0] OP_WATCHDOG = 4'h0;
@@ -167,6 +169,21 @@ module hessian_bdet_tb;
   bit          bus_resp;
   logic [31:0] bus_read_data;
 
+  bit          rise_armed;
+  real         release_time;
+  real         last_core_edge;
+  real         last_pix_edge;
+  int          core_edges_from;
+  int          core_edges_after;
+  int          pix_edges_from;
+  int          pix_edges_after;
+  real         core_third_from;
+  real         core_third_after;
+  real         pix_second_from;
+  real         pix_second_after;
+  int          rise_edges_from;
+  int          rise_edges_after;
+
   logic [31:0] transfer_control [64];
   logic [31:0] transfer_data [64];
   logic [31:0] transfer_mask [64];
@@ -248,6 +265,21 @@ module hessian_bdet_tb;
     next_line_start = 0.0;
     received_count  = 0;
     expected_count  = 0;
+
+    rise_armed       = 1'b0;
+    release_time     = 0.0;
+    last_core_edge   = -1.0;
+    last_pix_edge    = -1.0;
+    core_edges_from  = 0;
+    core_edges_after = 0;
+    pix_edges_from   = 0;
+    pix_edges_after  = 0;
+    core_third_from  = 0.0;
+    core_third_after = 0.0;
+    pix_second_from  = 0.0;
+    pix_second_after = 0.0;
+    rise_edges_from  = 0;
+    rise_edges_after = 0;
 
     pix_rst_n     = 1'b1;
     core_rst_n    = 1'b1;
@@ -366,6 +398,82 @@ module hessian_bdet_tb;
     end
     if (started && (ahb_hreadyout === 1'bx || ahb_hresp === 1'bx))
       fail("bus response unknown after reset");
+  end
+
+  // --------------------------------------------------------------------------
+  // Rise of cam_run_ready after a reset release
+  // --------------------------------------------------------------------------
+
+  // cam_run_ready must rise exactly at the third pix_clk edge after both the
+  // third core_clk edge and the second pix_clk edge that follow the later
+  // release of core_rst_n and pix_rst_n. A clock edge at the very time of the
+  // release may or may not act in the block, so the early bound counts it and
+  // the late bound does not.
+
+  function automatic real later(input real first, input real second);
+    return (first > second) ? first : second;
+  endfunction
+
+  always @(core_rst_n or pix_rst_n) begin
+    if (checks_on && core_rst_n === 1'b1 && pix_rst_n === 1'b1) begin
+      if (!rise_armed) begin
+        rise_armed       = 1'b1;
+        release_time     = $realtime;
+        core_edges_from  = (last_core_edge == $realtime) ? 1 : 0;
+        pix_edges_from   = (last_pix_edge == $realtime) ? 1 : 0;
+        core_edges_after = 0;
+        pix_edges_after  = 0;
+        rise_edges_from  = 0;
+        rise_edges_after = 0;
+      end
+    end else begin
+      rise_armed = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    last_core_edge = $realtime;
+    if (rise_armed) begin
+      core_edges_from++;
+      if (core_edges_from == 3) core_third_from = $realtime;
+      if ($realtime > release_time) begin
+        core_edges_after++;
+        if (core_edges_after == 3) core_third_after = $realtime;
+      end
+    end
+  end
+
+  // The ready outputs are read before this edge updates them. One edge of
+  // slack is allowed late, because a synchronizer in silicon can take one
+  // more edge when its input changes close to a clock edge.
+  always @(posedge pix_clk) begin
+    last_pix_edge = $realtime;
+    if (rise_armed) begin
+      pix_edges_from++;
+      if (pix_edges_from == 2) pix_second_from = $realtime;
+      if ($realtime > release_time) begin
+        pix_edges_after++;
+        if (pix_edges_after == 2) pix_second_after = $realtime;
+      end
+      if (core_edges_from >= 3 && pix_edges_from >= 2
+          && $realtime > later(core_third_from, pix_second_from))
+        rise_edges_from++;
+      if (core_edges_after >= 3 && pix_edges_after >= 2
+          && $realtime > later(core_third_after, pix_second_after))
+        rise_edges_after++;
+
+      if (cam_run_ready === 1'b1) begin
+        if (rise_edges_from <= RUN_READY_EDGE)
+          fail($sformatf("cam_run_ready rose %0d pix_clk edges early after a reset release",
+                         RUN_READY_EDGE + 1 - rise_edges_from));
+        rise_armed = 1'b0;
+      end else begin
+        if (cam_pix_ready === 1'b1) fail("cam_pix_ready rose before cam_run_ready after a reset");
+        if (rise_edges_after > RUN_READY_EDGE + READY_SLACK)
+          fail($sformatf("cam_run_ready still low %0d pix_clk edges after its rise was due",
+                         READY_SLACK + 1));
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
