@@ -131,6 +131,8 @@ module hessian_bdet_tb;
   real         pix_period;
   real         hclk_period;
   real         line_period;
+  bit          rate_checked;
+  bit          rate_fresh;
   bit          lists_ahead;
   bit          eager_beats;
   int          bubble_percent;
@@ -140,6 +142,8 @@ module hessian_bdet_tb;
   bit          line_ended [MAX_LINES];
   int          line_count;
   real         next_line_start;
+  int          rate_lines;
+  real         rate_longest;
 
   logic [7:0]  line_pixels [PIXELS];
 
@@ -235,6 +239,10 @@ module hessian_bdet_tb;
     pix_period      = 10.0;
     hclk_period     = 20.0;
     line_period     = 0.0;
+    rate_checked    = 1'b0;
+    rate_fresh      = 1'b0;
+    rate_lines      = 0;
+    rate_longest    = 0.0;
     lists_ahead     = 1'b0;
     eager_beats     = 1'b0;
     bubble_percent  = 0;
@@ -636,6 +644,7 @@ module hessian_bdet_tb;
     int  line;
     int  next_pc;
     bit  aborted;
+    real line_start;
     logic [31:0] word;
 
     runs    = int'(script[pc][15:0]);
@@ -674,6 +683,8 @@ module hessian_bdet_tb;
 
     // line pacing
     if ($realtime < next_line_start) #(next_line_start - $realtime);
+    line_start = (rate_checked && !rate_fresh) ? next_line_start : $realtime;
+    rate_fresh = 1'b0;
 
     for (int beat = 0; beat < BEATS; beat++) begin
       send_beat({line_pixels[4 * beat + 3], line_pixels[4 * beat + 2],
@@ -687,7 +698,7 @@ module hessian_bdet_tb;
         if (list_busy || list_done_time >= $realtime - EDGE_SKEW)
           fail($sformatf("beat 0 of line %0d taken before its list was whole", line));
         line_first_beat[line] = $realtime;
-        next_line_start = $realtime + line_period;
+        next_line_start = (rate_checked ? line_start : $realtime) + line_period;
       end
       if (armed_domains != '0 && armed_beat == 12'(beat)) trigger_reset();
       if (lists_ahead && beat == 256 && script[next_pc][31:28] == OP_LINE
@@ -702,8 +713,21 @@ module hessian_bdet_tb;
     cam_pix_valid = 1'b0;
     line_last_beat[line] = $realtime;
     line_ended[line] = 1'b1;
+    if (rate_checked) check_line_rate(line, line_start);
     wait (!reset_busy);
     pc = next_pc;
+  endtask
+
+  // At the camera rate a line is due one line period after its scheduled
+  // start, so a late list or a held beat 0 counts against the line.
+  task automatic check_line_rate(input int line, input real line_start);
+    real taken;
+    taken = line_last_beat[line] - line_start;
+    rate_lines++;
+    if (taken > rate_longest) rate_longest = taken;
+    if (taken > line_period)
+      fail($sformatf("line %0d at the camera rate ended %0.1f ns after its %0.0f ns",
+                     line, taken - line_period, line_period));
   endtask
 
   // A pixel-side reset ends the line, and the camera restarts at a list,
@@ -993,6 +1017,8 @@ module hessian_bdet_tb;
           pix_period     = script[pc + 1] / 1000.0;
           lists_ahead    = script[pc + 2][0];
           eager_beats    = script[pc + 2][1];
+          rate_checked   = script[pc + 2][2];
+          rate_fresh     = 1'b1;
           bubble_percent = int'(script[pc + 2][15:8]);
           pc += 3;
         end
@@ -1054,6 +1080,9 @@ module hessian_bdet_tb;
     if (received_count != expected_count || record_waiting)
       fail("record beyond the expected ones");
     $display("test=%s: %0d lines, %0d records", test_name, line_count, received_count);
+    if (rate_lines > 0)
+      $display("test=%s: %0d lines at the camera rate, the longest took %0.1f ns",
+               test_name, rate_lines, rate_longest);
     if (!failed) $display("BENCH PASS");
     $finish(0);
   end

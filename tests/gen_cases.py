@@ -137,11 +137,12 @@ class Case:
     # --- script words -------------------------------------------------------
 
     def pace(self, line_ns, pix_ps=PIX_PS, ahead=False, bubbles=0,
-             eager=False):
+             eager=False, rate_checked=False):
         self.line_us = max(line_ns / 1000.0, 1.05 * bm.BEATS_PER_LINE
                            * pix_ps / 1e6 * (1 + bubbles / 100.0), 9.0)
         self.words += [(0x8 << 28) | line_ns, pix_ps,
-                       (bubbles << 8) | (int(eager) << 1) | int(ahead)]
+                       (bubbles << 8) | (int(rate_checked) << 2)
+                       | (int(eager) << 1) | int(ahead)]
 
     def note_records(self):
         """Whether the deadline of each new record is checked."""
@@ -428,7 +429,7 @@ def case_workload():
     scene.extra_words[22].append(bm.RUN_EMPTY)
 
     case = Case("workload")
-    case.pace(CAMERA_LINE_NS, ahead=True)
+    case.pace(CAMERA_LINE_NS, ahead=True, rate_checked=True)
     for y in range(object_lines):
         if y == 8:
             case.mark("load_from")
@@ -439,6 +440,25 @@ def case_workload():
     case.poll(bm.REG_RECORDS, case.model.expected_register(bm.REG_RECORDS))
     case.poll(bm.REG_ERRORS, case.model.expected_register(bm.REG_ERRORS))
     return case.finish()
+
+
+def dense_flags(case, tag=7, first=8, last=4087):
+    """One object whose middle lines are flagged on every other pixel.
+
+    A solid dark line comes first, so that every single-pixel segment of
+    the lines below joins one component instead of taking a label.
+    """
+    bright, dense, after = 3, 4, 2
+    lines = bright + 1 + dense + after
+    scene = Scene(lines, seed=13)
+    scene.rect(tag, range(lines), first, last, texture=False)
+    scene.dark(bright, first, last)
+    for y in range(bright + 1, bright + 1 + dense):
+        scene.dots(y, range(first + 1, last + 1, 2))
+    start = case.line_index + bright + 1
+    for y in range(lines):
+        case.scene_line(scene, y)
+    return range(start, start + dense), (last - first) // 2
 
 
 def capacity_pattern(scene, y, regions, tags):
@@ -471,7 +491,14 @@ def case_capacity():
     for y in range(2, lines - 6):
         assert case.model.activity[y]["merges"] == 64, y
     case.measure(8, 24)
+    case.empty_lines(6)
+
+    # lines flagged on every other pixel, at the camera rate
+    case.pace(CAMERA_LINE_NS, ahead=True, rate_checked=True)
+    dense_lines, flags = dense_flags(case)
     case.empty_lines(8)
+    for y in dense_lines:
+        assert case.model.activity[y]["flags"] >= flags - 2, y
     return case.finish()
 
 
