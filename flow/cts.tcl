@@ -27,10 +27,16 @@ file mkdir $flow_dir/reports
 
 # The three regional gates, their enable flops and the driver of the
 # ungated control branch stand in the rows right above core_clk's pin, so
-# that each gate hangs straight on the port net.
+# that each gate hangs straight on the port net. The tree builder would
+# move the gates to the middle of their regions, leaving one long unbuffered
+# net from the port to all three, so they are locked and untouchable until
+# the tree is built.
 set regions {morph label accum}
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core_x  [[$block getCoreArea] xMin]
+set site    [expr {round(0.48 * $dbu)}]
 set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_x  [expr {$core_x + ($root_x - $core_x) / $site * $site}]
 set root_y  [expr {[[$block getCoreArea] yMin] + round(2 * 3.78 * $dbu)}]
 set step    [expr {round(12.0 * $dbu)}]
 
@@ -40,8 +46,10 @@ foreach region $regions {
     if {$gate eq "NULL"} {
         error "no clock gate u_clock_ctrl.u_gate_$region.u_cell"
     }
+    $gate setOrient R0
     $gate setLocation [expr {$root_x + $offset * $step}] $root_y
-    $gate setPlacementStatus PLACED
+    $gate setPlacementStatus LOCKED
+    set_dont_touch [get_cells [$gate getName]]
     dict set gates $region $gate
 
     foreach inst [$block getInsts] {
@@ -57,8 +65,9 @@ foreach region $regions {
 set port_net       [[$block findBTerm core_clk] getNet]
 set control_net    [odb::dbNet_create $block control_clock]
 set control_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] control_clock_root]
+$control_buffer setOrient R0
 $control_buffer setLocation [expr {$root_x + 2 * $step}] $root_y
-$control_buffer setPlacementStatus PLACED
+$control_buffer setPlacementStatus LOCKED
 [$control_buffer findITerm A] connect $port_net
 [$control_buffer findITerm X] connect $control_net
 
@@ -109,13 +118,19 @@ puts "macro clock pins moved to their capture flops' parents: [llength $macro_cl
 
 # Trees from each clock's source, so that the branches behind the regional
 # and second-level gates are balanced against one another. Leaves drive
-# eight sinks at most.
+# eight sinks at most. The smallest buffer is left out, since its 0.19 ns
+# at the leaves put the label region over its insertion limit.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
     {*}$cts_options
+
+foreach gate [concat [dict values $gates] [list $control_buffer]] {
+    unset_dont_touch [get_cells [$gate getName]]
+    $gate setPlacementStatus PLACED
+}
 
 foreach entry $macro_clocks {
     lassign $entry clock_pin flops

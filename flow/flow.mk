@@ -29,7 +29,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan cts equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts check-clocks equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -84,15 +84,20 @@ check-floorplan: $(PLACED)
 # Clock trees
 # ----------------------------------------------------------------------------
 
-CTS_FILES = flow/cts.tcl constraints/func.sdc $(wildcard tools/settings/cts.tcl)
+CTS_FILES = flow/cts.tcl scripts/check_clocks.py constraints/func.sdc $(wildcard tools/settings/cts.tcl)
 
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
 	$(call checksum,$(PLACED) $(CTS_FILES) $(SETUP_FILES),$(LAYOUT))
 
 $(CLOCKED): $(FLOW_DIR)/cts.sum
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt \
+	    > $(FLOW_DIR)/reports/cts_check.txt || echo "clock check: FAIL, see check-clocks"
 
 cts: $(CLOCKED)
+
+check-clocks: $(CLOCKED)
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
