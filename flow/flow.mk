@@ -10,6 +10,7 @@ NETLIST   := $(FLOW_DIR)/synth/hessian_bdet.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
 PLACED    := $(FLOW_DIR)/place.odb
 CLOCKED   := $(FLOW_DIR)/cts.odb
+HELD      := $(FLOW_DIR)/hold.odb
 
 export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
 
@@ -29,7 +30,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan cts check-clocks equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts check-clocks hold equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -98,6 +99,20 @@ cts: $(CLOCKED)
 
 check-clocks: $(CLOCKED)
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+HOLD_FILES = flow/hold.tcl flow/timing.tcl constraints/func.sdc $(wildcard tools/settings/hold.tcl)
+
+$(FLOW_DIR)/hold.sum: $(CLOCKED) FORCE
+	$(call checksum,$(CLOCKED) $(HOLD_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(HELD): $(FLOW_DIR)/hold.sum
+	$(call run_stage,hold,$(LAYOUT) flow/hold.tcl)
+
+hold: $(HELD)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
