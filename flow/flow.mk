@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Stage targets from synthesis to placement
+# Stage targets from synthesis to routing
 # ============================================================================
 
 FLOW_DIR  ?= build/flow
@@ -11,6 +11,7 @@ FLOORPLAN := $(FLOW_DIR)/floorplan.odb
 PLACED    := $(FLOW_DIR)/place.odb
 CLOCKED   := $(FLOW_DIR)/cts.odb
 HELD      := $(FLOW_DIR)/hold.odb
+GROUTED   := $(FLOW_DIR)/global_route.odb
 
 export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
 
@@ -30,7 +31,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan cts check-clocks hold equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -113,6 +114,23 @@ $(HELD): $(FLOW_DIR)/hold.sum
 	$(call run_stage,hold,$(LAYOUT) flow/hold.tcl)
 
 hold: $(HELD)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+GROUTE_FILES = flow/global_route.tcl flow/timing.tcl scripts/congestion_picture.py constraints/func.sdc \
+               $(wildcard tools/settings/global_route.tcl)
+
+$(FLOW_DIR)/global_route.sum: $(HELD) FORCE
+	$(call checksum,$(HELD) $(GROUTE_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(GROUTED): $(FLOW_DIR)/global_route.sum
+	$(call run_stage,global_route,$(LAYOUT) flow/global_route.tcl)
+	python3 scripts/congestion_picture.py --def $(FLOW_DIR)/global_route.def \
+	    --report $(FLOW_DIR)/reports/global_route_congestion.rpt --out $(FLOW_DIR)/reports/congestion.png
+
+global-route: $(GROUTED)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL

@@ -22,6 +22,8 @@ COUNT_ITEMS = {
     "unconstrained_endpoints",
     "illegal_macros",
     "unconnected_supply_pins",
+    "overflow",
+    "antenna_violations",
     "unrouted_nets",
     "router_violations",
 }

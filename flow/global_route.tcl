@@ -1,0 +1,102 @@
+# ============================================================================
+# global_route.tcl
+# Global routing, timing on its wires and antenna repair
+# ============================================================================
+
+source flow/setup.tcl
+source flow/timing.tcl
+
+read_db $flow_dir/hold.odb
+source $rc_script
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+stage_settings global_route
+
+file mkdir $flow_dir/reports
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Metal1 only reaches the cells' pins. Metal5 shares its tracks with the
+# grid's straps, and TopMetal1 and TopMetal2 carry no signal.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# A third of each layer's tracks is held back for the detailed router's
+# vias and pin access, which keeps its repair short on this kit.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0.3
+}
+
+global_route -allow_congestion -verbose \
+    -congestion_report_file $flow_dir/reports/global_route_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Timing on the global routes
+# ----------------------------------------------------------------------------
+
+# Setup is repaired in the functional mode and hold with scan_en free, so
+# that shift paths keep their hold repair. The rerouted nets of the first
+# round detour round crowded gcells, so a second round mends what that cost.
+set macro_clock_pins [set_sram_hold_margin]
+
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+
+    global_route -start_incremental
+    set_case_analysis 0 [get_ports scan_en]
+    repair_design
+    repair_timing -setup
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $flow_dir/reports/global_route_congestion.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $flow_dir/reports/global_route_antenna.txt
+
+estimate_parasitics -global_routing
+
+write_db  $flow_dir/global_route.odb
+write_def $flow_dir/global_route.def
+write_guides $flow_dir/global_route.guide
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+unset_clock_uncertainty -hold $macro_clock_pins
+set_case_analysis 0 [get_ports scan_en]
+write_timing_figures global_route
+
+# Overflow from the last congestion report: one entry per gcell whose usage
+# passes the capacity left after the reserve above
+set overflow 0
+set report [open $flow_dir/reports/global_route_congestion.rpt]
+foreach line [split [read $report] \n] {
+    if {[string match "*violation type*" $line]} {
+        incr overflow
+    }
+}
+close $report
+set figures [open $flow_dir/reports/global_route_figures.txt a]
+puts $figures [format "%-28s %d" overflow $overflow]
+puts $figures [format "%-28s %d" antenna_violations [ant::antenna_violation_count]]
+close $figures
+
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    > $flow_dir/reports/global_route_paths.txt
+report_design_area
