@@ -19,6 +19,9 @@ EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
 # Pictures, which the layout tool does not draw
 PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
 
+# GDS merge of the routed DEF with the cells' layouts
+GDS_MERGE = klayout -zz
+
 # Versions that a run records
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version
 
