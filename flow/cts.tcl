@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/clock_report.tcl
 
 read_db $flow_dir/place.odb
 read_sdc constraints/func.sdc
@@ -88,27 +89,9 @@ puts "control branch: $moved sinks"
 # A read leaves a few hundred ps, so each macro port with capture flops
 # leaves the tree now and later hangs on the parent of their leaf, one
 # buffer stage ahead of them.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    foreach side {A B} {
-        set clock_pin [$inst findITerm ${side}_CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        set flops {}
-        foreach iterm [$inst getITerms] {
-            if {![string match ${side}_DOUT* [[$iterm getMTerm] getName]]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            foreach load [$net getITerms] {
-                if {[string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
-                    lappend flops [$load getInst]
-                }
-            }
-        }
-        if {[llength $flops] == 0} continue
-        lappend macro_clocks [list $clock_pin $flops]
-        $clock_pin disconnect
-    }
+set macro_clocks [macro_capture_clocks]
+foreach entry $macro_clocks {
+    [lindex $entry 0] disconnect
 }
 puts "macro clock pins moved to their capture flops' parents: [llength $macro_clocks]"
 
@@ -219,91 +202,7 @@ estimate_parasitics -placement
 write_db  $flow_dir/cts.odb
 write_def $flow_dir/cts.def
 
-# Late insertion and skew of each region at the clock pins of its flops,
-# with the buffers between each gate and its port
-set out [open $flow_dir/reports/cts_clocks.txt w]
-puts $out [format "%-10s %7s %7s %9s %9s %9s %8s" region flops macros "min ns" "max ns" "skew ns" buffers]
-
-# Clock pins of flops and macros behind a net, through buffers and gates
-proc sinks_behind {net} {
-    set sinks {}
-    set nets  [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set cell [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)} $cell]} {
-                lappend nets [[$inst findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]] getNet]
-            } elseif {[string match sg13g2_*lgcp* $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            } else {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $sinks
-}
-
-# Buffers between a pin and its clock port
-proc buffers_to_port {iterm} {
-    set count 0
-    set net [$iterm getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq ""} break
-        incr count
-        set net [[$driver findITerm A] getNet]
-    }
-    return $count
-}
-
-set branches {}
-foreach region $regions {
-    set gate [dict get $gates $region]
-    lappend branches $region [[$gate findITerm GCLK] getNet] [buffers_to_port [$gate findITerm CLK]]
-}
-lappend branches control [$block findNet control_clock] 0
-lappend branches pix_clk [[$block findBTerm pix_clk] getNet] 0
-lappend branches hclk [[$block findBTerm hclk] getNet] 0
-
-foreach {region net buffers} $branches {
-    set flops  {}
-    set macros 0
-    foreach name [sinks_behind $net] {
-        set inst [$block findInst [file dirname $name]]
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            incr macros
-            continue
-        }
-        lappend flops [get_property [get_pins [string map {[ \[ ] \]} $name]] arrival_max_rise]
-    }
-    set low  [tcl::mathfunc::min {*}$flops]
-    set high [tcl::mathfunc::max {*}$flops]
-    puts $out [format "%-10s %7d %7d %9.3f %9.3f %9.3f %8d" $region [llength $flops] $macros $low $high [expr {$high - $low}] $buffers]
-}
-
-# Each macro clock against the mean of its capture flops
-puts $out ""
-puts $out [format "%-40s %9s %9s %9s" "macro clock" "macro ns" "flops ns" "lead ns"]
-foreach entry $macro_clocks {
-    lassign $entry clock_pin flops
-    set name   "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
-    set macro  [get_property [get_pins [string map {[ \[ ] \]} $name]] arrival_max_rise]
-    set total  0.0
-    foreach flop $flops {
-        set total [expr {$total + [get_property [get_pins [string map {[ \[ ] \]} "[$flop getName]/CLK"]] arrival_max_rise]}]
-    }
-    set mean [expr {$total / [llength $flops]}]
-    puts $out [format "%-40s %9.3f %9.3f %9.3f" $name $macro $mean [expr {$mean - $macro}]]
-}
-close $out
+write_clock_report $flow_dir/reports/cts_clocks.txt
 
 report_clock_latency
 report_clock_skew

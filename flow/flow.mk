@@ -12,6 +12,8 @@ PLACED    := $(FLOW_DIR)/place.odb
 CLOCKED   := $(FLOW_DIR)/cts.odb
 HELD      := $(FLOW_DIR)/hold.odb
 GROUTED   := $(FLOW_DIR)/global_route.odb
+ROUTED    := $(FLOW_DIR)/route.odb
+GDS       := $(FLOW_DIR)/final.gds
 
 export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
 
@@ -31,7 +33,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route route gds equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -86,7 +88,7 @@ check-floorplan: $(PLACED)
 # Clock trees
 # ----------------------------------------------------------------------------
 
-CTS_FILES = flow/cts.tcl scripts/check_clocks.py constraints/func.sdc $(wildcard tools/settings/cts.tcl)
+CTS_FILES = flow/cts.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc $(wildcard tools/settings/cts.tcl)
 
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
 	$(call checksum,$(PLACED) $(CTS_FILES) $(SETUP_FILES),$(LAYOUT))
@@ -131,6 +133,30 @@ $(GROUTED): $(FLOW_DIR)/global_route.sum
 	    --report $(FLOW_DIR)/reports/global_route_congestion.rpt --out $(FLOW_DIR)/reports/congestion.png
 
 global-route: $(GROUTED)
+
+ROUTE_FILES = flow/route.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc $(wildcard tools/settings/route.tcl)
+
+$(FLOW_DIR)/route.sum: $(GROUTED) FORCE
+	$(call checksum,$(GROUTED) $(ROUTE_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(ROUTED): $(FLOW_DIR)/route.sum
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/route_clocks.txt \
+	    > $(FLOW_DIR)/reports/route_clock_check.txt || echo "clock check on the routed layout: FAIL"
+
+route: $(ROUTED)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/gds.sum: $(ROUTED) FORCE
+	$(call checksum,$(ROUTED) flow/gds_merge.py tools/tools.mk,$(GDS_MERGE))
+
+$(GDS): $(FLOW_DIR)/gds.sum
+	$(call run_stage,gds,$(GDS_MERGE) -rd in_def=$(FLOW_DIR)/final.def -rd design=hessian_bdet -rd out_gds=$@ -r flow/gds_merge.py)
+
+gds: $(GDS)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
