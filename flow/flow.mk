@@ -13,6 +13,7 @@ CLOCKED   := $(FLOW_DIR)/cts.odb
 HELD      := $(FLOW_DIR)/hold.odb
 GROUTED   := $(FLOW_DIR)/global_route.odb
 ROUTED    := $(FLOW_DIR)/route.odb
+REPAIRED  := $(FLOW_DIR)/eco.odb
 GDS       := $(FLOW_DIR)/final.gds
 
 export FLOW_DIR THREADS DIE_WIDTH DIE_HEIGHT
@@ -33,7 +34,7 @@ define run_stage
 	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route route gds equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route route eco gds equiv equiv-synth ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -147,11 +148,28 @@ $(ROUTED): $(FLOW_DIR)/route.sum
 route: $(ROUTED)
 
 # ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+
+ECO_FILES = flow/eco.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc \
+            $(wildcard tools/settings/eco.tcl)
+
+$(FLOW_DIR)/eco.sum: $(ROUTED) FORCE
+	$(call checksum,$(ROUTED) $(ECO_FILES) $(SETUP_FILES),$(LAYOUT))
+
+$(REPAIRED): $(FLOW_DIR)/eco.sum
+	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt \
+	    > $(FLOW_DIR)/reports/eco_clock_check.txt || echo "clock check on the repaired layout: FAIL"
+
+eco: $(REPAIRED)
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/gds.sum: $(ROUTED) FORCE
-	$(call checksum,$(ROUTED) flow/gds_merge.py tools/tools.mk,$(GDS_MERGE))
+$(FLOW_DIR)/gds.sum: $(REPAIRED) FORCE
+	$(call checksum,$(REPAIRED) flow/gds_merge.py tools/tools.mk,$(GDS_MERGE))
 
 $(GDS): $(FLOW_DIR)/gds.sum
 	$(call run_stage,gds,$(GDS_MERGE) -rd in_def=$(FLOW_DIR)/final.def -rd design=hessian_bdet -rd out_gds=$@ -r flow/gds_merge.py)
@@ -162,9 +180,10 @@ gds: $(GDS)
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
-# The last netlist of the flow, now the placed one, and the synthesized one
-equiv: $(PLACED)
-	$(EQUIVALENCE) $(FLOW_DIR)/equiv/place $(FLOW_DIR)/place.v $(FLOW_DIR)/synth/stages $(RTL_FILES)
+# The last netlist of the flow, now the repaired routed one, and the
+# synthesized one
+equiv: $(REPAIRED)
+	$(EQUIVALENCE) $(FLOW_DIR)/equiv/eco $(FLOW_DIR)/eco.v $(FLOW_DIR)/synth/stages $(RTL_FILES)
 
 equiv-synth: $(NETLIST)
 	$(EQUIVALENCE) $(FLOW_DIR)/equiv/synth $(NETLIST) $(FLOW_DIR)/synth/stages $(RTL_FILES)
@@ -175,13 +194,16 @@ equiv-synth: $(NETLIST)
 
 # The flow as far as it goes, then every check on its result. Each check runs
 # even when one before it failed, and any failure fails the target.
-ci-flow: $(PLACED)
+ci-flow: $(REPAIRED)
 	@status=0; \
 	signoff run signoff/hessian_bdet.toml --early $(FLOW_DIR)/place.def --out build/signoff/early || status=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def \
 	    --report $(FLOW_DIR)/reports/floorplan_check.txt || status=1; \
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt || status=1; \
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt || status=1; \
 	$(MAKE) --no-print-directory equiv || status=1; \
-	python3 scripts/check_pending.py $(FLOW_DIR)/reports/place_figures.txt || status=1; \
+	python3 scripts/check_pending.py $(FLOW_DIR)/reports/place_figures.txt \
+	    $(FLOW_DIR)/reports/eco_figures.txt || status=1; \
 	exit $$status
 
 clean:

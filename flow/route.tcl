@@ -37,9 +37,8 @@ global_connect
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
-write_db      $flow_dir/route.odb
-write_def     $flow_dir/final.def
-write_verilog $flow_dir/route.v
+write_db  $flow_dir/route.odb
+write_def $flow_dir/final.def
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -1,0 +1,89 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed layout
+# ============================================================================
+
+source flow/setup.tcl
+source flow/timing.tcl
+source flow/clock_report.tcl
+
+read_db $flow_dir/route.odb
+source $rc_script
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_case_analysis 0 [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# The layout tool's own repair on extracted wires, which resizes and
+# buffers, routes the touched nets again and extracts them anew
+set extraction_rules $platform/rcx_patterns.rules
+stage_settings eco
+if {![info exists eco_repair]} {
+    error "no routed repair is set for this layout tool"
+}
+
+file mkdir $flow_dir/reports
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The SRAM hold margin holds here too. Fill comes out first to give the
+# repair room, and goes back once the cells are final.
+set macro_clock_pins [set_sram_hold_margin]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+report_worst_slack -max
+report_worst_slack -min
+
+remove_fillers
+{*}$eco_repair
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# A last pass of the router confirms a clean layout after the fill
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+write_db      $flow_dir/eco.odb
+write_def     $flow_dir/final.def
+write_verilog $flow_dir/eco.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+check_antennas -report_file $flow_dir/reports/eco_antenna.txt
+set antennas [ant::antenna_violation_count]
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $flow_dir/final.spef
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
+unset_clock_uncertainty -hold $macro_clock_pins
+write_timing_figures eco
+write_clock_report $flow_dir/reports/eco_clocks.txt
+
+set figures [open $flow_dir/reports/eco_figures.txt a]
+puts $figures [format "%-28s %d" router_violations $violations]
+puts $figures [format "%-28s %d" unrouted_nets $unrouted]
+puts $figures [format "%-28s %d" antenna_violations $antennas]
+close $figures
+
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    > $flow_dir/reports/eco_paths.txt
+report_design_area
