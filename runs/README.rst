@@ -18,9 +18,19 @@ Run  Purpose                      Stage     WNS (ns)  TNS (ns)  Hold   Overflow 
 02   width set to 15              synthesis -9.52 e   \-        \-     \-       \-    136,168      2.35
 03   trial placement, width 63    placement -1.358    -974      \-     0        \-    173,477      3.69 placed
 04   placement, width 15          placement +0.293    0         \-     \-       \-    155,658      3.09 placed
+05   clock trees, gates at root   cts       +0.08     0         -0.92  \-       \-    189,446 i    3.354
+06   hold repair                  hold      +0.076    0         +0.038 \-       \-    191,217 i    3.379
+07   global route                 groute    -0.029    -0.029    +0.031 2,348    \-    199,263 i    3.443
+08   detailed route               route     +0.179    0         +0.041 \-       0     199,263 i    3.443
+09   clean clone, routed repair   eco       +0.103    0         +0.068 3,604    0     197,999 i    3.433
 ==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
 
 Figures marked e are the synthesis tool's estimate of the placed design,
-before any repair. Run 03 used a trial outline of 3,220 x 2,480 um and ideal
-clocks; its overflow figure comes from a global route that was not part of
-the flow.
+before any repair. Cell counts marked i are the layout's instances, with
+the macros and the buffers of the trees and repairs and without fill. Hold
+is core_clk's worst slack at the fast corner, and overflow counts the
+gcells over the capacity that the global router's track reserve leaves.
+Run 03 used a trial outline of 3,220 x 2,480 um and ideal clocks; its
+overflow figure comes from a global route that was not part of the flow.
+Runs 05 to 08 used the netlist of commit 8002fb7 and run 09 the RTL of
+commit 4aeb3e5.
