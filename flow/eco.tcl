@@ -25,8 +25,8 @@ if {![info exists eco_repair]} {
 }
 
 file mkdir $flow_dir/reports
-read_spef -corner slow $flow_dir/final.spef
-read_spef -corner fast $flow_dir/final.spef
+read_spef -corner slow $flow_dir/route.spef
+read_spef -corner fast $flow_dir/route.spef
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -74,6 +74,7 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $flow_dir/final.spef
 read_spef -corner slow $flow_dir/final.spef
 read_spef -corner fast $flow_dir/final.spef
+set sram_hold [sram_hold_slack]
 unset_clock_uncertainty -hold $macro_clock_pins
 write_timing_figures eco
 write_clock_report $flow_dir/reports/eco_clocks.txt
@@ -82,6 +83,7 @@ set figures [open $flow_dir/reports/eco_figures.txt a]
 puts $figures [format "%-28s %d" router_violations $violations]
 puts $figures [format "%-28s %d" unrouted_nets $unrouted]
 puts $figures [format "%-28s %d" antenna_violations $antennas]
+puts $figures [format "%-28s %s" hold_sram_margin_fast $sram_hold]
 close $figures
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \

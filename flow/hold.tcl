@@ -51,13 +51,12 @@ write_def $flow_dir/hold.def
 # Figures with the constraints alone, the SRAM margin left out, and the
 # SRAM inputs' own hold slack with it
 set_case_analysis 0 [get_ports scan_en]
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
-set sram_hold   [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $sram_inputs] 0] slack]
+set sram_hold [sram_hold_slack]
 unset_clock_uncertainty -hold $macro_clock_pins
 write_timing_figures hold
 
 set figures [open $flow_dir/reports/hold_figures.txt a]
-puts $figures [format "%-28s %.3f" hold_sram_margin_fast $sram_hold]
+puts $figures [format "%-28s %s" hold_sram_margin_fast $sram_hold]
 close $figures
 
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \

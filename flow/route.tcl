@@ -59,9 +59,9 @@ set antennas [ant::antenna_violation_count]
 
 # The extraction reaches timing through its SPEF, read for both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef -corner slow $flow_dir/final.spef
-read_spef -corner fast $flow_dir/final.spef
+write_spef $flow_dir/route.spef
+read_spef -corner slow $flow_dir/route.spef
+read_spef -corner fast $flow_dir/route.spef
 set_case_analysis 0 [get_ports scan_en]
 write_timing_figures route
 write_clock_report $flow_dir/reports/route_clocks.txt

@@ -22,6 +22,14 @@ proc set_sram_hold_margin {} {
     return $pins
 }
 
+# Worst hold slack at the SRAM inputs at the fast corner, with the margin
+# above in force
+proc sram_hold_slack {} {
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+    set path   [lindex [find_timing_paths -path_delay min -corner fast -to $inputs] 0]
+    return [format %.3f [get_property $path slack]]
+}
+
 # Worst and total slack with the failing endpoints of each clock, check and
 # corner, as a table in reports/STAGE_timing.txt and as figures for the
 # pending check in reports/STAGE_figures.txt.
