@@ -16,12 +16,16 @@ Congestion
 
 Of all gcells, 2,348 pass the capacity left after the reserve, 1,561 of
 them by one track and 10 by six or seven. None passes the full track count,
-so the router leaves no net without a track. The picture
-(reports/congestion.png) puts them in five places: the gap between the
+so the router leaves no net without a track. The picture below, drawn by
+scripts/congestion_picture.py from the stage's congestion report (red
+gcells, blue macros, north up), puts them in five places: the gap between the
 eastern two macros of row D, where the labeler's and the accumulators'
 north-south nets cross the morphology rows, the middle of channels A to C
 under the same gap, and the east edge beside row D, where the record
 ports and the run queue's flop words meet.
+
+.. image:: images/07-congestion.png
+   :width: 600
 
 Timing
 ------

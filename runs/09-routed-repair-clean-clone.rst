@@ -48,7 +48,13 @@ Antenna faults     0              0              0
 ================== ============== ============== ==============
 
 Setup is at slow and hold at fast. Overflow after global routing was 3,604
-gcells over the reserved capacity, none over the full track count.
+gcells over the reserved capacity, none over the full track count. With
+this RTL the crowded gcells fill both vertical gaps of rows B to D and the
+channel mouths beside them, as the picture below shows (drawn by
+scripts/congestion_picture.py).
+
+.. image:: images/09-congestion.png
+   :width: 600
 
 The clocks on the final layout, from its extraction, are given below, with
 those of the tree stage on placement estimates.
