@@ -122,7 +122,8 @@ hold: $(HELD)
 # Routing
 # ----------------------------------------------------------------------------
 
-GROUTE_FILES = flow/global_route.tcl flow/timing.tcl scripts/congestion_picture.py constraints/func.sdc \
+GROUTE_FILES = flow/global_route.tcl flow/timing.tcl scripts/congestion_picture.py scripts/check_floorplan.py \
+               constraints/func.sdc \
                $(wildcard tools/settings/global_route.tcl)
 
 $(FLOW_DIR)/global_route.sum: $(HELD) FORCE
