@@ -51,7 +51,9 @@ Setup is at slow and hold at fast. Overflow after global routing was 3,604
 gcells over the reserved capacity, none over the full track count. With
 this RTL the crowded gcells fill both vertical gaps of rows B to D and the
 channel mouths beside them, as the picture below shows (drawn by
-scripts/congestion_picture.py).
+scripts/congestion_picture.py). The gaps hold only 2 to 65 cells each at
+placement, so the crowding is north-south through traffic, which passes
+the macro rows on Metal2 and Metal4 in the gaps alone.
 
 .. image:: images/09-congestion.png
    :width: 600
@@ -78,7 +80,10 @@ hold stage with 0.044 ns to spare.
 
 The early sign-off run passed its sdc, constrained and exceptions checks,
 the floorplan and clock checks passed, and the repaired routed netlist was
-proved equal to the RTL in 64 s. The layout has 197,999 instances and
+proved equal to the RTL in 64 s. A second clean-clone run at commit
+f4d7310, which adds the SRAM inputs' figure on the final layout, repeated
+every figure above in 562 s; the SRAM inputs keep their extra 0.1 ns of
+hold there with 0.051 ns to spare. The layout has 197,999 instances and
 176,388 fill cells, and 3.433 mm2 of standard cells.
 
 Not checked here: full sign-off with its own extraction at both corners,
