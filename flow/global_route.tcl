@@ -26,10 +26,13 @@ file mkdir $flow_dir/reports
 # grid's straps, and TopMetal1 and TopMetal2 carry no signal.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# A third of each layer's tracks is held back for the detailed router's
-# vias and pin access, which keeps its repair short on this kit.
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.3
+# Part of each layer's tracks is held back for the detailed router. Pin
+# access and its vias crowd Metal2 and Metal3 next to the cells, which keep
+# 30%. Metal4 and Metal5 carry the long wires over the channels and
+# macros and keep 15%, since at 30% the vertical gaps between the macros
+# overflowed by over 3,600 gcells and the detours cost 0.4 ns of setup.
+foreach {layer reserve} {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $reserve
 }
 
 global_route -allow_congestion -verbose \
