@@ -108,13 +108,15 @@ check-clocks: $(CLOCKED)
 # Hold repair
 # ----------------------------------------------------------------------------
 
-HOLD_FILES = flow/hold.tcl flow/timing.tcl constraints/func.sdc $(wildcard tools/settings/hold.tcl)
+HOLD_FILES = flow/hold.tcl flow/hold_shift.tcl flow/timing.tcl constraints/func.sdc constraints/shift.sdc \
+             $(wildcard tools/settings/hold.tcl)
 
 $(FLOW_DIR)/hold.sum: $(CLOCKED) FORCE
 	$(call checksum,$(CLOCKED) $(HOLD_FILES) $(SETUP_FILES),$(LAYOUT))
 
 $(HELD): $(FLOW_DIR)/hold.sum
 	$(call run_stage,hold,$(LAYOUT) flow/hold.tcl)
+	$(call run_stage,hold_shift,$(LAYOUT) flow/hold_shift.tcl)
 
 hold: $(HELD)
 

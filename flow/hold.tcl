@@ -41,8 +41,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db  $flow_dir/hold.odb
-write_def $flow_dir/hold.def
+write_db $flow_dir/hold_func.odb
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -33,7 +33,7 @@ proc sram_hold_slack {} {
 # Worst and total slack with the failing endpoints of each clock, check and
 # corner, as a table in reports/STAGE_timing.txt and as figures for the
 # pending check in reports/STAGE_figures.txt.
-proc write_timing_figures {stage} {
+proc write_timing_figures {stage {clocks {core_clk pix_clk hclk}}} {
     global flow_dir
 
     set table   [open $flow_dir/reports/${stage}_timing.txt w]
@@ -43,7 +43,7 @@ proc write_timing_figures {stage} {
     foreach check {setup hold} {
         set delay [expr {$check eq "setup" ? "max" : "min"}]
         foreach corner {slow fast} {
-            foreach clock {core_clk pix_clk hclk} {
+            foreach clock $clocks {
                 set worst none
                 foreach path [find_timing_paths -path_delay $delay -corner $corner -to [get_clocks $clock] \
                                   -group_path_count 1] {
