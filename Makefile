@@ -30,3 +30,16 @@ ci: function ci-flow
 readme-picture:
 	@mkdir -p doc/images
 	PICTURE_DEF=$(or $(PICTURE_DEF),$(FLOW_DIR)/place.def) $(PICTURE) flow/readme_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off: the whole flow to GDS, the sign-off command, then our own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: $(GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/hessian_bdet || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-clocks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

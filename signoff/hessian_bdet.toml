@@ -38,3 +38,64 @@ reason = "scan chains are stitched after the first global placement"
 # Power workload -------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings ---------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_stage.u_pix_fifo.rd_gray", "u_input_stage.u_pix_fifo.wr_gray",
+          "u_input_stage.u_run_fifo.rd_gray", "u_input_stage.u_run_fifo.wr_gray",
+          "u_regs.fetch",
+          "u_regs.u_config_handshake.ack_q", "u_regs.u_config_handshake.req_q",
+          "u_regs.u_status_handshake.ack_q", "u_regs.u_status_handshake.req_q"]
+reason = "Gray pointers of the two input FIFOs; request and acknowledge of the configuration and status handshakes and the core's request for a fresh copy"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "pix_rst_n"]
+to     = ["u_regs.u_reset_status_sync.sync_stage1"]
+reason = "the raw reset levels are synchronized into hclk for the STATUS register"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["pix_rst_n"]
+to     = ["u_clock_ctrl.u_pix_rst_core.stage", "u_clock_ctrl.u_pix_rst_pix.stage"]
+reason = "the pixel-side reset is asserted asynchronously and released through two flops in each clock it reaches"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_clock_ctrl.u_core_rst_core.stage", "u_clock_ctrl.u_core_rst_pix.stage"]
+reason = "the core reset is asserted asynchronously and released through two flops in each clock it reaches"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_input_stage.core_alive", "u_regs.hclk_alive"]
+reason = "each side's out-of-reset state enters the other clock only through a two-flop release"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot"]
+to     = ["u_regs.status_q"]
+reason = "status snapshot, held in core_clk while the handshake's synchronized request and acknowledge move it to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold"]
+to     = ["u_regs.min_area", "u_regs.min_area_staged", "u_regs.ratio", "u_regs.width", "u_regs.width_staged"]
+reason = "configuration hold register, stable in hclk from the request until the core's acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_stage.u_run_fifo.storage"]
+to     = ["u_input_stage.u_masker.word"]
+reason = "run FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_stage.u_pix_fifo.storage"]
+to     = ["u_input_stage.u_masker.in_data"]
+reason = "pixel FIFO words, read only behind the synchronized Gray write pointer"
