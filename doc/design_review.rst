@@ -74,16 +74,16 @@ runs. A fault marked planned has no covering run yet.
 |        | responses need HREADYOUT and HRDATA    |            | address phase is decoded within 9.4    |                    |
 |        | set from the address phase.            |            | ns.                                    |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R8     | Two columns of six 784 um macros leave | high       | Five rows of three macros, all R0,     | run 03 in part,    |
-|        | 2,086 to 2,390 um of row-unit height   |            | each facing its own channel, with two  | placement on the   |
-|        | on a 2,060 um die, while the east      |            | aligned vertical gaps in every row.    | derived outline    |
-|        | column runs near 30% utilization.      |            | The outline is derived from the placed | planned            |
+| R8     | Two columns of six 784 um macros leave | high       | Five rows of three macros, all R0,     | runs 03, 04 and    |
+|        | 2,086 to 2,390 um of row-unit height   |            | each facing its own channel, with two  | 09, with the       |
+|        | on a 2,060 um die, while the east      |            | aligned vertical gaps in every row.    | floorplan check    |
+|        | column runs near 30% utilization.      |            | The outline is derived from the placed |                    |
 |        |                                        |            | cell area, and utilization is checked  |                    |
 |        |                                        |            | in each channel.                       |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R9     | A 512x64 read leaves 0.35 ns of 7.461  | medium     | Each macro is clocked from the parent  | planned (timing    |
-|        | ns. A balanced tree can clock a        |            | of its capture-flop leaf, one buffer   | after the clock    |
-|        | capture flop 0.3 ns before its macro   |            | stage (about 0.15 ns) ahead. The clock | tree)              |
+| R9     | A 512x64 read leaves 0.35 ns of 7.461  | medium     | Each macro is clocked from the parent  | runs 05 and 10     |
+|        | ns. A balanced tree can clock a        |            | of its capture-flop leaf, one buffer   |                    |
+|        | capture flop 0.3 ns before its macro   |            | stage (about 0.15 ns) ahead. The clock |                    |
 |        | within the region skew, and the path   |            | script reports the skew from each      |                    |
 |        | fails by 0.05 ns.                      |            | macro to its capture flops.            |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
@@ -128,26 +128,30 @@ runs. A fault marked planned has no covering run yet.
 |        | of six lines fall below the image on a |            |                                        |                    |
 |        | bright streak.                         |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R16    | At MAX_ROW_WIDTH 63 the block          | medium     | MAX_ROW_WIDTH is set to 15, the        | runs 01 and 02     |
-|        | synthesizes to 173,477 cells. The      |            | nearest, at 136,168 cells (30% over    |                    |
-|        | logic outside the row units alone      |            | the plan and under the 150,000 cells   |                    |
-|        | takes about 105,000, the whole planned |            | that the sign-off machine serves). The |                    |
-|        | count, so no accepted width reaches    |            | outline is derived from the placed     |                    |
-|        | the planned 105,000 instances.         |            | cell area. The instance count stands   |                    |
+| R16    | At MAX_ROW_WIDTH 63 the block          | medium     | MAX_ROW_WIDTH is set to 15, the        | runs 01, 02 and 04 |
+|        | synthesizes to 173,477 cells. The      |            | nearest, at 155,658 cells after the    |                    |
+|        | logic outside the row units alone      |            | labeler was pipelined (48% over the    |                    |
+|        | takes about 105,000, the whole planned |            | plan and above the 150,000 cells that  |                    |
+|        | count, so no accepted width reaches    |            | the sign-off machine serves). The      |                    |
+|        | the planned 105,000 instances.         |            | outline is derived from the placed     |                    |
+|        |                                        |            | cell area. The instance count stands   |                    |
 |        |                                        |            | as a deviation.                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R17    | Flags lie on every other pixel of a    | medium     | None yet. The line budget holds for    | planned            |
-|        | line under a flagged line, so every    |            | lines like the capacity run's, with up |                    |
-|        | beat holds two separate segment        |            | to 64 merges, and such lines hold the  |                    |
-|        | starts. The label pass takes two       |            | camera ports back without loss.        |                    |
-|        | cycles a beat, 2,048 cycles a line     |            |                                        |                    |
-|        | against the 1,625 of a camera line,    |            |                                        |                    |
-|        | and a stream of such lines falls below |            |                                        |                    |
-|        | 80,000 lines/s.                        |            |                                        |                    |
+| R17    | Flags lie on every other pixel of a    | medium     | The label pass labels the segments at  | capacity run       |
+|        | line under a flagged line, so every    |            | two new starts of a beat in one cycle. |                    |
+|        | beat holds two separate segment        |            | Such a line takes 1,025 cycles, and    |                    |
+|        | starts. The label pass takes two       |            | one with nothing flagged above about   |                    |
+|        | cycles a beat, 2,048 cycles a line     |            | 1,150, since two new labels in one     |                    |
+|        | against the 1,625 of a camera line,    |            | beat still take two cycles. The        |                    |
+|        | and a stream of such lines falls below |            | capacity run sends such lines at the   |                    |
+|        | 80,000 lines/s.                        |            | camera rate and checks every line      |                    |
+|        |                                        |            | against the camera's schedule.         |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.
 These are the enable path to the root clock gates, the port budgets, the share
 of gated flops, the idle power, the pins on each side, the line rate and the
-record latency. The core_clk insertion split holds with no margin. The line
-rate holds only for lines like the capacity run's (R17).
+record latency. The core_clk insertion split holds with no margin, and the
+routed layout of run 10 stays within it (hessian_bdet specification, section
+8). The line rate holds for the lines that the specification lists (section
+9.1).

@@ -70,6 +70,10 @@ insertion figures that come with the hand-off.
 | hclk      | 50 MHz     | Fabric clock, may be shared by both copies | At most 2.7 ns             |
 +-----------+------------+--------------------------------------------+----------------------------+
 
+On the routed layout of run 10, core_clk's insertion is 2.330 to 2.634 ns,
+pix_clk's 1.146 to 1.175 ns and hclk's 1.111 to 1.132 ns. The RTL is not
+frozen, so these figures can still change.
+
 The three resets are asserted asynchronously and must be held for at least
 100 ns. The chip must release ahb_hresetn synchronously to hclk, as AHB
 requires. It may release core_rst_n and pix_rst_n at any time and the resets in
@@ -132,5 +136,6 @@ repository.
 |          | power                                                                                  |
 +----------+----------------------------------------------------------------------------------------+
 
-None of these views has been built yet. The figures will come from the first
-routed run and name it.
+The flow builds the GDS, the routed DEF, its SPEF and the routed netlist, and
+run 10 is the latest run that made them. The LEF and Liberty views and the
+power figures are not built yet.

@@ -187,6 +187,13 @@ after a core reset carries 0. A record shown in one cycle and taken at the
 next edge is never shown again. The record deadline and the meaning of the
 totals are defined in the specification (sections 2.5 and 9.5).
 
+A record leaves within its deadline only while the camera keeps sending lines.
+The block ends the labelling of a closing line only when the first flag beat
+of the next closing line arrives, so the record of an object that finishes on
+line f waits for the first beats of line f+7. If the camera pauses after fewer
+than seven lines past line f, the record stays in the block until the camera
+sends more lines. This is a known weakness of the current design.
+
 4 Registers
 ===========
 
@@ -388,6 +395,9 @@ below with its outcome, or with the note that the order is free.
 |                                      | the labeler, morphology and the input FIFOs. Nothing is      |
 |                                      | lost, and the record deadline applies only while rec_ready   |
 |                                      | is high.                                                     |
++--------------------------------------+--------------------------------------------------------------+
+| The camera pauses after line y       | Records of objects that finish on line y-6 or later wait     |
+|                                      | until the camera sends more lines (section 3.4).             |
 +--------------------------------------+--------------------------------------------------------------+
 | Records of several finishing lines   | They leave in the order of their finishing lines. A line     |
 | waiting together                     | that finishes objects waits in the accumulators until every  |

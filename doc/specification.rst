@@ -27,7 +27,7 @@ the hessian_bdet interface document.
 The parameter MAX_ROW_WIDTH is the widest row of the structuring element in
 pixels. It is accepted at any odd value from 15 to 79 and is set to 15, the
 value nearest the planned 105,000 instances. Even at 15 the block synthesizes
-to 136,168 cells, 30% above the plan, because the logic outside the row units
+to 155,658 cells, 48% above the plan, because the logic outside the row units
 takes about twice its planned share (section 9.9). The RTL is not frozen.
 
 2 Function
@@ -536,12 +536,16 @@ core_clk enters in the middle of the south edge. The three regional clock
 gates (morph, label and accum) and their enable flops stand in the rows just
 above the pin and hang directly on the port net. Each gate is a latch-based
 gate (sg13g2_slgcp_1 behind the clock_gate wrapper) whose test input is
-scan_en. Every other core_clk sink, which is the ungated control branch, goes
-behind one buffer beside the gates. The tree of each clock is then built from
-its port, so that the branches behind the regional gates and behind the run
-queue's word-pair gates are balanced against one another, with leaves of at
-most eight sinks. Where the builder puts more than two buffers ahead of a
-regional gate, the extra buffers are moved behind it, so each gate lies at
+scan_en. The gates are locked in place while the trees are built, because the
+tree builder would otherwise move them into their regions and feed all three
+through one long unbuffered net. Every other core_clk sink, which is the
+ungated control branch, goes behind one buffer beside the gates. The tree of
+each clock is then built from its port, so that the branches behind the
+regional gates and behind the run queue's word-pair gates are balanced against
+one another, with leaves of at most eight sinks. The smallest buffer is left
+out of the trees, since its delay at the leaves put the label region over its
+insertion limit (run 05). Where the builder puts more than two buffers ahead
+of a regional gate, the extra buffers are moved behind it, so each gate lies at
 most two buffers from its port.
 
 Every macro clock pin with capture flops is driven from the parent of the leaf
@@ -563,6 +567,31 @@ margin.
 |           |                 |                          | block in the north                               |
 +-----------+-----------------+--------------------------+--------------------------------------------------+
 
+The figures measured on the routed layout of run 10, from its extraction,
+are listed below. Every figure is within its budget.
+
++-----------------------+------------------+------------+
+| Region or clock       | Insertion (ns)   | Skew (ns)  |
++=======================+==================+============+
+| core_clk, morph       | 2.357 to 2.634   | 0.277      |
++-----------------------+------------------+------------+
+| core_clk, label       | 2.337 to 2.619   | 0.282      |
++-----------------------+------------------+------------+
+| core_clk, accum       | 2.330 to 2.429   | 0.099      |
++-----------------------+------------------+------------+
+| core_clk, control     | 2.423 to 2.600   | 0.177      |
++-----------------------+------------------+------------+
+| core_clk, domain      | 2.330 to 2.634   | 0.304      |
++-----------------------+------------------+------------+
+| pix_clk               | 1.146 to 1.175   | 0.029      |
++-----------------------+------------------+------------+
+| hclk                  | 1.111 to 1.132   | 0.021      |
++-----------------------+------------------+------------+
+
+Each macro is clocked 0.087 to 0.210 ns ahead of its capture flops (run 10).
+Each regional gate lies at most two buffers from the port, and 91.6% of the
+core_clk flops sit behind a gate (run 09).
+
 9 Sizes and margins
 ===================
 
@@ -580,21 +609,40 @@ against the camera's 80,000 lines/s, a margin of 41%. The masker needs at most
 1,024 cycles plus one for each run, 1,088 in all, and other per-line work
 overlaps these cycles.
 
-The label pass takes one beat a cycle. It ends a cycle early, and takes the
-rest of the beat in the next cycle, at each merge, at a further contact after
-a new label has been merged into a component, at each segment start after the
-first new segment of the beat, and while a new segment waits for a label. The
-upper window takes a second cycle for a beat with more than two new labels
-above it. A merge therefore costs at most one cycle, while the table's read
-and write-back run behind in its work queue. The capacity run of the
-testbench, with 64 merges in every line, measures 1,150 cycles a line
-(section 10).
+The label pass takes one beat a cycle. One cycle can label the segment
+carried from the beat before and the segments at two new starts of the beat.
+The pass ends a cycle early, and takes the rest of the beat in the next cycle,
+at each merge, at a further contact after a new label has been merged into a
+component, when a beat needs two new labels, at a third or fourth segment
+start, and while a new segment waits for a label. The upper window takes a
+second cycle for a beat with more than two new labels above it. A merge
+therefore costs at most one cycle, while the table's read and write-back run
+behind in its work queue.
 
-The budget holds for lines like the capacity run's, not for every line. A line
-in which every beat holds two separate segment starts (flags on every other
-pixel) takes two cycles a beat, 2,048 cycles, more than the 1,625 core_clk
-cycles of a camera line. Such lines hold the camera ports back, and a stream
-of them falls below the camera's rate.
+The cycles that lines of each kind take are listed below. The capacity run
+figure comes from the testbench (section 10), and the others from a
+simulation of the labeler alone on the label pass of commit 2dff7c3.
+
++-------------------------------------------------------+------------------+
+| Line                                                  | Cycles           |
++=======================================================+==================+
+| 64 merges in every line (capacity run)                | 1,150            |
++-------------------------------------------------------+------------------+
+| Flags on every other pixel, under a flagged line      | 1,025            |
++-------------------------------------------------------+------------------+
+| Flags on every other pixel, nothing flagged above     | about 1,150      |
++-------------------------------------------------------+------------------+
+
+With nothing flagged above, the beats need two new labels each, and they take
+two cycles until the labels run out. Beats with three or four segment starts
+take two cycles, plus one for each merge. Such a beat needs a boundary between
+runs of two tags inside it, so a line of at most 64 runs holds at most 63 of
+them.
+
+The capacity run ends with four lines flagged on every other pixel under a
+flagged line, sent at the camera rate. It and the workload run check every
+line against the camera's schedule. A line that exceeds the budget holds the
+camera ports back, and nothing is lost.
 
 9.2 Run lists and run queue
 ---------------------------
@@ -605,9 +653,9 @@ cut above that.
 
 The queue holds the list of every line between the labeler and the masker.
 The masker can write list y+1 while it masks line y. The labeler lags
-morphology by less than one line (the blemish FIFO and the pipeline), and it
-finishes closing line y-7 without further input, so after that lists y-6 to y+1
-are in the queue. That is eight lists of at most 64 words, 512 words in all.
+morphology by less than one line (the blemish FIFO and the pipeline). It
+finishes closing line y-7 when the first flag beat of closing line y-6 arrives,
+which line y completes, and after that lists y-6 to y+1 are in the queue. That is eight lists of at most 64 words, 512 words in all.
 Half are in the two-port SRAM and half in flops. When the queue is full the
 masker waits, which costs time but never deadlocks, and cam_run_ready and
 cam_pix_ready fall once the input FIFOs fill.
@@ -636,10 +684,18 @@ since those lines are empty.
 A record is due within eight camera line times (100 us) of the last beat of
 line f-1, where f is the object's finishing line. Without a cut line, f-1 is
 the object's last line L. When a cut line delays the finishing line, the
-deadline still counts from line f-1. The deadline holds while rec_ready is
-high or toggles every cycle and the camera keeps sending lines, since a
-closing needs the six lines after it. Records of objects closed by a
-pixel-side reset have no deadline.
+deadline still counts from line f-1. The deadline holds only while rec_ready
+is high or toggles every cycle, and only while the camera keeps sending lines
+at its rate up to line f+7. Records of objects closed by a pixel-side reset
+have no deadline.
+
+The second condition comes from the label pass, which ends a closing line
+only when the first flag beat of the next closing line arrives. The closing of
+line f+1 is made while line f+7 arrives, so the record of an object that
+finishes on line f waits for the first beats of line f+7. If the camera pauses
+after fewer than seven lines past line f, the record stays in the block until
+the camera sends more lines. This is a known weakness of the current RTL
+(section 10).
 
 At the camera's rate 100 us is 13,000 cycles. The closing of line f is made
 while line f+6 arrives, so it is labelled seven line times (11,375 cycles)
@@ -648,6 +704,9 @@ after the end of line f-1, and then the record waits only for the steps below.
 +--------------------------------------------------------------------+----------------------+
 | Step after the last beat of line f+6                               | Allowance (cycles)   |
 +====================================================================+======================+
+| First beat of line f+7, at most 12.5 us less the 10.24 us that     | 294                  |
+| 1,024 beats take at 100 MHz                                        |                      |
++--------------------------------------------------------------------+----------------------+
 | Morphology pipeline and end-of-line flush                          | 100                  |
 +--------------------------------------------------------------------+----------------------+
 | Blemish FIFO backlog                                               | 128                  |
@@ -656,11 +715,11 @@ after the end of line f-1, and then the record waits only for the steps below.
 +--------------------------------------------------------------------+----------------------+
 | Records ahead in tag order, one every two cycles                   | 126                  |
 +--------------------------------------------------------------------+----------------------+
-| Total                                                              | 609                  |
+| Total                                                              | 903                  |
 +--------------------------------------------------------------------+----------------------+
 
-The total is about seven line times and 610 cycles, which leaves about 1,010
-cycles of margin.
+The total is seven line times and 903 cycles, 12,278 cycles in all, which
+leaves about 720 cycles of margin.
 
 9.6 Reset length
 ----------------
@@ -700,7 +759,8 @@ The 0.35 ns left on the 512x64 reads must hold wire and skew, so each capture
 flop that takes a DOUT bit alone is placed in the two rows under its pin, and
 each macro is clocked one buffer stage ahead of its capture flops (section 8).
 The 256x32 reads leave room only for trivial logic, which is why the table
-loop registers its read. Hold into the SRAMs takes a 0.1 ns margin in repair.
+loop registers its read. Hold into the SRAMs takes a 0.1 ns margin in repair,
+and the routed layout of run 10 keeps it with 0.051 ns to spare.
 
 9.8 Other path budgets
 ----------------------
@@ -759,24 +819,31 @@ cells, the whole planned count, as the table below shows.
 The labeler is large because its merge map keeps a root and a tag for each of
 the 255 labels in flops (3,570 flops), with a comparator per entry for merges
 and two 255-way lookups. A trial synthesis of the labeler alone at the current
-RTL, outside the run records, gives about 52,700 cells, of which the merge
+RTL, outside the run records, gives about 54,000 cells, of which the merge
 map takes about 25,000. The run queue's 256 flop words, the 64 accumulators
 and the input stage's FIFOs and counters make up most of the rest.
 
 No width in the accepted range can therefore reach 105,000 instances.
-MAX_ROW_WIDTH is set to 15, the nearest, where the block synthesizes to
+MAX_ROW_WIDTH is set to 15, the nearest, where the block synthesized to
 136,168 cells with 27,546 registers and 2.35 mm2 of standard cells (run 02).
-This is a deviation of 30% from the planned instance count. It stays under the
-150,000 cells that the sign-off machine serves at 130 nm and under the
-sign-off ceiling of 210,000 cells. The width fields keep 6 bits, and a width
-above 15 acts as 15 (section 2.2).
+Pipelining the labeler's search over its label states raised this to 155,658
+cells with 28,096 registers (run 04). This is a deviation of 48% from the
+planned instance count. It is above the 150,000 cells that the sign-off
+machine serves at 130 nm and under the sign-off ceiling of 210,000 cells. The
+routed layout of run 10 has 196,284 instances, with the macros and the
+buffers of the trees and repairs and without fill. The width fields keep 6
+bits, and a width above 15 acts as 15 (section 2.2).
 
 10 Status
 =========
 
+10.1 Function
+-------------
+
 The RTL is not frozen. MAX_ROW_WIDTH is 15 and the outline is 3,108 x
-2,391 um. The figures below come from the sign-off command's bench, coverage
-and mutant checks on commit 7900910.
+2,391 um. The results below come from the sign-off command's bench and mutant
+checks on the RTL and testbench of commit 4131dab, and from its coverage check
+on commit 7900910.
 
 +--------------------------+---------------------------------------------------------------------+
 | Check                    | Result                                                              |
@@ -784,19 +851,31 @@ and mutant checks on commit 7900910.
 | Testbench                | All twelve runs pass (workload, capacity, idle, resets, lists,      |
 |                          | gaps, labels, widths, merges, records, ahb, areas)                  |
 +--------------------------+---------------------------------------------------------------------+
-| Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152       |
+| Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152.      |
+|                          | Every line of the workload run and of the capacity run's lines      |
+|                          | flagged on every other pixel meets the camera's schedule            |
 +--------------------------+---------------------------------------------------------------------+
-| Coverage                 | Passes, 99.3% of lines and 98.2% of branches                        |
+| Coverage                 | Passes, 99.3% of lines and 98.2% of branches (commit 7900910)       |
 +--------------------------+---------------------------------------------------------------------+
-| Mutants                  | Pass, 28 of 30 caught and 20 of 20 on control logic, with two       |
-|                          | survivors (below)                                                   |
+| Mutants                  | Pass, 30 of 30 caught and 19 of 20 on control logic, with one       |
+|                          | survivor (below)                                                    |
 +--------------------------+---------------------------------------------------------------------+
 
-The two surviving mutants hold core_alive in the input stage at 1 and the
-scan_mode select of a reset synchronizer at 1. Each only moves the rise of
-cam_run_ready after a reset, and the move stays within the testbench's bound
-of 10 pix_clk cycles. They survive until the testbench checks the exact rise
-given in the interface document (section 7.2).
+The two mutants that survived earlier runs, which moved the rise of
+cam_run_ready after a reset, are now caught by the testbench's check of that
+rise to the edge (interface document, section 7.2). One mutant survives. It
+inverts part_a[1] in the term 'part_a[i] && in_contact[i][2]' behind
+a_join_stop in the label pass (rtl/label_pass.sv, line 175), which decides
+whether a further contact after a join waits for the next cycle. Reasoning,
+which has not been proved, says that it changes only the cycles that a beat
+takes and not the records. It stands as a listed weakness.
+
+The record deadline holds only while the camera keeps sending lines (section
+9.5). A record of an object that finishes on line f stays in the block while
+the camera pauses after fewer than seven lines past line f. This is a known
+weakness of the current RTL. Every testbench run sends at least seven lines
+after the finishing line of its last object, and a probe of the capacity run
+with six such lines showed the record held while the camera paused.
 
 The testbench checks less than this document defines in three places. It
 commits the ratio and MIN_AREA only while no object is in view, so the load
@@ -805,14 +884,56 @@ the label decision of section 2.6 on the whole segment rather than on its
 first pixel. The two rules give different records only when labels run out
 around a segment whose first pixel is free and whose later pixels touch a
 component. The testbench passes, so its cases do not show that difference.
-No run holds lines that exceed the line budget as section 9.1 describes.
+No run holds a line that exceeds the line budget of section 9.1.
+
+10.2 Layout
+-----------
+
+The layout runs 05 to 10 took the placed database through clock trees, hold
+repair, global and detailed routing and a repair on the routed layout. Runs
+09 and 10 used the RTL of commit 4131dab. The figures of run 10, functional
+mode with setup at the slow corner and hold at the fast corner, are listed
+below.
+
++--------------------------+---------------------------------------------------------------------+
+| Item                     | Result                                                              |
++==========================+=====================================================================+
+| Clock trees              | Regional gates at the root, at most two buffers from the port (run  |
+|                          | 09). Insertion and skew within budget in every region (section 8)   |
++--------------------------+---------------------------------------------------------------------+
+| Hold repair              | After the trees, with 0.1 ns more at the SRAM inputs (run 06). The  |
+|                          | SRAM inputs keep it with 0.051 ns to spare on the routed layout     |
++--------------------------+---------------------------------------------------------------------+
+| Global route             | 775 gcells over the capacity that the track reserve leaves, none    |
+|                          | over the full track count, no antenna violation                     |
++--------------------------+---------------------------------------------------------------------+
+| Detailed route           | 0 router violations, no unrouted net, no antenna violation          |
++--------------------------+---------------------------------------------------------------------+
+| Setup after the routed   | core_clk +0.183 ns, pix_clk +3.123 ns, hclk +5.875 ns               |
+| repair                   |                                                                     |
++--------------------------+---------------------------------------------------------------------+
+| Hold after the routed    | core_clk +0.061 ns, pix_clk +0.091 ns, hclk +0.159 ns               |
+| repair                   |                                                                     |
++--------------------------+---------------------------------------------------------------------+
+| Standard-cell area       | 3.419 mm2, 196,284 instances without fill                           |
++--------------------------+---------------------------------------------------------------------+
+
+The 775 gcells over the reserved capacity lie mostly in the eastern gap of
+row D and at the mouths of channels B and C. Removing them needs wider gaps or
+fewer north-south nets, which is a floorplan change.
+
+The following items are not yet measured. Idle standard-cell power, static
+IR drop, DRC and LVS of the GDS, and timing with the sign-off command's own
+extraction at both corners have no result. Hold in the shift mode is repaired
+by the hold stage from commit 3bb92fa on, and no recorded run has measured it
+yet. The full sign-off run has not been recorded.
 
 The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
-125 C) at an assumed slew and load, and they are estimates until timing after
-the clock tree gives the real ones. The kit ships slow, typical (1.20 V, 25 C)
-and fast (1.32 V, -55 C) Liberty for both macros. Timing uses the slow and fast
-views, and no figure rests on the typical one. The fast view is characterized
-at -55 C rather than at the fast corner's -40 C, so hold at the SRAM pins at
-the fast corner rests on that view. The SRAMs enter the power grid and the IR
-drop analysis only through their abstract layout views, so the drop inside
-them is an estimate.
+125 C) at an assumed slew and load. The routed timing of run 10 meets setup on
+every path, the SRAM reads included. The kit ships slow, typical (1.20 V,
+25 C) and fast (1.32 V, -55 C) Liberty for both macros. Timing uses the slow
+and fast views, and no figure rests on the typical one. The fast view is
+characterized at -55 C rather than at the fast corner's -40 C, so hold at the
+SRAM pins at the fast corner rests on that view. The SRAMs enter the power
+grid and the IR drop analysis only through their abstract layout views, so
+the drop inside them is an estimate.
