@@ -24,6 +24,7 @@ Run  Purpose                      Stage     WNS (ns)  TNS (ns)  Hold   Overflow 
 08   detailed route               route     +0.179    0         +0.041 \-       0     199,263 i    3.443
 09   clean clone, routed repair   eco       +0.103    0         +0.068 3,604    0     197,999 i    3.433
 10   15% reserve on Metal4, 5     eco       +0.183    0         +0.061 775      0     196,284 i    3.419
+11   hold repair in shift mode    eco       +0.114    0         +0.071 787      0     198,684 i    3.435
 ==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
 
 Figures marked e are the synthesis tool's estimate of the placed design,
@@ -33,5 +34,6 @@ is core_clk's worst slack at the fast corner, and overflow counts the
 gcells over the capacity that the global router's track reserve leaves.
 Run 03 used a trial outline of 3,220 x 2,480 um and ideal clocks; its
 overflow figure comes from a global route that was not part of the flow.
-Runs 05 to 08 used the netlist of commit 8002fb7, and runs 09 and 10 the
-RTL of commit 4131dab.
+Runs 05 to 08 used the netlist of commit 8002fb7, and runs 09 to 11 the
+RTL of commit 4131dab. Sign-off's own slack check on the final layouts of
+runs 10 and 11 is given in run 11.
