@@ -35,6 +35,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# Inputs that the register map leaves unread ---------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word transfers are served, so address bits 1:0 are ignored; NONSEQ and SEQ transfers are served alike; no register field uses write data bits 22, 23, 30 and 31"
+
 # Power workload -------------------------------------------------------------
 [power]
 workload = "test=workload"
@@ -99,3 +106,8 @@ scheme = "qualified"
 from   = ["u_input_stage.u_pix_fifo.storage"]
 to     = ["u_input_stage.u_masker.in_data"]
 reason = "pixel FIFO words, read only behind the synchronized Gray write pointer"
+
+# The kit's extra DRC rules run on one core and take over an hour at this
+# size; they are left out of working runs and kept for a release.
+[decks]
+extra_rules = false
