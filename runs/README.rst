@@ -25,7 +25,7 @@ Run  Purpose                      Stage     WNS (ns)  TNS (ns)  Hold   Overflow 
 09   clean clone, routed repair   eco       +0.103    0         +0.068 3,604    0     197,999 i    3.433
 10   15% reserve on Metal4, 5     eco       +0.183    0         +0.061 775      0     196,284 i    3.419
 11   hold repair in shift mode    eco       +0.114    0         +0.071 787      0     198,684 i    3.435
-12   sign-off command, whole      sign-off  -0.053 s  -0.053 s  -0.882 s 787    0     198,684 i    3.435
+12   sign-off command, whole      sign-off  -0.053 s  -0.053 s  -0.88s 787      0     198,684 i    3.435
 ==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
 
 Figures marked s are the sign-off command's own, with its extraction; run
