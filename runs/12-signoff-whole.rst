@@ -41,6 +41,7 @@ lvs          pass      the SRAMs are black boxes
 macros       pass
 drc          pass      main rules only; the kit's extra rules and density not run
 ir           pass      0.12% on VDD and 0.11% on VSS, fed at all 62 pin shapes
+gatesim      pass      24 of 24 items, synthesized and final netlists
 slack        fail      37 of 42 items
 clocks       fail      15 of 16 items
 ============ ========= ==============================================================
@@ -73,6 +74,7 @@ Next fixes: a shift-mode hold pass in the routed repair, a larger setup
 margin there, and balancing the pix_clk and hclk trees towards core_clk's
 insertion in the shift mode. Each miss stands in signoff/pending.
 
-Not finished in this session: gatesim, rtl, mutants, goals and record. The
+Not finished in this session: rtl, mutants, goals and record; the session
+ended the run after gatesim. The
 macro area goal is expected to fail on the limit's own figure, as
 signoff/pending says.

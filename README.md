@@ -27,7 +27,7 @@ off.
 |---|---|---|---|
 | Line budget (capacity run, FIGURE line_cycles) | at most 1,152 cycles | 1,150 | met |
 | Camera rate with flags on every other pixel | 12.5 us a line | 10.25 us longest line | met |
-| Bench runs | 12 runs pass | 12 of 12 | met |
+| Bench runs | 12 runs pass | 12 of 12 on RTL; all 24 gate-level items on the synthesized and final netlists | met |
 | RTL coverage | 90% of lines and branches | passed (sign-off coverage check) | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | met, one survivor listed |
 | Instances | planned 105,000, ceiling 210,000 | 155,658 synthesized, 198,684 in the layout | open, 48% over plan |
