@@ -28,10 +28,11 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(call run_stage,NAME,COMMAND[,LOG_DIR]), logs in $(FLOW_DIR)/logs by default
 define run_stage
-	@mkdir -p $(FLOW_DIR)/logs
-	@echo "$(1): log in $(FLOW_DIR)/logs/$(1).log"
-	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@mkdir -p $(or $(3),$(FLOW_DIR)/logs)
+	@echo "$(1): log in $(or $(3),$(FLOW_DIR)/logs)/$(1).log"
+	@$(2) > $(or $(3),$(FLOW_DIR)/logs)/$(1).log 2>&1 || { tail -40 $(or $(3),$(FLOW_DIR)/logs)/$(1).log; exit 1; }
 endef
 
 .PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route route eco gds equiv equiv-synth ci-flow clean FORCE
@@ -178,6 +179,57 @@ $(GDS): $(FLOW_DIR)/gds.sum
 	$(call run_stage,gds,$(GDS_MERGE) -rd in_def=$(FLOW_DIR)/final.def -rd design=hessian_bdet -rd out_gds=$@ -r flow/gds_merge.py)
 
 gds: $(GDS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the final layout for the chip. HANDOFF_DIR can point elsewhere, so
+# that views are written without touching the flow's own folder.
+HANDOFF_DIR  ?= $(FLOW_DIR)/handoff
+HANDOFF_LOGS  = $(HANDOFF_DIR)/logs
+IDLE_REPORT   = $(FLOW_DIR)/reports/idle_power.txt
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/hessian_bdet,.gds .lef _slow.lib _fast.lib .v .spef _figures.txt) \
+                $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+
+.PHONY: handoff
+
+$(HANDOFF_DIR)/handoff.sum: $(REPAIRED) FORCE
+	$(call checksum,$(REPAIRED) $(FLOW_DIR)/final.spef flow/handoff.tcl constraints/func.sdc $(SETUP_FILES),$(LAYOUT))
+
+# The abstract, then each corner's timing model in a session of its own
+$(HANDOFF_DIR)/hessian_bdet.lef: $(HANDOFF_DIR)/handoff.sum
+	$(call run_stage,handoff_lef,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(LAYOUT) flow/handoff.tcl,$(HANDOFF_LOGS))
+
+$(HANDOFF_DIR)/hessian_bdet_%.lib: $(HANDOFF_DIR)/handoff.sum
+	$(call run_stage,handoff_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(LAYOUT) flow/handoff.tcl,$(HANDOFF_LOGS))
+
+# Copies of the final layout, netlist, parasitics and constraints
+$(HANDOFF_DIR)/hessian_bdet.gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $(GDS) $@
+
+$(HANDOFF_DIR)/hessian_bdet.v: $(REPAIRED)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/eco.v $@
+
+$(HANDOFF_DIR)/hessian_bdet.spef: $(REPAIRED)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.spef $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Clock figures of the final layout and the idle power figure. The idle
+# report comes from its own run and may be missing, so the table is written
+# on every call.
+$(HANDOFF_DIR)/hessian_bdet_figures.txt: $(REPAIRED) scripts/handoff_figures.py scripts/check_clocks.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/handoff_figures.py $(FLOW_DIR)/reports/eco_clocks.txt $(IDLE_REPORT) --out $@
+
+handoff: $(HANDOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
