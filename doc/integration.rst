@@ -114,28 +114,141 @@ of its sign-off. The chain lengths come with the netlist.
 7 Hand-off views
 ================
 
-The hand-off holds the views listed below, built from the block's own
-repository.
+``make handoff`` builds the views listed below from the final layout, the
+one that the routed repair writes, into ``handoff/`` of the flow's folder
+(``HANDOFF_DIR``). Each file is rebuilt when the content of the layout, the
+constraints or the script behind it changes.
 
-+----------+----------------------------------------------------------------------------------------+
-| View     | Content                                                                                |
-+==========+========================================================================================+
-| GDS      | The full layout of the block                                                           |
-+----------+----------------------------------------------------------------------------------------+
-| LEF      | Outline, pins with their layers and positions, TopMetal1 supply pins and obstructions  |
-+----------+----------------------------------------------------------------------------------------+
-| Liberty  | Timing models at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C)   |
-+----------+----------------------------------------------------------------------------------------+
-| SDC      | Constraints for the func and shift modes                                               |
-+----------+----------------------------------------------------------------------------------------+
-| Netlist  | Verilog of the routed block with its scan chains                                       |
-+----------+----------------------------------------------------------------------------------------+
-| SPEF     | Extracted parasitics of the routed block                                               |
-+----------+----------------------------------------------------------------------------------------+
-| Figures  | Insertion and skew of each region and clock, and idle over full-load standard-cell     |
-|          | power                                                                                  |
-+----------+----------------------------------------------------------------------------------------+
++----------+------------------------------+------------------------------------------------------------+
+| View     | File                         | Content and how it is made                                 |
++==========+==============================+============================================================+
+| GDS      | hessian_bdet.gds             | The merged GDS of the final layout, as ``make gds`` writes |
+|          |                              | it                                                         |
++----------+------------------------------+------------------------------------------------------------+
+| LEF      | hessian_bdet.lef             | Abstract of the final layout: outline, every pin with its  |
+|          |                              | shapes and layers, and the obstructions (section 7.1)      |
++----------+------------------------------+------------------------------------------------------------+
+| Liberty  | hessian_bdet_slow.lib,       | Timing model of the functional mode at the slow corner     |
+|          | hessian_bdet_fast.lib        | (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), each  |
+|          |                              | written in a session that loads its own corner alone       |
+|          |                              | (section 7.2)                                              |
++----------+------------------------------+------------------------------------------------------------+
+| Netlist  | hessian_bdet.v               | Verilog of the repaired routed block with its scan chains  |
++----------+------------------------------+------------------------------------------------------------+
+| SPEF     | hessian_bdet.spef            | Extraction of the final layout with the kit flow's rules,  |
+|          |                              | one file for both corners                                  |
++----------+------------------------------+------------------------------------------------------------+
+| SDC      | func.sdc, shift.sdc          | Copies of the block's constraints for the two modes        |
++----------+------------------------------+------------------------------------------------------------+
+| Figures  | hessian_bdet_figures.txt     | Insertion and skew of each core_clk region, of pix_clk and |
+|          |                              | of hclk, and idle over full-load standard-cell power       |
+|          |                              | (section 7.3)                                              |
++----------+------------------------------+------------------------------------------------------------+
 
-The flow builds the GDS, the routed DEF, its SPEF and the routed netlist, and
-run 10 is the latest run that made them. The LEF and Liberty views and the
-power figures are not built yet.
+The figures below come from ``make handoff`` on the final layout of run 12
+(commit 2e261fd), which the sign-off command also read. That layout is not
+signed off, and the open items in signoff/pending hold for its views too.
+The two constraint files source the sign-off command's port budget helper
+(``/opt/signoff/sdc.tcl``), so the chip's timing sessions must be able to
+read it.
+
+7.1 Abstract
+------------
+
+The abstract keeps every pin's shapes as they are in the layout. The signal
+pins are on Metal2 on the north and south edges and on Metal3 on the east
+and west edges. VDD and VSS are each 62 TopMetal1 straps, 2.2 um wide and
+running north-south over the core at a pitch of 50 um. Every layer that the
+block uses, Metal1 to TopMetal1, is an obstruction over the whole outline,
+so the chip can route over the block only on TopMetal2. The supply pins lie
+inside the TopMetal1 obstruction and are reached from TopMetal2 through
+TopVia2.
+
+7.2 Timing models
+-----------------
+
+The models are written from the final SPEF and from func.sdc without its
+set_driving_cell line, because the chip times its own drivers. Each arc
+counts from the clock port, so clock-to-output, setup and hold include the
+block's own clock insertion, and the clock-tree-path arcs give that
+insertion. The chip must time the models with propagated clocks, because a
+timer with ideal clocks takes the insertion out again.
+
+The models carry no on-chip variation derate. The chip's own 5% derate,
+applied to the model as to any cell, gives the block's flat figures. For
+example, rec_valid's late clock-to-output of 3.559 ns at slow and 10 fF,
+times 1.05, is 3.737 ns, against 3.735 ns in the block's own timing.
+
+The following table gives the figures of one output and one input port and
+of the clock ports. The model figures are the first entries of the tables,
+at zero clock and input transition and the smallest load (7.6 fF).
+
++--------------------------------------------------+-----------+-----------+
+| Figure                                           | Slow      | Fast      |
++==================================================+===========+===========+
+| rec_valid clock-to-output, late, rise            | 3.514 ns  | 1.531 ns  |
++--------------------------------------------------+-----------+-----------+
+| rec_valid clock-to-output, early, fall           | 3.434 ns  | 1.491 ns  |
++--------------------------------------------------+-----------+-----------+
+| rec_ready setup to core_clk, rise and fall       | -0.929,   | -0.470,   |
+|                                                  | -1.034 ns | -0.517 ns |
++--------------------------------------------------+-----------+-----------+
+| rec_ready hold from core_clk, rise and fall      | 1.424,    | 0.683,    |
+|                                                  | 1.488 ns  | 0.717 ns  |
++--------------------------------------------------+-----------+-----------+
+| core_clk clock tree path, early and late         | 1.923,    | 0.894,    |
+|                                                  | 2.442 ns  | 1.151 ns  |
++--------------------------------------------------+-----------+-----------+
+| Minimum period, core_clk, pix_clk, hclk          | 7.578,    | 3.263,    |
+|                                                  | 5.937,    | 2.633,    |
+|                                                  | 6.480 ns  | 2.970 ns  |
++--------------------------------------------------+-----------+-----------+
+
+The setup figures are negative and the hold figures are large, because the
+capture register's clock reaches it about 2.4 ns (slow) after the edge at
+the port. A chip tree balanced against the clock-tree-path arcs, as section
+4 asks, launches and captures at the same point.
+
+The models cover the functional mode only. scan_en and scan_mode are held
+at 0 there, so they have no arcs, and neither have the seven AHB inputs that
+the register map leaves unread. The models leave out the exceptions that
+name a destination clock, which are the bounds on the clock-domain
+crossings. The only ports whose paths reach more than one clock are
+pix_rst_n and core_rst_n, which have setup arcs to the registers of all
+three clocks. Sign-off extracts the slow corner with maximum and the fast
+corner with minimum wire values, while the flow's single SPEF serves both
+corners here, so the models are optimistic at slow. In run 12 the worst
+functional setup slack at slow was +0.114 ns on the flow's extraction and
+-0.053 ns on sign-off's.
+
+7.3 Figures
+-----------
+
+The figures file is written from the clock report of the routed repair,
+with late arrivals at the slow corner on the flow's extraction, and from the
+idle power report of the idle-belt run where one exists. Without that
+report the file gives the idle figure as not measured. The figures of run
+12's layout are given below. Idle power was not measured.
+
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| Clock     | Region  | Flops  | Min (ns) | Max (ns) | Skew    | Insertion   | Skew limit  |
+|           |         |        |          |          | (ns)    | limit (ns)  | (ns)        |
++===========+=========+========+==========+==========+=========+=============+=============+
+| core_clk  | morph   | 5,819  | 2.351    | 2.603    | 0.253   | 3.0         | 0.6         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| core_clk  | label   | 15,954 | 2.338    | 2.624    | 0.286   | 3.0         | 0.6         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| core_clk  | accum   | 2,844  | 2.321    | 2.422    | 0.101   | 3.0         | 0.6         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| core_clk  | control | 2,255  | 2.441    | 2.616    | 0.175   | 3.0         | 0.6         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| core_clk  | domain  | 26,872 | 2.321    | 2.624    | 0.303   | 3.0         | 0.8         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| pix_clk   | domain  | 1,101  | 1.144    | 1.175    | 0.031   | 2.7         | 0.5         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+| hclk      | domain  | 269    | 1.113    | 1.130    | 0.018   | 2.7         | 0.5         |
++-----------+---------+--------+----------+----------+---------+-------------+-------------+
+
+The insertion figures are taken at the clock pins of flops. The SRAM clock
+pins are clocked up to 0.22 ns ahead of their capture flops, so core_clk's
+earliest sink is an SRAM at 2.225 ns.

@@ -44,6 +44,7 @@ off.
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
 | Global route overflow | none | 787 gcells over the track reserve, none over full tracks | open |
 | Idle standard-cell power | at most 15% of full load | not measured | open |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC of both modes, clock and idle power figures | all built from run 12's layout in 25 s; idle power given as not measured | open until idle power is measured |
 | Static IR drop | 3% per rail | 0.12% on VDD, 0.11% on VSS, fed at all 62 TopMetal1 pin shapes | met, optimistic until the chip's strap pitch is given as sources |
 | DRC and LVS of the GDS | clean | DRC 3 of 3 and LVS 11 of 11 items passed | met without the kit's extra rules and density |
 | Macro area goal | at least 2,143,000 um2 | 2,090,029 um2 by the kit's views | pending, the limit misstates the requirement |
@@ -90,6 +91,11 @@ signoff/pending.
 then the project's own checks (floorplan and scan, clocks, a four-state
 check that no output is unknown after reset, and a shift simulation through
 every scan chain).
+
+`make handoff` writes the views for the chip from the final layout into
+build/flow/handoff: GDS, abstract LEF, a timing model at each corner,
+netlist, SPEF, both constraint files and a table of clock and idle power
+figures (doc/integration.rst, section 7).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make hold`, `make global-route`, `make route`, `make eco`, `make gds`,
