@@ -937,12 +937,19 @@ module hessian_bdet_tb;
     while (received_count < count) @(posedge core_clk);
   endtask
 
-  task automatic measure_lines(input int first, input int last);
+  // Mean line time, against the budget where one is given
+  task automatic measure_lines(input int first, input int last, input int limit,
+                               input bit figure);
     real cycles;
     if (last >= line_count || first >= last) fail("measure over lines not sent");
     cycles = (line_first_beat[last] - line_first_beat[first]) / core_period
              / real'(last - first);
-    $display("FIGURE line_cycles %0d", int'(cycles + 0.5));
+    $display("test=%s: lines %0d to %0d took %0.2f cycles a line", test_name, first, last,
+             cycles);
+    if (figure) $display("FIGURE line_cycles %0d", int'(cycles + 0.5));
+    if (limit > 0 && cycles > real'(limit))
+      fail($sformatf("lines %0d to %0d took %0.2f cycles a line, over the budget of %0d",
+                     first, last, cycles, limit));
   endtask
 
   initial begin : interpreter
@@ -1064,7 +1071,8 @@ module hessian_bdet_tb;
         end
 
         OP_MEASURE: begin
-          measure_lines(int'(word[15:0]), int'(script[pc + 1]));
+          measure_lines(int'(word[15:0]), int'(script[pc + 1][15:0]),
+                        int'(script[pc + 1][31:16]), !word[16]);
           pc += 2;
         end
 

@@ -29,6 +29,7 @@ def top_max_row_width():
 MAX_ROW_WIDTH = top_max_row_width()
 
 CAMERA_LINE_NS = 12500
+LINE_BUDGET = 1152
 BACK_TO_BACK_NS = 0
 PIX_PS = 10000
 FAST_PIX_PS = 5000
@@ -293,8 +294,10 @@ class Case:
         names = ["load_from", "load_to", "idle_from", "idle_to"]
         self.words.append((0xE << 28) | names.index(which))
 
-    def measure(self, first, last):
-        self.words += [(0xD << 28) | first, last]
+    def measure(self, first, last, limit=0, figure=True):
+        """Mean line time from the first beats of two lines, at most `limit`."""
+        self.words += [(0xD << 28) | (int(not figure) << 16) | first,
+                       (limit << 16) | last]
 
     def settle(self, lines_too=True):
         """Trailing lines until morphology sleeps, then settled counters."""
@@ -475,8 +478,47 @@ def capacity_pattern(scene, y, regions, tags):
             scene.dark(y, dots[0] - 1, dots[-1] + 1)
 
 
+def join_pattern(scene, spine=3, units=63, teeth=122):
+    """New labels that join the line above beside a run of another tag.
+
+    Every other line below the spine has `units` tag boundaries between
+    pixels 0 and 1 of a beat. From the third line on, left of each boundary
+    a segment starts with a new label one pixel early and joins the line
+    above at pixel 0, and pixel 1 starts a segment of the next tag that
+    touches the line above. The lines between move each boundary one pixel
+    right, so that they hold both contacts. The spine joins the columns of
+    each run into one blemish. The last run holds a comb with `teeth`
+    separate blemishes between its teeth, so every beat there ends two
+    segments of different roots, and the equivalence table holds the line
+    close to its budget. The new labels stop being roots at once, and with
+    the blemishes of the runs and the comb the labeler holds 249 of its 255
+    labels. A label pass that also ends its cycle at the
+    contact of pixel 1 takes about 28 cycles more a line and misses the
+    budget. Returns the flags of a line with joins and of a line between.
+    """
+    places = [32 + 16 * j for j in range(units)]
+    comb, end = 1060, 1700
+    for y in range(scene.count):
+        joining = y > spine and (y - spine) % 2 == 1
+        edges = [15] + [x + (0 if joining else 1) for x in places] + [end]
+        for tag, (left, right) in enumerate(zip(edges, edges[1:])):
+            scene.run(y, left + 1, right, tag, texture=False)
+        if y == spine:
+            scene.dark(y, 16, end)
+        elif y > spine:
+            for x in places:
+                if joining:
+                    scene.dots(y, [x - 1, x, x + 1])
+                else:
+                    scene.dots(y, [x + 1, x + 2])
+            scene.dots(y, range(comb, comb + 4 * teeth + 1, 4))
+            if y > spine + 1:
+                scene.dots(y, range(comb + 2, comb + 4 * teeth, 4))
+    return 3 * units + 2 * teeth + 1, 2 * units + 2 * teeth + 1
+
+
 def case_capacity():
-    """Core-limited stream with 64 merges in every line."""
+    """Core-limited streams against the line budget, and dense flags."""
     lines = 26
     scene = Scene(lines, seed=12)
     regions = [(200, 400), (2200, 2400)]
@@ -490,7 +532,7 @@ def case_capacity():
         case.scene_line(scene, y)
     for y in range(2, lines - 6):
         assert case.model.activity[y]["merges"] == 64, y
-    case.measure(8, 24)
+    case.measure(8, 24, limit=LINE_BUDGET)
     case.empty_lines(6)
 
     # lines flagged on every other pixel, at the camera rate
@@ -499,6 +541,21 @@ def case_capacity():
     case.empty_lines(8)
     for y in dense_lines:
         assert case.model.activity[y]["flags"] >= flags - 2, y
+
+    # joins beside another tag, back to back, with no merge and no lost label
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    scene = Scene(28, seed=27)
+    flags = join_pattern(scene)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.measure(start + 10, start + 26, limit=LINE_BUDGET, figure=False)
+    case.empty_lines(8)
+    for y in range(start, start + scene.count):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0 and activity["lost"] == 0, y
+        if y > start + 4:
+            assert activity["flags"] == flags[(y - start) % 2 == 1], y
     return case.finish()
 
 
