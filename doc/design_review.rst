@@ -13,8 +13,9 @@ hessian_bdet design review
 The plan of hessian_bdet was reviewed before design work by working concrete
 cases through it and recomputing its budgets. The review found nine faults (R1
 to R9). A later review of the plan by the same method found six more (R10 to
-R15). Two further faults came to light after the RTL was written. The first
-synthesis showed R16, and a simulation of the labeler alone showed R17.
+R15). Three further faults came to light after the RTL was written. The first
+synthesis showed R16, a simulation of the labeler alone showed R17, and a
+probe of the testbench showed R18.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -146,6 +147,15 @@ runs. A fault marked planned has no covering run yet.
 |        | and a stream of such lines falls below |            | capacity run sends such lines at the   |                    |
 |        | 80,000 lines/s.                        |            | camera rate and checks every line      |                    |
 |        |                                        |            | against the camera's schedule.         |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R18    | A comb of one tag holds 250 separate   | medium     | None in the current RTL. The camera    | no run; found by a |
+|        | one-pixel scratches between its teeth, |            | rate still holds (1,270 against 1,625  | probe of the       |
+|        | so every beat ends two segments of     |            | cycles, 102,400 lines/s). The line     | testbench          |
+|        | different roots. The table takes one   |            | budget holds only while fewer than     |                    |
+|        | update a cycle, and the label pass     |            | about 130 beats of a line end two      |                    |
+|        | waits one cycle a beat. Each line      |            | segments of different roots.           |                    |
+|        | takes 1,270 cycles with no merge, over |            |                                        |                    |
+|        | the budget of 1,152.                   |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.
