@@ -31,3 +31,12 @@ simulate       = poppy sim --threads $(THREADS) +define+FUNCTIONAL -f $(1) --top
 
 # The same on a netlist, with the kit's cell models and without their timing
 simulate_gates = poppy sim --threads $(THREADS) +define+FUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(3)
+
+# The same, writing the activity of the nets under SCOPE (a path with /) as
+# SAIF, from FROM_NS to the end of the run:
+# $(call simulate_activity,FILE_LIST,TOP,SEED,SAIF,SCOPE,FROM_NS). The
+# simulator takes the start in ticks of the finest precision, 1 ps with the
+# testbench's timescale, and leaves the kit's cells, which are celldefine
+# modules, out of the file.
+simulate_activity = $(call simulate_gates,$(1),$(2),$(3)) --activity $(4) \
+                    --activity-scope $(subst /,.,$(5)) --activity-from $(6)000
