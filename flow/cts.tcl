@@ -195,6 +195,55 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Root delay of pix_clk and hclk
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk enters all three clock ports, so the crossings
+# into core_clk and the registers at every port are timed against one
+# clock. A chain of buffers at the root of the two short trees brings their
+# mean insertion to 0.1 ns short of core_clk's, within their own 2.7 ns
+# limit, so that shift mode needs little hold padding across the domains
+# and its port registers keep together. Each buffer adds about 0.13 ns, and
+# the chain stops within half of that below its aim.
+proc mean_insertion {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set delay_cell sg13g2_buf_4
+set core_mean  [mean_insertion core_clk]
+set aim        [expr {$core_mean - 0.1}]
+set row        [expr {3.78 * $dbu}]
+
+foreach clock {pix_clk hclk} {
+    set port     [$block findBTerm $clock]
+    set pin_box  [[lindex [$port getBPins] 0] getBBox]
+    set x        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y        [expr {([[$block getCoreArea] yMin] + 4 * $row) / $dbu}]
+    set added    0
+    while {[mean_insertion $clock] < $aim - 0.065} {
+        if {$added == 20} {
+            error "$clock: 20 root buffers leave its mean insertion at [mean_insertion $clock] ns"
+        }
+        insert_buffer -buffer_cell $delay_cell -net [get_nets [[$port getNet] getName]] \
+            -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay -location [list $x $y]
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%s: %d root buffers, mean insertion %.3f ns against core_clk's %.3f ns" \
+              $clock $added [mean_insertion $clock] $core_mean]
+}
+
+detailed_placement
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement

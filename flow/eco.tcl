@@ -7,7 +7,7 @@ source flow/setup.tcl
 source flow/timing.tcl
 source flow/clock_report.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco_shift.odb
 source $rc_script
 set_dont_use $dont_use_cells
 
@@ -25,8 +25,11 @@ if {![info exists eco_repair]} {
 }
 
 file mkdir $flow_dir/reports
-read_spef -corner slow $flow_dir/route.spef
-read_spef -corner fast $flow_dir/route.spef
+set extraction_file $flow_dir/reports/eco_shift.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $extraction_file
+read_spef -corner slow $extraction_file
+read_spef -corner fast $extraction_file
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -85,7 +85,7 @@ set north_share 50.0
 
 # Two gaps a row for north-south wires and clock trunks, aligned from row to
 # row. The columns follow the widest macro, so narrower ones widen the gaps.
-set gap_width   80.0
+set gap_width   120.0
 set macro_halo  8.0
 
 set column_width [expr {[[[ord::get_db] findMaster $line_macro] getWidth] / double($dbu)}]

@@ -155,13 +155,14 @@ route: $(ROUTED)
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 
-ECO_FILES = flow/eco.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc \
+ECO_FILES = flow/eco.tcl flow/eco_shift.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc constraints/shift.sdc \
             $(wildcard tools/settings/eco.tcl)
 
 $(FLOW_DIR)/eco.sum: $(ROUTED) FORCE
 	$(call checksum,$(ROUTED) $(ECO_FILES) $(SETUP_FILES),$(LAYOUT))
 
 $(REPAIRED): $(FLOW_DIR)/eco.sum
+	$(call run_stage,eco_shift,$(LAYOUT) flow/eco_shift.tcl)
 	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt \
 	    > $(FLOW_DIR)/reports/eco_clock_check.txt || echo "clock check on the repaired layout: FAIL"

@@ -6,11 +6,14 @@
 include = "signoff/hessian_bdet.limits.toml"
 design  = "design.json"
 
-# Layout results ---------------------------------------------------------------
+# Layout results, from the flow's folder (-D flow=FOLDER for another) -------
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/hessian_bdet.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth/hessian_bdet.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # Modes ------------------------------------------------------------------------
 [[mode]]
