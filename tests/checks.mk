@@ -1,9 +1,9 @@
 # ============================================================================
 # checks.mk
-# Reset X check and scan shift simulation
+# Reset X check, scan shift simulation and idle power
 # ============================================================================
 
-OWN_CHECKS = xcheck xcheck-netlist scan-shift
+OWN_CHECKS = xcheck xcheck-netlist scan-shift idle-power
 OWN_DIR   ?= build/owncheck
 
 KIT_REF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,7 +14,7 @@ KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: own-checks xcheck xcheck-netlist scan-shift
+.PHONY: own-checks xcheck xcheck-netlist scan-shift idle-power
 
 own-checks: $(OWN_CHECKS)
 
@@ -88,4 +88,57 @@ scan-shift:
 	grep "^scan chain" $$log; \
 	$(call own_result,$$log,scan shift,SCAN SHIFT PASS); \
 	if [ $$status -eq 0 ]; then echo "SCAN SHIFT PASS"; else echo "SCAN SHIFT FAIL"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Idle over full-load standard-cell power
+# ----------------------------------------------------------------------------
+
+IDLE_POWER_DIR       ?= build/idle
+IDLE_POWER_NETLIST   ?= $(FLOW_DIR)/eco.v
+IDLE_POWER_DB        ?= $(FLOW_DIR)/eco.odb
+IDLE_POWER_SPEF      ?= $(FLOW_DIR)/final.spef
+IDLE_POWER_SDC       ?= constraints/func.sdc
+IDLE_POWER_LIMIT     ?= 15
+IDLE_POWER_ANNOTATED ?= 95
+IDLE_POWER_SEED      ?= 1
+IDLE_POWER_PLUSARGS  ?= +period_ns=7.692
+IDLE_POWER_SCOPE      = power_window/bench/dut
+
+# Bench run, then the figures that open and close its window
+IDLE_POWER_RUNS = idle:idle_from_ns:idle_to_ns workload:load_from_ns:load_to_ns
+
+# Each run goes twice on the netlist with the same seed. The whole run must
+# pass and gives the window, and the second run records activity from the
+# window's start and ends at its close. A folder is emptied first, so that
+# no result of an earlier call can stand in for a step that failed.
+idle-power:
+	@mkdir -p $(IDLE_POWER_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(IDLE_POWER_NETLIST) tests/power_window.sv tb/hessian_bdet_tb.sv \
+	    > $(IDLE_POWER_DIR)/files.f
+	@status=0; \
+	for run in $(IDLE_POWER_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  test=$$1; folder=$(IDLE_POWER_DIR)/$$1; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  echo "idle-power: $$test run, logs in $$folder"; \
+	  $(call simulate_gates,$(IDLE_POWER_DIR)/files.f,power_window,$(IDLE_POWER_SEED)) \
+	      +test=$$test $(IDLE_POWER_PLUSARGS) > $$folder/run.log 2>&1 \
+	    || { echo "idle-power: the $$test run failed (exit $$?)"; status=1; continue; }; \
+	  python3 scripts/idle_power.py window $$folder/run.log $$2 $$3 > $$folder/window.txt \
+	    || { cat $$folder/window.txt; status=1; continue; }; \
+	  read from to < $$folder/window.txt; \
+	  $(call simulate_activity,$(IDLE_POWER_DIR)/files.f,power_window,$(IDLE_POWER_SEED),$$folder/nets.saif,$(IDLE_POWER_SCOPE),$${from}) \
+	      +test=$$test $(IDLE_POWER_PLUSARGS) +window_to_ns=$$to > $$folder/activity.log 2>&1 \
+	    || { echo "idle-power: the $$test activity run failed (exit $$?)"; status=1; continue; }; \
+	  python3 scripts/saif_pins.py --netlist $(IDLE_POWER_NETLIST) --top hessian_bdet --saif $$folder/nets.saif \
+	      --scope $(IDLE_POWER_SCOPE) --out $$folder/pins.saif || { status=1; continue; }; \
+	  POWER_DB=$(IDLE_POWER_DB) POWER_SDC=$(IDLE_POWER_SDC) POWER_SPEF=$(IDLE_POWER_SPEF) \
+	  POWER_SCOPE=$(IDLE_POWER_SCOPE) POWER_ACTIVITY=$$folder/pins.saif POWER_REPORT=$$folder/power.txt \
+	      $(LAYOUT) flow/power.tcl > $$folder/power.log 2>&1 \
+	    || { echo "idle-power: power analysis of the $$test run failed, log in $$folder/power.log"; status=1; }; \
+	done; \
+	python3 scripts/idle_power.py check --idle $(IDLE_POWER_DIR)/idle --load $(IDLE_POWER_DIR)/workload \
+	    --limit $(IDLE_POWER_LIMIT) --min-annotated $(IDLE_POWER_ANNOTATED) --macros 15 \
+	    --out $(IDLE_POWER_DIR)/idle_power.txt || status=1; \
 	exit $$status
