@@ -4,6 +4,7 @@
 # Writes the testbench scripts and expected records
 # ============================================================================
 
+import argparse
 import os
 import re
 import sys
@@ -556,6 +557,55 @@ def case_capacity():
         assert activity["merges"] == 0 and activity["lost"] == 0, y
         if y > start + 4:
             assert activity["flags"] == flags[(y - start) % 2 == 1], y
+    return case.finish()
+
+
+COMB_SCRATCHES = 250
+
+
+def comb_pattern(scene, tag, first, scratches, spine=2):
+    """A comb of one tag with a one-pixel scratch between each two teeth.
+
+    The spine line joins the teeth into one blemish. Each scratch starts two
+    lines below the spine and touches nothing, so every beat of the comb ends
+    a tooth and a scratch, two segments of different roots. Returns the flags
+    of a line below the spine.
+    """
+    last = first + 4 * scratches
+    for y in range(scene.count):
+        scene.run(y, first - 100, last + 100, tag, texture=False)
+        if y == spine:
+            scene.dark(y, first, last)
+        elif y > spine:
+            scene.dots(y, range(first, last + 1, 4))
+            if y > spine + 1:
+                scene.dots(y, range(first + 2, last, 4))
+    return 2 * scratches + 1
+
+
+def case_comb(scratches=COMB_SCRATCHES):
+    """The comb back to back against the line budget."""
+    lines = 30
+    scene = Scene(lines, seed=28)
+    tag, first = 5, 200
+    flags = comb_pattern(scene, tag, first, scratches)
+
+    case = Case("comb")
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    case.settle()
+    for y in range(4, lines):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0 and activity["lost"] == 0, y
+        assert activity["flags"] == flags, (y, activity["flags"])
+    [record] = case.model.records
+    assert (record.tag, record.count, record.ovf) == (tag, scratches + 1, 0)
+
+    # The budget is checked last, after every record has been compared and
+    # none more has come, because a failed check ends the run.
+    case.quiet(20000)
+    case.measure(10, lines - 2, limit=LINE_BUDGET, figure=False)
     return case.finish()
 
 
@@ -1154,10 +1204,23 @@ def case_ahb():
 
 CASE_BUILDERS = [case_workload, case_capacity, case_idle, case_resets,
                  case_lists, case_gaps, case_labels, case_widths,
-                 case_merges, case_records, case_ahb, case_areas]
+                 case_merges, case_records, case_ahb, case_areas, case_comb]
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default=CASES,
+                        help="folder for the case files")
+    parser.add_argument("--comb-scratches", type=int,
+                        help="write only the comb case, with this many "
+                        "scratches")
+    options = parser.parse_args()
+
+    CASES = options.cases
+    if options.comb_scratches is not None:
+        print(summary(case_comb(options.comb_scratches)))
+        return
     for builder in CASE_BUILDERS:
         print(summary(builder()))
 
