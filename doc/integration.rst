@@ -252,3 +252,69 @@ report the file gives the idle figure as not measured. The figures of run
 The insertion figures are taken at the clock pins of flops. The SRAM clock
 pins are clocked up to 0.22 ns ahead of their capture flops, so core_clk's
 earliest sink is an SRAM at 2.225 ns.
+
+7.4 Idle power
+--------------
+
+The idle figure is the standard-cell power of the block with the belt empty
+and the camera still streaming, over its standard-cell power at full load.
+The specification's limit is 15%. ``make idle-power``, one of the block's own
+checks that ``make signoff`` runs, measures it on the final layout.
+
+Both runs of the testbench go on the final routed netlist in the four-state
+simulator, without cell delays and with a fixed seed. Each run goes once
+whole and must pass, which gives its window. A second run with the same seed
+records the activity of every net over that window and ends at its close.
+Each net's activity is set on the cell pins that it connects. The power
+analysis then reads the final database, the final SPEF, the functional
+constraints and that activity at the typical corner (1.20 V, 25 C). The
+fifteen SRAMs are taken out of both totals. The check fails above the limit,
+below 95% of pins annotated, and when a step, a file or a report line is
+missing or not understood.
+
+The windows are those that the testbench prints, as listed below. Both lie
+at the camera rate of 12.5 us a line.
+
++-----------+-------------------------------+---------------------------------------------------+
+| Run       | Window                        | Content                                           |
++===========+===============================+===================================================+
+| idle      | idle_from_ns to idle_to_ns,   | Opens once STATUS shows every region stopped,     |
+|           | 100.0 us                      | after 16 empty lines. Three register reads, then  |
+|           |                               | eight empty lines                                 |
++-----------+-------------------------------+---------------------------------------------------+
+| workload  | load_from_ns to load_to_ns,   | Lines 8 to 29 of the 30 object lines, with about  |
+|           | 275.0 us                      | 14 objects in view and random blemishes           |
++-----------+-------------------------------+---------------------------------------------------+
+
+The figures below come from ``make idle-power`` at commit 9d45a34 on the
+final layout of run 12 (commit 2e261fd), with the windows at 198,214 to
+298,235 ns and 98,055 to 373,055 ns. The check takes about four and a half
+minutes at four threads, most of it in the workload's activity run.
+
++-----------+---------------+----------------+---------------+-------------+---------------------+
+| Run       | Internal (mW) | Switching (mW) | Leakage (mW)  | Total (mW)  | Annotated pins      |
++===========+===============+================+===============+=============+=====================+
+| idle      | 15.731        | 5.079          | 0.045         | 20.856      | 705,980 of 705,980  |
++-----------+---------------+----------------+---------------+-------------+---------------------+
+| workload  | 96.133        | 35.409         | 0.046         | 131.589     | 705,980 of 705,980  |
++-----------+---------------+----------------+---------------+-------------+---------------------+
+
+Idle power is 15.85% of full load, over the limit, so the check fails and
+the item is open. At this full load the idle power must come down by about
+1.1 mW, to 19.74 mW. A report of each instance's power from the same idle
+activity, made outside the check, gives 11.54 mW to the clock trees, 7.71 mW
+to the flops of the input stage, whose FIFOs run on pix_clk without a gate,
+1.03 mW to the register block and 0.57 mW to the rest. The input stage takes
+7.84 mW at full load too.
+
+The figure has the following limits. The simulation has no delays, so
+glitches are not counted, as in the sign-off command's own power figures.
+Registers without a reset stay unknown until they are written, and a change
+to or from an unknown value is not counted. In the idle window 42,536 nets
+are unknown throughout, mostly run queue and labeler storage that the run
+never writes and the logic behind it, and 1,199 for part of it. In the
+workload window 19,315 nets are unknown throughout and 22,914 for part of
+it. Full-load power, the ratio's denominator, may therefore be understated,
+which raises the ratio. Full load is the workload run's traffic, and a denser
+scene would raise full-load power and lower the ratio. The SRAMs' own power
+is left out and comes from their typical Liberty.
