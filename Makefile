@@ -8,6 +8,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
+include tests/line_budget.mk
 
 # ----------------------------------------------------------------------------
 # Function and continuous integration
@@ -42,4 +43,5 @@ signoff: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/hessian_bdet || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-clocks || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory line-budget || status=1; \
 	exit $$status

@@ -15,7 +15,8 @@ cases through it and recomputing its budgets. The review found nine faults (R1
 to R9). A later review of the plan by the same method found six more (R10 to
 R15). Three further faults came to light after the RTL was written. The first
 synthesis showed R16, a simulation of the labeler alone showed R17, and a
-probe of the testbench showed R18.
+probe of the testbench showed R18, which the comb case of make line-budget
+holds as a listed miss.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -148,13 +149,13 @@ runs. A fault marked planned has no covering run yet.
 |        | 80,000 lines/s.                        |            | camera rate and checks every line      |                    |
 |        |                                        |            | against the camera's schedule.         |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R18    | A comb of one tag holds 250 separate   | medium     | None in the current RTL. The camera    | no run; found by a |
-|        | one-pixel scratches between its teeth, |            | rate still holds (1,270 against 1,625  | probe of the       |
-|        | so every beat ends two segments of     |            | cycles, 102,400 lines/s). The line     | testbench          |
-|        | different roots. The table takes one   |            | budget holds only while fewer than     |                    |
-|        | update a cycle, and the label pass     |            | about 130 beats of a line end two      |                    |
-|        | waits one cycle a beat. Each line      |            | segments of different roots.           |                    |
-|        | takes 1,270 cycles with no merge, over |            |                                        |                    |
+| R18    | A comb of one tag holds 250 separate   | medium     | None in the current RTL. The camera    | make line-budget   |
+|        | one-pixel scratches between its teeth, |            | rate still holds (1,265 against 1,625  | (comb case), a     |
+|        | so every beat ends two segments of     |            | cycles a line). The line budget holds  | listed miss: 1,265 |
+|        | different roots. The table takes one   |            | only while at most 137 beats of a line | cycles a line      |
+|        | update a cycle, and the label pass     |            | end two segments of different roots.   |                    |
+|        | waits one cycle a beat. Each line      |            |                                        |                    |
+|        | takes 1,265 cycles with no merge, over |            |                                        |                    |
 |        | the budget of 1,152.                   |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
