@@ -185,6 +185,7 @@ module hessian_bdet
     .core_rst_n        (core_rst_core_n),
     .pix_rst_core_n    (pix_rst_core_n),
     .core_rst_pix_n    (core_rst_pix_n),
+    .scan_en           (scan_en),
     .cam_pix_data      (cam_pix_data),
     .cam_pix_valid     (cam_pix_valid),
     .cam_pix_ready     (cam_pix_ready),

@@ -11,6 +11,7 @@ module input_stage (
   input  logic        core_rst_n,
   input  logic        pix_rst_core_n,
   input  logic        core_rst_pix_n,
+  input  logic        scan_en,
 
   // Camera
   input  logic [31:0] cam_pix_data,
@@ -156,6 +157,7 @@ module input_stage (
   masker u_masker (
     .clk               (core_clk),
     .rst_n             (core_side_rst_n),
+    .scan_en           (scan_en),
     .run_enable        (run_enable),
     .run_valid         (run_valid),
     .run_data          (run_data),

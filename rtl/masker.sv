@@ -8,6 +8,7 @@ module masker
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run_enable,
 
   // Run FIFO
@@ -184,7 +185,9 @@ module masker
   // at 0xFFF and its flags in last (bit 0 drop, bit 1 sleep), so that it
   // keeps every pixel out.
   // Entries pass a stage register on the way in, so that the write enables
-  // of the array start at flops.
+  // of the array start at flops. Each entry has its own clock gate, because
+  // the array sits on the ungated control branch and would otherwise take
+  // most of the block's clock power while the belt is empty.
   logic [24:0]          buffer [BUFFER_DEPTH];
   logic [BUFFER_BITS:0] buffer_wr;
   logic [BUFFER_BITS:0] buffer_stored;
@@ -209,9 +212,24 @@ module masker
   assign entry_last    = held_valid ? held_last : {10'd0, list_sleep, list_drop};
   assign cur_load      = buffer_filled & (~cur_valid | cur_pop);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      buffer[buffer_stored[BUFFER_BITS-1:0]] <= stage_entry;
+  logic [BUFFER_DEPTH-1:0] entry_enable;
+  logic [BUFFER_DEPTH-1:0] entry_clk;
+
+  always_comb begin
+    entry_enable = '0;
+    entry_enable[buffer_stored[BUFFER_BITS-1:0]] = stage_valid;
+  end
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : u_entry
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      buffer[entry] <= stage_entry;
     end
   end
 
