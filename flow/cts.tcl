@@ -202,10 +202,21 @@ estimate_parasitics -placement
 # In shift mode scan_clk enters all three clock ports, so the crossings
 # into core_clk and the registers at every port are timed against one
 # clock. A chain of buffers at the root of the two short trees brings their
-# mean insertion to 0.1 ns short of core_clk's, within their own 2.7 ns
-# limit, so that shift mode needs little hold padding across the domains
-# and its port registers keep together. Each buffer adds about 0.13 ns, and
-# the chain stops within half of that below its aim.
+# mean insertion to 0.1 ns short of core_clk's, so that shift mode needs
+# little hold padding across the domains and its port registers keep
+# together. Each buffer adds about 0.13 ns, and the chain stops between
+# 0.165 and 0.035 ns below core_clk's mean. It also stops before its
+# clock's latest register passes 2.55 ns on these estimates, which keeps
+# 0.15 ns of the 2.7 ns limit for routing, and the stage fails if that
+# leaves the clock over 0.5 ns short of core_clk's mean.
+proc latest_insertion {clock} {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
 proc mean_insertion {clock} {
     set total 0.0
     set count 0
@@ -217,8 +228,10 @@ proc mean_insertion {clock} {
 }
 
 set delay_cell sg13g2_buf_4
+set delay_step 0.13
 set core_mean  [mean_insertion core_clk]
 set aim        [expr {$core_mean - 0.1}]
+set cap        2.55
 set row        [expr {3.78 * $dbu}]
 
 foreach clock {pix_clk hclk} {
@@ -227,7 +240,8 @@ foreach clock {pix_clk hclk} {
     set x        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set y        [expr {([[$block getCoreArea] yMin] + 4 * $row) / $dbu}]
     set added    0
-    while {[mean_insertion $clock] < $aim - 0.065} {
+    while {[mean_insertion $clock] < $aim - $delay_step / 2} {
+        if {[latest_insertion $clock] + $delay_step > $cap} break
         if {$added == 20} {
             error "$clock: 20 root buffers leave its mean insertion at [mean_insertion $clock] ns"
         }
@@ -236,8 +250,11 @@ foreach clock {pix_clk hclk} {
         estimate_parasitics -placement
         incr added
     }
-    puts [format "%s: %d root buffers, mean insertion %.3f ns against core_clk's %.3f ns" \
-              $clock $added [mean_insertion $clock] $core_mean]
+    puts [format "%s: %d root buffers, mean insertion %.3f ns, latest %.3f ns, against core_clk's mean %.3f ns" \
+              $clock $added [mean_insertion $clock] [latest_insertion $clock] $core_mean]
+    if {[mean_insertion $clock] < $core_mean - 0.5} {
+        error "$clock: its insertion cap leaves it over 0.5 ns short of core_clk's mean"
+    }
 }
 
 detailed_placement

@@ -17,19 +17,29 @@ set_case_analysis 0 [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # The layout tool's own repair on extracted wires, which resizes and
-# buffers, routes the touched nets again and extracts them anew
+# buffers, routes the touched nets again and extracts them anew. The kit's
+# rules are nominal, and sign-off takes the slow corner's capacitance 12%
+# over them and the fast corner's 12% under, so setup is repaired on the
+# slow corner's wires and hold on the fast corner's (run 16).
 set extraction_rules $platform/rcx_patterns.rules
+set slow_rules       $flow_dir/rules/slow.rules
+set fast_rules       $flow_dir/rules/fast.rules
+foreach rules [list $slow_rules $fast_rules] {
+    if {![file exists $rules]} {
+        error "no extraction rules $rules"
+    }
+}
 stage_settings eco
-if {![info exists eco_repair]} {
+if {![info exists eco_setup_repair] || ![info exists eco_hold_repair]} {
     error "no routed repair is set for this layout tool"
 }
 
 file mkdir $flow_dir/reports
-set extraction_file $flow_dir/reports/eco_shift.spef
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $extraction_file
-read_spef -corner slow $extraction_file
-read_spef -corner fast $extraction_file
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [set ${corner}_rules]
+    write_spef $flow_dir/reports/eco_start_$corner.spef
+    read_spef -corner $corner $flow_dir/reports/eco_start_$corner.spef
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -44,7 +54,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 remove_fillers
-{*}$eco_repair
+{*}$eco_setup_repair
+{*}$eco_hold_repair
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -73,10 +84,15 @@ foreach net [[ord::get_db_block] getNets] {
 check_antennas -report_file $flow_dir/reports/eco_antenna.txt
 set antennas [ant::antenna_violation_count]
 
+# Nominal wires for power and the chip, and the wires of each corner for
+# the reports
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $flow_dir/final.spef
-read_spef -corner slow $flow_dir/final.spef
-read_spef -corner fast $flow_dir/final.spef
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [set ${corner}_rules]
+    write_spef $flow_dir/final_$corner.spef
+    read_spef -corner $corner $flow_dir/final_$corner.spef
+}
 set sram_hold [sram_hold_slack]
 unset_clock_uncertainty -hold $macro_clock_pins
 write_timing_figures eco

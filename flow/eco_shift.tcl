@@ -17,7 +17,12 @@ set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-set extraction_rules $platform/rcx_patterns.rules
+# Hold is repaired on the fast corner's wires (see eco.tcl)
+set slow_rules $flow_dir/rules/slow.rules
+set fast_rules $flow_dir/rules/fast.rules
+if {![file exists $fast_rules]} {
+    error "no extraction rules $fast_rules"
+}
 stage_settings eco
 if {![info exists eco_shift_repair]} {
     error "no shift-mode routed repair is set for this layout tool"

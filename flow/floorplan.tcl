@@ -23,15 +23,16 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 
 # Outline at 62% cell utilization of the core left by the macros and their
-# keep-outs, 1.3:1. Cells after placement repair, scan flops included, took
-# 3,092,325 um2 at MAX_ROW_WIDTH 15, so they need 4,987,621 um2 of free core.
-# The fifteen macros with their 8 um keep-outs take 2,321,537 um2, which
-# makes a core of 7,309,158 um2. With the core 10.08 um and 11.34 um inside
-# the die, a 1.3:1 die is 3108 x 2391 um, whose 3087.84 x 2366.28 um core
-# leaves 4,985,157 um2 free (62.0%). DIE_WIDTH and DIE_HEIGHT give a trial
-# outline.
-set die_width   3108.0
-set die_height  2391.0
+# keep-outs, 1.3:1, fixed at RTL freeze. Cells after placement repair, scan
+# flops included, took 3,084,634 um2 (run 17), so they need 4,975,216 um2 of
+# free core. The fifteen macros with their 8 um keep-out rings take
+# 2,377,549 um2, which makes a core of 7,352,765 um2. With the core 10.08 um
+# and 11.34 um inside the die, a 1.3:1 die is 3117 x 2398 um, whose
+# 3096.48 x 2373.84 um core leaves 4,973,014 um2 free (62.0%). The gaps
+# between the macros count as free core. DIE_WIDTH and DIE_HEIGHT give a
+# trial outline.
+set die_width   3117.0
+set die_height  2398.0
 if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
     set die_width  $::env(DIE_WIDTH)
     set die_height $::env(DIE_HEIGHT)

@@ -155,13 +155,21 @@ route: $(ROUTED)
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 
-ECO_FILES = flow/eco.tcl flow/eco_shift.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc constraints/shift.sdc \
-            $(wildcard tools/settings/eco.tcl)
+ECO_FILES = flow/eco.tcl flow/eco_shift.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py \
+            scripts/corner_rules.py constraints/func.sdc constraints/shift.sdc $(wildcard tools/settings/eco.tcl)
+
+# The kit's extraction rules are nominal. The repair and the reports use
+# rules of each corner with the capacitance 12% over and under them, as
+# sign-off takes its corners.
+KIT_FLOW         ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+EXTRACTION_RULES  = $(KIT_FLOW)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(FLOW_DIR)/eco.sum: $(ROUTED) FORCE
 	$(call checksum,$(ROUTED) $(ECO_FILES) $(SETUP_FILES),$(LAYOUT))
 
 $(REPAIRED): $(FLOW_DIR)/eco.sum
+	python3 scripts/corner_rules.py --scale 1.12 $(EXTRACTION_RULES) $(FLOW_DIR)/rules/slow.rules
+	python3 scripts/corner_rules.py --scale 0.88 $(EXTRACTION_RULES) $(FLOW_DIR)/rules/fast.rules
 	$(call run_stage,eco_shift,$(LAYOUT) flow/eco_shift.tcl)
 	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt \
@@ -189,15 +197,15 @@ gds: $(GDS)
 # that views are written without touching the flow's own folder.
 HANDOFF_DIR  ?= $(FLOW_DIR)/handoff
 HANDOFF_LOGS  = $(HANDOFF_DIR)/logs
-IDLE_REPORT   = $(FLOW_DIR)/reports/idle_power.txt
+IDLE_REPORT   = $(IDLE_POWER_DIR)/idle_power.txt
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/hessian_bdet,.gds .lef _slow.lib _fast.lib .v .spef _figures.txt) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/hessian_bdet,.gds .lef _slow.lib _fast.lib .v .spef _slow.spef _fast.spef _figures.txt) \
                 $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 
 .PHONY: handoff
 
 $(HANDOFF_DIR)/handoff.sum: $(REPAIRED) FORCE
-	$(call checksum,$(REPAIRED) $(FLOW_DIR)/final.spef flow/handoff.tcl constraints/func.sdc $(SETUP_FILES),$(LAYOUT))
+	$(call checksum,$(REPAIRED) $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/handoff.tcl constraints/func.sdc $(SETUP_FILES),$(LAYOUT))
 
 # The abstract, then each corner's timing model in a session of its own
 $(HANDOFF_DIR)/hessian_bdet.lef: $(HANDOFF_DIR)/handoff.sum
@@ -218,6 +226,10 @@ $(HANDOFF_DIR)/hessian_bdet.v: $(REPAIRED)
 $(HANDOFF_DIR)/hessian_bdet.spef: $(REPAIRED)
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final.spef $@
+
+$(HANDOFF_DIR)/hessian_bdet_%.spef: $(REPAIRED)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final_$*.spef $@
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)

@@ -87,7 +87,7 @@ puts "handoff: $dropped set_driving_cell lines left out of $view_sdc"
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $flow_dir/final.spef
+read_spef $flow_dir/final_$view.spef
 
 # ----------------------------------------------------------------------------
 # Timing model

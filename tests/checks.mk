@@ -94,7 +94,7 @@ scan-shift:
 # Idle over full-load standard-cell power
 # ----------------------------------------------------------------------------
 
-IDLE_POWER_DIR       ?= build/idle
+IDLE_POWER_DIR       ?= $(FLOW_DIR)/idle
 IDLE_POWER_NETLIST   ?= $(FLOW_DIR)/eco.v
 IDLE_POWER_DB        ?= $(FLOW_DIR)/eco.odb
 IDLE_POWER_SPEF      ?= $(FLOW_DIR)/final.spef
