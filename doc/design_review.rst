@@ -16,7 +16,9 @@ to R9). A later review of the plan by the same method found six more (R10 to
 R15). Three further faults came to light after the RTL was written. The first
 synthesis showed R16, a simulation of the labeler alone showed R17, and a
 probe of the testbench showed R18, which the comb case of make line-budget
-holds as a listed miss.
+holds as a listed miss. The change that balanced pix_clk and hclk against
+core_clk for the shift mode and widened the gaps between the macros was
+reviewed by the same method, which found R19 to R23.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -157,6 +159,44 @@ runs. A fault marked planned has no covering run yet.
 |        | waits one cycle a beat. Each line      |            |                                        |                    |
 |        | takes 1,265 cycles with no merge, over |            |                                        |                    |
 |        | the budget of 1,152.                   |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R19    | The root delay chains of pix_clk and   | medium     | The chain stops before its clock's     | run 17, clock      |
+|        | hclk follow core_clk's mean insertion  |            | latest register passes 2.55 ns on      | check after the    |
+|        | with no cap of their own. A core_clk   |            | estimates, and the clock stage fails   | trees and after    |
+|        | tree 0.25 ns deeper on the routed      |            | if that leaves the clock over 0.5 ns   | routing            |
+|        | layout, still within its 3.0 ns limit, |            | short of core_clk's mean.              |                    |
+|        | would push pix_clk and hclk past their |            |                                        |                    |
+|        | 2.7 ns limit. On placement estimates   |            |                                        |                    |
+|        | run 14 put pix_clk's latest register   |            |                                        |                    |
+|        | at 2.707 ns.                           |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R20    | The specification said the chain       | low        | Section 8 states the window as built,  | run 17             |
+|        | brings pix_clk and hclk within 0.1 ns  |            | and its tables and the integration     |                    |
+|        | of core_clk's mean, while the chain    |            | notes give the routed figures of the   |                    |
+|        | stops between 0.165 and 0.035 ns below |            | final layout.                          |                    |
+|        | it (hclk 0.155 ns in run 15). Its      |            |                                        |                    |
+|        | clock tables and the integration notes |            |                                        |                    |
+|        | still gave the trees of run 10.        |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R21    | The chains add about 62 uW at typical  | low        | Idle power is measured again on the    | make idle-power on |
+|        | in idle and at full load alike, which  |            | layout with the chains. The masker's   | run 17             |
+|        | raises the idle ratio while it already |            | run buffer gets a clock gate for each  |                    |
+|        | failed (15.85% in run 12).             |            | entry, which takes it off the ungated  |                    |
+|        |                                        |            | control branch.                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R22    | Section 6.1 counted 2,321,537 um2 of   | low        | The outline is computed again at RTL   | run 17, floorplan  |
+|        | macros and keep-outs, while 8 um rings |            | freeze with 8 um rings. The gaps count | check              |
+|        | give 2,377,549 um2, so utilization of  |            | as free core, because the legalizer    |                    |
+|        | the free core was 62.7% and not 62.0%. |            | may use them, and the document says    |                    |
+|        | The gaps, under soft blockages, grew   |            | so.                                    |                    |
+|        | by 76,536 um2.                         |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R23    | The band above row E is 9.0 um high    | low        | The specification states where the     | run 16 placement   |
+|        | and loses 8 um to row E's keep-outs,   |            | register block is placed (channel E,   |                    |
+|        | so no row of the register block fits   |            | beside the eastern gap) and that       |                    |
+|        | there, while section 8 runs hclk's     |            | hclk's tree reaches it through the     |                    |
+|        | trunk to a register block in the       |            | gaps.                                  |                    |
+|        | north.                                 |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.
