@@ -298,7 +298,11 @@ word with the end bit set, first at 4095, last at 0 and tag 0.
 The core_clk logic is split into four regions. Control runs on the ungated
 clock and holds the masker, the write side of the run queue, record_out, the
 core side of regs and clock_ctrl. Morph, label and accum each sit behind one
-clock gate with a registered enable. Every region runs while core_rst_n or
+clock gate with a registered enable. Inside the control region, each of the
+64 entries of the masker's run buffer and each word pair of the run queue's
+flop half has a clock gate of its own that opens only in the cycle that
+writes it, so that these arrays draw no clock power while the belt is
+empty. Every region runs while core_rst_n or
 pix_rst_n is applied on the core_clk side and for four cycles after it, so
 that the restart and flush pulses reach the gated units.
 
@@ -421,33 +425,34 @@ domains.
 6.1 Outline
 -----------
 
-The outline is 3,108 x 2,391 um (7.43 mm2, 1.30:1). It follows from 62%
-utilization of the core area that the macros and their keep-outs leave. A
-placement at MAX_ROW_WIDTH 15 of the current RTL, after repair and with scan
-flops, took 3,092,325 um2 of cells. The arithmetic is shown below.
+The outline is 3,117 x 2,398 um (7.47 mm2, 1.30:1), fixed at RTL freeze. It
+follows from 62% utilization of the core area that the macros and their 8 um
+keep-out rings leave. A placement of the frozen RTL at MAX_ROW_WIDTH 15, after
+repair and with scan flops, took 3,084,634 um2 of cells (run 17). The
+arithmetic is shown below. The gaps between the macros count as free core,
+because the legalizer may place cells there.
 
 ::
 
-    free core needed   3,092,325 / 0.62         = 4,987,621 um2
-    macros, keep-outs                            = 2,321,537 um2
-    core needed        4,987,621 + 2,321,537    = 7,309,158 um2
-    core of the die    3,087.84 x 2,366.28 um   = 7,306,694 um2
-    free core          7,306,694 - 2,321,537    = 4,985,157 um2 (62.0%)
+    free core needed   3,084,634 / 0.62         = 4,975,216 um2
+    macros, keep-outs                            = 2,377,549 um2
+    core needed        4,975,216 + 2,377,549    = 7,352,765 um2
+    core of the die    3,096.48 x 2,373.84 um   = 7,350,563 um2
+    free core          7,350,563 - 2,377,549    = 4,973,014 um2 (62.0%)
 
 The core lies 10.08 um inside the die at the sides and 11.34 um at the top
 and bottom, with its edges on the site and row grid (0.48 um and 3.78 um), so
-a 1.3:1 die of 3,108 x 2,391 um gives the core above. The outline is fixed
-again at RTL freeze from the placed cell area at that time. Utilization is
-also checked in each channel, because the channels hold logic of very
-different density.
+a 1.3:1 die of 3,117 x 2,398 um gives the core above. Routing needed no
+keep-out beyond the 8 um rings (runs 08 to 18). Utilization is also checked
+in each channel, because the channels hold logic of very different density.
 
 6.2 Rows and channels
 ---------------------
 
 The macros stand in five rows of three, all R0, so that the pin edge of every
 row faces its own channel below it. Each channel holds the logic that reads and
-writes the macros above it. The height left by the macros (2,366.28 - 5 x
-191.34 = 1,409.58 um) is shared out in proportion to the placed area of each
+writes the macros above it. The height left by the macros (2,373.84 - 5 x
+191.34 = 1,417.14 um) is shared out in proportion to the placed area of each
 channel's units at MAX_ROW_WIDTH 15, and each row edge is rounded up to the row
 grid. The rows, from north to south, are listed below.
 
@@ -455,7 +460,7 @@ grid. The rows, from north to south, are listed below.
 | Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    |
 |      |                                      |                                               | (1000 um2)   | height (um)|
 +======+======================================+===============================================+==============+============+
-| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 904.86     |
+| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 908.64     |
 |      | run_queue_ram                        |                                               |              |            |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+
 | D    | line_e4, line_e5, line_e6            | Erosion row units 4 to 6, erosion combine,    | 187          | 88.38      |
@@ -471,19 +476,25 @@ grid. The rows, from north to south, are listed below.
 
 The share of the AHB subordinate and register file (50,000 um2) is meant for
 a band above row E, but rounding the row edges up leaves that band only
-9.0 um high. The port, reset and tie buffers (26,000 um2) spread over the
-whole core. The regional clock gates and their enable flops stand in the
+12.8 um high, and row E's keep-outs take 8 um of it, which leaves one row.
+The placer therefore puts the register block in the lower part of channel E
+beside the eastern gap, about 1,860 to 2,160 um east and 1,400 to 1,590 um
+north (run 16), next to the logic that it configures. The AHB inputs have
+10 ns of budget for the way from the north edge. The port, reset and tie
+buffers (26,000 um2) spread over the whole core. The regional clock gates and their enable flops stand in the
 bottom rows of channel A, just above the core_clk pin (section 8). The
 morphology data flows north from channel A to channel D, and the flags enter
 the labeler in channel E. The masker's writes to the run
 queue cross the die, so they are registered beside the macro.
 
 Metal2 and Metal4 are blocked over the macros. Each row therefore keeps two
-vertical gaps of 80 um, aligned from row to row and covered by soft
-blockages, for north-south signals and clock trunks. Three 512x64 macros and
-two gaps take 2,513.44 um of the 3,087.84 um core width, which leaves 287.2 um
-on each side. Every macro has an 8 um keep-out. Macros, keep-outs, gaps and
-pins are placed by scripts that find the macros by query.
+vertical gaps of 120 um, aligned from row to row and covered by soft
+blockages, for north-south signals and clock trunks. Gaps of 80 um overflowed
+the track reserve of Metal2 and Metal4 at global routing (run 14). Three
+512x64 macros and two gaps take 2,593.44 um of the 3,096.48 um core width,
+which leaves 251.52 um on each side. Every macro has an 8 um keep-out.
+Macros, keep-outs, gaps and pins are placed by scripts that find the macros
+by query.
 
 6.3 Port sides
 --------------
@@ -541,7 +552,7 @@ tree builder would otherwise move them into their regions and feed all three
 through one long unbuffered net. Every other core_clk sink, which is the
 ungated control branch, goes behind one buffer beside the gates. The tree of
 each clock is then built from its port, so that the branches behind the
-regional gates and behind the run queue's word-pair gates are balanced against
+regional gates and behind the word gates of the masker and the run queue are balanced against
 one another, with leaves of at most eight sinks. The smallest buffer is left
 out of the trees, since its delay at the leaves put the label region over its
 insertion limit (run 05). Where the builder puts more than two buffers ahead
@@ -552,6 +563,20 @@ Every macro clock pin with capture flops is driven from the parent of the leaf
 that clocks those flops, so that it leads them by one buffer stage (about
 0.15 ns). At least 90% of the core_clk flops sit behind the three gates.
 
+In shift mode the tester clock enters all three clock ports, so the
+crossings between the domains and the registers at every port are timed
+against one clock. A chain of sg13g2_buf_4 cells at the root of pix_clk and
+of hclk therefore brings their mean insertion close to core_clk's. The clock
+stage sizes each chain from the trees' estimated insertion. It aims 0.1 ns
+below core_clk's mean in steps of about 0.13 ns, so the chain ends between
+0.165 and 0.035 ns below that mean. It also stops before the clock's latest
+register passes 2.55 ns on these estimates, which keeps 0.15 ns of the
+2.7 ns limit for routing, and the stage fails if that cap leaves the clock
+more than 0.5 ns short of core_clk's mean. The shift mode's port skew limit
+(1.2 ns) and its hold repair leave room for such a gap. With trees of about
+1.1 ns instead, shift mode failed hold by 0.88 ns and port skew by 0.12 ns
+(run 12). The chains cost about 0.06 mW at the typical corner.
+
 The insertion budget of each clock is shown below. The core_clk split has no
 margin.
 
@@ -561,10 +586,11 @@ margin.
 | core_clk  | at most 3.0 ns  | 0.6 ns in a region, 0.8  | 0.35 ns port and gate, 0.75 ns trunk, 0.9 ns     |
 |           |                 | ns across the domain     | branches, 1.0 ns leaf levels                     |
 +-----------+-----------------+--------------------------+--------------------------------------------------+
-| pix_clk   | at most 2.7 ns  | 0.5 ns                   | Short tree to the input stage in the south-west  |
+| pix_clk   | at most 2.7 ns  | 0.5 ns                   | Root delay chain, then a short tree to the input |
+|           |                 |                          | stage in the south-west                          |
 +-----------+-----------------+--------------------------+--------------------------------------------------+
-| hclk      | at most 2.7 ns  | 0.5 ns                   | Trunk through an aligned gap to the register     |
-|           |                 |                          | block in the north                               |
+| hclk      | at most 2.7 ns  | 0.5 ns                   | Root delay chain, then a trunk north through the |
+|           |                 |                          | eastern gaps to the register block in channel E  |
 +-----------+-----------------+--------------------------+--------------------------------------------------+
 
 The figures measured on the routed layout of run 10, from its extraction,
