@@ -658,12 +658,24 @@ simulation of the labeler alone on the label pass of commit 2dff7c3.
 +-------------------------------------------------------+------------------+
 | Flags on every other pixel, nothing flagged above     | about 1,150      |
 +-------------------------------------------------------+------------------+
+| 250 beats that each end segments of two components    | 1,265            |
+| (comb case, make line-budget)                         |                  |
++-------------------------------------------------------+------------------+
 
 With nothing flagged above, the beats need two new labels each, and they take
 two cycles until the labels run out. Beats with three or four segment starts
 take two cycles, plus one for each merge. Such a beat needs a boundary between
 runs of two tags inside it, so a line of at most 64 runs holds at most 63 of
 them.
+
+The budget does not hold for every line. The table takes one update a
+cycle, so a beat that ends segments of two different components takes a
+second cycle. A line takes about 1,015 cycles plus one for each such beat,
+and meets the budget with at most 137 of them. A comb of one object with 250
+separate scratches between its teeth takes 1,265 cycles a line, or 102,800
+lines/s, which still exceeds the camera's rate (design review R18). This is a
+known weakness of the frozen RTL, held as a failing check by make
+line-budget.
 
 The capacity run ends with four lines flagged on every other pixel under a
 flagged line, sent at the camera rate. It and the workload run check every

@@ -11,31 +11,45 @@ beside this file. Slack figures are for core_clk at the slow corner with 5%
 OCV and the specification's uncertainty; pix_clk and hclk are named where
 they fail. A dash marks a figure that the run did not reach.
 
-==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
-Run  Purpose                      Stage     WNS (ns)  TNS (ns)  Hold   Overflow DRC   Cells        Std-cell area (mm2)
-==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
-01   first synthesis, width 63    synthesis -10.22 e  \-        \-     \-       \-    173,477      2.95
-02   width set to 15              synthesis -9.52 e   \-        \-     \-       \-    136,168      2.35
-03   trial placement, width 63    placement -1.358    -974      \-     0        \-    173,477      3.69 placed
-04   placement, width 15          placement +0.293    0         \-     \-       \-    155,658      3.09 placed
-05   clock trees, gates at root   cts       +0.08     0         -0.92  \-       \-    189,446 i    3.354
-06   hold repair                  hold      +0.076    0         +0.038 \-       \-    191,217 i    3.379
-07   global route                 groute    -0.029    -0.029    +0.031 2,348    \-    199,263 i    3.443
-08   detailed route               route     +0.179    0         +0.041 \-       0     199,263 i    3.443
-09   clean clone, routed repair   eco       +0.103    0         +0.068 3,604    0     197,999 i    3.433
-10   15% reserve on Metal4, 5     eco       +0.183    0         +0.061 775      0     196,284 i    3.419
-11   hold repair in shift mode    eco       +0.114    0         +0.071 787      0     198,684 i    3.435
-12   sign-off command, whole      sign-off  -0.053 s  -0.053 s  -0.88s 787      0     198,684 i    3.435
-==== ============================ ========= ========= ========= ====== ======== ===== ============ =========================
+=== =========================== ========= ======== ======== ======== ======== === ========= ===================
+Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DRC Cells     Std-cell area (mm2)
+=== =========================== ========= ======== ======== ======== ======== === ========= ===================
+01  first synthesis, width 63   synthesis -10.22 e \-       \-       \-       \-  173,477   2.95
+02  width set to 15             synthesis -9.52 e  \-       \-       \-       \-  136,168   2.35
+03  trial placement, width 63   placement -1.358   -974     \-       0        \-  173,477   3.69 placed
+04  placement, width 15         placement +0.293   0        \-       \-       \-  155,658   3.09 placed
+05  clock trees, gates at root  cts       +0.08    0        -0.92    \-       \-  189,446 i 3.354
+06  hold repair                 hold      +0.076   0        +0.038   \-       \-  191,217 i 3.379
+07  global route                groute    -0.029   -0.029   +0.031   2,348    \-  199,263 i 3.443
+08  detailed route              route     +0.179   0        +0.041   \-       0   199,263 i 3.443
+09  clean clone, routed repair  eco       +0.103   0        +0.068   3,604    0   197,999 i 3.433
+10  15% reserve on Metal4, 5    eco       +0.183   0        +0.061   775      0   196,284 i 3.419
+11  hold repair in shift mode   eco       +0.114   0        +0.071   787      0   198,684 i 3.435
+12  sign-off command, whole     sign-off  -0.053 s -0.053 s -0.882 s 787      0   198,684 i 3.435
+13  pix_clk, hclk balanced      sign-off  +0.081 s 0        +0.014 s 781      0   197,893 i 3.434
+14  gaps of 120 um              eco       +0.184   0        +0.073   475      0   198,541 i 3.438
+15  routability-driven placer   eco       +0.188   0        +0.071   523      0   197,475 i 3.430
+16  sign-off, wider gaps        sign-off  -0.133 s -0.133 s +0.080   523      0   205,792 i 3.491
+17  masker run buffer gates     placement \-       \-       \-       \-       \-  151,699   3.08 placed
+18  outline at RTL freeze       route     +0.079   0        +0.050   334      0   195,358 i 3.431
+19  corner extraction in repair sign-off  +0.216 s 0        +0.069 s 334      0   198,043 i 3.451
+=== =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
-12's hold figure is the shift mode's at slow. Figures marked e are the synthesis tool's estimate of the placed design,
+12's hold figure is the shift mode's at slow, the others' core_clk's at
+fast. Figures marked e are the synthesis tool's estimate of the placed design,
 before any repair. Cell counts marked i are the layout's instances, with
 the macros and the buffers of the trees and repairs and without fill. Hold
 is core_clk's worst slack at the fast corner, and overflow counts the
 gcells over the capacity that the global router's track reserve leaves.
 Run 03 used a trial outline of 3,220 x 2,480 um and ideal clocks; its
 overflow figure comes from a global route that was not part of the flow.
-Runs 05 to 08 used the netlist of commit 8002fb7, and runs 09 to 11 the
-RTL of commit 4131dab. Sign-off's own slack check on the final layouts of
+Runs 05 to 08 used the netlist of commit 8002fb7, runs 09 to 16 the RTL of
+commit 4131dab, and runs 17 to 19 the frozen RTL of commit f5e4fc9. Runs 13
+to 16 used the outline of 3,108 x 2,391 um, and runs 18 and 19 the outline
+of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
+come from extraction with each corner's rules (capacitance 12% over and
+under the kit's nominal rules) rather than the nominal rules alone. Run 13's
+and run 19's figures marked s come from sign-off's slack check alone, run
+16's from its whole run. Sign-off's own slack check on the final layouts of
 runs 10 and 11 is given in run 11.
