@@ -188,7 +188,7 @@ module masker
   // of the array start at flops. Each entry has its own clock gate, because
   // the array sits on the ungated control branch and would otherwise take
   // most of the block's clock power while the belt is empty.
-  logic [24:0]          buffer [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][24:0] buffer;
   logic [BUFFER_BITS:0] buffer_wr;
   logic [BUFFER_BITS:0] buffer_stored;
   logic [BUFFER_BITS:0] buffer_rd;
@@ -221,6 +221,8 @@ module masker
   end
 
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : u_entry
+    logic [24:0] stored;
+
     clock_gate u_gate (
       .clk       (clk),
       .enable    (entry_enable[entry]),
@@ -229,8 +231,10 @@ module masker
     );
 
     always_ff @(posedge entry_clk[entry]) begin
-      buffer[entry] <= stage_entry;
+      stored <= stage_entry;
     end
+
+    assign buffer[entry] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
