@@ -67,7 +67,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
