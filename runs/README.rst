@@ -33,6 +33,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 17  masker run buffer gates     placement \-       \-       \-       \-       \-  151,699   3.08 placed
 18  outline at RTL freeze       route     +0.079   0        +0.050   334      0   195,358 i 3.431
 19  corner extraction in repair sign-off  +0.216 s 0        +0.069 s 334      0   198,043 i 3.451
+20  final layout, SIGNOFF PASS  sign-off  +0.183 s 0        +0.066 s 170      0   195,282 i 3.425
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -45,11 +46,12 @@ gcells over the capacity that the global router's track reserve leaves.
 Run 03 used a trial outline of 3,220 x 2,480 um and ideal clocks; its
 overflow figure comes from a global route that was not part of the flow.
 Runs 05 to 08 used the netlist of commit 8002fb7, runs 09 to 16 the RTL of
-commit 4131dab, and runs 17 to 19 the frozen RTL of commit f5e4fc9. Runs 13
-to 16 used the outline of 3,108 x 2,391 um, and runs 18 and 19 the outline
+commit 4131dab, runs 17 to 19 the RTL of commit f5e4fc9, and run 20 the frozen RTL of
+commit 228f30c. Runs 13
+to 16 used the outline of 3,108 x 2,391 um, and runs 18 to 20 the outline
 of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
 and run 19's figures marked s come from sign-off's slack check alone, run
-16's from its whole run. Sign-off's own slack check on the final layouts of
+16's and run 20's from its whole run. Sign-off's own slack check on the final layouts of
 runs 10 and 11 is given in run 11.
