@@ -70,9 +70,13 @@ insertion figures that come with the hand-off.
 | hclk      | 50 MHz     | Fabric clock, may be shared by both copies | At most 2.7 ns             |
 +-----------+------------+--------------------------------------------+----------------------------+
 
-On the routed layout of run 10, core_clk's insertion is 2.330 to 2.634 ns,
-pix_clk's 1.146 to 1.175 ns and hclk's 1.111 to 1.132 ns. The RTL is not
-frozen, so these figures can still change.
+On the final layout of run 20, core_clk's insertion is 2.386 to 2.708 ns,
+pix_clk's 2.387 to 2.414 ns and hclk's 2.358 to 2.377 ns, late at the slow
+corner on the slow corner's wires. pix_clk and hclk carry a chain of
+buffers at their roots that brings them close to core_clk, so that the
+tester's clock, which enters all three ports in shift mode, reaches the
+registers of the three trees together (specification, section 8). The RTL
+is frozen.
 
 The three resets are asserted asynchronously and must be held for at least
 100 ns. The chip must release ahb_hresetn synchronously to hclk, as AHB
@@ -145,8 +149,8 @@ constraints or the script behind it changes.
 |          |                              | (section 7.3)                                              |
 +----------+------------------------------+------------------------------------------------------------+
 
-The figures below come from ``make handoff`` on the final layout of run 12
-(commit 2e261fd), which the sign-off command also read. That layout is not
+The figures below come from ``make handoff`` on the final layout of run 20
+(commit 256d922), which the sign-off command also read. That layout is not
 signed off, and the open items in signoff/pending hold for its views too.
 The two constraint files source the sign-off command's port budget helper
 (``/opt/signoff/sdc.tcl``), so the chip's timing sessions must be able to
@@ -167,7 +171,7 @@ TopVia2.
 7.2 Timing models
 -----------------
 
-The models are written from the final SPEF and from func.sdc without its
+The models are written from the SPEF of their corner and from func.sdc without its
 set_driving_cell line, because the chip times its own drivers. Each arc
 counts from the clock port, so clock-to-output, setup and hold include the
 block's own clock insertion, and the clock-tree-path arcs give that
@@ -175,9 +179,9 @@ insertion. The chip must time the models with propagated clocks, because a
 timer with ideal clocks takes the insertion out again.
 
 The models carry no on-chip variation derate. The chip's own 5% derate,
-applied to the model as to any cell, gives the block's flat figures. For
-example, rec_valid's late clock-to-output of 3.559 ns at slow and 10 fF,
-times 1.05, is 3.737 ns, against 3.735 ns in the block's own timing.
+applied to the model as to any cell, gives the block's flat figures. In run
+12's views, rec_valid's late clock-to-output of 3.559 ns at slow and 10 fF,
+times 1.05, was 3.737 ns, against 3.735 ns in the block's own timing.
 
 The following table gives the figures of one output and one input port and
 of the clock ports. The model figures are the first entries of the tables,
@@ -186,22 +190,22 @@ at zero clock and input transition and the smallest load (7.6 fF).
 +--------------------------------------------------+-----------+-----------+
 | Figure                                           | Slow      | Fast      |
 +==================================================+===========+===========+
-| rec_valid clock-to-output, late, rise            | 3.514 ns  | 1.531 ns  |
+| rec_valid clock-to-output, late, rise            | 3.304 ns  | 1.366 ns  |
 +--------------------------------------------------+-----------+-----------+
-| rec_valid clock-to-output, early, fall           | 3.434 ns  | 1.491 ns  |
+| rec_valid clock-to-output, early, fall           | 3.222 ns  | 1.326 ns  |
 +--------------------------------------------------+-----------+-----------+
-| rec_ready setup to core_clk, rise and fall       | -0.929,   | -0.470,   |
-|                                                  | -1.034 ns | -0.517 ns |
+| rec_ready setup to core_clk, rise and fall       | -0.755,   | -0.372,   |
+|                                                  | -0.737 ns | -0.366 ns |
 +--------------------------------------------------+-----------+-----------+
-| rec_ready hold from core_clk, rise and fall      | 1.424,    | 0.683,    |
-|                                                  | 1.488 ns  | 0.717 ns  |
+| rec_ready hold from core_clk, rise and fall      | 1.275,    | 0.583,    |
+|                                                  | 1.249 ns  | 0.577 ns  |
 +--------------------------------------------------+-----------+-----------+
-| core_clk clock tree path, early and late         | 1.923,    | 0.894,    |
-|                                                  | 2.442 ns  | 1.151 ns  |
+| core_clk clock tree path, early and late         | 2.011,    | 0.870,    |
+|                                                  | 2.520 ns  | 1.067 ns  |
 +--------------------------------------------------+-----------+-----------+
-| Minimum period, core_clk, pix_clk, hclk          | 7.578,    | 3.263,    |
-|                                                  | 5.937,    | 2.633,    |
-|                                                  | 6.480 ns  | 2.970 ns  |
+| Minimum period, core_clk, pix_clk, hclk          | 7.590,    | 3.117,    |
+|                                                  | 6.211,    | 2.610,    |
+|                                                  | 6.667 ns  | 2.815 ns  |
 +--------------------------------------------------+-----------+-----------+
 
 The setup figures are negative and the hold figures are large, because the
@@ -215,11 +219,10 @@ the register map leaves unread. The models leave out the exceptions that
 name a destination clock, which are the bounds on the clock-domain
 crossings. The only ports whose paths reach more than one clock are
 pix_rst_n and core_rst_n, which have setup arcs to the registers of all
-three clocks. Sign-off extracts the slow corner with maximum and the fast
-corner with minimum wire values, while the flow's single SPEF serves both
-corners here, so the models are optimistic at slow. In run 12 the worst
-functional setup slack at slow was +0.114 ns on the flow's extraction and
--0.053 ns on sign-off's.
+three clocks. The flow extracts each corner with the kit's nominal rules
+scaled as sign-off scales them (capacitance 12% over at slow and 12% under at
+fast). In run 20 the worst functional setup slack at slow was +0.102 ns on
+the flow's extraction and +0.183 ns on sign-off's.
 
 7.3 Figures
 -----------
@@ -228,30 +231,31 @@ The figures file is written from the clock report of the routed repair,
 with late arrivals at the slow corner on the flow's extraction, and from the
 idle power report of the idle-belt run where one exists. Without that
 report the file gives the idle figure as not measured. The figures of run
-12's layout are given below. Idle power was not measured.
+20's layout are given below, and its idle power is 10.48% of full load
+(section 7.4).
 
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
 | Clock     | Region  | Flops  | Min (ns) | Max (ns) | Skew    | Insertion   | Skew limit  |
 |           |         |        |          |          | (ns)    | limit (ns)  | (ns)        |
 +===========+=========+========+==========+==========+=========+=============+=============+
-| core_clk  | morph   | 5,819  | 2.351    | 2.603    | 0.253   | 3.0         | 0.6         |
+| core_clk  | morph   | 5,819  | 2.399    | 2.610    | 0.211   | 3.0         | 0.6         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | label   | 15,954 | 2.338    | 2.624    | 0.286   | 3.0         | 0.6         |
+| core_clk  | label   | 15,956 | 2.454    | 2.708    | 0.254   | 3.0         | 0.6         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | accum   | 2,844  | 2.321    | 2.422    | 0.101   | 3.0         | 0.6         |
+| core_clk  | accum   | 2,844  | 2.404    | 2.514    | 0.110   | 3.0         | 0.6         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | control | 2,255  | 2.441    | 2.616    | 0.175   | 3.0         | 0.6         |
+| core_clk  | control | 2,255  | 2.386    | 2.573    | 0.187   | 3.0         | 0.6         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | domain  | 26,872 | 2.321    | 2.624    | 0.303   | 3.0         | 0.8         |
+| core_clk  | domain  | 26,874 | 2.386    | 2.708    | 0.322   | 3.0         | 0.8         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| pix_clk   | domain  | 1,101  | 1.144    | 1.175    | 0.031   | 2.7         | 0.5         |
+| pix_clk   | domain  | 1,101  | 2.387    | 2.414    | 0.027   | 2.7         | 0.5         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| hclk      | domain  | 269    | 1.113    | 1.130    | 0.018   | 2.7         | 0.5         |
+| hclk      | domain  | 269    | 2.358    | 2.377    | 0.019   | 2.7         | 0.5         |
 +-----------+---------+--------+----------+----------+---------+-------------+-------------+
 
 The insertion figures are taken at the clock pins of flops. The SRAM clock
-pins are clocked up to 0.22 ns ahead of their capture flops, so core_clk's
-earliest sink is an SRAM at 2.225 ns.
+pins are clocked 0.095 to 0.180 ns ahead of their capture flops, so
+core_clk's earliest sink is an SRAM at 2.262 ns.
 
 7.4 Idle power
 --------------
@@ -286,35 +290,34 @@ at the camera rate of 12.5 us a line.
 |           | 275.0 us                      | 14 objects in view and random blemishes           |
 +-----------+-------------------------------+---------------------------------------------------+
 
-The figures below come from ``make idle-power`` at commit 9d45a34 on the
-final layout of run 12 (commit 2e261fd), with the windows at 198,214 to
-298,235 ns and 98,055 to 373,055 ns. The check takes about four and a half
-minutes at four threads, most of it in the workload's activity run.
+The figures below come from ``make idle-power`` on the final layout of run
+20 (commit 256d922), with the windows at 198,214 to 298,235 ns and 98,055
+to 373,055 ns. The check takes about five minutes at four threads, most of
+it in the workload's activity run.
 
 +-----------+---------------+----------------+---------------+-------------+---------------------+
 | Run       | Internal (mW) | Switching (mW) | Leakage (mW)  | Total (mW)  | Annotated pins      |
 +===========+===============+================+===============+=============+=====================+
-| idle      | 15.731        | 5.079          | 0.045         | 20.856      | 705,980 of 705,980  |
+| idle      | 9.337         | 3.462          | 0.046         | 12.845      | 696,935 of 696,935  |
 +-----------+---------------+----------------+---------------+-------------+---------------------+
-| workload  | 96.133        | 35.409         | 0.046         | 131.589     | 705,980 of 705,980  |
+| workload  | 89.200        | 33.333         | 0.046         | 122.579     | 696,935 of 696,935  |
 +-----------+---------------+----------------+---------------+-------------+---------------------+
 
-Idle power is 15.85% of full load, over the limit, so the check fails and
-the item is open. At this full load the idle power must come down by about
-1.1 mW, to 19.74 mW. A report of each instance's power from the same idle
-activity, made outside the check, gives 11.54 mW to the clock trees, 7.71 mW
-to the flops of the input stage, whose FIFOs run on pix_clk without a gate,
-1.03 mW to the register block and 0.57 mW to the rest. The input stage takes
-7.84 mW at full load too.
+Idle power is 10.48% of full load, within the limit. On run 12's layout it
+was 15.85%, over the limit. A report of each instance's power from that
+idle activity, made outside the check, gave 8.2 mW to the ungated control
+branch of core_clk's tree and 5.1 mW to the masker, whose 64-entry run
+buffer took the clock in every cycle. Each entry now has its own clock gate
+(runs 17 and 19).
 
 The figure has the following limits. The simulation has no delays, so
 glitches are not counted, as in the sign-off command's own power figures.
 Registers without a reset stay unknown until they are written, and a change
-to or from an unknown value is not counted. In the idle window 42,536 nets
-are unknown throughout, mostly run queue and labeler storage that the run
-never writes and the logic behind it, and 1,199 for part of it. In the
-workload window 19,315 nets are unknown throughout and 22,914 for part of
-it. Full-load power, the ratio's denominator, may therefore be understated,
+to or from an unknown value is not counted. On run 12's layout, in the idle
+window 42,536 nets were unknown throughout, mostly run queue and labeler
+storage that the run never writes and the logic behind it, and 1,199 for
+part of it. In the workload window 19,315 nets were unknown throughout and
+22,914 for part of it. These counts were not taken again on run 20. Full-load power, the ratio's denominator, may therefore be understated,
 which raises the ratio. Full load is the workload run's traffic, and a denser
 scene would raise full-load power and lower the ratio. The SRAMs' own power
 is left out and comes from their typical Liberty.

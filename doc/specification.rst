@@ -875,43 +875,54 @@ bits, and a width above 15 acts as 15 (section 2.2).
 10 Status
 =========
 
-10.1 Function
+10.1 RTL freeze
+---------------
+
+The RTL is frozen at commit 228f30c, with MAX_ROW_WIDTH at 15 and the
+outline of section 6.1. Later RTL changes need a reason from a report, a
+review or a failing test, and each is listed here with that reason. The last
+changes before the freeze were the clock gates on the masker's run buffer,
+which took idle power from 15.85% to 10.48% of full load (runs 17 and 19),
+and writing those entries as registers of their own, which the sign-off
+command's RTL check required (run 19).
+
+10.2 Function
 -------------
 
-The RTL is not frozen. MAX_ROW_WIDTH is 15 and the outline is 3,108 x
-2,391 um. The results below come from the sign-off command's bench and mutant
-checks on the RTL and testbench of commit 4131dab, and from its coverage check
-on commit 7900910.
+The results below come from the sign-off command's whole run on the frozen
+RTL and the final layout (run 20) and from the project's own checks.
 
 +--------------------------+---------------------------------------------------------------------+
 | Check                    | Result                                                              |
 +==========================+=====================================================================+
-| Testbench                | All twelve runs pass (workload, capacity, idle, resets, lists,      |
-|                          | gaps, labels, widths, merges, records, ahb, areas)                  |
+| Testbench                | All twelve runs pass on the RTL, and on the synthesized and final   |
+|                          | netlists from three random starts and from all ones (24 items)      |
 +--------------------------+---------------------------------------------------------------------+
-| Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152.      |
-|                          | Every line of the workload run and of the capacity run's lines      |
-|                          | flagged on every other pixel meets the camera's schedule            |
+| Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152. The  |
+|                          | capacity run also checks its joins beside runs of another tag       |
+|                          | against the budget (1,135 cycles a line). The comb case fails the   |
+|                          | budget at 1,265 cycles a line (section 9.1, design review R18)      |
 +--------------------------+---------------------------------------------------------------------+
-| Coverage                 | Passes, 99.3% of lines and 98.2% of branches (commit 7900910)       |
+| Coverage                 | Passes, 98.9% of lines and 97.8% of branches                        |
 +--------------------------+---------------------------------------------------------------------+
-| Mutants                  | Pass, 30 of 30 caught and 19 of 20 on control logic, with one       |
-|                          | survivor (below)                                                    |
+| Mutants                  | Pass, 30 of 30 caught (one more proved equivalent) and 20 of 20 on  |
+|                          | control logic, with no survivor                                     |
++--------------------------+---------------------------------------------------------------------+
+| RTL against the netlist  | Passes, 7 of 7 items; 84 of 89,268 compare points, in the           |
+|                          | threshold's limit register, rest on 20,000 random cycles and not on |
+|                          | a proof                                                             |
++--------------------------+---------------------------------------------------------------------+
+| Reset X check            | No control output unknown after reset, on the RTL and on the placed |
+|                          | netlist, eight seeds each                                           |
 +--------------------------+---------------------------------------------------------------------+
 
-The two mutants that survived earlier runs, which moved the rise of
-cam_run_ready after a reset, are now caught by the testbench's check of that
-rise to the edge (interface document, section 7.2). One mutant survives. It
-inverts part_a[1] in the term 'part_a[i] && in_contact[i][2]' behind
-a_join_stop in the label pass (rtl/label_pass.sv, line 175), which decides
-whether a further contact after a join waits for the next cycle. Reasoning,
-which has not been proved, says that it changes only the cycles that a beat
-takes and not the records. It stands as a listed weakness.
+The mutant that survived earlier runs in the label pass (a_join_stop) is now
+caught by the capacity run's line budget check.
 
 The record deadline holds only while the camera keeps sending lines (section
 9.5). A record of an object that finishes on line f stays in the block while
 the camera pauses after fewer than seven lines past line f. This is a known
-weakness of the current RTL. Every testbench run sends at least seven lines
+weakness of the frozen RTL. Every testbench run sends at least seven lines
 after the finishing line of its last object, and a probe of the capacity run
 with six such lines showed the record held while the camera paused.
 
@@ -922,49 +933,43 @@ the label decision of section 2.6 on the whole segment rather than on its
 first pixel. The two rules give different records only when labels run out
 around a segment whose first pixel is free and whose later pixels touch a
 component. The testbench passes, so its cases do not show that difference.
-No run holds a line that exceeds the line budget of section 9.1.
 
-10.2 Layout
+10.3 Layout
 -----------
 
-The layout runs 05 to 10 took the placed database through clock trees, hold
-repair, global and detailed routing and a repair on the routed layout. Runs
-09 and 10 used the RTL of commit 4131dab. The figures of run 10, functional
-mode with setup at the slow corner and hold at the fast corner, are listed
-below.
+The final layout is run 20: the frozen RTL through the whole flow at 8
+threads, in the outline of 3,117 x 2,398 um. A clean clone ran the same flow
+in CI with the same figures (run 19). Its figures are listed below.
 
 +--------------------------+---------------------------------------------------------------------+
 | Item                     | Result                                                              |
 +==========================+=====================================================================+
-| Clock trees              | Regional gates at the root, at most two buffers from the port (run  |
-|                          | 09). Insertion and skew within budget in every region (section 8)   |
+| Size                     | 151,699 cells after synthesis, 195,282 instances in the layout      |
+|                          | without fill, 3.425 mm2 of standard cells, 61.9% of the free core   |
+|                          | placed                                                              |
 +--------------------------+---------------------------------------------------------------------+
-| Hold repair              | After the trees, with 0.1 ns more at the SRAM inputs (run 06). The  |
-|                          | SRAM inputs keep it with 0.051 ns to spare on the routed layout     |
+| Clock trees              | Section 8 and the integration notes. Every figure within its limit; |
+|                          | 91.6% of core_clk flops behind a regional gate                      |
 +--------------------------+---------------------------------------------------------------------+
-| Global route             | 775 gcells over the capacity that the track reserve leaves, none    |
-|                          | over the full track count, no antenna violation                     |
+| Global route             | 170 gcells over the capacity that the track reserve leaves, none    |
+|                          | over the full track count                                           |
 +--------------------------+---------------------------------------------------------------------+
 | Detailed route           | 0 router violations, no unrouted net, no antenna violation          |
 +--------------------------+---------------------------------------------------------------------+
-| Setup after the routed   | core_clk +0.183 ns, pix_clk +3.123 ns, hclk +5.875 ns               |
-| repair                   |                                                                     |
+| Timing, sign-off         | 42 of 42 items in both modes at slow, typical and fast. Setup       |
+|                          | +0.183 ns (functional, slow), hold +0.066 ns (fast), shift port     |
+|                          | skew 0.187 ns against 1.2 ns                                        |
 +--------------------------+---------------------------------------------------------------------+
-| Hold after the routed    | core_clk +0.061 ns, pix_clk +0.091 ns, hclk +0.159 ns               |
-| repair                   |                                                                     |
+| Idle power               | 10.48% of full load (12.84 against 122.58 mW at typical)            |
 +--------------------------+---------------------------------------------------------------------+
-| Standard-cell area       | 3.419 mm2, 196,284 instances without fill                           |
+| IR drop, DRC, LVS        | IR drop 0.081% on VDD and 0.082% on VSS; DRC passes the kit's main  |
+|                          | rules (590), without its extra rules and density; LVS passes with   |
+|                          | the SRAMs as black boxes                                            |
 +--------------------------+---------------------------------------------------------------------+
 
-The 775 gcells over the reserved capacity lie mostly in the eastern gap of
-row D and at the mouths of channels B and C. Removing them needs wider gaps or
-fewer north-south nets, which is a floorplan change.
-
-The following items are not yet measured. Idle standard-cell power, static
-IR drop, DRC and LVS of the GDS, and timing with the sign-off command's own
-extraction at both corners have no result. Hold in the shift mode is repaired
-by the hold stage from commit 3bb92fa on, and no recorded run has measured it
-yet. The full sign-off run has not been recorded.
+The sign-off command's verdict on run 20 is SIGNOFF PASS, with 29 checks
+passed. The block is still not signed off, because the project's own line
+budget check fails on the comb case (section 9.1).
 
 The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
 125 C) at an assumed slew and load. The routed timing of run 10 meets setup on
