@@ -10,69 +10,84 @@ finished object (tag, blemish count, blemish area). It is one flat block on
 IHP SG13G2 with fifteen SRAM macros, at 130 MHz on core_clk at the slow
 corner (1.08 V, 125 C).
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run 11 in runs/: five rows of three
+The picture shows the routed layout of run 20 in runs/: five rows of three
 SRAMs with the logic in the channels under their pin edges, and the labeler
 and the accumulators in the wide channel under the top row.
 
+## Status
+
+The RTL is frozen at commit 228f30c (specification, section 10). Later RTL
+changes need a reason from a report, a review or a failing test. The block
+is **not signed off**. The sign-off command's whole run on the final layout
+(run 20) ends in SIGNOFF PASS, but one of the project's own checks, the
+line budget of the comb case, fails (design review R18), and the design is
+signed off only when the command passes and every own check passes too.
+
 ## Targets and results
 
-The flow figures come from run 11 (commit 3bb92fa, clean clone). The
-sign-off figures come from the whole run of the sign-off command on commit
-2e261fd, whose RTL and flow are those of run 11. The block is not signed
-off.
+The figures come from run 20 (commit 256d922 and its flow, build/flow20):
+the flow's own reports, the sign-off command's whole run on that layout,
+and the project's own checks. Slack figures are sign-off's, with its own
+extraction at each corner.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Line budget (capacity run, FIGURE line_cycles) | at most 1,152 cycles | 1,150 | met |
-| Camera rate with flags on every other pixel | 12.5 us a line | 10.25 us longest line | met |
-| Bench runs | 12 runs pass | 12 of 12 on RTL; all 24 gate-level items on the synthesized and final netlists | met |
-| RTL coverage | 90% of lines and branches | passed (sign-off coverage check) | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | met, one survivor listed |
-| Instances | planned 105,000, ceiling 210,000 | 155,658 synthesized, 198,684 in the layout | open, 48% over plan |
-| Utilization | 62% of the free core | 62.8% placed | met |
-| core_clk insertion | at most 3.0 ns | 2.321 to 2.624 ns | met (flow extraction) |
-| core_clk skew | 0.6 ns per region, 0.8 ns across the domain | 0.101 to 0.286 ns per region, 0.303 ns across | met (flow extraction) |
-| pix_clk and hclk insertion and skew | 2.7 ns, 0.5 ns | 1.144 to 1.175 ns, 0.031 ns; 1.113 to 1.130 ns, 0.018 ns | met (flow extraction) |
+| Line budget, capacity run (FIGURE line_cycles) | at most 1,152 cycles | 1,150 | met |
+| Line budget, comb case (`make line-budget`) | at most 1,152 cycles | 1,265 | **open** (R18) |
+| Camera rate | 12.5 us a line | met on every line of the bench, the comb case too | met |
+| Bench runs | 12 runs pass | 12 of 12 on RTL; 24 of 24 gate-level items | met |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 20 of 20 | met |
+| Instances | planned 105,000, ceiling 210,000 | 151,699 synthesized, 195,282 in the layout without fill | 44% over plan, under the ceiling |
+| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 61.9% placed in 3,117 x 2,398 um | met |
+| Setup, both modes, slow, 5% OCV | no negative slack | +0.183 ns (functional, slow); shift +24.1 ns | met |
+| Hold, both modes, slow and fast | no negative slack | +0.066 ns (fast, both modes), +0.308 ns at slow | met |
+| core_clk insertion | at most 3.0 ns | 2.386 to 2.708 ns | met |
+| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.110 to 0.254 ns per region, 0.322 ns across | met |
+| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.387 to 2.414 ns, 0.027 ns; 2.358 to 2.377 ns, 0.019 ns | met |
 | Regional gates | at most two buffers from the port | two (morph, accum), one (label) | met |
 | Gated core_clk flops | at least 90% | 91.6% | met |
-| Setup, functional mode, slow, sign-off extraction | no negative slack | -0.053 ns on one path | open |
-| Hold, shift mode, sign-off extraction | no negative slack | -0.882 ns slow, -0.497 ns fast, 21 to 26 paths | open |
-| Removal, shift mode, fast | no negative slack | -0.022 ns on two endpoints | open |
-| Setup and hold, functional mode, other corners | no negative slack | met | met |
+| Idle standard-cell power | at most 15% of full load | 10.48% (12.84 mW against 122.58 mW, typical) | met |
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
-| Global route overflow | none | 787 gcells over the track reserve, none over full tracks | open |
-| Idle standard-cell power | at most 15% of full load | not measured | open |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC of both modes, clock and idle power figures | all built from run 12's layout in 25 s; idle power given as not measured | open until idle power is measured |
-| Static IR drop | 3% per rail | 0.12% on VDD, 0.11% on VSS, fed at all 62 TopMetal1 pin shapes | met, optimistic until the chip's strap pitch is given as sources |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 and LVS 11 of 11 items passed | met without the kit's extra rules and density |
-| Macro area goal | at least 2,143,000 um2 | 2,090,029 um2 by the kit's views | pending, the limit misstates the requirement |
+| Global route | no overflow | 170 gcells over the track reserve, none over full tracks | open |
+| Static IR drop | 3% per rail | 0.081% on VDD, 0.082% on VSS | met, fed at the block's pins |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met without the kit's extra rules and density |
+| Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 20's layout | met |
+
+Clock figures are late arrivals at the slow corner on the flow's extraction
+with the slow corner's rules. The runs and their records are in runs/.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the reference
-model, the whole RTL at full size, the self-checking testbench with its twelve
-runs, coverage and mutants, the constraints of both modes, and a flow from
-synthesis through scan stitching, placement, clock trees, hold repair, global
-and detailed routing, a repair on the routed layout and the GDS merge. CI
-runs all of it at full size in about 16 minutes.
+model, the frozen RTL at full size, the self-checking testbench with its
+twelve runs, coverage and mutants, the constraints of both modes, the flow
+from synthesis through scan, placement, clock trees, hold repair, routing,
+the routed repair on each corner's wires and the GDS merge, the hand-off
+views, and the project's own checks. CI runs the function checks and the
+whole flow at full size in about 14 minutes.
 
 Open:
-- The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
-  the bottom of its range (15). The logic outside the row units, above all the
-  labeler's merge map, is about twice its planned share (runs 01 and 02).
-- Sign-off's slack check fails on one functional setup path (-0.053 ns) and on
-  hold and removal in the shift mode; the routed repair runs in the
-  functional mode only. signoff/pending lists each miss.
-- Global routing leaves 787 gcells over the track reserve in the row gaps and
-  channel mouths of rows B to D.
-- Idle power has no measurement yet, and the RTL is not frozen.
+- The line budget of 1,152 cycles holds only for lines with at most 137
+  beats that end segments of two components; the comb case takes 1,265
+  cycles a line (design review R18, signoff/pending). The camera's rate
+  still holds.
+- Global routing leaves 170 gcells over the track reserve in channels C and
+  D, none over the full track count; detailed routing is clean.
+- The instance count is 44% above the planned 105,000 with MAX_ROW_WIDTH at
+  the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
-  finishing line, so the eight-line deadline holds only while the camera keeps
-  streaming (doc/specification.rst, section 9.5).
-- One mutant survives in the label pass (doc/specification.rst, section 10).
-- The kit's extra DRC rules are left out of working runs (signoff/hessian_bdet.toml).
+  finishing line, so the eight-line deadline holds only while the camera
+  keeps streaming (specification, section 9.5).
+- The RTL check compares 84 of 89,268 points (the threshold's limit
+  register) by 20,000 random cycles, not by proof.
+- The kit's extra DRC rules and density are left out of working runs
+  (signoff/hessian_bdet.toml).
+- IR drop is fed at all 62 TopMetal1 pin shapes of each rail; the chip's
+  TopMetal2 strap pitch is not yet given.
 
 ## Use
 
@@ -88,19 +103,22 @@ the final netlist with the RTL, and the check of the flow's figures against
 signoff/pending.
 
 `make signoff` builds the flow to GDS, runs the whole sign-off command and
-then the project's own checks (floorplan and scan, clocks, a four-state
-check that no output is unknown after reset, and a shift simulation through
-every scan chain).
+then the project's own checks: floorplan and scan, clocks, a four-state
+check that no output is unknown after reset, a shift simulation through
+every scan chain, idle power, and the comb case's line budget.
 
 `make handoff` writes the views for the chip from the final layout into
 build/flow/handoff: GDS, abstract LEF, a timing model at each corner,
-netlist, SPEF, both constraint files and a table of clock and idle power
-figures (doc/integration.rst, section 7).
+netlist, SPEF (nominal and each corner), both constraint files and a table
+of clock and idle power figures (doc/integration.rst, section 7).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make hold`, `make global-route`, `make route`, `make eco`, `make gds`,
-`make equiv`, `make function`, `make own-checks`, `make readme-picture`.
-build/ should be a link to a folder outside the checkout.
+`make equiv`, `make function`, `make own-checks`, `make idle-power`,
+`make line-budget`, `make readme-picture`. FLOW_DIR selects the build folder
+(build/flow by default), and `signoff run ... -D flow=FOLDER` judges the
+layout of another one. build/ should be a link to a folder outside the
+checkout.
 
 ## Tools
 
@@ -120,4 +138,4 @@ tools/. Python 3 with NumPy runs the model and the scripts.
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | table and records of the runs |
+| runs/ | table and records of the runs, and the sign-off record |
