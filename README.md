@@ -68,7 +68,8 @@ twelve runs, coverage and mutants, the constraints of both modes, the flow
 from synthesis through scan, placement, clock trees, hold repair, routing,
 the routed repair on each corner's wires and the GDS merge, the hand-off
 views, and the project's own checks. CI runs the function checks and the
-whole flow at full size in about 14 minutes.
+whole flow at full size in about 11 minutes; a clean clone at commit
+9def9cd reproduced run 20's flow figures exactly.
 
 Open:
 - The line budget of 1,152 cycles holds only for lines with at most 137
