@@ -90,3 +90,9 @@ max    = 1152
 [[goal]]
 figure = "macro_area_um2"
 min    = 2143000
+
+# Outline fixed at RTL freeze: 3,117 x 2,398 um, 1.3:1, 62% cell utilization
+# of the core left by the macros and their keep-outs
+[[goal]]
+figure = "die_area_um2"
+max    = 7475000
