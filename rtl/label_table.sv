@@ -60,10 +60,10 @@ module label_table
   localparam logic [COMP_AREA_BITS-1:0] AREA_LIMIT = '1;
 
   typedef struct packed {
-    logic [2:0]                 flush;
-    logic [2:0][LABEL_BITS-1:0] root;
-    logic [2:0][TAG_BITS-1:0]   tag;
-    logic [2:0][12:0]           area;
+    logic [3:0]                 flush;
+    logic [3:0][LABEL_BITS-1:0] root;
+    logic [3:0][TAG_BITS-1:0]   tag;
+    logic [3:0][12:0]           area;
     logic                       joined;
     logic [LABEL_BITS-1:0]      join_label;
     logic                       merge;
@@ -92,26 +92,31 @@ module label_table
   // Flush combining
   // --------------------------------------------------------------------------
 
-  // The last flush is held back and takes the areas of later flushes to the
-  // same root, so that a line of short segments of one component costs one
-  // table update. A held root follows each merge, and the line end releases
-  // it. The order of touches and areas within a line does not change a result.
-  logic                       held_valid;
-  logic [LABEL_BITS-1:0]      held_root;
-  logic [TAG_BITS-1:0]        held_tag;
-  logic [12:0]                held_area;
-  logic                       next_valid;
-  logic [LABEL_BITS-1:0]      next_root;
-  logic [TAG_BITS-1:0]        next_tag;
-  logic [12:0]                next_area;
-  logic [2:0]                 out_flush;
-  logic [2:0][LABEL_BITS-1:0] out_root;
-  logic [2:0][TAG_BITS-1:0]   out_tag;
-  logic [2:0][12:0]           out_area;
+  // The last two flushed roots are held back and take the areas of later
+  // flushes to the same roots, so that a line of short segments of one or two
+  // components costs one table update a root. A flush to a third root sends
+  // the least recent one to the table. Held roots follow each merge, and the
+  // line end releases both. The order of touches and areas within a line does
+  // not change a result.
+  logic [1:0]                 held_valid;
+  logic [1:0][LABEL_BITS-1:0] held_root;
+  logic [1:0][TAG_BITS-1:0]   held_tag;
+  logic [1:0][12:0]           held_area;
+  logic [1:0]                 next_valid;
+  logic [1:0][LABEL_BITS-1:0] next_root;
+  logic [1:0][TAG_BITS-1:0]   next_tag;
+  logic [1:0][12:0]           next_area;
+  logic [3:0]                 out_flush;
+  logic [3:0][LABEL_BITS-1:0] out_root;
+  logic [3:0][TAG_BITS-1:0]   out_tag;
+  logic [3:0][12:0]           out_area;
   logic                       queue_push;
 
+  // Entry 0 is the most recent
   always_comb begin
-    logic [1:0] count;
+    logic [2:0]          count;
+    logic [TAG_BITS-1:0] hit_tag;
+    logic [12:0]         hit_area;
     next_valid = held_valid;
     next_root  = held_root;
     next_tag   = held_tag;
@@ -121,34 +126,60 @@ module label_table
     out_tag    = '0;
     out_area   = '0;
     count      = '0;
+    hit_tag    = '0;
+    hit_area   = '0;
     for (int k = 0; k < 2; k++) begin
       if (push_flush[k]) begin
-        if (next_valid && next_root == push_root[k]) begin
-          next_area = next_area + push_area[k];
+        if (next_valid[0] && next_root[0] == push_root[k]) begin
+          next_area[0] = next_area[0] + push_area[k];
+        end else if (next_valid[1] && next_root[1] == push_root[k]) begin
+          hit_tag       = next_tag[1];
+          hit_area      = next_area[1] + push_area[k];
+          next_root[1]  = next_root[0];
+          next_tag[1]   = next_tag[0];
+          next_area[1]  = next_area[0];
+          next_valid[1] = next_valid[0];
+          next_root[0]  = push_root[k];
+          next_tag[0]   = hit_tag;
+          next_area[0]  = hit_area;
+          next_valid[0] = 1'b1;
         end else begin
-          if (next_valid) begin
-            out_flush[count] = 1'b1;
-            out_root[count]  = next_root;
-            out_tag[count]   = next_tag;
-            out_area[count]  = next_area;
-            count            = count + 2'd1;
+          if (next_valid[1]) begin
+            out_flush[count[1:0]] = 1'b1;
+            out_root[count[1:0]]  = next_root[1];
+            out_tag[count[1:0]]   = next_tag[1];
+            out_area[count[1:0]]  = next_area[1];
+            count                 = count + 3'd1;
           end
-          next_valid = 1'b1;
-          next_root  = push_root[k];
-          next_tag   = push_tag[k];
-          next_area  = push_area[k];
+          next_root[1]  = next_root[0];
+          next_tag[1]   = next_tag[0];
+          next_area[1]  = next_area[0];
+          next_valid[1] = next_valid[0];
+          next_root[0]  = push_root[k];
+          next_tag[0]   = push_tag[k];
+          next_area[0]  = push_area[k];
+          next_valid[0] = 1'b1;
         end
       end
     end
-    if (push_end && next_valid) begin
-      out_flush[count] = 1'b1;
-      out_root[count]  = next_root;
-      out_tag[count]   = next_tag;
-      out_area[count]  = next_area;
-      next_valid       = 1'b0;
+    if (push_end) begin
+      for (int e = 1; e >= 0; e--) begin
+        if (next_valid[e]) begin
+          out_flush[count[1:0]] = 1'b1;
+          out_root[count[1:0]]  = next_root[e];
+          out_tag[count[1:0]]   = next_tag[e];
+          out_area[count[1:0]]  = next_area[e];
+          count                 = count + 3'd1;
+        end
+      end
+      next_valid = '0;
     end
-    if (push_merge && next_root == push_merge_from) begin
-      next_root = push_merge_to;
+    if (push_merge) begin
+      for (int e = 0; e < 2; e++) begin
+        if (next_root[e] == push_merge_from) begin
+          next_root[e] = push_merge_to;
+        end
+      end
     end
   end
 
@@ -156,9 +187,9 @@ module label_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      held_valid <= '0;
     end else if (flush) begin
-      held_valid <= 1'b0;
+      held_valid <= '0;
     end else if (push_valid) begin
       held_valid <= next_valid;
     end
@@ -184,7 +215,7 @@ module label_table
   logic [1:0] ends_queued;
   logic       queue_pop;
   work_t      head;
-  logic [6:0] parts;
+  logic [7:0] parts;
 
   // The pass registers its work, so one push may be on its way
   assign push_room   = ({1'b0, queue_count} + {3'd0, push_valid}) < 4'(QUEUE);
@@ -229,25 +260,25 @@ module label_table
     next_part  = 3'd0;
     has_part   = 1'b0;
     more_parts = 1'b0;
-    for (int i = 6; i >= 0; i--) begin
+    for (int i = 7; i >= 0; i--) begin
       if (parts[i] && (3'(i) >= part)) begin
         next_part = 3'(i);
         has_part  = 1'b1;
       end
     end
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (parts[i] && (3'(i) > next_part)) begin
         more_parts = 1'b1;
       end
     end
   end
 
-  assign part_blocked = (next_part == 3'd6) & ~marker_ok;
+  assign part_blocked = (next_part == 3'd7) & ~marker_ok;
   assign launch_part   = ~sweeping & (queue_count != 3'd0) & has_part & ~part_blocked;
   assign launch_close  = ~sweeping & ~launch_part & close_enable & any_closing
                       & (close_room > {1'b0, close_in_flight});
   assign queue_pop    = launch_part & ~more_parts;
-  assign marker       = launch_part & (next_part == 3'd6);
+  assign marker       = launch_part & (next_part == 3'd7);
 
   always_comb begin
     launch_kind = OP_NONE;
@@ -269,11 +300,15 @@ module label_table
           launch_kind = OP_FLUSH;
           launch_op   = '{addr: head.root[2], root: head.root[2], tag: head.tag[2], area: head.area[2]};
         end
-        3'd4: begin
+        3'd3: begin
+          launch_kind = OP_FLUSH;
+          launch_op   = '{addr: head.root[3], root: head.root[3], tag: head.tag[3], area: head.area[3]};
+        end
+        3'd5: begin
           launch_kind = OP_MERGE_FROM;
           launch_op   = '{addr: head.merge_from, root: head.merge_to, tag: '0, area: '0};
         end
-        3'd5: begin
+        3'd6: begin
           launch_kind = OP_MERGE_TO;
           launch_op   = '{addr: head.merge_to, root: head.merge_to, tag: '0, area: '0};
         end
@@ -287,8 +322,8 @@ module label_table
   end
 
   // Label events
-  assign touch_valid  = launch_part & (next_part <= 3'd2);
-  assign absorb_valid = launch_part & ((next_part == 3'd3) | (next_part == 3'd4));
+  assign touch_valid  = launch_part & (next_part <= 3'd3);
+  assign absorb_valid = launch_part & ((next_part == 3'd4) | (next_part == 3'd5));
   assign close_valid  = launch_close;
 
   always_comb begin
@@ -299,7 +334,8 @@ module label_table
         3'd0:    event_label = head.root[0];
         3'd1:    event_label = head.root[1];
         3'd2:    event_label = head.root[2];
-        3'd3:    event_label = head.join_label;
+        3'd3:    event_label = head.root[3];
+        3'd4:    event_label = head.join_label;
         default: event_label = head.merge_from;
       endcase
     end
@@ -456,6 +492,6 @@ module label_table
 
   assign close_in_flight = {1'b0, read_kind == OP_CLOSE} + {1'b0, write_kind == OP_CLOSE};
 
-  assign busy = (queue_count != 3'd0) | held_valid | read_writes | writes | sweeping;
+  assign busy = (queue_count != 3'd0) | (held_valid != '0) | read_writes | writes | sweeping;
 
 endmodule
