@@ -633,54 +633,138 @@ cycles with up to 64 merges, which gives
 
 against the camera's 80,000 lines/s, a margin of 41%. The masker needs at most
 1,024 cycles plus one for each run, 1,088 in all, and other per-line work
-overlaps these cycles.
+overlaps these cycles. The labeler sets the line time.
 
-The label pass takes one beat a cycle. One cycle can label the segment
-carried from the beat before and the segments at two new starts of the beat.
-The pass ends a cycle early, and takes the rest of the beat in the next cycle,
-at each merge, at a further contact after a new label has been merged into a
-component, when a beat needs two new labels, at a third or fourth segment
-start, and while a new segment waits for a label. The upper window takes a
-second cycle for a beat with more than two new labels above it. A merge
-therefore costs at most one cycle, while the table's read and write-back run
-behind in its work queue.
+Three stages of the labeler each take a beat in one cycle unless the beat asks
+for more. The upper window takes a second cycle for a beat with more than two
+new labels above it. The label pass can label in one cycle the segment carried
+from the beat before and the segments at two new starts. It ends a cycle early,
+and takes the rest of the beat in the next cycle, at a merge that is not on the
+last pixel, at a further contact after a new label has joined a component, when
+a beat needs two new labels, at a third segment start that would end a third
+segment in the cycle, at a fourth segment start, and while a new segment waits
+for a label. The equivalence table makes one update a cycle from its four-entry
+work queue. A merge takes two updates, a join one and the line end one. A
+segment end takes one only when its root is neither of the last two roots that
+the table's combiner holds, which then gives up the one used least recently,
+and the line end releases the two held roots. Closes of the line before take
+the cycles that no update uses.
 
-The cycles that lines of each kind take are listed below. The capacity run
-figure comes from the testbench (section 10), and the others from a
-simulation of the labeler alone on the label pass of commit 2dff7c3.
+The queues between the stages hold two beats and four pushes, so each stretch
+of a line runs at the pace of its slowest stage, and the extra cycles of
+stretches that different stages limit add up. A line takes 1,024 cycles, one
+more at its end, and the extra cycles below.
 
-+-------------------------------------------------------+------------------+
-| Line                                                  | Cycles           |
-+=======================================================+==================+
-| 64 merges in every line (capacity run)                | 1,150            |
-+-------------------------------------------------------+------------------+
-| Flags on every other pixel, under a flagged line      | 1,025            |
-+-------------------------------------------------------+------------------+
-| Flags on every other pixel, nothing flagged above     | about 1,150      |
-+-------------------------------------------------------+------------------+
-| 250 beats that each end segments of two components    | 1,265            |
-| (comb case, make line-budget)                         |                  |
-+-------------------------------------------------------+------------------+
+Labels are the resource that most kinds share. A label stays held after its
+last use, until two line ends have passed (section 2.6), so a line that takes
+more labels leaves fewer for the lines after it. The budget is a rate, and the
+derivation is therefore made for a line that repeats back to back. Within it a
+label can be held for the whole line by a component that spans the lines, or
+be taken and given back, which holds it for two lines after a join or a merge
+and for three after a close. Runs limit the other kinds, since a list of 64
+runs has at most 63 run boundaries.
 
-With nothing flagged above, the beats need two new labels each, and they take
-two cycles until the labels run out. Beats with three or four segment starts
-take two cycles, plus one for each merge. Such a beat needs a boundary between
-runs of two tags inside it, so a line of at most 64 runs holds at most 63 of
-them.
+The kinds of extra cycle are listed below with what each takes, the most that
+a repeated line can hold of each alone, and the number in the worst line.
 
-The budget does not hold for every line. The table takes one update a
-cycle, so a beat that ends segments of two different components takes a
-second cycle. A line takes about 1,015 cycles plus one for each such beat,
-and meets the budget with at most 137 of them. A comb of one object with 250
-separate scratches between its teeth takes 1,265 cycles a line, or 102,800
-lines/s, which still exceeds the camera's rate (design review R18). This is a
-known weakness of the frozen RTL, held as a failing check by make
-line-budget.
++--------------------------------+-----------------------------------------+--------+--------+
+| Extra cycle                    | Cost and what it takes                  | Alone  | Worst  |
+|                                |                                         |        | line   |
++================================+=========================================+========+========+
+| Two segment ends in one pass   | One cycle. Both roots lie outside the   | 253    | 250    |
+| cycle, both to roots that the  | two held, which needs components nested |        |        |
+| combiner does not hold         | more than two deep along the line. A    |        |        |
+|                                | nest of n components, one label each,   |        |        |
+|                                | gives 2n - 2 such ends in n beats.      |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Merge                          | Two table updates and one pass cycle.   | 96     | 0      |
+|                                | At two merges a beat, 1.5 cycles each.  |        |        |
+|                                | The absorbed root holds its label for   |        |        |
+|                                | three lines.                            |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Further contact after a new    | One cycle. One new label, held for two  | 127    | 0      |
+| label has joined               | lines.                                  |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Two new labels in a beat       | One cycle. Two new labels, held for two | 63     | 0      |
+|                                | lines or more.                          |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Third or fourth segment start  | One cycle. A run boundary inside the    | 63     | 63     |
+|                                | beat.                                   |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Wait for a label               | Only while every label is taken, until  | 0      | 0      |
+|                                | the table reaches the line end before,  |        |        |
+|                                | which the updates ahead of it already   |        |        |
+|                                | count.                                  |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Upper window, second cycle     | One cycle. Labelled pixels of two       | 63     | 0      |
+|                                | components side by side in the line     |        |        |
+|                                | above, at a run boundary there.         |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Close of a component of the    | One table update in a cycle that no     | 85     | 0      |
+| line before                    | other update uses, so a cycle only      |        |        |
+|                                | where the table is the slowest stage.   |        |        |
+|                                | Its label is held for three lines.      |        |        |
++--------------------------------+-----------------------------------------+--------+--------+
+| Line end                       | One cycle.                              | 1      | 1      |
++--------------------------------+-----------------------------------------+--------+--------+
 
-The capacity run ends with four lines flagged on every other pixel under a
-flagged line, sent at the camera rate. It and the workload run check every
-line against the camera's schedule. A line that exceeds the budget holds the
-camera ports back, and nothing is lost.
+The first kind gives the most cycles for each label held. One nest of all 255
+components gives 253 cycles, while 64 merges hold 195 labels (65 roots for
+three lines) and give 96 cycles, and 32 more where their roots are made two
+to a beat. Joins and new labels give at most one cycle for two labels held,
+and closes one for three.
+The worst line therefore gives every label to nested components and every run
+boundary to a fourth segment start. Its segments at those starts find no label
+and are dropped, which costs no label. Components of different tags can lie
+across one another without nesting, but every change of tag along the line is
+a run boundary, so they add nothing beyond the run boundaries. The worst line
+is
+
+::
+
+    1,024 + 253 + 63 + 1 = 1,341 cycles,   130 MHz / 1,341 = 96,943 lines/s
+
+which misses the budget by 189 cycles and still exceeds the camera's rate.
+The worst case of make line-budget builds it with two nests of 127 components
+and a stripe that takes the last label, since one nest of 255 needs 510 lines
+of arches, and so holds 250 cycles of the first kind. A line with 64 merges
+and nests in its other 60 labels takes about 1,024 + 128 + 58 + 1 = 1,211
+cycles, so the budget does not hold with its 64 merges either.
+
+A single line can take more than a repeated one, by using labels that the
+lines after it then lack. The record deadline (section 9.5) follows the camera
+line time of 1,625 cycles, which the worst line meets. A line that exceeds the
+budget holds the camera ports back, and nothing is lost.
+
+The cycles that lines of each kind take are listed below, each with the run or
+case that measured it. Lines are sent back to back and measured between the
+first beats of two lines.
+
++-------------------------------------------------------+------------------+-------------------------------+
+| Line                                                  | Cycles           | Measured by                   |
++=======================================================+==================+===============================+
+| 64 merges in every line                               | 1,150            | Capacity run, lines 8 to 24   |
+|                                                       |                  | (FIGURE line_cycles)          |
++-------------------------------------------------------+------------------+-------------------------------+
+| New labels joining beside 63 runs of other tags, with | 1,087            | Capacity run, lines 60 to 76  |
+| a comb of 122 blemishes                               |                  |                               |
++-------------------------------------------------------+------------------+-------------------------------+
+| 250 beats that each end segments of two components    | 1,025            | Comb case, make line-budget;  |
+|                                                       |                  | 1,024 in the capacity run,    |
+|                                                       |                  | lines 94 to 104               |
++-------------------------------------------------------+------------------+-------------------------------+
+| Worst line: two nests of 127 components, a stripe and | 1,329            | Worst case, make line-budget, |
+| 63 fourth segment starts                              |                  | lines 261 to 279              |
++-------------------------------------------------------+------------------+-------------------------------+
+
+The worst case builds 1,338 of the 1,341 cycles and takes 1,329. Each nest
+gives about three cycles less than its count, because the table's queue runs
+dry at its innermost legs, and about four cycles of the table's backlog at the
+end of the nests run off while the next line's fourth starts hold the pass.
+This is a known weakness of the
+frozen RTL, held as a failing check by make line-budget. The capacity run and
+the workload run also check every line sent at the camera rate against the
+camera's schedule.
 
 9.2 Run lists and run queue
 ---------------------------

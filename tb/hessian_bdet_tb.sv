@@ -9,7 +9,7 @@ module hessian_bdet_tb;
   // Sizes and limits
   // --------------------------------------------------------------------------
 
-  localparam int  SCRIPT_WORDS    = 1 << 15;
+  localparam int  SCRIPT_WORDS    = 1 << 18;
   localparam int  RECORD_SLOTS    = 512;
   localparam int  MAX_LINES       = 512;
   localparam int  PIXELS          = 4096;

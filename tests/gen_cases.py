@@ -557,6 +557,19 @@ def case_capacity():
         assert activity["merges"] == 0 and activity["lost"] == 0, y
         if y > start + 4:
             assert activity["flags"] == flags[(y - start) % 2 == 1], y
+
+    # the comb case's lines, back to back, against the budget
+    scene = Scene(20, seed=28)
+    flags = comb_pattern(scene, 5, 200, COMB_SCRATCHES)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.measure(start + 8, start + 18, limit=LINE_BUDGET, figure=False)
+    case.empty_lines(8)
+    for y in range(start + 4, start + scene.count):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0 and activity["lost"] == 0, y
+        assert activity["flags"] == flags, y
     return case.finish()
 
 
@@ -606,6 +619,82 @@ def case_comb(scratches=COMB_SCRATCHES):
     # none more has come, because a failed check ends the run.
     case.quiet(20000)
     case.measure(10, lines - 2, limit=LINE_BUDGET, figure=False)
+    return case.finish()
+
+
+NEST_DEPTH = 127
+NEST_COUNT = 2
+DROP_BEATS = 63
+
+
+def nest_pattern(scene, first, depth, count, top):
+    """Nests of `depth` arches of one tag, their legs on every other pixel.
+
+    Arch j of a nest has its top on line top + 2j and a leg on each side
+    down to the last line, so along a line below the tops the legs of a nest
+    belong to components 1, 2, ..., depth, depth, ..., 2, 1. Every leg but
+    the two innermost ends a segment of a component other than the last two
+    that the table's combiner holds, and each beat holds two legs. Returns
+    the line on which the last top lies.
+    """
+    for nest in range(count):
+        left = first + nest * 4 * depth
+        for j in range(depth):
+            y = top + 2 * j
+            scene.dark(y, left + 2 * j, left + 4 * depth - 2 - 2 * j)
+            for below in range(y + 1, scene.count):
+                scene.dots(below, [left + 2 * j, left + 4 * depth - 2 - 2 * j])
+    return top + 2 * (depth - 1)
+
+
+def case_worst(depth=NEST_DEPTH, count=NEST_COUNT, drops=DROP_BEATS):
+    """The slowest line that the interface allows, back to back.
+
+    Every label but one goes to nested components, whose segment ends the
+    table takes one a cycle, so each beat of a nest takes two cycles. A
+    stripe takes the last label. Once the nests are whole, every beat of
+    another 63 holds a fourth segment start behind a run boundary, and
+    those segments are dropped for want of a label, the first of each line
+    after waiting for the table to reach the line end before it.
+    """
+    tag = 5
+    nest_first = bm.LINE_PIXELS - 8 - count * 4 * depth
+    stripe = nest_first - 16
+    top = 3
+    lines = top + 2 * depth + 24
+    scene = Scene(lines, seed=29)
+    full = nest_pattern(scene, nest_first, depth, count, top)
+    drop_beats = [4 + 2 * k for k in range(drops)]
+    for y in range(lines):
+        dropping = y > full + 1
+        edges = [4 * beat + 3 for beat in drop_beats] if dropping else []
+        starts = [8] + edges
+        ends = [x - 1 for x in edges] + [bm.LINE_PIXELS - 1]
+        for first, last in zip(starts, ends):
+            scene.run(y, first, last, tag, texture=False)
+        if y >= top:
+            scene.dots(y, [stripe])
+        if dropping:
+            for beat in drop_beats:
+                scene.dots(y, [4 * beat, 4 * beat + 2, 4 * beat + 3])
+
+    case = Case("worst")
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    case.settle()
+    for y in range(full + 4, lines):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0, (y, activity)
+        assert activity["lost"] == 3 * drops, (y, activity["lost"])
+        assert activity["flags"] == 2 * depth * count + 1 + 3 * drops, \
+            (y, activity["flags"])
+    [record] = case.model.records
+    assert (record.tag, record.count, record.ovf) == (tag, depth * count + 1,
+                                                     int(drops > 0))
+
+    case.quiet(20000)
+    case.measure(full + 6, lines - 2, limit=LINE_BUDGET, figure=False)
     return case.finish()
 
 
@@ -1204,7 +1293,8 @@ def case_ahb():
 
 CASE_BUILDERS = [case_workload, case_capacity, case_idle, case_resets,
                  case_lists, case_gaps, case_labels, case_widths,
-                 case_merges, case_records, case_ahb, case_areas, case_comb]
+                 case_merges, case_records, case_ahb, case_areas, case_comb,
+                 case_worst]
 
 
 def main():
@@ -1212,6 +1302,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=CASES,
                         help="folder for the case files")
+    parser.add_argument("--only", nargs="+", metavar="CASE",
+                        help="write only these cases")
     parser.add_argument("--comb-scratches", type=int,
                         help="write only the comb case, with this many "
                         "scratches")
@@ -1222,6 +1314,8 @@ def main():
         print(summary(case_comb(options.comb_scratches)))
         return
     for builder in CASE_BUILDERS:
+        if options.only and builder.__name__[5:] not in options.only:
+            continue
         print(summary(builder()))
 
 
