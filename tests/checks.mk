@@ -142,3 +142,12 @@ idle-power:
 	    --limit $(IDLE_POWER_LIMIT) --min-annotated $(IDLE_POWER_ANNOTATED) --macros 15 \
 	    --out $(IDLE_POWER_DIR)/idle_power.txt || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layers of the final GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: check-layers
+
+check-layers: $(GDS)
+	python3 scripts/check_layers.py $(GDS) --report $(FLOW_DIR)/reports/layer_check.txt
