@@ -114,3 +114,69 @@ reason = "pixel FIFO words, read only behind the synchronized Gray write pointer
 # size; they are left out of working runs and kept for a release.
 [decks]
 extra_rules = false
+
+# Faults of the own checks ---------------------------------------------------
+# Each plants one bad input for an own check and calls the check's script or
+# a make target that builds nothing, so no flow stage runs in the copy.
+[[fault]]
+name    = "top_metal2_box"
+build   = "python3 tests/faults/plant.py top-metal2 $flow/final.gds"
+command = "python3 scripts/check_layers.py $flow/final.gds"
+says    = "FAIL TopMetal2 134/0 (drawing) holds 1 shape"
+needs   = ["$flow/final.gds"]
+
+[[fault]]
+name    = "label_insertion_over"
+build   = "cp tests/cases/cts_clocks_label_late.txt $flow/reports/cts_clocks.txt"
+command = "python3 scripts/check_clocks.py $flow/reports/cts_clocks.txt"
+says    = "FAIL label insertion"
+
+[[fault]]
+name    = "record_pin_west"
+build   = "python3 tests/faults/plant.py move-pin $flow/place.def"
+command = "python3 scripts/check_floorplan.py --def $flow/place.def"
+says    = "pin rec_valid: on the west edge, east expected"
+needs   = ["$flow/place.def"]
+
+[[fault]]
+name    = "scan_chains_swapped"
+build   = "python3 tests/faults/plant.py swap-chains $flow/place.def"
+command = "python3 scripts/check_floorplan.py --def $flow/place.def"
+says    = "scan chain 0: clocks pix_clk"
+needs   = ["$flow/place.def"]
+
+[[fault]]
+name    = "xcheck_unknown_output"
+patch   = "tests/faults/xcheck_unknown_output.patch"
+command = "make xcheck XCHECK_SEEDS=1 THREADS=1"
+says    = "XCHECK FAIL: rec_valid is x"
+
+[[fault]]
+name    = "xcheck_netlist_open_output"
+build   = "python3 tests/faults/plant.py float-output $flow/place.v"
+command = "make xcheck-netlist FLOW_DIR=$flow XCHECK_SEEDS=1 THREADS=1"
+says    = "XCHECK FAIL: rec_valid is x"
+needs   = ["$flow/place.v"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py cut-chain $flow/place.v $flow/reports/floorplan_check.txt --chain 5"
+command = "make scan-shift FLOW_DIR=$flow THREADS=1"
+says    = "SCAN SHIFT FAIL: 1 of 32 chains"
+needs   = ["$flow/place.v"]
+
+# The idle-power runs come after the sign-off command in make signoff, so
+# this fault reads run 20's figures from tests/cases instead of the flow.
+[[fault]]
+name    = "idle_at_full_load"
+build   = "cp tests/cases/idle_power/workload/power.txt tests/cases/idle_power/idle/power.txt"
+command = "python3 scripts/idle_power.py check --idle tests/cases/idle_power/idle --load tests/cases/idle_power/workload --limit 15 --min-annotated 95 --macros 15"
+says    = "over the limit of 15%"
+
+# The worst case of the line budget is a listed miss, so the comb case runs
+# alone.
+[[fault]]
+name    = "line_budget_tight"
+patch   = "tests/faults/line_budget_tight.patch"
+command = "make line-budget LINE_BUDGET_CASES=comb THREADS=1"
+says    = "over the budget, after every record matched"
