@@ -41,7 +41,7 @@ readme-picture:
 signoff: $(GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/hessian_bdet || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-clocks check-layers || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory line-budget || status=1; \
 	exit $$status
