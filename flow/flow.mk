@@ -195,17 +195,32 @@ gds: $(GDS)
 
 # Views of the final layout for the chip. HANDOFF_DIR can point elsewhere, so
 # that views are written without touching the flow's own folder.
-HANDOFF_DIR  ?= $(FLOW_DIR)/handoff
-HANDOFF_LOGS  = $(HANDOFF_DIR)/logs
-IDLE_REPORT   = $(IDLE_POWER_DIR)/idle_power.txt
+HANDOFF_DIR   ?= $(FLOW_DIR)/handoff
+HANDOFF_LOGS   = $(HANDOFF_DIR)/logs
+HANDOFF_CHECK  = $(HANDOFF_DIR)/check
+IDLE_REPORT    = $(IDLE_POWER_DIR)/idle_power.txt
+
+# Every figure names the run that made the layout, taken from a folder
+# named flowNN unless given
+HANDOFF_RUN   ?= $(patsubst flow%,%,$(filter flow%,$(notdir $(FLOW_DIR))))
+handoff_run    = $(or $(HANDOFF_RUN),$(error name the run of $(FLOW_DIR): HANDOFF_RUN=NN))
+
+# Port timing of the hand-off netlist runs in OpenSTA, the timer that the
+# sign-off command uses, one corner a session
+TIMER          = sta -no_splash -exit
+
+HANDOFF_CASES  = func_slow func_fast shift_slow shift_fast
+HANDOFF_ALONE  = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/hessian_bdet_$(case).sdc)
+case_mode      = $(word 1,$(subst _, ,$(1)))
+case_corner    = $(word 2,$(subst _, ,$(1)))
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/hessian_bdet,.gds .lef _slow.lib _fast.lib .v .spef _slow.spef _fast.spef _figures.txt) \
-                $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+                $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_ALONE)
 
-.PHONY: handoff
+.PHONY: handoff handoff-port-check handoff-model-check handoff-doc
 
 $(HANDOFF_DIR)/handoff.sum: $(REPAIRED) FORCE
-	$(call checksum,$(REPAIRED) $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/handoff.tcl constraints/func.sdc $(SETUP_FILES),$(LAYOUT))
+	$(call checksum,$(REPAIRED) $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/handoff.tcl flow/handoff_libs.tcl constraints/func.sdc $(SETUP_FILES),$(LAYOUT))
 
 # The abstract, then each corner's timing model in a session of its own
 $(HANDOFF_DIR)/hessian_bdet.lef: $(HANDOFF_DIR)/handoff.sum
@@ -231,9 +246,22 @@ $(HANDOFF_DIR)/hessian_bdet_%.spef: $(REPAIRED)
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final_$*.spef $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Timing sessions on the hand-off netlist and extraction are redone when
+# the content of these or of their scripts changes
+HANDOFF_TIMING_FILES = flow/handoff_libs.tcl flow/handoff_sdc.tcl flow/handoff_ports.tcl flow/handoff_model.tcl \
+                       constraints/func.sdc constraints/shift.sdc
+
+$(HANDOFF_DIR)/timing.sum: $(addprefix $(HANDOFF_DIR)/hessian_bdet,.v _slow.spef _fast.spef) FORCE
+	$(call checksum,$(addprefix $(HANDOFF_DIR)/hessian_bdet,.v _slow.spef _fast.spef) $(HANDOFF_TIMING_FILES),$(TIMER) run $(handoff_run))
+
+# Constraints that stand alone: each port delay resolved into a number on
+# the final netlist, one file for each mode and corner
+$(HANDOFF_ALONE): $(HANDOFF_DIR)/hessian_bdet_%.sdc: $(HANDOFF_DIR)/timing.sum
+	$(call run_stage,handoff_sdc_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(call case_mode,$*) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_RUN=$(handoff_run) $(TIMER) flow/handoff_sdc.tcl,$(HANDOFF_LOGS))
 
 # Clock figures of the final layout and the idle power figure. The idle
 # report comes from its own run and may be missing, so the table is written
@@ -243,6 +271,51 @@ $(HANDOFF_DIR)/hessian_bdet_figures.txt: $(REPAIRED) scripts/handoff_figures.py 
 	python3 scripts/handoff_figures.py $(FLOW_DIR)/reports/eco_clocks.txt $(IDLE_REPORT) --out $@
 
 handoff: $(HANDOFF_VIEWS)
+
+# Port slacks under the block's own and the stand-alone constraints, each
+# file, mode and corner in a session of its own, compared by interface
+PORT_RESULTS = $(foreach kind,block alone,$(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/ports_$(kind)_$(case).txt))
+
+$(HANDOFF_CHECK)/ports_block_%.txt: $(HANDOFF_DIR)/timing.sum
+	@mkdir -p $(@D)
+	$(call run_stage,ports_block_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_SDC=constraints/$(call case_mode,$*).sdc HANDOFF_OUT=$@ $(TIMER) flow/handoff_ports.tcl,$(HANDOFF_LOGS))
+
+$(HANDOFF_CHECK)/ports_alone_%.txt: $(HANDOFF_DIR)/hessian_bdet_%.sdc $(HANDOFF_DIR)/timing.sum
+	@mkdir -p $(@D)
+	$(call run_stage,ports_alone_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_SDC=$< HANDOFF_OUT=$@ $(TIMER) flow/handoff_ports.tcl,$(HANDOFF_LOGS))
+
+$(HANDOFF_DIR)/hessian_bdet_port_slacks.txt: $(PORT_RESULTS) scripts/handoff_ports.py FORCE
+	python3 scripts/handoff_ports.py $(PORT_RESULTS) --run $(handoff_run) --out $@
+
+handoff-port-check: $(HANDOFF_DIR)/hessian_bdet_port_slacks.txt
+
+# Port arcs of each corner's timing model against the netlist's own timing
+MODEL_RESULTS = $(foreach view,netlist model,$(foreach corner,slow fast,$(HANDOFF_CHECK)/model_$(view)_$(corner).txt))
+
+$(HANDOFF_CHECK)/model_netlist_%.txt: $(HANDOFF_DIR)/timing.sum
+	@mkdir -p $(@D)
+	$(call run_stage,model_netlist_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_VIEW=netlist HANDOFF_OUT=$@ $(TIMER) flow/handoff_model.tcl,$(HANDOFF_LOGS))
+
+$(HANDOFF_CHECK)/model_model_%.txt: $(HANDOFF_DIR)/hessian_bdet_%.lib $(HANDOFF_DIR)/timing.sum
+	@mkdir -p $(@D)
+	$(call run_stage,model_model_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_VIEW=model HANDOFF_OUT=$@ $(TIMER) flow/handoff_model.tcl,$(HANDOFF_LOGS))
+
+$(HANDOFF_DIR)/hessian_bdet_model_check.txt: $(MODEL_RESULTS) scripts/handoff_models.py FORCE
+	python3 scripts/handoff_models.py $(MODEL_RESULTS) --run $(handoff_run) --out $@
+
+handoff-model-check: $(HANDOFF_DIR)/hessian_bdet_model_check.txt
+
+# Tables of the integration notes, written again from this layout's views,
+# reports and sign-off run
+SIGNOFF_REPORT ?= build/signoff/hessian_bdet/report.json
+
+handoff-doc: $(HANDOFF_DIR)/hessian_bdet.lef $(HANDOFF_ALONE) $(HANDOFF_DIR)/hessian_bdet_port_slacks.txt \
+             $(HANDOFF_DIR)/hessian_bdet_model_check.txt scripts/handoff_doc.py
+	python3 scripts/handoff_doc.py doc/integration.rst --run $(handoff_run) --lef $(HANDOFF_DIR)/hessian_bdet.lef \
+	    --clocks $(FLOW_DIR)/reports/eco_clocks.txt --clock-check $(FLOW_DIR)/reports/eco_clock_check.txt \
+	    --alone-dir $(HANDOFF_DIR) --ports $(HANDOFF_DIR)/hessian_bdet_port_slacks.txt \
+	    --models $(HANDOFF_DIR)/hessian_bdet_model_check.txt --chains $(FLOW_DIR)/reports/floorplan_check.txt \
+	    --signoff $(SIGNOFF_REPORT) --layout $(FLOW_DIR)/final.def
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL

@@ -30,28 +30,11 @@ if {$view eq "lef"} {
 # Each timing model is written in a session with its own corner alone,
 # because with several corners loaded a fast model can take the slow
 # corner's clock latency and hide hold misses at the chip.
-set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set line_macro  RM_IHPSG13_1P_512x64_c2_bm_bist
-set table_macro RM_IHPSG13_2P_256x32_c2_bm_bist
-
-switch -- $view {
-    slow {
-        set cell_corner  slow_1p08V_125C
-        set macro_corner slow_1p08V_125C
-    }
-    fast {
-        set cell_corner  fast_1p32V_m40C
-        set macro_corner fast_1p32V_m55C
-    }
-    default {
-        error "HANDOFF_VIEW is lef, slow or fast, not '$view'"
-    }
+if {$view ni {slow fast}} {
+    error "HANDOFF_VIEW is lef, slow or fast, not '$view'"
 }
-
-define_corners $view
-read_liberty -corner $view $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty -corner $view $kit/sg13g2_sram/lib/${line_macro}_$macro_corner.lib
-read_liberty -corner $view $kit/sg13g2_sram/lib/${table_macro}_$macro_corner.lib
+set corner $view
+source flow/handoff_libs.tcl
 
 read_db $flow_dir/eco.odb
 
@@ -85,6 +68,10 @@ puts -nonewline $sink [join $kept \n]
 close $sink
 puts "handoff: $dropped set_driving_cell lines left out of $view_sdc"
 
+# Parasitics before and after the constraints, in the order that the
+# sign-off timer reads them, so that the port budgets count from the same
+# registers
+read_spef $flow_dir/final_$view.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef $flow_dir/final_$view.spef
