@@ -18,7 +18,9 @@ synthesis showed R16, a simulation of the labeler alone showed R17, and a
 probe of the testbench showed R18, which the comb case of make line-budget
 holds as a listed miss. The change that balanced pix_clk and hclk against
 core_clk for the shift mode and widened the gaps between the macros was
-reviewed by the same method, which found R19 to R23.
+reviewed by the same method, which found R19 to R23. The change to the
+table's combiner after RTL freeze, made for R18, was reviewed by the same
+method, which found R24 and R25.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -151,14 +153,19 @@ runs. A fault marked planned has no covering run yet.
 |        | 80,000 lines/s.                        |            | camera rate and checks every line      |                    |
 |        |                                        |            | against the camera's schedule.         |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R18    | A comb of one tag holds 250 separate   | medium     | None in the current RTL. The camera    | make line-budget   |
-|        | one-pixel scratches between its teeth, |            | rate still holds (1,265 against 1,625  | (comb case), a     |
-|        | so every beat ends two segments of     |            | cycles a line). The line budget holds  | listed miss: 1,265 |
-|        | different roots. The table takes one   |            | only while at most 137 beats of a line | cycles a line      |
-|        | update a cycle, and the label pass     |            | end two segments of different roots.   |                    |
-|        | waits one cycle a beat. Each line      |            |                                        |                    |
-|        | takes 1,265 cycles with no merge, over |            |                                        |                    |
-|        | the budget of 1,152.                   |            |                                        |                    |
+| R18    | A comb of one tag holds 250 separate   | medium     | The table's combiner holds the last    | make line-budget:  |
+|        | one-pixel scratches between its teeth, |            | two flushed roots (commit 528beb9), so | comb case 1,025    |
+|        | so every beat ends two segments of     |            | the comb takes 1,025 cycles a line.    | and capacity run,  |
+|        | different roots. The table takes one   |            | Components nested more than two deep   | worst case a       |
+|        | update a cycle, and the label pass     |            | still cost a cycle a beat, and the     | listed miss at     |
+|        | waits one cycle a beat. Each line      |            | worst line that the interface allows   | 1,329              |
+|        | takes 1,265 cycles with no merge, over |            | takes 1,341 cycles by the derivation   |                    |
+|        | the budget of 1,152.                   |            | of specification section 9.1 (1,329    |                    |
+|        |                                        |            | measured). One held root, two held     |                    |
+|        |                                        |            | roots and a counter of each label's    |                    |
+|        |                                        |            | line area each miss the budget, so the |                    |
+|        |                                        |            | worst line stays a listed miss. The    |                    |
+|        |                                        |            | camera rate holds.                     |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 | R19    | The root delay chains of pix_clk and   | medium     | The chain stops before its clock's     | run 17, clock      |
 |        | hclk follow core_clk's mean insertion  |            | latest register passes 2.55 ns on      | check after the    |
@@ -197,6 +204,27 @@ runs. A fault marked planned has no covering run yet.
 |        | there, while section 8 runs hclk's     |            | hclk's tree reaches it through the     |                    |
 |        | trunk to a register block in the       |            | gaps.                                  |                    |
 |        | north.                                 |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R24    | The change of R18 lets one queue entry | medium     | A bench case at the line's right edge  | planned            |
+|        | carry four flushes, two evictions and  |            | fills the fourth slot and evicts an    |                    |
+|        | the two held roots that a line end     |            | absorbed root.                         |                    |
+|        | releases, but no bench case fills the  |            |                                        |                    |
+|        | fourth slot or evicts a root that the  |            |                                        |                    |
+|        | same push absorbs. A mutant that sends |            |                                        |                    |
+|        | area 0 from the fourth slot passes     |            |                                        |                    |
+|        | every run. A run of tag 7 from pixel   |            |                                        |                    |
+|        | 4000 to 4095 with one-pixel stripes at |            |                                        |                    |
+|        | 4080 to 4094 fills all four slots on   |            |                                        |                    |
+|        | each line, and its area is 168 against |            |                                        |                    |
+|        | the mutant's 148.                      |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R25    | After the change of R18 the            | low        | The documents give the measured        | specification      |
+|        | specification, the design review, the  |            | figures, section 10.1 lists the change | sections 9.1 and   |
+|        | README and the pending list still gave |            | with its reason, and the worst case    | 10.1, pending list |
+|        | the comb case at 1,265 cycles, section |            | has its pending row.                   |                    |
+|        | 10.1 did not list the change after RTL |            |                                        |                    |
+|        | freeze, and the worst case had no      |            |                                        |                    |
+|        | pending row.                           |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.

@@ -970,6 +970,15 @@ which took idle power from 15.85% to 10.48% of full load (runs 17 and 19),
 and writing those entries as registers of their own, which the sign-off
 command's RTL check required (run 19).
 
+One change followed the freeze. The failing line budget of the comb case
+(design review R18) showed that the equivalence table waited on every beat
+that ends segments of two components. The table's combiner now holds the last
+two flushed roots instead of one, and a queue entry carries up to four
+flushes (commit 528beb9). The comb case went from 1,265 to 1,025 cycles a
+line. The change adds 3,401 cells after synthesis (151,699 to 155,100), and
+the placed area that it adds is given in section 10.3. The worst line of
+section 9.1 still misses the budget.
+
 10.2 Function
 -------------
 
