@@ -84,7 +84,7 @@
       "+test=workload",
       "+test=capacity",
       "+test=idle",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=lists",
       "+test=gaps",
       "+test=labels",

@@ -157,6 +157,7 @@ module hessian_bdet_tb;
   int          ahead_pc;
   logic [3:0]  armed_domains;
   logic [11:0] armed_beat;
+  int          armed_delay;
   logic [31:0] armed_address;
   logic [31:0] armed_data;
 
@@ -256,6 +257,7 @@ module hessian_bdet_tb;
     ahead_pc        = -1;
     armed_domains   = '0;
     armed_beat      = '0;
+    armed_delay     = -1;
     armed_address   = '0;
     armed_data      = '0;
     ready_mode      = 0;
@@ -744,24 +746,29 @@ module hessian_bdet_tb;
   // Resets in mid-traffic
   // --------------------------------------------------------------------------
 
+  // A reset armed with a delay starts that many core_clk periods after the
+  // edge that took the word, otherwise at a random time within 20 ns.
   task automatic trigger_reset();
     logic [3:0]  domains;
     logic [31:0] address;
     logic [31:0] data;
+    real         lead;
     domains       = armed_domains;
     address       = armed_address;
     data          = armed_data;
+    lead          = (armed_delay < 0) ? $urandom_range(0, 20000) / 1000.0
+                                      : armed_delay * core_period;
     armed_domains = '0;
     reset_busy    = 1'b1;
     fork
-      pulse_reset(domains, address, data);
+      pulse_reset(domains, address, data, lead);
     join_none
   endtask
 
   task automatic pulse_reset(input logic [3:0] domains, input logic [31:0] address,
-                             input logic [31:0] data);
+                             input logic [31:0] data, input real lead);
     int cycles;
-    #($urandom_range(0, 20000) / 1000.0);
+    #(lead);
     if ((domains & RESET_PIXEL) != 0) begin
       camera_abort = 1'b1;
       pix_rst_n = 1'b0;
@@ -800,14 +807,43 @@ module hessian_bdet_tb;
     reset_busy = 1'b0;
   endtask
 
-  // A commit, then resets a given number of hclk cycles later, between lines.
+  // Resets a given number of cycles after a reference, between lines. The
+  // reference is a COMMIT write (hclk cycles), the release of a core reset
+  // (core_clk cycles) or the release of a bus reset (hclk cycles), each of
+  // which starts a transfer between the clocks.
   task automatic sweep_reset(input logic [3:0] domains, input int cycles,
-                             input logic [31:0] address, input logic [31:0] data);
+                             input int reference, input logic [31:0] address,
+                             input logic [31:0] data);
     logic [31:0] read_data;
-    ahb_single({1'b1, 3'd2, 8'd0, 1'b0, 1'b0, 6'd0, 12'h004}, 32'h1, '1, read_data);
-    repeat (cycles) @(posedge hclk);
+    wait (!reset_busy);
     reset_busy = 1'b1;
-    pulse_reset(domains, address, data);
+    case (reference)
+      0: begin
+        reset_busy = 1'b0;
+        ahb_single({1'b1, 3'd2, 8'd0, 1'b0, 1'b0, 6'd0, 12'h004}, 32'h1, '1, read_data);
+        reset_busy = 1'b1;
+        repeat (cycles) @(posedge hclk);
+      end
+      1: begin
+        #($urandom_range(0, 20000) / 1000.0);
+        core_rst_n = 1'b0;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+        repeat (cycles) @(posedge core_clk);
+        #(EDGE_SKEW);
+      end
+      default: begin
+        #($urandom_range(0, 20000) / 1000.0);
+        ahb_hresetn = 1'b0;
+        #(RESET_NS);
+        @(posedge hclk);
+        #(EDGE_SKEW);
+        ahb_hresetn = 1'b1;
+        repeat (cycles) @(posedge hclk);
+        #(EDGE_SKEW);
+      end
+    endcase
+    pulse_reset(domains, address, data, 0.0);
     camera_abort = 1'b0;
   endtask
 
@@ -971,6 +1007,7 @@ module hessian_bdet_tb;
         OP_RESET: begin
           armed_domains = word[27:24];
           armed_beat    = word[11:0];
+          armed_delay   = word[15] ? int'(word[23:16]) : -1;
           pc++;
           if ((armed_domains & RESET_BUS) != 0) begin
             armed_address = script[pc];
@@ -1056,7 +1093,8 @@ module hessian_bdet_tb;
         end
 
         OP_SWEEP: begin
-          sweep_reset(word[27:24], int'(word[7:0]), script[pc + 1], script[pc + 2]);
+          sweep_reset(word[27:24], int'(word[7:0]), int'(word[9:8]), script[pc + 1],
+                      script[pc + 2]);
           pc += 3;
         end
 

@@ -204,19 +204,35 @@ class Case:
         for _ in range(count):
             self.line([bm.empty_list_word()], [])
 
-    def reset(self, domains, beat, write=(bm.REG_MIN_AREA, 1)):
-        """Reset during the next line, after `beat` (0xFFF: in its list)."""
-        self.words.append((0x2 << 28) | (domains << 24) | beat)
+    def reset(self, domains, beat, write=(bm.REG_MIN_AREA, 1), delay=None):
+        """Reset during the next line, after `beat` (0xFFF: in its list).
+
+        With a delay the reset starts that many core_clk periods after the
+        edge that took the word, otherwise within 20 ns of it.
+        """
+        fixed = 0 if delay is None else (1 << 15) | (delay << 16)
+        self.words.append((0x2 << 28) | (domains << 24) | fixed | beat)
         if domains & BUS:
             self.words += [write[0], write[1]]
         self.pending_reset = (domains, write)
 
-    def sweep(self, domains, cycles, write=(bm.REG_MIN_AREA, 1)):
-        """COMMIT, then resets `cycles` hclk cycles later, between lines."""
-        self.words += [(0xC << 28) | (domains << 24) | cycles,
+    def sweep(self, domains, cycles, write=(bm.REG_MIN_AREA, 1),
+              reference="commit"):
+        """Resets `cycles` cycles after a reference, between lines.
+
+        The reference is a COMMIT write (hclk cycles), or the release of a
+        core reset (core_clk cycles) or of a bus reset (hclk cycles).
+        """
+        code = ["commit", "core", "bus"].index(reference)
+        self.words += [(0xC << 28) | (domains << 24) | (code << 8) | cycles,
                        write[0], write[1]]
         self.queue_words = None
-        self.model.ahb_write(bm.REG_CTRL, 1)
+        if reference == "commit":
+            self.model.ahb_write(bm.REG_CTRL, 1)
+        elif reference == "core":
+            self.model.core_reset()
+        else:
+            self.model.ahb_reset()
         if domains & BUS:
             self.model.ahb_reset()
             self.model.ahb_write(*write)
@@ -224,7 +240,8 @@ class Case:
             self.model.core_reset()
         elif domains & PIXEL:
             self.model.pix_reset()
-        self.poll(bm.REG_CTRL, 0, mask=0x1)
+        if reference == "commit":
+            self.poll(bm.REG_CTRL, 0, mask=0x1)
 
     def write(self, address, data, size=2):
         self.words += [(0x3 << 28) | (size << 25) | address, data]
@@ -769,7 +786,89 @@ def case_resets():
     for y in range(6):
         case.scene_line(scene, y)
     case.settle()
+
+    # resets in each cycle of a transfer between the clocks
+    status_sweeps(case)
+    crossing_sweeps(case)
+    case.settle()
     return case.finish()
+
+
+SNAPSHOT_NS = 700
+STATUS_CORE_CYCLES = 28
+STATUS_HCLK_CYCLES = 12
+CROSSING_CYCLES = 7
+
+
+def snapshot_reads(case):
+    """Snapshot registers and STATUS once a snapshot must have arrived.
+
+    Morphology starts after a core or pixel-side reset and keeps the label
+    and accum regions running until it sleeps.
+    """
+    case.wait(SNAPSHOT_NS)
+    for address in (bm.REG_RECORDS, bm.REG_LINES, bm.REG_ERRORS):
+        case.read(address)
+    awake = case.model.state != "asleep"
+    case.poll(bm.REG_STATUS, 0x1C if awake else 0, mask=0x7F, tries=4)
+
+
+def invalid_run_line(case):
+    """An empty list with one invalid run, which ERRORS counts at once."""
+    case.line([bm.run_word(300, 200, 9), bm.RUN_EMPTY | bm.RUN_LAST], [])
+    case.poll(bm.REG_ERRORS, case.model.expected_register(bm.REG_ERRORS),
+              tries=8)
+
+
+def status_sweeps(case):
+    """Each reset in each cycle of the first status snapshot after a core
+    reset and after a bus reset. Every exchange after the sweep step must
+    carry the counters exactly, and a list with an invalid run then shows
+    that snapshots still arrive."""
+    for reference, cycles in (("core", STATUS_CORE_CYCLES),
+                              ("bus", STATUS_HCLK_CYCLES)):
+        for domains in (PIXEL, BUS, CORE):
+            for k in range(cycles):
+                case.sweep(domains, k, reference=reference)
+                snapshot_reads(case)
+            invalid_run_line(case)
+
+
+def check_object(case, tag, first, bus_steps=()):
+    """An object with one blemish, the lines that finish it, and the
+    counters; bus resets at FIFO crossings ride on these lines. LINES is
+    left to the end, since morphology still holds the last closing line."""
+    scene = Scene(2, seed=60 + tag)
+    scene.rect(tag, range(2), first, first + 120)
+    scene.dots(0, [first + 60])
+    steps = list(bus_steps)
+    for y in range(10):
+        if steps:
+            beat, k = steps.pop(0)
+            case.reset(BUS, beat, delay=k)
+        if y < 2:
+            case.scene_line(scene, y)
+        else:
+            case.empty_lines(1)
+    assert not steps
+    case.drain()
+    for address in (bm.REG_RECORDS, bm.REG_ERRORS):
+        case.poll(address, case.model.expected_register(address), tries=8)
+
+
+def crossing_sweeps(case):
+    """Each reset in each core_clk cycle after a list word and after a beat
+    crosses its FIFO: the run FIFO in the line's list, the pixel FIFO at
+    beat 300."""
+    places = (0xFFF, 300)
+    for domains, tag, bus_place in ((PIXEL, 12, places[0]),
+                                    (CORE, 13, places[1])):
+        for beat in places:
+            for k in range(CROSSING_CYCLES):
+                case.reset(domains, beat, delay=k)
+                case.empty_lines(1)
+        bus = [(bus_place, k) for k in range(CROSSING_CYCLES)]
+        check_object(case, tag, 1000 * (tag - 11), bus_steps=bus)
 
 
 def full_list(scene, y, tags, places, runs=bm.RUN_LIST_MAX):
