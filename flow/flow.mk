@@ -251,16 +251,17 @@ $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc: $(HANDOFF_DIR)/%.sdc: constrai
 	cp $< $@
 
 # Timing sessions on the hand-off netlist and extraction are redone when
-# the content of these or of their scripts changes
-HANDOFF_TIMING_FILES = flow/handoff_libs.tcl flow/handoff_sdc.tcl flow/handoff_ports.tcl flow/handoff_model.tcl \
+# the content of these or of their own script changes
+HANDOFF_TIMING_FILES = $(addprefix $(HANDOFF_DIR)/hessian_bdet,.v _slow.spef _fast.spef) flow/handoff_libs.tcl \
                        constraints/func.sdc constraints/shift.sdc
 
-$(HANDOFF_DIR)/timing.sum: $(addprefix $(HANDOFF_DIR)/hessian_bdet,.v _slow.spef _fast.spef) FORCE
-	$(call checksum,$(addprefix $(HANDOFF_DIR)/hessian_bdet,.v _slow.spef _fast.spef) $(HANDOFF_TIMING_FILES),$(TIMER) run $(handoff_run))
+$(HANDOFF_DIR)/sdc.sum $(HANDOFF_DIR)/ports.sum $(HANDOFF_DIR)/model.sum: $(HANDOFF_DIR)/%.sum: \
+        $(addprefix $(HANDOFF_DIR)/hessian_bdet,.v _slow.spef _fast.spef) FORCE
+	$(call checksum,$(HANDOFF_TIMING_FILES) flow/handoff_$*.tcl,$(TIMER) run $(handoff_run))
 
 # Constraints that stand alone: each port delay resolved into a number on
 # the final netlist, one file for each mode and corner
-$(HANDOFF_ALONE): $(HANDOFF_DIR)/hessian_bdet_%.sdc: $(HANDOFF_DIR)/timing.sum
+$(HANDOFF_ALONE): $(HANDOFF_DIR)/hessian_bdet_%.sdc: $(HANDOFF_DIR)/sdc.sum
 	$(call run_stage,handoff_sdc_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(call case_mode,$*) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_RUN=$(handoff_run) $(TIMER) flow/handoff_sdc.tcl,$(HANDOFF_LOGS))
 
 # Clock figures of the final layout and the idle power figure. The idle
@@ -276,11 +277,11 @@ handoff: $(HANDOFF_VIEWS)
 # file, mode and corner in a session of its own, compared by interface
 PORT_RESULTS = $(foreach kind,block alone,$(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/ports_$(kind)_$(case).txt))
 
-$(HANDOFF_CHECK)/ports_block_%.txt: $(HANDOFF_DIR)/timing.sum
+$(HANDOFF_CHECK)/ports_block_%.txt: $(HANDOFF_DIR)/ports.sum
 	@mkdir -p $(@D)
 	$(call run_stage,ports_block_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_SDC=constraints/$(call case_mode,$*).sdc HANDOFF_OUT=$@ $(TIMER) flow/handoff_ports.tcl,$(HANDOFF_LOGS))
 
-$(HANDOFF_CHECK)/ports_alone_%.txt: $(HANDOFF_DIR)/hessian_bdet_%.sdc $(HANDOFF_DIR)/timing.sum
+$(HANDOFF_CHECK)/ports_alone_%.txt: $(HANDOFF_DIR)/hessian_bdet_%.sdc $(HANDOFF_DIR)/ports.sum
 	@mkdir -p $(@D)
 	$(call run_stage,ports_alone_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_SDC=$< HANDOFF_OUT=$@ $(TIMER) flow/handoff_ports.tcl,$(HANDOFF_LOGS))
 
@@ -292,11 +293,11 @@ handoff-port-check: $(HANDOFF_DIR)/hessian_bdet_port_slacks.txt
 # Port arcs of each corner's timing model against the netlist's own timing
 MODEL_RESULTS = $(foreach view,netlist model,$(foreach corner,slow fast,$(HANDOFF_CHECK)/model_$(view)_$(corner).txt))
 
-$(HANDOFF_CHECK)/model_netlist_%.txt: $(HANDOFF_DIR)/timing.sum
+$(HANDOFF_CHECK)/model_netlist_%.txt: $(HANDOFF_DIR)/model.sum
 	@mkdir -p $(@D)
 	$(call run_stage,model_netlist_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_VIEW=netlist HANDOFF_OUT=$@ $(TIMER) flow/handoff_model.tcl,$(HANDOFF_LOGS))
 
-$(HANDOFF_CHECK)/model_model_%.txt: $(HANDOFF_DIR)/hessian_bdet_%.lib $(HANDOFF_DIR)/timing.sum
+$(HANDOFF_CHECK)/model_model_%.txt: $(HANDOFF_DIR)/hessian_bdet_%.lib $(HANDOFF_DIR)/model.sum
 	@mkdir -p $(@D)
 	$(call run_stage,model_model_$*,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_VIEW=model HANDOFF_OUT=$@ $(TIMER) flow/handoff_model.tcl,$(HANDOFF_LOGS))
 

@@ -66,9 +66,9 @@ switch -- $view {
 # Conditions of the comparison, the same for both views
 # ----------------------------------------------------------------------------
 
-# Zero port delays on every clock, without uncertainty or derating, so that
-# a setup or hold figure is the requirement at the port from the clock port
-# and an output arrival is the clock-to-output delay. The three clocks are
+# Zero port delays on every clock and no uncertainty, so that a setup or
+# hold figure is the requirement at the port from the clock port and an
+# output arrival is the clock-to-output delay. The three clocks are
 # asynchronous here, so only paths within one clock are timed, as the
 # model's arcs are.
 create_clock -name core_clk -period 7.692 [get_ports core_clk]
@@ -76,6 +76,13 @@ create_clock -name pix_clk  -period 10.0  [get_ports pix_clk]
 create_clock -name hclk     -period 20.0  [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group core_clk -group pix_clk -group hclk
+
+# The block's own derating. The model's setup and hold arcs were written
+# with it, while its clock-to-output arcs take it here as any cell delay.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
 
 # Functional mode
 set_case_analysis 0 [get_ports scan_mode]
