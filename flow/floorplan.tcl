@@ -92,13 +92,6 @@ set macro_halo  8.0
 set column_width [expr {[[[ord::get_db] findMaster $line_macro] getWidth] / double($dbu)}]
 set side_width   [expr {($core_right - $core_left - 3 * $column_width - 2 * $gap_width) / 2}]
 
-set macro_height [expr {[[[ord::get_db] findMaster $line_macro] getHeight] / double($dbu)}]
-set shares       $north_share
-foreach {row channel wrappers} $macro_rows {
-    set shares [expr {$shares + $channel}]
-}
-set channel_scale [expr {($core_top - $core_bottom - 5 * $macro_height) / $shares}]
-
 proc find_macro {wrapper} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} continue
@@ -109,9 +102,34 @@ proc find_macro {wrapper} {
     error "no macro under u_$wrapper"
 }
 
+# The keep-out rings take a band of 8 um off each channel edge along the
+# macros, which costs the thin channels of the erosion rows up to a sixth of
+# their height. The shares therefore go to the height that cells can use,
+# and each channel gets its keep-out bands on top, in proportion to the
+# width of the rings above and below it.
+set macro_height [expr {[[[ord::get_db] findMaster $line_macro] getHeight] / double($dbu)}]
+set core_width   [expr {$core_right - $core_left}]
+set shares       $north_share
+set ring_below   0.0
+set ring_total   0.0
+foreach {row channel wrappers} $macro_rows {
+    set shares [expr {$shares + $channel}]
+    set ring_width 0.0
+    foreach wrapper $wrappers {
+        set width      [expr {[[[find_macro $wrapper] getMaster] getWidth] / double($dbu)}]
+        set ring_width [expr {$ring_width + $width + 2 * $macro_halo}]
+    }
+    set ring_above [expr {$macro_halo * $ring_width / $core_width}]
+    dict set keep_out_band $row [expr {$ring_below + $ring_above}]
+    set ring_total [expr {$ring_total + $ring_below + $ring_above}]
+    set ring_below $ring_above
+}
+set ring_total    [expr {$ring_total + $ring_below}]
+set channel_scale [expr {($core_top - $core_bottom - 5 * $macro_height - $ring_total) / $shares}]
+
 set row_bottom $core_bottom
 foreach {row channel wrappers} $macro_rows {
-    set row_bottom [expr {$row_bottom + $channel * $channel_scale}]
+    set row_bottom [expr {$row_bottom + $channel * $channel_scale + [dict get $keep_out_band $row]}]
     set row_bottom [expr {$core_bottom + ceil(($row_bottom - $core_bottom) / $row_height) * $row_height}]
     set row_top    $row_bottom
     set column     0
