@@ -34,6 +34,8 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 18  outline at RTL freeze       route     +0.079   0        +0.050   334      0   195,358 i 3.431
 19  corner extraction in repair sign-off  +0.216 s 0        +0.069 s 334      0   198,043 i 3.451
 20  final layout, SIGNOFF PASS  sign-off  +0.183 s 0        +0.066 s 170      0   195,282 i 3.425
+21  channel heights net of rings groute    +0.118   0        +0.069   242      \-  199,398 i 3.467
+22  gap-mouth blockages, failed groute    +0.222   0        +0.076   268      \-  196,635 i 3.456
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -46,9 +48,11 @@ gcells over the capacity that the global router's track reserve leaves.
 Run 03 used a trial outline of 3,220 x 2,480 um and ideal clocks; its
 overflow figure comes from a global route that was not part of the flow.
 Runs 05 to 08 used the netlist of commit 8002fb7, runs 09 to 16 the RTL of
-commit 4131dab, runs 17 to 19 the RTL of commit f5e4fc9, and run 20 the frozen RTL of
-commit 228f30c. Runs 13
-to 16 used the outline of 3,108 x 2,391 um, and runs 18 to 20 the outline
+commit 4131dab, runs 17 to 19 the RTL of commit f5e4fc9, run 20 the frozen RTL of
+commit 228f30c, and runs 21 and 22 the RTL of commit 528beb9, with the
+table combiner change after freeze; on that RTL, run 20's flow leaves 657
+gcells over the reserve (+0.124 ns setup, +0.063 ns hold). Runs 13
+to 16 used the outline of 3,108 x 2,391 um, and runs 18 to 22 the outline
 of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
