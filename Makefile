@@ -38,9 +38,14 @@ readme-picture:
 
 .PHONY: signoff
 
+# SIGNOFF_FLAGS passes more options to the command, such as --release or
+# --record
+SIGNOFF_FLAGS ?=
+
 signoff: $(GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/hessian_bdet || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/hessian_bdet || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-clocks check-layers || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory line-budget || status=1; \
