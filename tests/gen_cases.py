@@ -1183,8 +1183,54 @@ def case_widths():
     return case.finish()
 
 
+def edge_stripes(scene, tag, first=4000, top=3):
+    """One-pixel stripes at the even pixels of the line's last four beats.
+
+    The last beat ends the stripes at pixels 4092 and 4094, whose roots the
+    table's combiner does not hold, so the push of that beat evicts the
+    stripes at 4088 and 4090 and the line end releases its own two. The
+    four flushes fill every slot of one work queue entry. Returns the
+    stripes.
+    """
+    stripes = list(range(bm.LINE_PIXELS - 16, bm.LINE_PIXELS, 2))
+    scene.rect(tag, range(scene.count), first, bm.LINE_PIXELS - 1,
+               texture=False)
+    for y in range(top, scene.count):
+        scene.dots(y, stripes)
+    return stripes
+
+
+def evicted_merge(scene, tag, left, late, top=3):
+    """A merge that absorbs the root which its own push evicts.
+
+    An arch X stands over two stripes H and A. On line top + 4 the pass
+    ends the segments of X, H and A in that order, so the end of A sends X,
+    the older of the two held roots, to the table. In the same cycle a
+    segment just right of A's last pixel touches A and the right leg of X,
+    at its first pixel or, with `late`, at its second, and X is merged
+    into A. Returns the merge line.
+    """
+    leg = left + 40
+    beat = leg + 16
+    right = beat + (3 if late else 2)
+    merge = top + 4
+    assert leg % 4 == 0
+    scene.rect(tag, range(scene.count), left, left + 100, texture=False)
+    scene.dark(top, leg, right)
+    for y in range(top + 1, scene.count):
+        scene.dots(y, [leg])
+        if y < merge:
+            scene.dots(y, [right])
+        if y > top + 1:
+            scene.dots(y, [leg + 6, beat - 1])
+    scene.dots(merge - 1, [beat])
+    scene.dark(merge, beat + 1, beat + (2 if late else 1))
+    return merge
+
+
 def case_merges():
-    """Two-spur merges, 65 merges in a line, blemishes across objects."""
+    """Two-spur merges, 65 merges in a line, blemishes across objects, and
+    full work queue entries of the table's combiner."""
     lines = 10
     scene = Scene(lines, seed=17)
 
@@ -1224,6 +1270,12 @@ def case_merges():
     # random gray: many merges of every shape
     scene.rect(9, range(lines), 2300, 2700, texture=False)
     scene.random_block(range(lines), 2304, 2696, seed=26)
+    # a merge whose absorbed root is evicted in the same push, at the first
+    # and at the second pixel of the new segment
+    merge_line = evicted_merge(scene, 13, 2760, late=False)
+    evicted_merge(scene, 14, 2880, late=True)
+    # four flushes in one work queue entry at every line end
+    stripes = edge_stripes(scene, 12)
 
     case = Case("merges")
     case.pace(BACK_TO_BACK_NS, ahead=True, bubbles=10)
@@ -1231,6 +1283,13 @@ def case_merges():
         case.scene_line(scene, y)
     case.settle()
     assert case.model.activity[4]["merges"] >= 65 + 2
+    records = {r.tag: r for r in case.model.records}
+    stripe_area = len(stripes) * (lines - 3)
+    assert (records[12].count, records[12].area) == (len(stripes),
+                                                     stripe_area)
+    assert case.model.activity[merge_line]["merges"] >= 2
+    for tag in (13, 14):
+        assert records[tag].count == 2, (tag, records[tag])
     return case.finish()
 
 
