@@ -205,11 +205,11 @@ runs. A fault marked planned has no covering run yet.
 |        | trunk to a register block in the       |            | gaps.                                  |                    |
 |        | north.                                 |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R24    | The change of R18 lets one queue entry | medium     | A bench case at the line's right edge  | planned            |
-|        | carry four flushes, two evictions and  |            | fills the fourth slot and evicts an    |                    |
-|        | the two held roots that a line end     |            | absorbed root.                         |                    |
-|        | releases, but no bench case fills the  |            |                                        |                    |
-|        | fourth slot or evicts a root that the  |            |                                        |                    |
+| R24    | The change of R18 lets one queue entry | medium     | Two stretches of the merges run fill   | merges run         |
+|        | carry four flushes, two evictions and  |            | the fourth slot at the line's right    |                    |
+|        | the two held roots that a line end     |            | edge and evict a root that the same    |                    |
+|        | releases, but no bench case fills the  |            | push absorbs. The mutant fails the     |                    |
+|        | fourth slot or evicts a root that the  |            | merges run (area 50 against 56).       |                    |
 |        | same push absorbs. A mutant that sends |            |                                        |                    |
 |        | area 0 from the fourth slot passes     |            |                                        |                    |
 |        | every run. A run of tag 7 from pixel   |            |                                        |                    |
