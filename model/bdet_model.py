@@ -227,11 +227,12 @@ def segments(flags, runs):
 class Labeler:
     """Single-pass 8-connected labelling within one tag.
 
-    Labels are counted, not named.  A segment takes a label when it touches
-    no labelled pixel of the line above and no segment to its left.  The
-    label of a component that closes at the end of line f is free again
-    from line f+2, and so is a label that stops being a root by a merge
-    on line m from line m+2.
+    Labels are counted, not named.  A segment takes a label when its first
+    pixel touches no labelled pixel of the line above and no segment to its
+    left, and that label joins whatever a later pixel of the segment touches.
+    The label of a component that closes at the end of line f is free again
+    from line f+2, and so is a label that stops being a root by a merge or
+    a join on line m from line m+2.
     """
 
     def __init__(self):
@@ -252,6 +253,7 @@ class Labeler:
         current = []
         lost = []
         merges = 0
+        joins = 0
         pointer = 0
         previous = self.previous
 
@@ -259,22 +261,30 @@ class Labeler:
             while pointer < len(previous) and previous[pointer][1] < first - 1:
                 pointer += 1
             touched = []
+            first_touches = False
             scan = pointer
             while scan < len(previous) and previous[scan][0] <= last + 1:
                 if previous[scan][2] == tag:
                     touched.append(previous[scan][3])
+                    first_touches |= previous[scan][0] <= first + 1
                 scan += 1
             if current and current[-1][1] == first - 1 and current[-1][2] == tag:
                 touched.append(current[-1][3])
+                first_touches = True
             length = last - first + 1
 
-            if not touched:
+            # new label, decided on the first pixel
+            if not first_touches:
                 if self.held == USABLE_LABELS:
                     lost.append(tag)
                     continue
                 self.held += 1
-                current.append((first, last, tag, Component(tag, length)))
-                continue
+                if not touched:
+                    current.append((first, last, tag, Component(tag, length)))
+                    continue
+                # A later pixel touches a component, so the new label joins
+                # it at once and returns with the merged labels.
+                joins += 1
 
             roots = []
             for component in touched:
@@ -305,7 +315,7 @@ class Labeler:
                 continue
             seen.add(key)
             closes.append((component.tag, component.area, component.sat))
-        released = merges + len(closes)
+        released = merges + joins + len(closes)
         if released:
             self.returns[index + 2] = self.returns.get(index + 2, 0) + released
         self.previous = current

@@ -213,6 +213,19 @@ class LabellingByHand(unittest.TestCase):
         closed, lost, _ = labeler.line(3, *flag_line(bar + [1500, 1600], run))
         self.assertEqual(lost, [])
 
+    def test_free_first_pixel_drops_the_segment_when_labels_run_out(self):
+        # 254 dots hold 254 labels and one more takes the last.  The segment
+        # at 600..603 starts free and touches the dot at 604 only with its
+        # last pixel, so it needs a new label and is dropped.  The dot then
+        # closes alone.
+        labeler = bm.Labeler()
+        run = [(0, 999, 1)]
+        dots = [10 + 2 * i for i in range(254)]
+        labeler.line(0, *flag_line(dots + [604], run))
+        closed, lost, merges = labeler.line(
+            1, *flag_line(dots + span(600, 603), run))
+        self.assertEqual((closed, lost, merges), ([(1, 1, False)], [1], 0))
+
     def test_segment_left_of_a_dropped_one(self):
         # two touching runs of one tag: the right segment joins the left
         labeler = bm.Labeler()
@@ -297,6 +310,38 @@ class ObjectsByHand(unittest.TestCase):
             model.line(y, bm.list_words(use), bright_line(use))
         self.assertEqual([(r.tag, r.seq) for r in model.records],
                          [(2, 0), (5, 1), (9, 2)])
+
+    def test_new_label_joined_on_its_line_returns_two_lines_later(self):
+        # Tag 1 holds 253 dot columns on lines 0 to 3 and the dot C at 600 on
+        # lines 0 and 1, 254 labels.  On line 2 the bar S at 596..599 starts
+        # free and touches C only at 599, so it takes the last label, which
+        # joins C and is free again from line 4.  The dot of tag 2 on line 3
+        # therefore finds no label, while the bar of tag 3 on line 4 gets the
+        # one that S gave back.  C and S close at the end of line 3.
+        runs = [(0, 699, 1), (750, 849, 2), (850, 999, 3)]
+        columns = [10 + 2 * i for i in range(253)]
+        dark = {0: columns + [600], 1: columns + [600],
+                2: columns + span(596, 599), 3: columns + [800],
+                4: span(900, 902), 5: []}
+        model = bm.Model()
+        for y in range(25):
+            if y in dark:
+                model.line(y, bm.list_words(runs),
+                           bright_line(runs, dark=dark[y]))
+            else:
+                model.line(y, bm.list_words([]), bright_line([]))
+
+        flags = [model.activity[y]["flags"] for y in range(6)]
+        self.assertEqual(flags, [len(dark[y]) for y in range(6)])
+        lost = [model.activity[y]["lost"] for y in range(6)]
+        self.assertEqual(lost, [0, 0, 0, 1, 0, 0])
+        records = [(r.tag, r.count, r.area, r.sat, r.ovf, r.seq,
+                    r.finish_line) for r in model.records]
+        self.assertEqual(records, [(1, 254, 253 * 4 + 2 + 4, 0, 0, 0, 6),
+                                   (2, 0, 0, 0, 1, 1, 6),
+                                   (3, 1, 3, 0, 0, 2, 6)])
+        self.assertEqual(model.expected_register(bm.REG_ERRORS), 1 << 16)
+        model.check_timing()
 
     def test_pixel_reset_closes_open_objects(self):
         model = bm.Model()
