@@ -1019,13 +1019,17 @@ weakness of the frozen RTL. Every testbench run sends at least seven lines
 after the finishing line of its last object, and a probe of the capacity run
 with six such lines showed the record held while the camera paused.
 
-The testbench checks less than this document defines in three places. It
-commits the ratio and MIN_AREA only while no object is in view, so the load
-line c of section 2.8 is not checked to the line. The reference model takes
-the label decision of section 2.6 on the whole segment rather than on its
-first pixel. The two rules give different records only when labels run out
-around a segment whose first pixel is free and whose later pixels touch a
-component. The testbench passes, so its cases do not show that difference.
+The testbench commits the ratio and MIN_AREA only while no object is in
+view, so the load line c of section 2.8 is not checked to the line.
+
+The reference model took the label decision of section 2.6 on the whole
+segment rather than on its first pixel until commit 06a2e7d. A review probe
+of random scenes that run out of labels found six seeds out of 120 whose
+records from the RTL differed from the model. In each, a segment with a free
+first pixel and a later contact held one more label for two lines under the
+rule, which moved the point where labels ran out. The RTL follows the rule,
+and the corrected model now gives the RTL's records for all six seeds. Every
+committed case is the same under both rules.
 
 10.3 Layout
 -----------
