@@ -20,7 +20,8 @@ holds as a listed miss. The change that balanced pix_clk and hclk against
 core_clk for the shift mode and widened the gaps between the macros was
 reviewed by the same method, which found R19 to R23. The change to the
 table's combiner after RTL freeze, made for R18, was reviewed by the same
-method, which found R24 and R25.
+method, which found R24 and R25, and its probe of label-starved scenes found
+R26 in the reference model.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -225,6 +226,18 @@ runs. A fault marked planned has no covering run yet.
 |        | 10.1 did not list the change after RTL |            |                                        |                    |
 |        | freeze, and the worst case had no      |            |                                        |                    |
 |        | pending row.                           |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R26    | Random scenes that run out of labels   | low        | The model takes the decision on the    | model checks       |
+|        | gave records from the RTL that         |            | first pixel (commit 06a2e7d). Every    | (hand-worked       |
+|        | differed from the reference model on   |            | committed case is unchanged, and the   | case), six stress  |
+|        | six of 120 seeds (seed 85: count 792   |            | six seeds now agree.                   | seeds outside the  |
+|        | and area 2,683 against 778 and 2,854). |            |                                        | bench              |
+|        | The RTL follows section 2.6. The model |            |                                        |                    |
+|        | took the label decision on the whole   |            |                                        |                    |
+|        | segment, so a segment with a free      |            |                                        |                    |
+|        | first pixel and a later contact held   |            |                                        |                    |
+|        | one label less for two lines and moved |            |                                        |                    |
+|        | the point where labels ran out.        |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.
