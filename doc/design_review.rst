@@ -15,7 +15,7 @@ cases through it and recomputing its budgets. The review found nine faults (R1
 to R9). A later review of the plan by the same method found six more (R10 to
 R15). Three further faults came to light after the RTL was written. The first
 synthesis showed R16, a simulation of the labeler alone showed R17, and a
-probe of the testbench showed R18, which the comb case of make line-budget
+probe of the testbench showed R18, which the worst case of make line-budget
 holds as a listed miss. The change that balanced pix_clk and hclk against
 core_clk for the shift mode and widened the gaps between the macros was
 reviewed by the same method, which found R19 to R23. The change to the
