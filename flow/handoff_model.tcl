@@ -108,15 +108,26 @@ set_false_path -hold -from [get_ports {pix_rst_n core_rst_n}]
 set table [open $out w]
 puts $table [format "%-18s %-9s %-6s %10s" port clock arc ns]
 
+# Recovery checks fall into one asynchronous path group for all clocks, so
+# each capture clock is asked for in turn
 foreach port $data_inputs {
     foreach {arc delay} {setup max hold min} {
-        foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count 1] {
-            set clock  [get_name [get_property $path endpoint_clock]]
-            set slack  [expr {[$path slack] * 1e9}]
+        foreach clock {core_clk pix_clk hclk} {
+            set worst ""
+            foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay \
+                              -group_path_count 1] {
+                set slack [expr {[$path slack] * 1e9}]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst eq ""} {
+                continue
+            }
             if {$arc eq "setup"} {
-                set figure [expr {[get_property [get_clocks $clock] period] - $slack}]
+                set figure [expr {[get_property [get_clocks $clock] period] - $worst}]
             } else {
-                set figure [expr {-$slack}]
+                set figure [expr {-$worst}]
             }
             puts $table [format "%-18s %-9s %-6s %10.4f" [get_name $port] $clock $arc $figure]
         }

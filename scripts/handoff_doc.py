@@ -349,10 +349,13 @@ def build(args):
         "models", args.models,
         "The binding arc of each interface in the timing models of run %s is listed below beside "
         "the block's own timing of the same ports on the final netlist and extraction. Both are "
-        "timed alike, with zero port delays, no derating or uncertainty, sg13g2_buf_4 drivers and "
-        "10 fF loads. Setup and hold are the requirements at the port, counted from the edge at "
-        "the clock port, and clock to output is the delay from that edge to the port. The "
-        "difference is the largest of model minus block over the interface's ports." % run,
+        "timed alike, with zero port delays and no uncertainty, the block's 5%% derating early and "
+        "late on cell and net delays, sg13g2_buf_4 drivers and 10 fF loads. Setup and hold are the "
+        "requirements at the port, counted from the edge at the clock port, and clock to output is "
+        "the delay from that edge to the port. Arcs counts the arcs of the interface, one for each "
+        "port and clock. The difference is the largest of model minus block over those arcs, and "
+        "``make handoff-model-check`` fails where one exceeds 25 ps or an arc is found in one view "
+        "only." % run,
         grid(("Interface", "Arc", "Arcs", "Slow model (ns)", "Slow block (ns)", "Slow difference (ns)",
               "Fast model (ns)", "Fast block (ns)", "Fast difference (ns)"), rows),
         after))

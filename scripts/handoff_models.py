@@ -28,6 +28,10 @@ ARC_NAMES = {
     "early": "clock to output, early",
 }
 
+# Table interpolation and the driver's load on the model's pin capacitance
+# move an arc by a few picoseconds
+TOLERANCE = 0.025
+
 RESULT_NAME = re.compile(r"^model_(netlist|model)_(slow|fast)\.txt$")
 RESULT_LINE = re.compile(r"^(\S+)\s+(core_clk|pix_clk|hclk)\s+(setup|hold|late|early)\s+(-?\d+\.\d+)$")
 
@@ -87,11 +91,11 @@ def compare(netlist, model):
 
 def write_table(out, tables, lonely, run):
     out.write("Port arcs of the timing models against the final netlist on its extraction,\n")
-    out.write("run %s, with zero port delays, no derating or uncertainty, sg13g2_buf_4\n" % run)
-    out.write("drivers and 10 fF loads. Setup and hold are requirements at the port from the\n")
-    out.write("clock port; late and early are clock-to-output delays. Model, block: the\n")
-    out.write("binding figure of the interface; diff: the largest model minus block of any\n")
-    out.write("one port and clock.\n\n")
+    out.write("run %s, with zero port delays, no uncertainty, 5%% derating of cell and net\n" % run)
+    out.write("delays, sg13g2_buf_4 drivers and 10 fF loads. Setup and hold are requirements\n")
+    out.write("at the port from the clock port; late and early are clock-to-output delays.\n")
+    out.write("Model, block: the binding figure of the interface; diff: the largest model\n")
+    out.write("minus block of any one port and clock.\n\n")
     line = "%-8s %-6s %6s %9s %9s %9s %9s %9s %9s\n"
     out.write(line % ("port", "arc", "arcs", "slow mod", "slow blk", "slow diff",
                       "fast mod", "fast blk", "fast diff"))
@@ -151,6 +155,19 @@ def main():
     with open(args.out, "w") as out:
         write_table(out, tables, lonely, args.run)
     sys.stdout.write(args.out.read_text())
+
+    faults = ["%s %s %s: %.3f ns" % (corner, interface, arc, entry[2])
+              for corner in CORNERS for (interface, arc), entry in sorted(tables[corner].items())
+              if abs(entry[2]) > TOLERANCE]
+    faults += ["%s %s %s in the %s only" % (port, clock, arc, view) for (port, clock, arc), view in lonely]
+    if faults:
+        for fault in faults:
+            print("handoff models: FAIL %s" % fault)
+        print("handoff models: FAIL %d arcs apart by more than %.0f ps or missing in one view"
+              % (len(faults), 1000 * TOLERANCE))
+        return 1
+    print("handoff models: PASS, every arc of both models within %.0f ps of the netlist"
+          % (1000 * TOLERANCE))
     return 0
 
 
