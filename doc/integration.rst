@@ -15,80 +15,229 @@ falling product. Both copies are the same hardened block with the same views.
 Each copy has its own camera receiver, pix_clk, pix_rst_n and record receiver,
 and its own AHB select, so its registers sit at its own base address in a
 4 KB window. Both copies return the same ID, so software tells them apart by
-address.
+address. core_clk and hclk may be shared by the two copies.
 
-A copy may be placed at R0, MX, MY or R180. It must not be turned by 90
-degrees, because its TopMetal1 supply pins must run north-south to cross the
-chip's TopMetal2 straps. The outline is 3,108 x 2,391 um (7.43 mm2). It is
-fixed again at RTL freeze, and the LEF view gives the final one.
+Each copy may be placed at R0, MX, MY or R180, and the two copies need not
+share an orientation. A copy at MY, for example, has its camera ports on the
+east edge and its record ports on the west edge. A copy must not be turned
+by 90 degrees, because its TopMetal1 supply pins run north-south and are fed
+only where the chip's east-west TopMetal2 straps cross them (section 6).
+Every view is drawn at R0, and the chip applies the orientation to the
+abstract and the GDS alike. Timing does not depend on the orientation.
+
+Every figure in these notes names the run of the flow whose final layout
+made it. The figures of sections 2 to 7 are written into this file by
+``make handoff-doc``, from that layout's hand-off views, reports and
+sign-off run, and are rebuilt with the layout. The final layout is run 20,
+which the sign-off command passed. The block is not signed off as a whole,
+and the open items in signoff/pending hold for its views too.
 
 2 Pins
 ======
 
 The pins sit on the edges that the hessian_bdet specification gives (section
-6.3). The camera ports and pix_rst_n are on the lower part of the west edge,
-the record ports on the upper part of the east edge, the AHB ports and
-ahb_hresetn on the middle half of the north edge, and the clocks, core_rst_n
-and the scan ports around the middle of the south edge. The LEF view gives the
-position and layer of every pin. Signals inside the block use Metal1 to
-Metal5, and the chip may route over it only on TopMetal2.
+6.3). Signal pins use Metal2 on the north and south edges and Metal3 on the
+east and west edges. Signals inside the block use Metal1 to Metal5, and the
+chip may route over the block only on TopMetal2.
 
-3 Power
-=======
+.. begin generated: pins
 
-The supply pins, VDD and VSS, are TopMetal1 straps that run north-south over
-the whole block. The block uses no TopMetal2, which belongs to the chip. The
-chip feeds the block by TopMetal2 straps that run east-west across it, with a
-via to every TopMetal1 pin that each strap crosses.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet.lef.
 
-The block's IR drop is analysed on the assumption that these chip straps cross
-it at a pitch of 100 um, alternating VDD and VSS. This pitch is an assumption
-of the block's analysis, not a figure of the chip. A chip grid with a coarser
-pitch must be checked again. The block's limit of 3% of 1.08 V on each rail
-covers its own grid from the TopMetal1 pins down. The drop in the chip's grid
-up to those pins adds to it, so the chip must keep its own share of the drop
-apart from the block's.
+The signal pins of the abstract of run 20 are listed below by edge, from
+west to north, east and south, each edge in order of position. Positions are
+pin centres in um from the block's lower left corner, along the edge (y on
+the west and east edges, x on the north and south edges). The outline is
+3,117 x 2,398 um.
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um must
-keep 5 um between them (the kit's rule TM2.bR). This holds for the chip's
-straps and rings over the block too.
++-------+--------+--------------------+--------+------+-----------+---------+
+| Edge  | Layer  | Port               | Dir    | Pins | From (um) | To (um) |
++=======+========+====================+========+======+===========+=========+
+| west  | Metal3 | cam_pix_data[31:0] | input  | 32   | 39.90     | 167.58  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| west  | Metal3 | cam_pix_ready      | output | 1    | 317.94    | 317.94  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| west  | Metal3 | cam_pix_valid      | input  | 1    | 396.90    | 396.90  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| west  | Metal3 | cam_run_valid      | input  | 1    | 400.26    | 400.26  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| west  | Metal3 | cam_run_ready      | output | 1    | 401.10    | 401.10  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| west  | Metal3 | cam_run_data[31:0] | input  | 32   | 401.94    | 428.82  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| west  | Metal3 | pix_rst_n          | input  | 1    | 402.78    | 402.78  |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hwdata[31:0]   | input  | 32   | 780.00    | 2334.24 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hrdata[31:0]   | output | 32   | 1864.80   | 2043.36 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hreadyout      | output | 1    | 1938.72   | 1938.72 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hresp          | output | 1    | 1939.68   | 1939.68 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_haddr[11:0]    | input  | 12   | 1964.64   | 2337.12 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hsize[2:0]     | input  | 3    | 1966.56   | 1968.48 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hwrite         | input  | 1    | 1974.24   | 1974.24 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hresetn        | input  | 1    | 1977.12   | 1977.12 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_htrans[1:0]    | input  | 2    | 2002.08   | 2335.20 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hsel           | input  | 1    | 2003.04   | 2003.04 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| north | Metal2 | ahb_hready         | input  | 1    | 2004.96   | 2004.96 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| east  | Metal3 | rec_data[63:0]     | output | 64   | 1177.26   | 2164.26 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| east  | Metal3 | rec_ready          | input  | 1    | 1204.98   | 1204.98 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| east  | Metal3 | rec_valid          | output | 1    | 1205.82   | 1205.82 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | scan_mode          | input  | 1    | 1098.72   | 1098.72 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | scan_in[31:0]      | input  | 32   | 1099.68   | 1427.04 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | scan_en            | input  | 1    | 1428.00   | 1428.00 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | core_rst_n         | input  | 1    | 1438.56   | 1438.56 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | pix_clk            | input  | 1    | 1498.56   | 1498.56 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | core_clk           | input  | 1    | 1558.56   | 1558.56 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | hclk               | input  | 1    | 1618.56   | 1618.56 |
++-------+--------+--------------------+--------+------+-----------+---------+
+| south | Metal2 | scan_out[31:0]     | output | 32   | 1968.48   | 2018.40 |
++-------+--------+--------------------+--------+------+-----------+---------+
 
-4 Clocks and resets
-===================
+The west edge holds 69 pins, the north 87, the east 66 and the south 70.
 
-The three clocks are asynchronous to one another and enter in the middle of the
-south edge, as listed below. The chip should balance its own trees against the
-insertion figures that come with the hand-off.
+.. end generated: pins
 
-+-----------+------------+--------------------------------------------+----------------------------+
-| Port      | Frequency  | Source in the chip                         | Insertion inside the block |
-+===========+============+============================================+============================+
-| core_clk  | 130 MHz    | Chip PLL, may be shared by both copies     | At most 3.0 ns             |
-+-----------+------------+--------------------------------------------+----------------------------+
-| pix_clk   | 100 MHz    | The camera receiver of the copy's view     | At most 2.7 ns             |
-+-----------+------------+--------------------------------------------+----------------------------+
-| hclk      | 50 MHz     | Fabric clock, may be shared by both copies | At most 2.7 ns             |
-+-----------+------------+--------------------------------------------+----------------------------+
+3 Clocks
+========
 
-On the final layout of run 20, core_clk's insertion is 2.386 to 2.708 ns,
-pix_clk's 2.387 to 2.414 ns and hclk's 2.358 to 2.377 ns, late at the slow
-corner on the slow corner's wires. pix_clk and hclk carry a chain of
-buffers at their roots that brings them close to core_clk, so that the
-tester's clock, which enters all three ports in shift mode, reaches the
-registers of the three trees together (specification, section 8). The RTL
-is frozen.
+The three clocks are asynchronous to one another and enter in the middle of
+the south edge, as listed below.
 
-The three resets are asserted asynchronously and must be held for at least
-100 ns. The chip must release ahb_hresetn synchronously to hclk, as AHB
-requires. It may release core_rst_n and pix_rst_n at any time and the resets in
-any order, since the block synchronizes them itself. What each reset does is
-defined in the hessian_bdet interface document (section 7).
++-----------+------------+--------------------------------------------+-----------------+
+| Port      | Frequency  | Source in the chip                         | Insertion limit |
++===========+============+============================================+=================+
+| core_clk  | 130 MHz    | Chip PLL, may be shared by both copies     | 3.0 ns          |
++-----------+------------+--------------------------------------------+-----------------+
+| pix_clk   | 100 MHz    | The camera receiver of the copy's view     | 2.7 ns          |
++-----------+------------+--------------------------------------------+-----------------+
+| hclk      | 50 MHz     | Fabric clock, may be shared by both copies | 2.7 ns          |
++-----------+------------+--------------------------------------------+-----------------+
+
+core_clk feeds four regions. Morph, label and accum each sit behind their
+own clock gate at the root, and control runs on the ungated branch. pix_clk
+and hclk carry a chain of buffers at their roots that brings them close to
+core_clk, so that the tester's clock, which enters all three ports in shift
+mode, reaches the registers of the three trees together (specification,
+section 8).
+
+.. begin generated: clocks
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow20/reports/eco_clocks.txt.
+
+The insertion and skew of each clock and region on the final layout of run
+20 are listed below. They are late arrivals at the clock pins of flops at
+the slow corner, on the flow's extraction, and the project's clock check
+passes on them.
+
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| Clock    | Region  | Flops  | SRAM clock pins | Min (ns) | Max (ns) | Skew (ns) | Insertion limit (ns) | Skew limit (ns) |
++==========+=========+========+=================+==========+==========+===========+======================+=================+
+| core_clk | morph   | 5,819  | 12              | 2.399    | 2.610    | 0.211     | 3.0                  | 0.6             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| core_clk | label   | 15,956 | 4               | 2.454    | 2.708    | 0.254     | 3.0                  | 0.6             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| core_clk | accum   | 2,844  | 0               | 2.404    | 2.514    | 0.110     | 3.0                  | 0.6             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| core_clk | control | 2,255  | 1               | 2.386    | 2.573    | 0.187     | 3.0                  | 0.6             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| core_clk | domain  | 26,874 | 17              | 2.386    | 2.708    | 0.322     | 3.0                  | 0.8             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| pix_clk  | domain  | 1,101  | 0               | 2.387    | 2.414    | 0.027     | 2.7                  | 0.5             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+| hclk     | domain  | 269    | 0               | 2.358    | 2.377    | 0.019     | 2.7                  | 0.5             |
++----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
+
+.. end generated: clocks
+
+The chip must balance its own clock trees so that its registers on each
+interface are clocked at the block's insertion, since the port budgets of
+section 5 count from the register nearest the mean arrival of each clock.
+In shift mode one clock, scan_clk, stands on all three clock ports. The
+insertion at the fast corner is given only by the arrivals below.
+
+.. begin generated: balance
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from the headers of the stand-alone constraints.
+
+The port budgets count from the clock arrivals below, which are those of the
+register nearest the mean arrival of its clock on the final netlist of run
+20, with 5% derating early and late. The chip's registers on each interface
+must be clocked at these times after the edge at the block's clock port.
+
++----------+-------+-----------------+----------------+-----------------+----------------+
+| Clock    | Mode  | Slow early (ns) | Slow late (ns) | Fast early (ns) | Fast late (ns) |
++==========+=======+=================+================+=================+================+
+| core_clk | func  | 2.220           | 2.528          | 0.934           | 1.076          |
++----------+-------+-----------------+----------------+-----------------+----------------+
+| pix_clk  | func  | 2.140           | 2.402          | 0.908           | 1.024          |
++----------+-------+-----------------+----------------+-----------------+----------------+
+| hclk     | func  | 2.114           | 2.369          | 0.904           | 1.020          |
++----------+-------+-----------------+----------------+-----------------+----------------+
+| scan_clk | shift | 2.226           | 2.512          | 0.933           | 1.073          |
++----------+-------+-----------------+----------------+-----------------+----------------+
+
+.. end generated: balance
+
+4 Resets
+========
+
+The three resets are asserted asynchronously, and each must be held for at
+least 100 ns. Each reset reaches hclk logic, the slowest clock at 20 ns. The
+far side of each handshake must see the reset and return to idle, which
+takes one hclk period to sample it at any phase, two periods through a
+two-flop synchronizer and two more for the request and acknowledge to clear
+(hessian_bdet specification, section 9.6). The lengths are listed below.
+
++--------------+--------------------------------+-----------+-------------------------------+
+| Reset        | Release                        | Minimum   | In clock cycles               |
+|              |                                | length    |                               |
++==============+================================+===========+===============================+
+| core_rst_n   | Any time, two-flop release in  | 100 ns    | 13 core_clk, 10 pix_clk,      |
+|              | each clock                     |           | 5 hclk                        |
++--------------+--------------------------------+-----------+-------------------------------+
+| pix_rst_n    | Any time, two-flop release in  | 100 ns    | 13 core_clk, 10 pix_clk,      |
+|              | each clock                     |           | 5 hclk                        |
++--------------+--------------------------------+-----------+-------------------------------+
+| ahb_hresetn  | Synchronous to hclk, as AHB    | 100 ns    | 5 hclk                        |
+|              | requires                       |           |                               |
++--------------+--------------------------------+-----------+-------------------------------+
+
+The resets may be asserted and released in any order. The camera ports stay
+not-ready until both core_rst_n and pix_rst_n have been released and both
+sides of the input FIFOs have left reset. In shift mode the reset
+synchronizers are bypassed, so the chip holds all three resets released (at
+1). What each reset does alone and together is defined in the hessian_bdet
+interface document (section 7).
 
 5 Port timing
 =============
 
-The chip may use up to the delays below outside the block, on each side of the
-port. Every port is timed with an sg13g2_buf_4 driving it and 10 fF of load.
+5.1 Budgets
+-----------
+
+The chip may use up to the delays below outside the block, on each side of
+the port. Every port is timed with an sg13g2_buf_4 driving it and 10 fF of
+load. The delays count from the clock arrivals of section 3, not from the
+edge at the clock port.
 
 +--------------------------------------+-----------+----------------------------------------------------+
 | Ports                                | Clock     | Outside the block                                  |
@@ -103,25 +252,224 @@ port. Every port is timed with an sg13g2_buf_4 driving it and 10 fF of load.
 | scan_*, and every port in shift mode | its clock | A quarter of the clock period                      |
 +--------------------------------------+-----------+----------------------------------------------------+
 
-6 Scan
+pix_rst_n and core_rst_n assert asynchronously and need only reach their
+synchronizers within one core_clk period. They have no hold check.
+
+5.2 Constraints
+---------------
+
+The block's own constraints, func.sdc and shift.sdc, count each port delay
+from a reference register that the sign-off command's port budget helper
+picks when the file is read, so they need that helper. The hand-off
+therefore also carries one stand-alone file for each mode and corner,
+hessian_bdet_MODE_CORNER.sdc, which needs nothing outside itself. Each is
+written by a timing session on the final netlist and that corner's
+extraction, reading the block's own file in the order that the sign-off
+timer uses (parasitics, constraints, parasitics again). Every port delay
+that has a reference register is replaced by a number, the budget plus the
+register's clock arrival for an input, or the budget less it for an output,
+late for -max and early for -min. The file's header names the reference
+registers and their arrivals. These numbers hold for that layout and corner
+only, so the chip must take the file of the corner that it times.
+
+``make handoff-port-check`` times both files of each mode and corner, in a
+session of its own on the hand-off netlist and extraction, and fails where
+the worst setup or hold slack of any interface's inputs or outputs differs
+by more than 1 ps. The results are listed below.
+
+.. begin generated: ports
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet_port_slacks.txt.
+
+The worst slack of each interface under the block's own constraints (own)
+and under the stand-alone file of the same mode and corner (alone) is listed
+below, on the final netlist and extraction of run 20. Each figure is the
+worst of the interface's inputs and outputs, and the last column gives the
+largest difference of any input or output figure.
+
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| Mode  | Interface | Corner | Setup own (ns) | Setup alone (ns) | Hold own (ns) | Hold alone (ns) | Difference (ps) |
++=======+===========+========+================+==================+===============+=================+=================+
+| func  | camera    | slow   | 2.758          | 2.758            | 0.413         | 0.413           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | records   | slow   | 2.114          | 2.114            | 0.735         | 0.735           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | ahb       | slow   | 4.779          | 4.779            | 0.456         | 0.456           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | scan      | slow   | 1.608          | 1.608            | 0.663         | 0.663           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | resets    | slow   | 5.482          | 5.482            | none          | none            | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | camera    | fast   | 4.218          | 4.218            | 0.124         | 0.124           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | records   | fast   | 3.261          | 3.261            | 0.258         | 0.258           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | ahb       | fast   | 7.644          | 7.644            | 0.123         | 0.123           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | scan      | fast   | 4.169          | 4.169            | 0.176         | 0.176           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| func  | resets    | fast   | 6.841          | 6.841            | none          | none            | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | camera    | slow   | 26.247         | 26.247           | 0.499         | 0.499           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | records   | slow   | 26.937         | 26.937           | 0.730         | 0.730           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | ahb       | slow   | 24.036         | 24.036           | 0.568         | 0.568           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | scan      | slow   | 24.854         | 24.854           | 0.668         | 0.668           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | resets    | slow   | 21.048         | 21.048           | 0.648         | 0.648           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | camera    | fast   | 27.770         | 27.770           | 0.150         | 0.150           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | records   | fast   | 28.103         | 28.103           | 0.258         | 0.258           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | ahb       | fast   | 26.992         | 26.992           | 0.152         | 0.152           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | scan      | fast   | 27.427         | 27.427           | 0.185         | 0.185           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+| shift | resets    | fast   | 25.771         | 25.771           | 0.203         | 0.203           | 0.00            |
++-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
+
+.. end generated: ports
+
+The check was seen to fail once on a bad input. In a copy of the hand-off
+folder of run 20, the max input delay of rec_ready in
+hessian_bdet_func_slow.sdc was raised by 10 ps, and
+``make handoff-port-check`` on that copy failed with ``func slow records
+input setup: 2.197834 against 2.187834 ns, 10.0 ps apart``.
+
+The sign-off command extracts the layout afresh with its own rules and
+picks its reference registers on that extraction, so its port slacks can
+differ from the figures above. The stand-alone files follow the hand-off
+extraction, which is the one that the chip receives.
+
+6 Power
+=======
+
+The supply pins, VDD and VSS, are TopMetal1 straps that run north-south over
+the whole block. The block uses no TopMetal2, which belongs to the chip. The
+chip feeds the block through TopMetal2 straps that run east-west across it,
+with a TopVia2 to every TopMetal1 pin that each strap crosses.
+
+.. begin generated: supply
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet.lef.
+
+The supply pins of the abstract of run 20 are listed below.
+
++-----+-----------+--------+------------+------------+---------------------+------------------------------+
+| Pin | Layer     | Straps | Width (um) | Pitch (um) | South to north (um) | First to last centre, x (um) |
++=====+===========+========+============+============+=====================+==============================+
+| VDD | TopMetal1 | 62     | 2.20       | 50.00      | 11.12 to 2385.40    | 47.08 to 3097.08             |
++-----+-----------+--------+------------+------------+---------------------+------------------------------+
+| VSS | TopMetal1 | 62     | 2.20       | 50.00      | 10.71 to 2385.81    | 22.08 to 3072.08             |
++-----+-----------+--------+------------+------------+---------------------+------------------------------+
+
+.. end generated: supply
+
+The specification's limit on static IR drop is 3% of 1.08 V on each rail,
+and it holds for the drop of the block and the chip together, since the
+drops add. The block takes the share below, and the rest is left to the
+chip's grid from its supply pads down to the block's TopMetal1 pins.
+
+.. begin generated: drop
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/signoff/hessian_bdet/report.json.
+
+The static IR drop of each rail in the sign-off command's run on the final
+layout of run 20 (verdict PASS) is listed below, with the share of the 3%
+limit that it leaves to the chip's grid. The command's note on the analysis
+reads: static, with ideal supplies: VDD over its 62 pin shapes on TopMetal1;
+VSS over its 62 pin shapes on TopMetal1.
+
++------+--------------------+-----------+-----------+----------------------+-----------------------+
+| Rail | Drop (% of 1.08 V) | Drop (mV) | Limit (%) | Left to the chip (%) | Left to the chip (mV) |
++======+====================+===========+===========+======================+=======================+
+| VDD  | 0.081              | 0.98      | 3.0       | 2.919                | 31.5                  |
++------+--------------------+-----------+-----------+----------------------+-----------------------+
+| VSS  | 0.082              | 0.98      | 3.0       | 2.918                | 31.5                  |
++------+--------------------+-----------+-----------+----------------------+-----------------------+
+
+.. end generated: drop
+
+The block's figure was analysed with every TopMetal1 pin shape held at the
+ideal supply along its whole length. The drop along the TopMetal1 straps
+between the chip's TopMetal2 crossings is therefore not in the block's
+figure and falls to the chip's share. The chip's strap pitch is not yet
+given. A coarse pitch moves part of the block's current along TopMetal1 to
+the nearest crossing, and the chip must count that drop in its own
+analysis.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+must keep 5 um between them (the kit's rule TM2.bR). The block draws no
+TopMetal2, so the rule falls to the chip's own straps and rings over the
+block, and the chip must check it there.
+
+7 Scan
 ======
 
-The block has 32 scan chains from scan_in[i] to scan_out[i]. Chains 0 to 28
-are on core_clk, 29 and 30 on pix_clk and 31 on hclk. Each chain stays within
-one clock domain and ends on no stage of a synchronizer. The block has no
-scan clock port. In shift mode the chip sets scan_mode and scan_en to 1, drives
-the tester clock (scan_clk, 25 MHz) into core_clk, pix_clk and hclk, and holds
-all three resets at 1. The clock muxes for this sit in the chip, outside the
-block. The block is timed in shift mode only, so capture at speed is not part
-of its sign-off. The chain lengths come with the netlist.
+In shift mode the chip sets scan_mode and scan_en to 1, drives the tester
+clock (scan_clk, 25 MHz) into core_clk, pix_clk and hclk, and holds all
+three resets at 1. The clock muxes for this sit in the chip, outside the
+block, and the block has no scan clock port. Each chain stays within one
+clock domain and ends on no stage of a synchronizer. The block is timed in
+shift mode only, so capture at speed is not part of its sign-off.
 
-7 Hand-off views
+.. begin generated: chains
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow20/reports/floorplan_check.txt.
+
+The scan chains of run 20 are listed below. Chain i runs from scan_in[i] to
+scan_out[i]. The longest chain takes 927 shift cycles, 37.08 us at 25 MHz.
+
++----------+------------+---------------+-------+
+| Chains   | Clock port | Flops in each | Count |
++==========+============+===============+=======+
+| 0 to 19  | core_clk   | 927           | 20    |
++----------+------------+---------------+-------+
+| 20 to 28 | core_clk   | 926           | 9     |
++----------+------------+---------------+-------+
+| 29       | pix_clk    | 551           | 1     |
++----------+------------+---------------+-------+
+| 30       | pix_clk    | 550           | 1     |
++----------+------------+---------------+-------+
+| 31       | hclk       | 269           | 1     |
++----------+------------+---------------+-------+
+
+.. end generated: chains
+
+.. begin generated: cases
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from the stand-alone constraints.
+
+The ports that the constraints hold by case analysis are listed below.
+
++-------+-----------+-------+
+| Mode  | Port      | Value |
++=======+===========+=======+
+| func  | scan_en   | 0     |
++-------+-----------+-------+
+| func  | scan_mode | 0     |
++-------+-----------+-------+
+| shift | scan_en   | 1     |
++-------+-----------+-------+
+| shift | scan_mode | 1     |
++-------+-----------+-------+
+
+.. end generated: cases
+
+8 Hand-off views
 ================
 
 ``make handoff`` builds the views listed below from the final layout, the
 one that the routed repair writes, into ``handoff/`` of the flow's folder
-(``HANDOFF_DIR``). Each file is rebuilt when the content of the layout, the
-constraints or the script behind it changes.
+(``HANDOFF_DIR``). Each view is rebuilt when the layout, the constraints or
+the script behind it changes. ``make handoff-port-check``,
+``make handoff-model-check`` and ``make handoff-doc`` then check the
+constraints and the timing models and write the tables of these notes
+again. The timing sessions on the netlist run in OpenSTA, the timer of the
+sign-off command, and the layout tool writes the abstract and the models.
 
 +----------+------------------------------+------------------------------------------------------------+
 | View     | File                         | Content and how it is made                                 |
@@ -130,88 +478,62 @@ constraints or the script behind it changes.
 |          |                              | it                                                         |
 +----------+------------------------------+------------------------------------------------------------+
 | LEF      | hessian_bdet.lef             | Abstract of the final layout: outline, every pin with its  |
-|          |                              | shapes and layers, and the obstructions (section 7.1)      |
+|          |                              | shapes and layers, and the obstructions (section 8.1)      |
 +----------+------------------------------+------------------------------------------------------------+
 | Liberty  | hessian_bdet_slow.lib,       | Timing model of the functional mode at the slow corner     |
 |          | hessian_bdet_fast.lib        | (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), each  |
 |          |                              | written in a session that loads its own corner alone       |
-|          |                              | (section 7.2)                                              |
+|          |                              | (section 8.2)                                              |
 +----------+------------------------------+------------------------------------------------------------+
 | Netlist  | hessian_bdet.v               | Verilog of the repaired routed block with its scan chains  |
 +----------+------------------------------+------------------------------------------------------------+
-| SPEF     | hessian_bdet.spef            | Extraction of the final layout with the kit flow's rules,  |
-|          |                              | one file for both corners                                  |
+| SPEF     | hessian_bdet_slow.spef,      | Extraction of the final layout with the kit's rules scaled |
+|          | hessian_bdet_fast.spef,      | for each corner (capacitance 12% over at slow and 12%      |
+|          | hessian_bdet.spef            | under at fast), and with the nominal rules                 |
 +----------+------------------------------+------------------------------------------------------------+
-| SDC      | func.sdc, shift.sdc          | Copies of the block's constraints for the two modes        |
+| SDC      | func.sdc, shift.sdc          | Copies of the block's constraints, which need the sign-off |
+|          |                              | command's port budget helper                               |
++----------+------------------------------+------------------------------------------------------------+
+| SDC      | hessian_bdet_func_slow.sdc,  | Stand-alone constraints of each mode and corner, with the  |
+|          | hessian_bdet_func_fast.sdc,  | port delays as numbers (section 5.2)                       |
+|          | hessian_bdet_shift_slow.sdc, |                                                            |
+|          | hessian_bdet_shift_fast.sdc  |                                                            |
 +----------+------------------------------+------------------------------------------------------------+
 | Figures  | hessian_bdet_figures.txt     | Insertion and skew of each core_clk region, of pix_clk and |
 |          |                              | of hclk, and idle over full-load standard-cell power       |
-|          |                              | (section 7.3)                                              |
+|          |                              | (section 8.3)                                              |
++----------+------------------------------+------------------------------------------------------------+
+| Checks   | hessian_bdet_port_slacks.txt,| The port slack comparison of section 5.2 and the model     |
+|          | hessian_bdet_model_check.txt | comparison of section 8.2                                  |
 +----------+------------------------------+------------------------------------------------------------+
 
-The figures below come from ``make handoff`` on the final layout of run 20
-(commit 256d922), which the sign-off command also read. That layout is not
-signed off, and the open items in signoff/pending hold for its views too.
-The two constraint files source the sign-off command's port budget helper
-(``/opt/signoff/sdc.tcl``), so the chip's timing sessions must be able to
-read it.
-
-7.1 Abstract
+8.1 Abstract
 ------------
 
-The abstract keeps every pin's shapes as they are in the layout. The signal
-pins are on Metal2 on the north and south edges and on Metal3 on the east
-and west edges. VDD and VSS are each 62 TopMetal1 straps, 2.2 um wide and
-running north-south over the core at a pitch of 50 um. Every layer that the
-block uses, Metal1 to TopMetal1, is an obstruction over the whole outline,
-so the chip can route over the block only on TopMetal2. The supply pins lie
-inside the TopMetal1 obstruction and are reached from TopMetal2 through
-TopVia2.
+The abstract keeps every pin's shapes as they are in the layout. Every layer
+that the block uses, Metal1 to TopMetal1, is an obstruction over the whole
+outline, so the chip can route over the block only on TopMetal2. The supply
+pins lie inside the TopMetal1 obstruction and are reached from TopMetal2
+through TopVia2.
 
-7.2 Timing models
+8.2 Timing models
 -----------------
 
-The models are written from the SPEF of their corner and from func.sdc without its
-set_driving_cell line, because the chip times its own drivers. Each arc
-counts from the clock port, so clock-to-output, setup and hold include the
-block's own clock insertion, and the clock-tree-path arcs give that
-insertion. The chip must time the models with propagated clocks, because a
-timer with ideal clocks takes the insertion out again.
+The models are written from the extraction of their corner and from
+func.sdc without its set_driving_cell line, because the chip times its own
+drivers. Each arc counts from the clock port, so clock-to-output, setup and
+hold include the block's own clock insertion, and the clock-tree-path arcs
+give that insertion. The chip must time the models with propagated clocks,
+because a timer with ideal clocks takes the insertion out again.
 
-The models carry no on-chip variation derate. The chip's own 5% derate,
-applied to the model as to any cell, gives the block's flat figures. In run
-12's views, rec_valid's late clock-to-output of 3.559 ns at slow and 10 fF,
-times 1.05, was 3.737 ns, against 3.735 ns in the block's own timing.
-
-The following table gives the figures of one output and one input port and
-of the clock ports. The model figures are the first entries of the tables,
-at zero clock and input transition and the smallest load (7.6 fF).
-
-+--------------------------------------------------+-----------+-----------+
-| Figure                                           | Slow      | Fast      |
-+==================================================+===========+===========+
-| rec_valid clock-to-output, late, rise            | 3.304 ns  | 1.366 ns  |
-+--------------------------------------------------+-----------+-----------+
-| rec_valid clock-to-output, early, fall           | 3.222 ns  | 1.326 ns  |
-+--------------------------------------------------+-----------+-----------+
-| rec_ready setup to core_clk, rise and fall       | -0.755,   | -0.372,   |
-|                                                  | -0.737 ns | -0.366 ns |
-+--------------------------------------------------+-----------+-----------+
-| rec_ready hold from core_clk, rise and fall      | 1.275,    | 0.583,    |
-|                                                  | 1.249 ns  | 0.577 ns  |
-+--------------------------------------------------+-----------+-----------+
-| core_clk clock tree path, early and late         | 2.011,    | 0.870,    |
-|                                                  | 2.520 ns  | 1.067 ns  |
-+--------------------------------------------------+-----------+-----------+
-| Minimum period, core_clk, pix_clk, hclk          | 7.590,    | 3.117,    |
-|                                                  | 6.211,    | 2.610,    |
-|                                                  | 6.667 ns  | 2.815 ns  |
-+--------------------------------------------------+-----------+-----------+
-
-The setup figures are negative and the hold figures are large, because the
-capture register's clock reaches it about 2.4 ns (slow) after the edge at
-the port. A chip tree balanced against the clock-tree-path arcs, as section
-4 asks, launches and captures at the same point.
+The setup and hold arcs were written with the block's 5% derating, early
+and late, and carry it. The clock-to-output arcs carry none. The chip must
+therefore derate a model's delays by 5% early and late as it derates a
+cell's (set_timing_derate -cell_delay), and must not derate its timing
+checks. Under these conditions the models give the block's own timing, as
+the comparison below shows. Timed without derating, the setup and hold
+arcs of run 20's slow model came out up to 0.306 ns (setup) and 0.238 ns
+(hold) above the netlist's.
 
 The models cover the functional mode only. scan_en and scan_mode are held
 at 0 there, so they have no arcs, and neither have the seven AHB inputs that
@@ -219,45 +541,85 @@ the register map leaves unread. The models leave out the exceptions that
 name a destination clock, which are the bounds on the clock-domain
 crossings. The only ports whose paths reach more than one clock are
 pix_rst_n and core_rst_n, which have setup arcs to the registers of all
-three clocks. The flow extracts each corner with the kit's nominal rules
-scaled as sign-off scales them (capacitance 12% over at slow and 12% under at
-fast). In run 20 the worst functional setup slack at slow was +0.102 ns on
-the flow's extraction and +0.183 ns on sign-off's.
+three clocks.
 
-7.3 Figures
+``make handoff-model-check`` times each corner's model, in a wrapper that
+holds one instance of it, and the final netlist on the same corner's
+extraction under the same conditions, and compares every arc of every port.
+It was seen to fail twice. Its first version asked for one path per port,
+and since the recovery checks of all clocks share one path group, it found
+the resets' arcs to pix_clk in the models only. It now asks for each
+capture clock in turn. A copy of run 20's results with rec_valid's late
+clock-to-output at slow raised by 50 ps then failed with ``slow records
+late: 0.052 ns``.
+
+.. begin generated: models
+
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet_model_check.txt.
+
+The binding arc of each interface in the timing models of run 20 is listed
+below beside the block's own timing of the same ports on the final netlist
+and extraction. Both are timed alike, with zero port delays and no
+uncertainty, the block's 5% derating early and late on cell and net delays,
+sg13g2_buf_4 drivers and 10 fF loads. Setup and hold are the requirements at
+the port, counted from the edge at the clock port, and clock to output is
+the delay from that edge to the port. Arcs counts the arcs of the interface,
+one for each port and clock. The difference is the largest of model minus
+block over those arcs, and ``make handoff-model-check`` fails where one
+exceeds 25 ps or an arc is found in one view only.
+
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| Interface | Arc                    | Arcs | Slow model (ns) | Slow block (ns) | Slow difference (ns) | Fast model (ns) | Fast block (ns) | Fast difference (ns) |
++===========+========================+======+=================+=================+======================+=================+=================+======================+
+| camera    | Setup                  | 66   | 0.041           | 0.041           | 0.006                | -0.042          | -0.042          | 0.005                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| camera    | Hold                   | 66   | 1.676           | 1.676           | 0.008                | 0.734           | 0.734           | -0.004               |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| camera    | Clock to output, late  | 2    | 3.601           | 3.599           | 0.002                | 1.476           | 1.475           | 0.001                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| camera    | Clock to output, early | 2    | 3.124           | 3.123           | -0.001               | 1.263           | 1.263           | 0.000                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| records   | Setup                  | 1    | -0.765          | -0.765          | -0.001               | -0.377          | -0.376          | -0.001               |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| records   | Hold                   | 1    | 1.312           | 1.305           | 0.007                | 0.598           | 0.596           | 0.002                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| records   | Clock to output, late  | 65   | 4.377           | 4.375           | 0.003                | 1.712           | 1.712           | 0.002                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| records   | Clock to output, early | 65   | 3.006           | 3.005           | -0.002               | 1.242           | 1.242           | 0.001                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| ahb       | Setup                  | 46   | 2.256           | 2.252           | 0.008                | 0.737           | 0.736           | 0.006                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| ahb       | Hold                   | 46   | 1.608           | 1.608           | 0.011                | 0.732           | 0.731           | 0.004                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| ahb       | Clock to output, late  | 34   | 3.665           | 3.664           | 0.004                | 1.509           | 1.509           | 0.002                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| ahb       | Clock to output, early | 34   | 3.042           | 3.042           | -0.002               | 1.281           | 1.282           | -0.001               |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| scan      | Setup                  | 32   | 0.877           | 0.869           | 0.008                | 0.084           | 0.085           | -0.001               |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| scan      | Hold                   | 32   | 1.509           | 1.508           | 0.004                | 0.699           | 0.698           | 0.001                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| scan      | Clock to output, late  | 32   | 6.461           | 6.458           | 0.011                | 2.446           | 2.446           | 0.002                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| scan      | Clock to output, early | 32   | 3.269           | 3.268           | 0.004                | 1.307           | 1.306           | 0.001                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+| resets    | Setup                  | 6    | 0.101           | 0.099           | 0.004                | -0.046          | -0.047          | 0.002                |
++-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
+
+Every arc of the models has a counterpart in the netlist's timing, and the
+reverse.
+
+.. end generated: models
+
+8.3 Figures
 -----------
 
 The figures file is written from the clock report of the routed repair,
-with late arrivals at the slow corner on the flow's extraction, and from the
-idle power report of the idle-belt run where one exists. Without that
-report the file gives the idle figure as not measured. The figures of run
-20's layout are given below, and its idle power is 10.48% of full load
-(section 7.4).
+with late arrivals at the slow corner on the flow's extraction (section 3),
+and from the idle power report of the idle-belt run where one exists.
+Without that report the file gives the idle figure as not measured.
 
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| Clock     | Region  | Flops  | Min (ns) | Max (ns) | Skew    | Insertion   | Skew limit  |
-|           |         |        |          |          | (ns)    | limit (ns)  | (ns)        |
-+===========+=========+========+==========+==========+=========+=============+=============+
-| core_clk  | morph   | 5,819  | 2.399    | 2.610    | 0.211   | 3.0         | 0.6         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | label   | 15,956 | 2.454    | 2.708    | 0.254   | 3.0         | 0.6         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | accum   | 2,844  | 2.404    | 2.514    | 0.110   | 3.0         | 0.6         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | control | 2,255  | 2.386    | 2.573    | 0.187   | 3.0         | 0.6         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| core_clk  | domain  | 26,874 | 2.386    | 2.708    | 0.322   | 3.0         | 0.8         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| pix_clk   | domain  | 1,101  | 2.387    | 2.414    | 0.027   | 2.7         | 0.5         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-| hclk      | domain  | 269    | 2.358    | 2.377    | 0.019   | 2.7         | 0.5         |
-+-----------+---------+--------+----------+----------+---------+-------------+-------------+
-
-The insertion figures are taken at the clock pins of flops. The SRAM clock
-pins are clocked 0.095 to 0.180 ns ahead of their capture flops, so
-core_clk's earliest sink is an SRAM at 2.262 ns.
-
-7.4 Idle power
+8.4 Idle power
 --------------
 
 The idle figure is the standard-cell power of the block with the belt empty
@@ -317,7 +679,8 @@ to or from an unknown value is not counted. On run 12's layout, in the idle
 window 42,536 nets were unknown throughout, mostly run queue and labeler
 storage that the run never writes and the logic behind it, and 1,199 for
 part of it. In the workload window 19,315 nets were unknown throughout and
-22,914 for part of it. These counts were not taken again on run 20. Full-load power, the ratio's denominator, may therefore be understated,
-which raises the ratio. Full load is the workload run's traffic, and a denser
-scene would raise full-load power and lower the ratio. The SRAMs' own power
-is left out and comes from their typical Liberty.
+22,914 for part of it. These counts were not taken again on run 20.
+Full-load power, the ratio's denominator, may therefore be understated,
+which raises the ratio. Full load is the workload run's traffic, and a
+denser scene would raise full-load power and lower the ratio. The SRAMs' own
+power is left out and comes from their typical Liberty.
