@@ -536,9 +536,11 @@ channel could feed no rail and would only take signal tracks. The channels are
 therefore fed from TopMetal1 alone, and Metal5 is used only over the SRAMs.
 TopMetal2 belongs to the chip and is not used.
 
-Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. It is analysed
-with the supply fed only where the chip's TopMetal2 straps cross the TopMetal1
-pins, at the pitch assumed in the integration notes (section 3).
+Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. The sign-off
+analysis feeds the supply at every TopMetal1 pin shape of the block (62 a
+rail), so the drop along TopMetal1 between the chip's TopMetal2 straps falls
+to the chip's share. The block takes 0.081% on VDD and 0.082% on VSS of the 3%
+(run 20), and the integration notes give the chip's share.
 
 8 Clock structure
 =================
