@@ -27,6 +27,8 @@ file mkdir $flow_dir/reports
 # DOUT bit alone stands right under its pin, in the two rows below the
 # keep-out, even bits in the upper row. They are held there through global
 # placement, before it can buffer the long wires to where their loads pull.
+# The equivalence table's read data register gets the same, so that its
+# macro is clocked with its capture flops.
 set block       [ord::get_db_block]
 set dbu         [$block getDefUnits]
 set site_width  [expr {round(0.48 * $dbu)}]
@@ -36,7 +38,7 @@ set core_bottom [[$block getCoreArea] yMin]
 set capture_flops {}
 
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $line_macro} continue
+    if {[[$inst getMaster] getName] ne $line_macro && ![string match *u_equiv_table.* [$inst getName]]} continue
 
     set limit     [expr {[[$inst getBBox] yMin] - $keep_out}]
     set upper_row [expr {($limit - $core_bottom) / $row_height - 1}]
@@ -74,6 +76,197 @@ foreach inst [$block getInsts] {
 puts "read capture flops at their pins: [llength $capture_flops]"
 
 # ----------------------------------------------------------------------------
+# Row units
+# ----------------------------------------------------------------------------
+
+# A row unit carries about 200 of its own nets over any cut through it, and
+# a thin channel has room for one unit and the line delays' wires. Laid
+# across the mouth of a vertical gap, a unit overflowed the channel there, so
+# each unit is held in one stretch of its channel through global placement.
+#
+# Row j of the element takes line y-6+j, so dilation row j reads line_d(6-j)
+# and erosion row j reads line_e(6-j), and stands under that macro. Row 6
+# takes the line that its chain writes into line_d1 or line_e1 (the masked
+# beat, the dilated line), so it stands beside that macro, on the west side
+# of the core.
+set unit_places {}
+for {set row 0} {$row < 7} {incr row} {
+    foreach {unit chain} {g_dilate line_d g_erode line_e} {
+        set place [expr {$row < 6 ? "under" : "west"}]
+        set line  $chain[expr {$row < 6 ? 6 - $row : 1}]
+        lappend unit_places "u_morph.$unit\[$row\]" u_morph.u_$line.u_sram.u_macro $place
+    }
+}
+
+# The run queue's flop half takes the masker's write bus straight from the
+# input stage, so the placer strung it along the east side of the core from
+# channel A to channel E, with the walker's reads through its multiplexers
+# (runs 21 and 23). It is held under and east of its macro in channel E.
+lappend unit_places u_run_queue u_run_queue.u_run_queue_ram.u_macro east
+
+proc is_register {inst} {
+    regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)} [[$inst getMaster] getName]
+}
+
+# Registers by their names, which keep the netlist's escapes
+set unit_index [dict create]
+set members    [dict create]
+foreach {unit macro place} $unit_places {
+    dict set members [dict size $unit_index] {}
+    dict set unit_index $unit [dict size $unit_index]
+}
+array unset unit_bit
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(u_morph\.g_(dilate|erode)\[\d\]|u_run_queue)\.} $name -> unit] &&
+        [[$inst getMaster] getType] eq "CORE"} {
+        set unit_bit($inst) [dict get $unit_index $unit]
+        dict lappend members $unit_bit($inst) $inst
+    }
+}
+
+# Only registers keep their unit's name in the flat netlist, so each logic
+# cell gets the set of units whose registers reach it or that it reaches,
+# as a bit mask. Registers of no unit (line delays, configuration, step and
+# reset) stay out of the sets, so that shared control doesn't free a unit's
+# logic. A cell that meets exactly one unit goes with it, and cells that
+# meet two or more stay free.
+array unset cone_mask
+proc unit_cone {inst direction} {
+    global cone_mask unit_bit
+    set key "$direction,$inst"
+    if {[info exists cone_mask($key)]} {
+        return $cone_mask($key)
+    }
+    set cone_mask($key) 0
+    set mask 0
+    foreach iterm [$inst getITerms] {
+        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+        foreach other [$net getITerms] {
+            if {$direction eq "in" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+            set neighbour [$other getInst]
+            if {[info exists unit_bit($neighbour)]} {
+                set mask [expr {$mask | (1 << $unit_bit($neighbour))}]
+            } elseif {[[$neighbour getMaster] getType] eq "CORE" && ![is_register $neighbour]} {
+                set mask [expr {$mask | [unit_cone $neighbour $direction]}]
+            }
+        }
+    }
+    set cone_mask($key) $mask
+    return $mask
+}
+
+set shared 0
+foreach inst [$block getInsts] {
+    if {[info exists unit_bit($inst)] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+    if {[[$inst getMaster] getType] ne "CORE" || [is_register $inst]} continue
+    set mask [expr {[unit_cone $inst in] | [unit_cone $inst out]}]
+    if {$mask == 0} continue
+    if {$mask & ($mask - 1)} {
+        incr shared
+        continue
+    }
+    dict lappend members [expr {round(log($mask) / log(2))}] $inst
+}
+array unset cone_mask
+
+# Each region is as high as the channel between the keep-outs and as long as
+# the unit's area needs at the channel's utilization, with the read capture
+# flops that stand in it, centred under the macro and kept within its width,
+# so between the gap mouths. A unit beside a macro takes the width of the
+# core's side and grows upwards from the channel's floor. The run queue
+# takes channel E from its macro's west edge to the core's east edge, and the
+# core's side beside the macro. The regions keep other cells out, and are
+# released after global placement.
+set unit_utilization 0.65
+set core         [$block getCoreArea]
+set macro_tops   [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    [$inst getBBox] yMax
+}]
+set unit_regions {}
+
+set report [open $flow_dir/reports/row_units.txt w]
+puts $report [format "%-22s %-6s %6s %6s %10s %6s  %s" unit place regs cells "area um2" util "region um"]
+
+foreach {unit macro_name place} $unit_places {
+    set cells [dict get $members [dict get $unit_index $unit]]
+    set area  0.0
+    set regs  0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        incr regs [is_register $inst]
+    }
+
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+        error "no macro $macro_name"
+    }
+    set box   [$macro getBBox]
+    set floor [$core yMin]
+    foreach top $macro_tops {
+        if {$top <= [$box yMin]} {
+            set floor [expr {max($floor, $top + $keep_out)}]
+        }
+    }
+    set low [expr {$core_bottom + ($floor - $core_bottom + $row_height - 1) / $row_height * $row_height}]
+
+    if {$place eq "under"} {
+        set high  [expr {$core_bottom + ([$box yMin] - $keep_out - $core_bottom) / $row_height * $row_height}]
+        set fixed 0.0
+        foreach flop $capture_flops {
+            set flop_box [$flop getBBox]
+            if {[$flop_box xMin] >= [$box xMin] && [$flop_box xMax] <= [$box xMax] && [$flop_box yMin] >= $low && [$flop_box yMax] <= $high} {
+                set fixed [expr {$fixed + double([$flop_box getDX]) * [$flop_box getDY]}]
+            }
+        }
+        set width [expr {round(($area / $unit_utilization + $fixed) / ($high - $low))}]
+        set width [expr {min($width, [$box getDX]) / $site_width * $site_width}]
+        set left  [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+        set left  [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+        set right [expr {$left + $width}]
+        set free  [expr {double($width) * ($high - $low) - $fixed}]
+    } elseif {$place eq "east"} {
+        set left   [expr {[$core xMin] + ([$box xMin] - $keep_out - [$core xMin]) / $site_width * $site_width}]
+        set right  [expr {[$core xMin] + ([$core xMax] - [$core xMin]) / $site_width * $site_width}]
+        set high   [expr {$core_bottom + ([$box yMin] - $keep_out - $core_bottom) / $row_height * $row_height}]
+        set beside [expr {[$core xMin] + ([$box xMax] + $keep_out - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+        set top    [expr {$core_bottom + ([$core yMax] - $core_bottom) / $row_height * $row_height}]
+        set free   [expr {double($right - $left) * ($high - $low) + double($right - $beside) * ($top - $high)}]
+    } else {
+        set left   [$core xMin]
+        set right  [expr {[$core xMin] + ([$box xMin] - $keep_out - [$core xMin]) / $site_width * $site_width}]
+        set height [expr {round($area / $unit_utilization / ($right - $left))}]
+        set high   [expr {$low + ($height + $row_height - 1) / $row_height * $row_height}]
+        set free   [expr {double($right - $left) * ($high - $low)}]
+    }
+
+    set name   "unit_[string map {. _ [ _ ] {}} $unit]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left $low $right $high
+    if {$place eq "east"} {
+        odb::dbBox_create $region $beside $high $right $top
+    }
+    set group  [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    lappend unit_regions $region $group
+
+    set util [expr {100.0 * $area / $free}]
+    puts $report [format "%-22s %-6s %6d %6d %10.0f %5.1f%%  %.1f %.1f %.1f %.1f" $unit $place $regs [llength $cells] \
+                      [expr {$area / $dbu / $dbu}] $util [expr {double($left) / $dbu}] [expr {double($low) / $dbu}] \
+                      [expr {double($right) / $dbu}] [expr {double($high) / $dbu}]]
+}
+puts $report "cells that meet two or more units, left free: $shared"
+close $report
+puts "units held in regions: [expr {[llength $unit_regions] / 2}]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -83,6 +276,13 @@ global_placement -timing_driven -density $place_density
 
 foreach flop $capture_flops {
     $flop setPlacementStatus PLACED
+}
+foreach {region group} $unit_regions {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------
