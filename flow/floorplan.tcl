@@ -65,25 +65,19 @@ make_tracks TopMetal2
 # the wrappers of its macros from west to east. Every macro is R0, so its pin
 # edge faces the channel that holds its logic. The channels share out the
 # height that the macros leave in proportion to the placed area of their
-# units, in 1000 um2 at MAX_ROW_WIDTH 15. A row unit stands under the line
-# delay that it reads (dilation row j reads line_d(6-j), erosion row j
-# line_e(6-j)), and row 6 of each beside line_d1 or line_e1:
+# units, in 1000 um2 at MAX_ROW_WIDTH 15:
 #
-#   A      470   input stage, dilation rows 3 to 6, line_d1 to line_d3
-#   B      181   dilation rows 0 to 2, dilation combine, line_d4 to line_d6
-#   C      218   erosion rows 3 to 6, centre-line delay, line_e1 to line_e3
-#   D      187   erosion rows 0 to 2, erosion combine, threshold
+#   A      487   input stage, dilation rows 0 to 3, line_d1 to line_d3
+#   B      164   dilation rows 4 to 6, dilation combine, line_d4 to line_d6
+#   C      218   erosion rows 0 to 3, centre-line delay, line_e1 to line_e3
+#   D      187   erosion rows 4 to 6, erosion combine, threshold
 #   E     1960   labeler, run queue, accumulators, record register
 #   north   50   AHB subordinate and register file
 #
 # The other 26 (port, reset and tie buffers) spread over the whole core.
-# Channel B takes 17 of channel A's share on top of its units' area: a row
-# unit's region under a macro needs 20 rows between the keep-outs at 65%
-# (placement), and the share of 164 left channel B 18. Channel A, the
-# tallest of the morphology channels, has room to spare.
 set macro_rows {
-    A  470.0 {line_d1    line_d2     line_d3}
-    B  181.0 {line_d4    line_d5     line_d6}
+    A  487.0 {line_d1    line_d2     line_d3}
+    B  164.0 {line_d4    line_d5     line_d6}
     C  218.0 {line_e1    line_e2     line_e3}
     D  187.0 {line_e4    line_e5     line_e6}
     E 1960.0 {label_line equiv_table run_queue_ram}
