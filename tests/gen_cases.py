@@ -715,6 +715,91 @@ def case_worst(depth=NEST_DEPTH, count=NEST_COUNT, drops=DROP_BEATS):
     return case.finish()
 
 
+JOIN_COLUMNS = 127
+
+
+def join_columns(scene, y, left, columns, joining):
+    """Columns of one component, every other line a new label that joins.
+
+    Column j starts at left + 8j + 3, the last pixel of a beat. On a joining
+    line its segment starts there with a new label, joins the column at the
+    next pixel and touches it again at the one after, and a single pixel
+    beside it joins the column outright. The next line then holds the new
+    label and the column's root side by side above one beat, and with the
+    stem at left + 1, or the column on the left, the upper window sees three
+    new labels above that beat. The stem belongs to the component and takes
+    no label.
+    """
+    scene.dots(y, [left + 1])
+    for j in range(columns):
+        start = left + 8 * j + 3
+        if joining:
+            scene.dark(y, start, start + 4)
+            scene.dots(y, [start + 6])
+        else:
+            scene.dark(y, start + 2, start + 6)
+
+
+def case_joins(columns=JOIN_COLUMNS, drops=DROP_BEATS):
+    """The slowest line of new labels that join, back to back.
+
+    A spine joins two regions of `columns` columns into one component, whose
+    root holds one label. The regions take turns: on every line one of them
+    gives each column a new label that joins it, which costs the label pass
+    a cycle for the further contact, and the other sees three new labels
+    above one beat of each column, which costs the upper window a second
+    cycle. The 254 new labels of two lines take every label left, so the
+    segments at the 63 fourth segment starts further right are dropped.
+    """
+    tag = 5
+    spine = 2
+    lines = spine + 30
+    width = 8 * columns + 8
+    lefts = [8, 8 + width]
+    drop_beats = [(lefts[1] + width) // 4 + 8 + 7 * k for k in range(drops)]
+    assert drop_beats[-1] < bm.BEATS_PER_LINE - 1
+    scene = Scene(lines, seed=30)
+    for y in range(lines):
+        dropping = y > spine + 3
+        edges = [4 * beat + 3 for beat in drop_beats] if dropping else []
+        starts = [lefts[0]] + edges
+        ends = [x - 1 for x in edges] + [bm.LINE_PIXELS - 1]
+        for first, last in zip(starts, ends):
+            scene.run(y, first, last, tag, texture=False)
+        if y == spine:
+            scene.dark(y, lefts[0], lefts[1] + width)
+        elif y > spine:
+            for region, left in enumerate(lefts):
+                joining = (y - spine + region) % 2 == 1
+                join_columns(scene, y, left, columns, joining)
+        if dropping:
+            for beat in drop_beats:
+                scene.dots(y, [4 * beat, 4 * beat + 2, 4 * beat + 3])
+
+    # The columns are dark on most pixels of every line, so the closing
+    # needs the widest element to stay bright over them.
+    case = Case("joins")
+    set_widths(case, [MAX_ROW_WIDTH] * 7)
+    case.commit()
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    for y in range(lines):
+        case.scene_line(scene, y)
+    case.settle()
+    flags = (1 + 6 * columns) + (1 + 5 * columns) + 3 * drops
+    for y in range(spine + 4, lines):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0, (y, activity)
+        assert activity["lost"] == 3 * drops, (y, activity["lost"])
+        assert activity["flags"] == flags, (y, activity["flags"])
+    [record] = case.model.records
+    assert (record.tag, record.count, record.ovf) == (tag, 1, 1)
+
+    case.quiet(20000)
+    case.measure(spine + 11, lines - 2, limit=LINE_BUDGET, figure=False)
+    return case.finish()
+
+
 def case_idle():
     """Empty belt with the camera still streaming."""
     case = Case("idle")
@@ -1452,7 +1537,7 @@ def case_ahb():
 CASE_BUILDERS = [case_workload, case_capacity, case_idle, case_resets,
                  case_lists, case_gaps, case_labels, case_widths,
                  case_merges, case_records, case_ahb, case_areas, case_comb,
-                 case_worst]
+                 case_worst, case_joins]
 
 
 def main():

@@ -1,12 +1,12 @@
 # ============================================================================
 # line_budget.mk
-# Line budget of the comb and worst cases on the RTL
+# Line budget of the comb, worst and joins cases on the RTL
 # ============================================================================
 
 LINE_BUDGET_DIR       ?= build/line_budget
 LINE_BUDGET_SEED      ?= 1
 LINE_BUDGET_PLUSARGS  ?= +period_ns=7.692
-LINE_BUDGET_CASES     ?= comb worst
+LINE_BUDGET_CASES     ?= comb worst joins
 
 # Empty runs the committed comb case. A number writes the comb case with
 # that many scratches into the work folder and runs that instead.
