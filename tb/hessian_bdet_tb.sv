@@ -973,9 +973,9 @@ module hessian_bdet_tb;
     while (received_count < count) @(posedge core_clk);
   endtask
 
-  // Mean line time, against the budget where one is given
+  // Mean line time, against the budget or an exact count where one is given
   task automatic measure_lines(input int first, input int last, input int limit,
-                               input bit figure);
+                               input bit figure, input bit exact, input int tolerance);
     real cycles;
     if (last >= line_count || first >= last) fail("measure over lines not sent");
     cycles = (line_first_beat[last] - line_first_beat[first]) / core_period
@@ -983,7 +983,10 @@ module hessian_bdet_tb;
     $display("test=%s: lines %0d to %0d took %0.2f cycles a line", test_name, first, last,
              cycles);
     if (figure) $display("FIGURE line_cycles %0d", int'(cycles + 0.5));
-    if (limit > 0 && cycles > real'(limit))
+    if (exact && (cycles > real'(limit + tolerance) || cycles < real'(limit - tolerance)))
+      fail($sformatf("lines %0d to %0d took %0.2f cycles a line, not %0d within %0d",
+                     first, last, cycles, limit, tolerance));
+    if (!exact && limit > 0 && cycles > real'(limit))
       fail($sformatf("lines %0d to %0d took %0.2f cycles a line, over the budget of %0d",
                      first, last, cycles, limit));
   endtask
@@ -1110,7 +1113,8 @@ module hessian_bdet_tb;
 
         OP_MEASURE: begin
           measure_lines(int'(word[15:0]), int'(script[pc + 1][15:0]),
-                        int'(script[pc + 1][31:16]), !word[16]);
+                        int'(script[pc + 1][31:16]), !word[16], word[17],
+                        int'(word[27:20]));
           pc += 2;
         end
 

@@ -312,9 +312,15 @@ class Case:
         names = ["load_from", "load_to", "idle_from", "idle_to"]
         self.words.append((0xE << 28) | names.index(which))
 
-    def measure(self, first, last, limit=0, figure=True):
-        """Mean line time from the first beats of two lines, at most `limit`."""
-        self.words += [(0xD << 28) | (int(not figure) << 16) | first,
+    def measure(self, first, last, limit=0, figure=True, exact=None,
+                tolerance=0):
+        """Mean line time from the first beats of two lines, at most `limit`,
+        or `exact` cycles within `tolerance`."""
+        if exact is not None:
+            limit = exact
+        self.words += [(0xD << 28) | (tolerance << 20)
+                       | (int(exact is not None) << 17)
+                       | (int(not figure) << 16) | first,
                        (limit << 16) | last]
 
     def settle(self, lines_too=True):
@@ -535,6 +541,31 @@ def join_pattern(scene, spine=3, units=63, teeth=122):
     return 3 * units + 2 * teeth + 1, 2 * units + 2 * teeth + 1
 
 
+def contact_columns(scene, tag, first, columns, top=2):
+    """New labels that join at pixel 0 of a beat and touch again at pixel 1.
+
+    Column j has its beat at first + 16j. On its joining lines a segment
+    starts at the pixel before the beat with a new label, joins the column
+    at pixel 0 and touches it again at pixel 1, its last pixel, so the
+    label pass ends that cycle after pixel 0 and takes one more. On the
+    lines between, the column holds pixels 1 and 2 of the beat. Odd and
+    even columns take turns, so every line from the second with columns on
+    holds columns // 2 such joins. Each column holds its root and one new label,
+    two labels in all. Returns the flags of a line.
+    """
+    assert first % 4 == 0
+    scene.rect(tag, range(scene.count), first - 16, first + 16 * columns,
+               texture=False)
+    for y in range(top, scene.count - 2):
+        for j in range(columns):
+            beat = first + 16 * j
+            if (y + j) % 2 == 0:
+                scene.dark(y, beat - 1, beat + 1)
+            else:
+                scene.dots(y, [beat + 1, beat + 2])
+    return 5 * columns // 2
+
+
 def case_capacity():
     """Core-limited streams against the line budget, and dense flags."""
     lines = 26
@@ -587,9 +618,25 @@ def case_capacity():
         activity = case.model.activity[y]
         assert activity["merges"] == 0 and activity["lost"] == 0, y
         assert activity["flags"] == flags, y
+
+    # new labels that join at pixel 0 and touch again at pixel 1, back to
+    # back, against the cost that the line budget section gives them
+    scene = Scene(18, seed=31)
+    flags = contact_columns(scene, 9, 200, STOP_COLUMNS)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.measure(start + 13, start + 17, figure=False,
+                 exact=bm.BEATS_PER_LINE + 1 + STOP_COLUMNS // 2, tolerance=2)
+    case.empty_lines(8)
+    for y in range(start + 3, start + scene.count - 2):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0 and activity["lost"] == 0, y
+        assert activity["flags"] == flags, (y, activity["flags"])
     return case.finish()
 
 
+STOP_COLUMNS = 120
 COMB_SCRATCHES = 250
 
 
