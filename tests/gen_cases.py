@@ -549,14 +549,14 @@ def contact_columns(scene, tag, first, columns, top=2):
     at pixel 0 and touches it again at pixel 1, its last pixel, so the
     label pass ends that cycle after pixel 0 and takes one more. On the
     lines between, the column holds pixels 1 and 2 of the beat. Odd and
-    even columns take turns, so every line from the second with columns on
-    holds columns // 2 such joins. Each column holds its root and one new label,
+    even columns take turns, so every line after line `top` holds
+    columns // 2 such joins. Each column holds its root and one new label,
     two labels in all. Returns the flags of a line.
     """
     assert first % 4 == 0
     scene.rect(tag, range(scene.count), first - 16, first + 16 * columns,
                texture=False)
-    for y in range(top, scene.count - 2):
+    for y in range(top, scene.count):
         for j in range(columns):
             beat = first + 16 * j
             if (y + j) % 2 == 0:
@@ -613,23 +613,27 @@ def case_capacity():
     for y in range(scene.count):
         case.scene_line(scene, y)
     case.measure(start + 8, start + 18, limit=LINE_BUDGET, figure=False)
-    case.empty_lines(8)
-    for y in range(start + 4, start + scene.count):
-        activity = case.model.activity[y]
-        assert activity["merges"] == 0 and activity["lost"] == 0, y
-        assert activity["flags"] == flags, y
+    comb_lines = range(start + 4, start + scene.count)
+    comb_flags = flags
 
     # new labels that join at pixel 0 and touch again at pixel 1, back to
-    # back, against the cost that the line budget section gives them
-    scene = Scene(18, seed=31)
-    flags = contact_columns(scene, 9, 200, STOP_COLUMNS)
+    # back, against the cost that the line budget section gives them. The
+    # columns start two lines after the comb, once its labels have returned.
+    # The labeler works on them while the camera sends the empty lines
+    # after them, whose first beats the measurement takes.
+    scene = Scene(STOP_LINES, seed=31)
+    flags = contact_columns(scene, 9, 1400, STOP_COLUMNS)
     start = case.line_index
     for y in range(scene.count):
         case.scene_line(scene, y)
-    case.measure(start + 13, start + 17, figure=False,
-                 exact=bm.BEATS_PER_LINE + 1 + STOP_COLUMNS // 2, tolerance=2)
     case.empty_lines(8)
-    for y in range(start + 3, start + scene.count - 2):
+    case.measure(start + STOP_FROM, start + STOP_TO, figure=False,
+                 exact=bm.BEATS_PER_LINE + 1 + STOP_COLUMNS // 2, tolerance=2)
+    for y in comb_lines:
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0 and activity["lost"] == 0, y
+        assert activity["flags"] == comb_flags, y
+    for y in range(start + 3, start + scene.count - 1):
         activity = case.model.activity[y]
         assert activity["merges"] == 0 and activity["lost"] == 0, y
         assert activity["flags"] == flags, (y, activity["flags"])
@@ -637,6 +641,9 @@ def case_capacity():
 
 
 STOP_COLUMNS = 120
+STOP_LINES = 13
+STOP_FROM = 12
+STOP_TO = 17
 COMB_SCRATCHES = 250
 
 
