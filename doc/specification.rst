@@ -639,18 +639,20 @@ overlaps these cycles. The labeler sets the line time.
 
 Three stages of the labeler each take a beat in one cycle unless the beat asks
 for more. The upper window takes a second cycle for a beat with more than two
-new labels above it. The label pass can label in one cycle the segment carried
-from the beat before and the segments at two new starts. It ends a cycle early,
-and takes the rest of the beat in the next cycle, at a merge that is not on the
-last pixel, at a further contact after a new label has joined a component, when
-a beat needs two new labels, at a third segment start that would end a third
-segment in the cycle, at a fourth segment start, and while a new segment waits
-for a label. The equivalence table makes one update a cycle from its four-entry
-work queue. A merge takes two updates, a join one and the line end one. A
-segment end takes one only when its root is neither of the last two roots that
-the table's combiner holds, which then gives up the one used least recently,
-and the line end releases the two held roots. Closes of the line before take
-the cycles that no update uses.
+new labels above it. It counts as new each labelled pixel above whose left
+neighbour holds another label or none. The label pass can label in one cycle
+the segment carried from the beat before and the segments at two new starts. It
+ends a cycle early, and takes the rest of the beat in the next cycle, at a
+merge that is not on the last pixel, at a further contact of a segment whose
+new label has joined a component in the cycle, when a beat needs two new
+labels, at a third segment start that would end a third segment in the cycle,
+at a fourth segment start, and while a new segment waits for a label. The
+equivalence table makes one update a cycle from its four-entry work queue. A
+merge takes two updates, a join one and the line end one. A segment end takes
+one only when its root is neither of the last two roots that the table's
+combiner holds, which then gives up the one used least recently, and the line
+end releases the two held roots. Closes of the line before take the cycles that
+no update uses.
 
 The queues between the stages hold two beats and four pushes, so each stretch
 of a line runs at the pace of its slowest stage, and the extra cycles of
@@ -667,71 +669,95 @@ and for three after a close. Runs limit the other kinds, since a list of 64
 runs has at most 63 run boundaries.
 
 The kinds of extra cycle are listed below with what each takes, the most that
-a repeated line can hold of each alone, and the number in the worst line.
+a repeated line can hold of each alone, and the number in each of the two
+slowest lines, the nests line and the joins line. All figures in this table
+are derived.
 
-+--------------------------------+-----------------------------------------+--------+--------+
-| Extra cycle                    | Cost and what it takes                  | Alone  | Worst  |
-|                                |                                         |        | line   |
-+================================+=========================================+========+========+
-| Two segment ends in one pass   | One cycle. Both roots lie outside the   | 253    | 250    |
-| cycle, both to roots that the  | two held, which needs components nested |        |        |
-| combiner does not hold         | more than two deep along the line. A    |        |        |
-|                                | nest of n components, one label each,   |        |        |
-|                                | gives 2n - 2 such ends in n beats.      |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Merge                          | Two table updates and one pass cycle.   | 96     | 0      |
-|                                | At two merges a beat, 1.5 cycles each.  |        |        |
-|                                | The absorbed root holds its label for   |        |        |
-|                                | three lines.                            |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Further contact after a new    | One cycle. One new label, held for two  | 127    | 0      |
-| label has joined               | lines.                                  |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Two new labels in a beat       | One cycle. Two new labels, held for two | 63     | 0      |
-|                                | lines or more.                          |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Third or fourth segment start  | One cycle. A run boundary inside the    | 63     | 63     |
-|                                | beat.                                   |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Wait for a label               | Only while every label is taken, until  | 0      | 0      |
-|                                | the table reaches the line end before,  |        |        |
-|                                | which the updates ahead of it already   |        |        |
-|                                | count.                                  |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Upper window, second cycle     | One cycle. Labelled pixels of two       | 63     | 0      |
-|                                | components side by side in the line     |        |        |
-|                                | above, at a run boundary there.         |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Close of a component of the    | One table update in a cycle that no     | 85     | 0      |
-| line before                    | other update uses, so a cycle only      |        |        |
-|                                | where the table is the slowest stage.   |        |        |
-|                                | Its label is held for three lines.      |        |        |
-+--------------------------------+-----------------------------------------+--------+--------+
-| Line end                       | One cycle.                              | 1      | 1      |
-+--------------------------------+-----------------------------------------+--------+--------+
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Extra cycle                    | Cost and what it takes                  | Alone  | Nests  | Joins  |
+|                                |                                         |        | line   | line   |
++================================+=========================================+========+========+========+
+| Two segment ends in one pass   | One cycle. Both roots lie outside the   | 253    | 253    | 0      |
+| cycle, both to roots that the  | two held, which needs components nested |        |        |        |
+| combiner does not hold         | more than two deep along the line. A    |        |        |        |
+|                                | nest of n components, one label each,   |        |        |        |
+|                                | gives 2n - 2 such ends in n beats.      |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Merge                          | Two table updates and one pass cycle.   | 96     | 0      | 0      |
+|                                | At two merges a beat, 1.5 cycles each.  |        |        |        |
+|                                | The absorbed root holds its label for   |        |        |        |
+|                                | three lines.                            |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Further contact after a new    | One cycle. One new label, held for two  | 127    | 0      | 127    |
+| label has joined               | lines.                                  |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Two new labels in a beat       | One cycle. Two new labels, held for two | 63     | 0      | 0      |
+|                                | lines or more.                          |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Third or fourth segment start  | One cycle. A run boundary inside the    | 63     | 63     | 63     |
+|                                | beat.                                   |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Wait for a label               | Only while every label is taken, until  | 0      | 0      | 0      |
+|                                | the table reaches the line end before,  |        |        |        |
+|                                | which the updates ahead of it already   |        |        |        |
+|                                | count.                                  |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Upper window, second cycle     | One cycle. Three new labels above the   | 127    | 0      | 127    |
+|                                | beat, two of them side by side, which   |        |        |        |
+|                                | needs a run boundary in the line above  |        |        |        |
+|                                | or a pixel there where a new label      |        |        |        |
+|                                | joined. Every join gives one on the     |        |        |        |
+|                                | next line.                              |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Close of a component of the    | One table update in a cycle that no     | 85     | 0      | 0      |
+| line before                    | other update uses, so a cycle only      |        |        |        |
+|                                | where the table is the slowest stage.   |        |        |        |
+|                                | Its label is held for three lines.      |        |        |        |
++--------------------------------+-----------------------------------------+--------+--------+--------+
+| Line end                       | One cycle.                              | 1      | 1      | 1      |
++--------------------------------+-----------------------------------------+--------+--------+--------+
 
-The first kind gives the most cycles for each label held. One nest of all 255
-components gives 253 cycles, while 64 merges hold 195 labels (65 roots for
-three lines) and give 96 cycles, and 32 more where their roots are made two
-to a beat. Joins and new labels give at most one cycle for two labels held,
-and closes one for three.
-The worst line therefore gives every label to nested components and every run
-boundary to a fourth segment start. Its segments at those starts find no label
-and are dropped, which costs no label. Components of different tags can lie
-across one another without nesting, but every change of tag along the line is
-a run boundary, so they add nothing beyond the run boundaries. The worst line
-is
+A join gives two cycles. The label pass takes one for the further contact on
+the line of the join, and on the next line the label line holds the new label
+and the joined root side by side, so a third new label next to them makes the
+upper window take a second cycle. The two add up, because the joins of
+consecutive lines can lie in different stretches of the line, each limited by
+its own stage. The first kind and joins each give about one cycle for each
+label held: one nest of all 255 components gives 253 cycles, and 127 joins a
+line hold 254 labels for two lines each beside the one root that they join
+and give 254 cycles. Both kinds draw on the same labels, so a line that mixes
+them gives no more than the better of the two, less the fixed cost of each
+structure. Two new labels in a beat give one cycle for four label-lines, and
+when both labels then join, the rate of joins alone. A merge gives at most 1.5
+cycles for a root held three lines, or two with the second new label that
+made the root, and a close one cycle for three, so merges and closes lower
+the sum. Fourth segment starts take run boundaries and no label, so they add
+to either line. A run boundary gives the upper window's second cycle in or
+next to the beat of its own fourth start when two lines share a list, where
+the two overlap, and with different lists one side of the boundary needs a
+new label, which gives more as a join. Every run boundary therefore goes to a
+fourth start whose segments find no label and are dropped, which costs no
+label. Components of different tags can lie across one another without
+nesting, but every change of tag along the line is a run boundary, so they
+add nothing beyond the run boundaries.
+
+The two slowest lines are derived as
 
 ::
 
-    1,024 + 253 + 63 + 1 = 1,341 cycles,   130 MHz / 1,341 = 96,943 lines/s
+    nests:  1,024 + 253 + 63 + 1       = 1,341 cycles
+    joins:  1,024 + 127 + 127 + 63 + 1 = 1,342 cycles,   130 MHz / 1,342 = 96,870 lines/s
 
-which misses the budget by 189 cycles and still exceeds the camera's rate.
-The worst case of make line-budget builds it with two nests of 127 components
-and a stripe that takes the last label, since one nest of 255 needs 510 lines
-of arches, and so holds 250 cycles of the first kind. A line with 64 merges
-and nests in its other 60 labels takes about 1,024 + 128 + 58 + 1 = 1,211
-cycles, so the budget does not hold with its 64 merges either.
+and the worst line of the RTL is the joins line, which misses the budget by
+190 cycles and still exceeds the camera's rate. The worst case of make
+line-budget builds the nests line with two nests of 127 components and a
+stripe that takes the last label, since one nest of 255 needs 510 lines of
+arches, and so holds 250 cycles of the first kind. The joins case of make
+line-budget builds the joins line in full. A line with 64 merges, two to a
+beat, whose absorbed roots were made two to a beat on the line before, takes
+about 1,024 + 96 + 32 + 60 + 63 + 1 = 1,276 cycles by derivation with joins
+in its other 60 labels, so the budget does not hold with its 64 merges
+either.
 
 A single line can take more than a repeated one, by using labels that the
 lines after it then lack. The record deadline (section 9.5) follows the camera
@@ -755,18 +781,43 @@ first beats of two lines.
 |                                                       |                  | 1,024 in the capacity run,    |
 |                                                       |                  | lines 94 to 104               |
 +-------------------------------------------------------+------------------+-------------------------------+
-| Worst line: two nests of 127 components, a stripe and | 1,329            | Worst case, make line-budget, |
+| 60 joins, each with a further contact at pixel 1 of   | 1,084            | Capacity run, lines 118 to    |
+| its beat, and one run                                 |                  | 123, checked against 1,085    |
+|                                                       |                  | within 2                      |
++-------------------------------------------------------+------------------+-------------------------------+
+| Nests line: two nests of 127 components, a stripe and | 1,329            | Worst case, make line-budget, |
 | 63 fourth segment starts                              |                  | lines 261 to 279              |
 +-------------------------------------------------------+------------------+-------------------------------+
+| Joins line: 127 joins, 127 second cycles of the upper | 1,342            | Joins case, make line-budget, |
+| window and 63 fourth segment starts                   |                  | lines 13 to 30                |
++-------------------------------------------------------+------------------+-------------------------------+
 
-The worst case builds 1,338 of the 1,341 cycles and takes 1,329. Each nest
-gives about three cycles less than its count, because the table's queue runs
-dry at its innermost legs, and about four cycles of the table's backlog at the
-end of the nests run off while the next line's fourth starts hold the pass.
-This is a known weakness of the
-frozen RTL, held as a failing check by make line-budget. The capacity run and
+The capacity run takes about one cycle a line less than make line-budget on
+the same lines, which runs the four-state simulator with the kit's memory
+models. Run on the capacity case, make line-budget gives 1,085 cycles a line
+for the 60 joins. The worst case builds 1,338 of the
+1,341 cycles of the nests line and takes 1,329. Each nest gives about three
+cycles less than its count, because the table's queue runs dry at its
+innermost legs, and about four cycles of the table's backlog at the end of the
+nests run off while the next line's fourth starts hold the pass. The joins
+case takes the 1,342 cycles of its derivation. This is a known weakness of the
+frozen RTL, held as failing checks by make line-budget. The capacity run and
 the workload run also check every line sent at the camera rate against the
 camera's schedule.
+
+Each of three designs of the equivalence table misses the budget. With one
+held root in the table's combiner (the
+RTL before commit 528beb9) the comb case took 1,265 cycles a line, measured
+by make line-budget. With two held roots (the current RTL) the worst line is
+the joins line at 1,342 cycles by derivation, and make line-budget measures
+1,329 on its worst case and 1,342 on its joins case. A counter of each
+label's line area in flops, which takes segment ends off the table, is
+derived and not built: the nests cost nothing there, but joins take the
+labels that the nests held, so its worst line is also 1,342 cycles by
+derivation, at a cost of about 29,000 cells. Once the table is never the
+slowest stage, the line is limited by the label pass's cycle for a further
+contact after a join, the upper window's second cycle and the fourth segment
+starts.
 
 9.2 Run lists and run queue
 ---------------------------
