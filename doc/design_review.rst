@@ -156,17 +156,17 @@ runs. A fault marked planned has no covering run yet.
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 | R18    | A comb of one tag holds 250 separate   | medium     | The table's combiner holds the last    | make line-budget:  |
 |        | one-pixel scratches between its teeth, |            | two flushed roots (commit 528beb9), so | comb case 1,025    |
-|        | so every beat ends two segments of     |            | the comb takes 1,025 cycles a line.    | and capacity run,  |
-|        | different roots. The table takes one   |            | Components nested more than two deep   | worst case a       |
-|        | update a cycle, and the label pass     |            | still cost a cycle a beat, and the     | listed miss at     |
-|        | waits one cycle a beat. Each line      |            | worst line that the interface allows   | 1,329              |
-|        | takes 1,265 cycles with no merge, over |            | takes 1,341 cycles by the derivation   |                    |
-|        | the budget of 1,152.                   |            | of specification section 9.1 (1,329    |                    |
-|        |                                        |            | measured). One held root, two held     |                    |
-|        |                                        |            | roots and a counter of each label's    |                    |
-|        |                                        |            | line area each miss the budget, so the |                    |
-|        |                                        |            | worst line stays a listed miss. The    |                    |
-|        |                                        |            | camera rate holds.                     |                    |
+|        | so every beat ends two segments of     |            | the comb takes 1,025 cycles a line.    | and capacity run;  |
+|        | different roots. The table takes one   |            | The worst line that the interface      | joins case 1,342   |
+|        | update a cycle, and the label pass     |            | allows takes 1,342 cycles by the       | and worst case     |
+|        | waits one cycle a beat. Each line      |            | derivation of specification section    | 1,329, listed      |
+|        | takes 1,265 cycles with no merge, over |            | 9.1, limited by the label pass and the | misses             |
+|        | the budget of 1,152.                   |            | upper window on joins and by fourth    |                    |
+|        |                                        |            | segment starts. One held root, two     |                    |
+|        |                                        |            | held roots and a counter of each       |                    |
+|        |                                        |            | label's line area each miss the        |                    |
+|        |                                        |            | budget, so the worst line stays a      |                    |
+|        |                                        |            | listed miss. The camera rate holds.    |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 | R19    | The root delay chains of pix_clk and   | medium     | The chain stops before its clock's     | run 17, clock      |
 |        | hclk follow core_clk's mean insertion  |            | latest register passes 2.55 ns on      | check after the    |

@@ -1062,8 +1062,9 @@ RTL and the final layout (run 20) and from the project's own checks.
 |                          | netlist, eight seeds each                                           |
 +--------------------------+---------------------------------------------------------------------+
 
-The mutant that survived earlier runs in the label pass (a_join_stop) is now
-caught by the capacity run's line budget check.
+The mutant of the label pass that survived earlier runs (a_join_stop) is
+caught by the capacity run's exact check of the line cycles of lines 118 to
+123, which hold 60 joins with a further contact each.
 
 The record deadline holds only while the camera keeps sending lines (section
 9.5). A record of an object that finishes on line f stays in the block while
