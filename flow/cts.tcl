@@ -196,6 +196,46 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Macro leads
+# ----------------------------------------------------------------------------
+
+# A macro hangs on the parent of the leaf that clocks most of its capture
+# flops, but its 64 flops spread over several leaves, and a macro clocked
+# after their mean loses its read margin (run 25: line_d5 by 0.026 ns). Such
+# a macro moves up the tree one buffer at a time until it leads the mean by
+# 0.05 ns, stopping at a gate or a port.
+set macro_lead_min 0.05
+
+proc pin_arrival {name} {
+    get_property [get_pins [string map {[ \[ ] \]} $name]] arrival_max_rise
+}
+
+proc macro_lead {clock_pin flops} {
+    set total 0.0
+    foreach flop $flops {
+        set total [expr {$total + [pin_arrival "[$flop getName]/CLK"]}]
+    }
+    set macro [pin_arrival "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
+    return [expr {$total / [llength $flops] - $macro}]
+}
+
+set raised 0
+foreach entry [macro_capture_clocks] {
+    lassign $entry clock_pin flops
+    while {[macro_lead $clock_pin $flops] < $macro_lead_min} {
+        set driver [driver_of [$clock_pin getNet]]
+        if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        incr raised
+    }
+    puts [format "%s lead %.3f ns" [[$clock_pin getInst] getName] [macro_lead $clock_pin $flops]]
+}
+puts "macro clock pins moved up the tree: $raised"
+
+# ----------------------------------------------------------------------------
 # Root delay of pix_clk and hclk
 # ----------------------------------------------------------------------------
 

@@ -107,6 +107,24 @@ proc find_macro {wrapper} {
 # their height. The shares therefore go to the height that cells can use,
 # and each channel gets its keep-out bands on top, in proportion to the
 # width of the rings above and below it.
+#
+# Channels B to D lie between two macro rows, along which they carry the line
+# delays' buses and the row units' own nets, about 200 of them over any cut
+# through a unit, on two horizontal layers. At the shares above they overflowed
+# the router's track reserve (runs 20 to 26), while channel E, open in both
+# directions, did not. Their shares are therefore raised by a fifth, taken
+# from the others (run 27).
+set between_rows       {B C D}
+set between_rows_share 1.20
+set shared_rows {}
+foreach {row channel wrappers} $macro_rows {
+    if {$row in $between_rows} {
+        set channel [expr {$channel * $between_rows_share}]
+    }
+    lappend shared_rows $row $channel $wrappers
+}
+set macro_rows $shared_rows
+
 set macro_height [expr {[[[ord::get_db] findMaster $line_macro] getHeight] / double($dbu)}]
 set core_width   [expr {$core_right - $core_left}]
 set shares       $north_share
