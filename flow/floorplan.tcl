@@ -67,10 +67,13 @@ make_tracks TopMetal2
 # height that the macros leave in proportion to the placed area of their
 # units, in 1000 um2 at MAX_ROW_WIDTH 15:
 #
-#   A      487   input stage, dilation rows 0 to 3, line_d1 to line_d3
-#   B      164   dilation rows 4 to 6, dilation combine, line_d4 to line_d6
-#   C      218   erosion rows 0 to 3, centre-line delay, line_e1 to line_e3
-#   D      187   erosion rows 4 to 6, erosion combine, threshold
+#   A      487   input stage, dilation rows 3 to 6, line_d1 to line_d3
+#   B      164   dilation rows 0 to 2, dilation combine, line_d4 to line_d6
+#   C      218   erosion rows 3 to 6, centre-line delay, line_e1 to line_e3
+#   D      187   erosion rows 0 to 2, erosion combine, threshold
+#
+# Row j of the element takes line y-6+j, so row j of each chain reads the
+# line delay that holds line y-6+j, and row 6 takes the newest line.
 #   E     1960   labeler, run queue, accumulators, record register
 #   north   50   AHB subordinate and register file
 #
