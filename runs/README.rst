@@ -34,8 +34,15 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 18  outline at RTL freeze       route     +0.079   0        +0.050   334      0   195,358 i 3.431
 19  corner extraction in repair sign-off  +0.216 s 0        +0.069 s 334      0   198,043 i 3.451
 20  final layout, SIGNOFF PASS  sign-off  +0.183 s 0        +0.066 s 170      0   195,282 i 3.425
-21  channel heights net of rings groute    +0.118   0        +0.069   242      \-  199,398 i 3.467
+21  heights net of keep-outs    groute    +0.118   0        +0.069   242      \-  199,398 i 3.467
 22  gap-mouth blockages, failed groute    +0.222   0        +0.076   268      \-  196,635 i 3.456
+23  row-unit regions, failed    groute    -0.240   -0.240   -0.126   389      \-  200,204 i 3.490
+24  run queue region, failed    groute    +0.139   0        +0.072   1,006    \-  197,599 i 3.478
+25  table capture flops at pins groute    +0.140   0        +0.074   447      \-  196,539 i 3.454
+26  row-unit stretches, failed  groute    +0.247   0        +0.066   474      \-  \-        \-
+27  channel shares B to D +20%  eco       +0.146   0        +0.086   7        0   197,586 i 3.457
+28  channel shares +25%, failed groute    +0.206   0        +0.065   42       \-  197,882 i 3.464
+29  row-0 regions, failed       groute    +0.231   0        +0.074   134      \-  200,004 i 3.489
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -51,7 +58,10 @@ Runs 05 to 08 used the netlist of commit 8002fb7, runs 09 to 16 the RTL of
 commit 4131dab, runs 17 to 19 the RTL of commit f5e4fc9, run 20 the frozen RTL of
 commit 228f30c, and runs 21 and 22 the RTL of commit 528beb9, with the
 table combiner change after freeze; on that RTL, run 20's flow leaves 657
-gcells over the reserve (+0.124 ns setup, +0.063 ns hold). Runs 13
+gcells over the reserve (+0.124 ns setup, +0.063 ns hold). Runs 21 to 29
+used the RTL of commit 528beb9 as well; their global-route figures are
+taken after the stage's repair, and run 27's instances and area at global
+routing. Runs 13
 to 16 used the outline of 3,108 x 2,391 um, and runs 18 to 22 the outline
 of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
