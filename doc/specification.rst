@@ -451,32 +451,48 @@ in each channel, because the channels hold logic of very different density.
 
 The macros stand in five rows of three, all R0, so that the pin edge of every
 row faces its own channel below it. Each channel holds the logic that reads and
-writes the macros above it. The height left by the macros (2,373.84 - 5 x
-191.34 = 1,417.14 um) is shared out in proportion to the placed area of each
-channel's units at MAX_ROW_WIDTH 15, and each row edge is rounded up to the row
-grid. The rows, from north to south, are listed below.
+writes the macros above it. Row j of the structuring element takes line
+y-6+j, so row j of each chain stands under the line delay that holds that
+line, and row 6 takes the newest line. The height left by the macros
+(2,373.84 - 5 x 191.34 = 1,417.14 um) less the 8 um keep-out bands along the
+macros is shared out in proportion to the placed area of each channel's units
+at MAX_ROW_WIDTH 15, and each channel gets its keep-out bands on top.
+Channels B to D lie between two macro rows and carry the line delays' buses
+and the row units' own nets along them on two horizontal layers, so their
+shares are raised by a fifth, taken from the others (run 27). Each row edge is
+rounded up to the row grid. The rows, from north to south, are listed below
+with the channel heights and utilization of the final layout (run 30).
 
-+------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    |
-|      |                                      |                                               | (1000 um2)   | height (um)|
-+======+======================================+===============================================+==============+============+
-| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 908.64     |
-|      | run_queue_ram                        |                                               |              |            |
-+------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| D    | line_e4, line_e5, line_e6            | Erosion row units 4 to 6, erosion combine,    | 187          | 88.38      |
-|      |                                      | threshold                                     |              |            |
-+------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| C    | line_e1, line_e2, line_e3            | Erosion row units 0 to 3, centre-line delay   | 218          | 103.50     |
-+------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| B    | line_d4, line_d5, line_d6            | Dilation row units 4 to 6, dilation combine   | 164          | 77.04      |
-+------+--------------------------------------+-----------------------------------------------+--------------+------------+
-| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation row     | 487          | 226.80     |
-|      |                                      | units 0 to 3                                  |              |            |
-+------+--------------------------------------+-----------------------------------------------+--------------+------------+
++------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
+| Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    | Utilization |
+|      |                                      |                                               | share        | height (um)| (run 30)    |
+|      |                                      |                                               | (1000 um2)   |            |             |
++======+======================================+===============================================+==============+============+=============+
+| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 848.16     | 66.1%       |
+|      | run_queue_ram                        |                                               |              |            |             |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
+| D    | line_e4, line_e5, line_e6            | Erosion rows 0 to 2, erosion combine,         | 187 x 1.2    | 111.06     | 59.9%       |
+|      |                                      | threshold                                     |              |            |             |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
+| C    | line_e1, line_e2, line_e3            | Erosion rows 3 to 6, centre-line delay        | 218 x 1.2    | 126.18     | 68.1%       |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
+| B    | line_d4, line_d5, line_d6            | Dilation rows 0 to 2, dilation combine        | 164 x 1.2    | 99.79      | 64.5%       |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
+| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation rows 3  | 487          | 215.46     | 64.4%       |
+|      |                                      | to 6                                          |              |            |             |
++------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
+
+Heights are measured between the macros' edges (channel A from the core's
+floor). The placed cells take 62.4% of the free core. Without the raised
+shares, channels B to D overflowed the router's track reserve wherever the
+placer laid a row unit across a gap mouth (runs 20 to 26), and holding the
+units in placement regions moved the excess elsewhere (runs 23, 24, 26 and
+29). The final layout leaves 7 gcells over the reserve, none over the full
+track count (run 27).
 
 The share of the AHB subordinate and register file (50,000 um2) is meant for
 a band above row E, but rounding the row edges up leaves that band only
-12.8 um high, and row E's keep-outs take 8 um of it, which leaves one row.
+16.6 um high, and row E's keep-outs take 8 um of it, which leaves two rows.
 The placer therefore puts the register block in the lower part of channel E
 beside the eastern gap, about 1,860 to 2,160 um east and 1,400 to 1,590 um
 north (run 16), next to the logic that it configures. The AHB inputs have
