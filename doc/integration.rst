@@ -28,9 +28,10 @@ abstract and the GDS alike. Timing does not depend on the orientation.
 Every figure in these notes names the run of the flow whose final layout
 made it. The figures of sections 2 to 7 are written into this file by
 ``make handoff-doc``, from that layout's hand-off views, reports and
-sign-off run, and are rebuilt with the layout. The final layout is run 20,
-which the sign-off command passed. The block is not signed off as a whole,
-and the open items in signoff/pending hold for its views too.
+sign-off run, and are rebuilt with the layout. The final layout is run 30,
+which the sign-off command passed, and release 1.0 hands over its views. The
+block is not signed off as a whole, and the open items in signoff/pending
+hold for its views too.
 
 2 Pins
 ======
@@ -42,9 +43,9 @@ chip may route over the block only on TopMetal2.
 
 .. begin generated: pins
 
-.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet.lef.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The signal pins of the abstract of run 20 are listed below by edge, from
+The signal pins of the abstract of run 30 are listed below by edge, from
 west to north, east and south, each edge in order of position. Positions are
 pin centres in um from the block's lower left corner, along the edge (y on
 the west and east edges, x on the north and south edges). The outline is
@@ -53,53 +54,53 @@ the west and east edges, x on the north and south edges). The outline is
 +-------+--------+--------------------+--------+------+-----------+---------+
 | Edge  | Layer  | Port               | Dir    | Pins | From (um) | To (um) |
 +=======+========+====================+========+======+===========+=========+
-| west  | Metal3 | cam_pix_data[31:0] | input  | 32   | 39.90     | 167.58  |
+| west  | Metal3 | cam_pix_data[31:0] | input  | 32   | 39.90     | 176.82  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_pix_ready      | output | 1    | 317.94    | 317.94  |
+| west  | Metal3 | cam_pix_valid      | input  | 1    | 95.34     | 95.34   |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_pix_valid      | input  | 1    | 396.90    | 396.90  |
+| west  | Metal3 | cam_pix_ready      | output | 1    | 97.02     | 97.02   |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_run_valid      | input  | 1    | 400.26    | 400.26  |
+| west  | Metal3 | cam_run_ready      | output | 1    | 115.50    | 115.50  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_run_ready      | output | 1    | 401.10    | 401.10  |
+| west  | Metal3 | cam_run_valid      | input  | 1    | 118.86    | 118.86  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_run_data[31:0] | input  | 32   | 401.94    | 428.82  |
+| west  | Metal3 | cam_run_data[31:0] | input  | 32   | 391.02    | 417.90  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | pix_rst_n          | input  | 1    | 402.78    | 402.78  |
+| west  | Metal3 | pix_rst_n          | input  | 1    | 405.30    | 405.30  |
 +-------+--------+--------------------+--------+------+-----------+---------+
 | north | Metal2 | ahb_hwdata[31:0]   | input  | 32   | 780.00    | 2334.24 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hrdata[31:0]   | output | 32   | 1864.80   | 2043.36 |
+| north | Metal2 | ahb_haddr[11:0]    | input  | 12   | 1883.04   | 2337.12 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hreadyout      | output | 1    | 1938.72   | 1938.72 |
+| north | Metal2 | ahb_hrdata[31:0]   | output | 32   | 1895.52   | 1997.28 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hresp          | output | 1    | 1939.68   | 1939.68 |
+| north | Metal2 | ahb_htrans[1:0]    | input  | 2    | 1905.12   | 2335.20 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_haddr[11:0]    | input  | 12   | 1964.64   | 2337.12 |
+| north | Metal2 | ahb_hsel           | input  | 1    | 1906.08   | 1906.08 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hsize[2:0]     | input  | 3    | 1966.56   | 1968.48 |
+| north | Metal2 | ahb_hwrite         | input  | 1    | 1908.00   | 1908.00 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hwrite         | input  | 1    | 1974.24   | 1974.24 |
+| north | Metal2 | ahb_hready         | input  | 1    | 1908.96   | 1908.96 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hresetn        | input  | 1    | 1977.12   | 1977.12 |
+| north | Metal2 | ahb_hsize[2:0]     | input  | 3    | 1910.88   | 1915.68 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_htrans[1:0]    | input  | 2    | 2002.08   | 2335.20 |
+| north | Metal2 | ahb_hreadyout      | output | 1    | 1916.64   | 1916.64 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hsel           | input  | 1    | 2003.04   | 2003.04 |
+| north | Metal2 | ahb_hresp          | output | 1    | 1932.00   | 1932.00 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hready         | input  | 1    | 2004.96   | 2004.96 |
+| north | Metal2 | ahb_hresetn        | input  | 1    | 1983.84   | 1983.84 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| east  | Metal3 | rec_data[63:0]     | output | 64   | 1177.26   | 2164.26 |
+| east  | Metal3 | rec_data[63:0]     | output | 64   | 1233.54   | 1710.66 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| east  | Metal3 | rec_ready          | input  | 1    | 1204.98   | 1204.98 |
+| east  | Metal3 | rec_valid          | output | 1    | 1247.82   | 1247.82 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| east  | Metal3 | rec_valid          | output | 1    | 1205.82   | 1205.82 |
+| east  | Metal3 | rec_ready          | input  | 1    | 1265.46   | 1265.46 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_mode          | input  | 1    | 1098.72   | 1098.72 |
+| south | Metal2 | scan_en            | input  | 1    | 1098.72   | 1098.72 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_in[31:0]      | input  | 32   | 1099.68   | 1427.04 |
+| south | Metal2 | scan_mode          | input  | 1    | 1099.68   | 1099.68 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_en            | input  | 1    | 1428.00   | 1428.00 |
+| south | Metal2 | scan_in[31:0]      | input  | 32   | 1100.64   | 1428.00 |
 +-------+--------+--------------------+--------+------+-----------+---------+
 | south | Metal2 | core_rst_n         | input  | 1    | 1438.56   | 1438.56 |
 +-------+--------+--------------------+--------+------+-----------+---------+
@@ -109,7 +110,7 @@ the west and east edges, x on the north and south edges). The outline is
 +-------+--------+--------------------+--------+------+-----------+---------+
 | south | Metal2 | hclk               | input  | 1    | 1618.56   | 1618.56 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_out[31:0]     | output | 32   | 1968.48   | 2018.40 |
+| south | Metal2 | scan_out[31:0]     | output | 32   | 1988.64   | 2018.40 |
 +-------+--------+--------------------+--------+------+-----------+---------+
 
 The west edge holds 69 pins, the north 87, the east 66 and the south 70.
@@ -141,29 +142,29 @@ section 8).
 
 .. begin generated: clocks
 
-.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow20/reports/eco_clocks.txt.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/eco_clocks.txt.
 
 The insertion and skew of each clock and region on the final layout of run
-20 are listed below. They are late arrivals at the clock pins of flops at
+30 are listed below. They are late arrivals at the clock pins of flops at
 the slow corner, on the flow's extraction, and the project's clock check
 passes on them.
 
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 | Clock    | Region  | Flops  | SRAM clock pins | Min (ns) | Max (ns) | Skew (ns) | Insertion limit (ns) | Skew limit (ns) |
 +==========+=========+========+=================+==========+==========+===========+======================+=================+
-| core_clk | morph   | 5,819  | 12              | 2.399    | 2.610    | 0.211     | 3.0                  | 0.6             |
+| core_clk | morph   | 5,819  | 12              | 2.436    | 2.607    | 0.171     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | label   | 15,956 | 4               | 2.454    | 2.708    | 0.254     | 3.0                  | 0.6             |
+| core_clk | label   | 16,096 | 4               | 2.475    | 2.780    | 0.305     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | accum   | 2,844  | 0               | 2.404    | 2.514    | 0.110     | 3.0                  | 0.6             |
+| core_clk | accum   | 2,844  | 0               | 2.484    | 2.686    | 0.202     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | control | 2,255  | 1               | 2.386    | 2.573    | 0.187     | 3.0                  | 0.6             |
+| core_clk | control | 2,255  | 1               | 2.502    | 2.661    | 0.159     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | domain  | 26,874 | 17              | 2.386    | 2.708    | 0.322     | 3.0                  | 0.8             |
+| core_clk | domain  | 27,014 | 17              | 2.436    | 2.780    | 0.344     | 3.0                  | 0.8             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| pix_clk  | domain  | 1,101  | 0               | 2.387    | 2.414    | 0.027     | 2.7                  | 0.5             |
+| pix_clk  | domain  | 1,101  | 0               | 2.312    | 2.363    | 0.051     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| hclk     | domain  | 269    | 0               | 2.358    | 2.377    | 0.019     | 2.7                  | 0.5             |
+| hclk     | domain  | 269    | 0               | 2.285    | 2.297    | 0.012     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 
 .. end generated: clocks
@@ -180,19 +181,19 @@ insertion at the fast corner is given only by the arrivals below.
 
 The port budgets count from the clock arrivals below, which are those of the
 register nearest the mean arrival of its clock on the final netlist of run
-20, with 5% derating early and late. The chip's registers on each interface
+30, with 5% derating early and late. The chip's registers on each interface
 must be clocked at these times after the edge at the block's clock port.
 
 +----------+-------+-----------------+----------------+-----------------+----------------+
 | Clock    | Mode  | Slow early (ns) | Slow late (ns) | Fast early (ns) | Fast late (ns) |
 +==========+=======+=================+================+=================+================+
-| core_clk | func  | 2.220           | 2.528          | 0.934           | 1.076          |
+| core_clk | func  | 2.270           | 2.565          | 0.954           | 1.090          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| pix_clk  | func  | 2.140           | 2.402          | 0.908           | 1.024          |
+| pix_clk  | func  | 2.080           | 2.336          | 0.877           | 0.991          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| hclk     | func  | 2.114           | 2.369          | 0.904           | 1.020          |
+| hclk     | func  | 2.042           | 2.292          | 0.871           | 0.983          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| scan_clk | shift | 2.226           | 2.512          | 0.933           | 1.073          |
+| scan_clk | shift | 2.259           | 2.555          | 0.950           | 1.086          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
 
 .. end generated: balance
@@ -279,56 +280,56 @@ by more than 1 ps. The results are listed below.
 
 .. begin generated: ports
 
-.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet_port_slacks.txt.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet_port_slacks.txt.
 
 The worst slack of each interface under the block's own constraints (own)
 and under the stand-alone file of the same mode and corner (alone) is listed
-below, on the final netlist and extraction of run 20. Each figure is the
+below, on the final netlist and extraction of run 30. Each figure is the
 worst of the interface's inputs and outputs, and the last column gives the
 largest difference of any input or output figure.
 
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 | Mode  | Interface | Corner | Setup own (ns) | Setup alone (ns) | Hold own (ns) | Hold alone (ns) | Difference (ps) |
 +=======+===========+========+================+==================+===============+=================+=================+
-| func  | camera    | slow   | 2.758          | 2.758            | 0.413         | 0.413           | 0.00            |
+| func  | camera    | slow   | 2.598          | 2.598            | 0.341         | 0.341           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | slow   | 2.114          | 2.114            | 0.735         | 0.735           | 0.00            |
+| func  | records   | slow   | 1.922          | 1.922            | 0.716         | 0.716           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | slow   | 4.779          | 4.779            | 0.456         | 0.456           | 0.00            |
+| func  | ahb       | slow   | 5.321          | 5.321            | 0.420         | 0.420           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | slow   | 1.608          | 1.608            | 0.663         | 0.663           | 0.00            |
+| func  | scan      | slow   | 2.265          | 2.265            | 0.542         | 0.542           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | slow   | 5.482          | 5.482            | none          | none            | 0.00            |
+| func  | resets    | slow   | 5.306          | 5.306            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | camera    | fast   | 4.218          | 4.218            | 0.124         | 0.124           | 0.00            |
+| func  | camera    | fast   | 4.162          | 4.162            | 0.094         | 0.094           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | fast   | 3.261          | 3.261            | 0.258         | 0.258           | 0.00            |
+| func  | records   | fast   | 3.188          | 3.188            | 0.263         | 0.263           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | fast   | 7.644          | 7.644            | 0.123         | 0.123           | 0.00            |
+| func  | ahb       | fast   | 7.809          | 7.809            | 0.116         | 0.116           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | fast   | 4.169          | 4.169            | 0.176         | 0.176           | 0.00            |
+| func  | scan      | fast   | 4.400          | 4.400            | 0.176         | 0.176           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | fast   | 6.841          | 6.841            | none          | none            | 0.00            |
+| func  | resets    | fast   | 6.820          | 6.820            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | slow   | 26.247         | 26.247           | 0.499         | 0.499           | 0.00            |
+| shift | camera    | slow   | 25.979         | 25.979           | 0.520         | 0.520           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | slow   | 26.937         | 26.937           | 0.730         | 0.730           | 0.00            |
+| shift | records   | slow   | 26.751         | 26.751           | 0.727         | 0.727           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | slow   | 24.036         | 24.036           | 0.568         | 0.568           | 0.00            |
+| shift | ahb       | slow   | 24.457         | 24.457           | 0.636         | 0.636           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | slow   | 24.854         | 24.854           | 0.668         | 0.668           | 0.00            |
+| shift | scan      | slow   | 25.536         | 25.536           | 0.531         | 0.531           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | slow   | 21.048         | 21.048           | 0.648         | 0.648           | 0.00            |
+| shift | resets    | slow   | 20.158         | 20.158           | 0.196         | 0.196           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | fast   | 27.770         | 27.770           | 0.150         | 0.150           | 0.00            |
+| shift | camera    | fast   | 27.667         | 27.667           | 0.167         | 0.167           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | fast   | 28.103         | 28.103           | 0.258         | 0.258           | 0.00            |
+| shift | records   | fast   | 28.032         | 28.032           | 0.268         | 0.268           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | fast   | 26.992         | 26.992           | 0.152         | 0.152           | 0.00            |
+| shift | ahb       | fast   | 27.106         | 27.106           | 0.195         | 0.195           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | fast   | 27.427         | 27.427           | 0.185         | 0.185           | 0.00            |
+| shift | scan      | fast   | 27.666         | 27.666           | 0.172         | 0.172           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | fast   | 25.771         | 25.771           | 0.203         | 0.203           | 0.00            |
+| shift | resets    | fast   | 25.417         | 25.417           | 0.039         | 0.039           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 
 .. end generated: ports
@@ -354,9 +355,9 @@ with a TopVia2 to every TopMetal1 pin that each strap crosses.
 
 .. begin generated: supply
 
-.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet.lef.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The supply pins of the abstract of run 20 are listed below.
+The supply pins of the abstract of run 30 are listed below.
 
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
 | Pin | Layer     | Straps | Width (um) | Pitch (um) | South to north (um) | First to last centre, x (um) |
@@ -378,7 +379,7 @@ chip's grid from its supply pads down to the block's TopMetal1 pins.
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/signoff/hessian_bdet/report.json.
 
 The static IR drop of each rail in the sign-off command's run on the final
-layout of run 20 (verdict PASS) is listed below, with the share of the 3%
+layout of run 30 (verdict PASS) is listed below, with the share of the 3%
 limit that it leaves to the chip's grid. The command's note on the analysis
 reads: static, with ideal supplies: VDD over its 62 pin shapes on TopMetal1;
 VSS over its 62 pin shapes on TopMetal1.
@@ -386,9 +387,9 @@ VSS over its 62 pin shapes on TopMetal1.
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 | Rail | Drop (% of 1.08 V) | Drop (mV) | Limit (%) | Left to the chip (%) | Left to the chip (mV) |
 +======+====================+===========+===========+======================+=======================+
-| VDD  | 0.081              | 0.98      | 3.0       | 2.919                | 31.5                  |
+| VDD  | 0.089              | 1.06      | 3.0       | 2.911                | 31.4                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
-| VSS  | 0.082              | 0.98      | 3.0       | 2.918                | 31.5                  |
+| VSS  | 0.072              | 0.87      | 3.0       | 2.928                | 31.6                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 
 .. end generated: drop
@@ -418,17 +419,17 @@ shift mode only, so capture at speed is not part of its sign-off.
 
 .. begin generated: chains
 
-.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow20/reports/floorplan_check.txt.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/floorplan_check.txt.
 
-The scan chains of run 20 are listed below. Chain i runs from scan_in[i] to
-scan_out[i]. The longest chain takes 927 shift cycles, 37.08 us at 25 MHz.
+The scan chains of run 30 are listed below. Chain i runs from scan_in[i] to
+scan_out[i]. The longest chain takes 932 shift cycles, 37.28 us at 25 MHz.
 
 +----------+------------+---------------+-------+
 | Chains   | Clock port | Flops in each | Count |
 +==========+============+===============+=======+
-| 0 to 19  | core_clk   | 927           | 20    |
+| 0 to 14  | core_clk   | 932           | 15    |
 +----------+------------+---------------+-------+
-| 20 to 28 | core_clk   | 926           | 9     |
+| 15 to 28 | core_clk   | 931           | 14    |
 +----------+------------+---------------+-------+
 | 29       | pix_clk    | 551           | 1     |
 +----------+------------+---------------+-------+
@@ -555,9 +556,9 @@ late: 0.052 ns``.
 
 .. begin generated: models
 
-.. Written by scripts/handoff_doc.py (make handoff-doc) from build/handoff_dev/hessian_bdet_model_check.txt.
+.. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet_model_check.txt.
 
-The binding arc of each interface in the timing models of run 20 is listed
+The binding arc of each interface in the timing models of run 30 is listed
 below beside the block's own timing of the same ports on the final netlist
 and extraction. Both are timed alike, with zero port delays and no
 uncertainty, the block's 5% derating early and late on cell and net delays,
@@ -571,45 +572,51 @@ exceeds 25 ps or an arc is found in one view only.
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 | Interface | Arc                    | Arcs | Slow model (ns) | Slow block (ns) | Slow difference (ns) | Fast model (ns) | Fast block (ns) | Fast difference (ns) |
 +===========+========================+======+=================+=================+======================+=================+=================+======================+
-| camera    | Setup                  | 66   | 0.041           | 0.041           | 0.006                | -0.042          | -0.042          | 0.005                |
+| camera    | Setup                  | 66   | 0.266           | 0.266           | 0.011                | 0.047           | 0.047           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Hold                   | 66   | 1.676           | 1.676           | 0.008                | 0.734           | 0.734           | -0.004               |
+| camera    | Hold                   | 66   | 1.693           | 1.689           | 0.009                | 0.733           | 0.733           | 0.009                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, late  | 2    | 3.601           | 3.599           | 0.002                | 1.476           | 1.475           | 0.001                |
+| camera    | Clock to output, late  | 2    | 3.805           | 3.803           | 0.003                | 1.569           | 1.567           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, early | 2    | 3.124           | 3.123           | -0.001               | 1.263           | 1.263           | 0.000                |
+| camera    | Clock to output, early | 2    | 3.246           | 3.245           | 0.001                | 1.353           | 1.353           | 0.000                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Setup                  | 1    | -0.765          | -0.765          | -0.001               | -0.377          | -0.376          | -0.001               |
+| records   | Setup                  | 1    | -0.668          | -0.667          | -0.001               | -0.318          | -0.317          | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Hold                   | 1    | 1.312           | 1.305           | 0.007                | 0.598           | 0.596           | 0.002                |
+| records   | Hold                   | 1    | 1.246           | 1.240           | 0.006                | 0.556           | 0.554           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, late  | 65   | 4.377           | 4.375           | 0.003                | 1.712           | 1.712           | 0.002                |
+| records   | Clock to output, late  | 65   | 4.606           | 4.604           | 0.004                | 1.798           | 1.797           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, early | 65   | 3.006           | 3.005           | -0.002               | 1.242           | 1.242           | 0.001                |
+| records   | Clock to output, early | 65   | 3.037           | 3.036           | 0.002                | 1.268           | 1.268           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Setup                  | 46   | 2.256           | 2.252           | 0.008                | 0.737           | 0.736           | 0.006                |
+| ahb       | Setup                  | 46   | 1.787           | 1.787           | 0.004                | 0.608           | 0.608           | 0.003                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Hold                   | 46   | 1.608           | 1.608           | 0.011                | 0.732           | 0.731           | 0.004                |
+| ahb       | Hold                   | 46   | 1.581           | 1.572           | 0.027                | 0.707           | 0.705           | 0.013                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, late  | 34   | 3.665           | 3.664           | 0.004                | 1.509           | 1.509           | 0.002                |
+| ahb       | Clock to output, late  | 34   | 3.797           | 3.794           | 0.003                | 1.534           | 1.533           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, early | 34   | 3.042           | 3.042           | -0.002               | 1.281           | 1.282           | -0.001               |
+| ahb       | Clock to output, early | 34   | 3.105           | 3.106           | -0.001               | 1.262           | 1.262           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Setup                  | 32   | 0.877           | 0.869           | 0.008                | 0.084           | 0.085           | -0.001               |
+| scan      | Setup                  | 32   | 0.709           | 0.708           | -0.003               | 0.047           | 0.048           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Hold                   | 32   | 1.509           | 1.508           | 0.004                | 0.699           | 0.698           | 0.001                |
+| scan      | Hold                   | 32   | 1.679           | 1.678           | 0.003                | 0.729           | 0.728           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, late  | 32   | 6.461           | 6.458           | 0.011                | 2.446           | 2.446           | 0.002                |
+| scan      | Clock to output, late  | 32   | 5.803           | 5.796           | 0.009                | 2.219           | 2.218           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, early | 32   | 3.269           | 3.268           | 0.004                | 1.307           | 1.306           | 0.001                |
+| scan      | Clock to output, early | 32   | 3.216           | 3.215           | 0.003                | 1.297           | 1.297           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| resets    | Setup                  | 6    | 0.101           | 0.099           | 0.004                | -0.046          | -0.047          | 0.002                |
+| resets    | Setup                  | 6    | 0.347           | 0.344           | 0.004                | 0.003           | 0.001           | 0.003                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 
 Every arc of the models has a counterpart in the netlist's timing, and the
 reverse.
 
 .. end generated: models
+
+On run 30 the check fails on one arc. The hold requirement of one AHB input
+in the slow model is 27 ps above the netlist's own, against the check's
+25 ps, so the model asks the chip for slightly more hold than the block
+needs. Every other arc agrees within 13 ps. The difference is on the safe
+side and is listed as an open item of the hand-off.
 
 8.3 Figures
 -----------
