@@ -1051,8 +1051,9 @@ section 9.1 still misses the budget.
 10.2 Function
 -------------
 
-The results below come from the sign-off command's whole run on the frozen
-RTL and the final layout (run 20) and from the project's own checks.
+The results below come from the sign-off command's whole run on the RTL of
+commit 528beb9 and the final layout (run 30) and from the project's own
+checks.
 
 +--------------------------+---------------------------------------------------------------------+
 | Check                    | Result                                                              |
@@ -1061,21 +1062,25 @@ RTL and the final layout (run 20) and from the project's own checks.
 |                          | netlists from three random starts and from all ones (24 items)      |
 +--------------------------+---------------------------------------------------------------------+
 | Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152. The  |
-|                          | capacity run also checks its joins beside runs of another tag       |
-|                          | against the budget (1,135 cycles a line). The comb case fails the   |
-|                          | budget at 1,265 cycles a line (section 9.1, design review R18)      |
+|                          | capacity run also checks the comb lines (1,024 cycles a line) and   |
+|                          | its joins beside runs of another tag against the budget. The joins  |
+|                          | and worst cases of make line-budget fail it at 1,342 and 1,329      |
+|                          | cycles a line (section 9.1, design review R18)                      |
 +--------------------------+---------------------------------------------------------------------+
-| Coverage                 | Passes, 98.9% of lines and 97.8% of branches                        |
+| Coverage                 | Passes, 99.1% of lines and 98.2% of branches                        |
 +--------------------------+---------------------------------------------------------------------+
 | Mutants                  | Pass, 30 of 30 caught (one more proved equivalent) and 20 of 20 on  |
 |                          | control logic, with no survivor                                     |
 +--------------------------+---------------------------------------------------------------------+
-| RTL against the netlist  | Passes, 7 of 7 items; 84 of 89,268 compare points, in the           |
+| RTL against the netlist  | Passes, 7 of 7 items; 84 of 89,688 compare points, in the           |
 |                          | threshold's limit register, rest on 20,000 random cycles and not on |
 |                          | a proof                                                             |
 +--------------------------+---------------------------------------------------------------------+
 | Reset X check            | No control output unknown after reset, on the RTL and on the placed |
 |                          | netlist, eight seeds each                                           |
++--------------------------+---------------------------------------------------------------------+
+| Own-check faults         | The sign-off command plants a fault in each own check and sees each |
+|                          | fail (9 of 9)                                                       |
 +--------------------------+---------------------------------------------------------------------+
 
 The mutant of the label pass that survived earlier runs (a_join_stop) is
@@ -1087,7 +1092,8 @@ The record deadline holds only while the camera keeps sending lines (section
 the camera pauses after fewer than seven lines past line f. This is a known
 weakness of the frozen RTL. Every testbench run sends at least seven lines
 after the finishing line of its last object, and a probe of the capacity run
-with six such lines showed the record held while the camera paused.
+with six such lines showed the record held while the camera paused. The
+table combiner change after freeze leaves this as it was.
 
 The testbench commits the ratio and MIN_AREA only while no object is in
 view, so the load line c of section 2.8 is not checked to the line.
@@ -1104,39 +1110,40 @@ committed case is the same under both rules.
 10.3 Layout
 -----------
 
-The final layout is run 20: the frozen RTL through the whole flow at 8
-threads, in the outline of 3,117 x 2,398 um. A clean clone ran the same flow
-in CI with the same figures (run 19). Its figures are listed below.
+The final layout is run 30: the RTL of commit 528beb9 through the whole flow
+at 8 threads, in the outline of 3,117 x 2,398 um. A clean clone ran the same
+flow in CI with the same figures. Its figures are listed below.
 
 +--------------------------+---------------------------------------------------------------------+
 | Item                     | Result                                                              |
 +==========================+=====================================================================+
-| Size                     | 151,699 cells after synthesis, 195,282 instances in the layout      |
-|                          | without fill, 3.425 mm2 of standard cells, 61.9% of the free core   |
-|                          | placed                                                              |
+| Size                     | 155,085 cells after synthesis, 197,586 instances in the layout      |
+|                          | without fill, 3.478 mm2 of standard cells, 62.4% of the free core   |
+|                          | placed. The table combiner change added 3,401 cells after synthesis |
+|                          | and, with the new floorplan, 24,952 um2 of placed cells             |
 +--------------------------+---------------------------------------------------------------------+
 | Clock trees              | Section 8 and the integration notes. Every figure within its limit; |
-|                          | 91.6% of core_clk flops behind a regional gate                      |
+|                          | 91.7% of core_clk flops behind a regional gate                      |
 +--------------------------+---------------------------------------------------------------------+
-| Global route             | 170 gcells over the capacity that the track reserve leaves, none    |
-|                          | over the full track count                                           |
+| Global route             | 7 gcells over the capacity that the track reserve leaves, none over |
+|                          | the full track count                                                |
 +--------------------------+---------------------------------------------------------------------+
 | Detailed route           | 0 router violations, no unrouted net, no antenna violation          |
 +--------------------------+---------------------------------------------------------------------+
 | Timing, sign-off         | 42 of 42 items in both modes at slow, typical and fast. Setup       |
-|                          | +0.183 ns (functional, slow), hold +0.066 ns (fast), shift port     |
-|                          | skew 0.187 ns against 1.2 ns                                        |
+|                          | +0.290 ns (functional, slow), recovery +0.581 ns, hold +0.077 ns    |
+|                          | (fast), shift port skew 0.299 ns against 1.2 ns                     |
 +--------------------------+---------------------------------------------------------------------+
-| Idle power               | 10.48% of full load (12.84 against 122.58 mW at typical)            |
+| Idle power               | 10.90% of full load (13.47 against 123.58 mW at typical)            |
 +--------------------------+---------------------------------------------------------------------+
-| IR drop, DRC, LVS        | IR drop 0.081% on VDD and 0.082% on VSS; DRC passes the kit's main  |
+| IR drop, DRC, LVS        | IR drop 0.089% on VDD and 0.072% on VSS; DRC passes the kit's main  |
 |                          | rules (590), without its extra rules and density; LVS passes with   |
 |                          | the SRAMs as black boxes                                            |
 +--------------------------+---------------------------------------------------------------------+
 
-The sign-off command's verdict on run 20 is SIGNOFF PASS, with 29 checks
+The sign-off command's verdict on run 30 is SIGNOFF PASS, with 30 checks
 passed. The block is still not signed off, because the project's own line
-budget check fails on the comb case (section 9.1).
+budget check fails on the joins and worst cases (section 9.1).
 
 The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
 125 C) at an assumed slew and load. The routed timing of run 10 meets setup on
