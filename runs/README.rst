@@ -44,6 +44,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 28  channel shares +25%, failed groute    +0.206   0        +0.065   42       \-  197,882 i 3.464
 29  row-0 regions, failed       groute    +0.231   0        +0.074   134      \-  200,004 i 3.489
 30  final layout, SIGNOFF PASS  sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
+31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -68,5 +69,5 @@ of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
 and run 19's figures marked s come from sign-off's slack check alone, run
-16's, run 20's and run 30's from its whole run. Sign-off's own slack check on the final layouts of
+16's, run 20's, run 30's and run 31's from its whole run. Sign-off's own slack check on the final layouts of
 runs 10 and 11 is given in run 11.
