@@ -12,50 +12,64 @@ corner (1.08 V, 125 C).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run 20 in runs/: five rows of three
-SRAMs with the logic in the channels under their pin edges, and the labeler
-and the accumulators in the wide channel under the top row.
+The picture (`make readme-picture` on the final DEF) shows the routed layout
+of run 30 in runs/: five rows of three SRAMs with the logic in the channels
+under their pin edges, and the labeler and the accumulators in the wide
+channel under the top row.
 
 ## Status
 
-The RTL is frozen at commit 228f30c (specification, section 10). Later RTL
-changes need a reason from a report, a review or a failing test. The block
-is **not signed off**. The sign-off command's whole run on the final layout
-(run 20) ends in SIGNOFF PASS, but one of the project's own checks, the
-line budget of the comb case, fails (design review R18), and the design is
-signed off only when the command passes and every own check passes too.
+Release 1.0 is commit 99afcee. Its release run (run 31: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, 61
+minutes) ends in SIGNOFF PASS from the sign-off command, with 31 checks
+passed, and rebuilt run 30's layout exactly. The block is **not signed off**: the sign-off command
+passes, but one of the project's own checks, the line budget, fails on the
+worst lines that the interface allows (design review R18), and the design is
+signed off only when the command passes and every own check passes too. The
+hand-off views of release 1.0 come from this layout; the integration notes
+(doc/integration.rst) describe them for the chip.
+
+The RTL was frozen at commit 228f30c. One change followed, with its reason
+in the specification (section 10.1): the equivalence table's combiner holds
+two roots (commit 528beb9), for the failing comb case of the line budget.
 
 ## Targets and results
 
-The figures come from run 20 (commit 256d922 and its flow, build/flow20):
-the flow's own reports, the sign-off command's whole run on that layout,
-and the project's own checks. Slack figures are sign-off's, with its own
+The figures come from run 30 (commit ce006e2, build folder made by `make
+gds`): the flow's own reports, the sign-off command's whole run on that
+layout, and the project's own checks. The release run of commit 99afcee
+(run 31) rebuilt the same layout from a clean clone and gave the same
+figures. Slack figures are sign-off's, with its own
 extraction at each corner.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Line budget, capacity run (FIGURE line_cycles) | at most 1,152 cycles | 1,150 | met |
-| Line budget, comb case (`make line-budget`) | at most 1,152 cycles | 1,265 | **open** (R18) |
-| Camera rate | 12.5 us a line | met on every line of the bench, the comb case too | met |
+| Line budget, comb case (`make line-budget`) | at most 1,152 cycles | 1,025 | met |
+| Line budget, worst line (`make line-budget`, joins and worst cases) | at most 1,152 cycles | 1,342 (joins), 1,329 (nests); 1,342 derived | **open** (R18) |
+| Camera rate | 12.5 us a line (1,625 cycles) | met on every line of the bench and by the worst line | met |
 | Bench runs | 12 runs pass | 12 of 12 on RTL; 24 of 24 gate-level items | met |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | met |
+| RTL coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 20 of 20 | met |
-| Instances | planned 105,000, ceiling 210,000 | 151,699 synthesized, 195,282 in the layout without fill | 44% over plan, under the ceiling |
-| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 61.9% placed in 3,117 x 2,398 um | met |
-| Setup, both modes, slow, 5% OCV | no negative slack | +0.183 ns (functional, slow); shift +24.1 ns | met |
-| Hold, both modes, slow and fast | no negative slack | +0.066 ns (fast, both modes), +0.308 ns at slow | met |
-| core_clk insertion | at most 3.0 ns | 2.386 to 2.708 ns | met |
-| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.110 to 0.254 ns per region, 0.322 ns across | met |
-| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.387 to 2.414 ns, 0.027 ns; 2.358 to 2.377 ns, 0.019 ns | met |
+| Instances | planned 105,000, ceiling 210,000 | 155,085 synthesized, 197,586 in the layout without fill | 48% over plan, under the ceiling |
+| Die area goal | at most 7,475,000 um2 | 7,474,566 um2 (3,117 x 2,398 um) | met |
+| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 62.4% placed; channels 59.9 to 68.1% | met |
+| Setup, both modes, slow, 5% OCV | no negative slack | +0.290 ns (functional, slow), recovery +0.581 ns; shift +20.2 ns | met |
+| Hold, both modes, slow and fast | no negative slack | +0.077 ns (fast, both modes), +0.307 ns at slow | met |
+| core_clk insertion | at most 3.0 ns | 2.436 to 2.780 ns | met |
+| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.159 to 0.305 ns per region, 0.344 ns across | met |
+| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.312 to 2.363 ns, 0.051 ns; 2.285 to 2.297 ns, 0.012 ns | met |
 | Regional gates | at most two buffers from the port | two (morph, accum), one (label) | met |
-| Gated core_clk flops | at least 90% | 91.6% | met |
-| Idle standard-cell power | at most 15% of full load | 10.48% (12.84 mW against 122.58 mW, typical) | met |
+| Gated core_clk flops | at least 90% | 91.7% | met |
+| Idle standard-cell power | at most 15% of full load | 10.90% (13.47 mW against 123.58 mW, typical) | met |
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
-| Global route | no overflow | 170 gcells over the track reserve, none over full tracks | open |
-| Static IR drop | 3% per rail | 0.081% on VDD, 0.082% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met without the kit's extra rules and density |
+| Global route | no gcell over the track reserve | 7 gcells over the reserve, none over full tracks | **open** |
+| Static IR drop | 3% per rail | 0.089% on VDD, 0.072% on VSS | met, fed at the block's pins |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met for the main rules; the kit's extra rules: see below |
+| No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 20's layout | met |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 30's layout; stand-alone SDC within 1 ps of the block's own | met |
+| Hand-off model check (`make handoff-model-check`) | every arc within 25 ps | one AHB hold arc 27 ps pessimistic at slow | **open** |
 
 Clock figures are late arrivals at the slow corner on the flow's extraction
 with the slow corner's rules. The runs and their records are in runs/.
@@ -63,30 +77,42 @@ with the slow corner's rules. The runs and their records are in runs/.
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the reference
-model, the frozen RTL at full size, the self-checking testbench with its
-twelve runs, coverage and mutants, the constraints of both modes, the flow
-from synthesis through scan, placement, clock trees, hold repair, routing,
-the routed repair on each corner's wires and the GDS merge, the hand-off
-views, and the project's own checks. CI runs the function checks and the
-whole flow at full size in about 11 minutes; a clean clone at commit
-9def9cd reproduced run 20's flow figures exactly.
+model, the RTL at full size, the self-checking testbench with its twelve runs
+(resets from random register contents and in each cycle of the crossings),
+coverage and mutants, the constraints of both modes, the flow from synthesis
+through scan, placement, clock trees, hold repair, routing, the routed repair
+on each corner's wires and the GDS merge, the hand-off views with
+stand-alone constraints, and the project's own checks, each of which the
+sign-off command's faults check sees fail once. CI runs the function checks
+and the whole flow at full size in about 12 minutes; a clean clone at commit
+ce006e2 passed it with an empty HOME and gave run 30's flow figures.
 
 Open:
-- The line budget of 1,152 cycles holds only for lines with at most 137
-  beats that end segments of two components; the comb case takes 1,265
-  cycles a line (design review R18, signoff/pending). The camera's rate
-  still holds.
-- Global routing leaves 170 gcells over the track reserve in channels C and
-  D, none over the full track count; detailed routing is clean.
-- The instance count is 44% above the planned 105,000 with MAX_ROW_WIDTH at
+- The line budget of 1,152 cycles does not hold for every line. The joins
+  case takes 1,342 cycles a line and the nested components of the worst
+  case 1,329, and the worst line derived in the specification (section 9.1)
+  takes 1,342. Three designs of the table (one held root, two held roots, a
+  counter of each label's line area) each miss it, and what limits the line
+  then is the label pass and the upper window on joins and fourth segment
+  starts (design review R18, signoff/pending). The camera's rate holds.
+- Global routing leaves 7 gcells over the track reserve, none over the full
+  track count; detailed routing is clean (runs 27 to 29).
+- The hand-off model check fails on one arc (AHB hold at slow, 27 ps above
+  the netlist's against 25 ps, on the safe side).
+- The flow's worst slack at slow (+0.146 ns, the reset recovery path) is
+  0.43 ns below sign-off's on that path, more than the 0.08 ns that run 19
+  reached.
+- The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
   finishing line, so the eight-line deadline holds only while the camera
   keeps streaming (specification, section 9.5).
-- The RTL check compares 84 of 89,268 points (the threshold's limit
+- The RTL check compares 84 of 89,688 points (the threshold's limit
   register) by 20,000 random cycles, not by proof.
-- The kit's extra DRC rules and density are left out of working runs
-  (signoff/hessian_bdet.toml).
+- The kit's extra DRC rules did not complete on the release GDS: each start
+  beside a sign-off run was stopped for memory, and the run alone had not
+  ended when the session closed (runs/32-extra-drc.rst).
+- Density is not checked, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is fed at all 62 TopMetal1 pin shapes of each rail; the chip's
   TopMetal2 strap pitch is not yet given.
 
@@ -104,39 +130,49 @@ the final netlist with the RTL, and the check of the flow's figures against
 signoff/pending.
 
 `make signoff` builds the flow to GDS, runs the whole sign-off command and
-then the project's own checks: floorplan and scan, clocks, a four-state
-check that no output is unknown after reset, a shift simulation through
-every scan chain, idle power, and the comb case's line budget.
+then the project's own checks: floorplan and scan, clocks, the TopMetal2
+check of the GDS, a four-state check that no output is unknown after reset,
+a shift simulation through every scan chain, idle power, and the line budget
+of the comb, worst and joins cases. `SIGNOFF_FLAGS=--release` makes it a
+release run. The kit's extra DRC rules run with the drc group alone in a
+configuration of their own (signoff/hessian_bdet_drc.toml).
 
 `make handoff` writes the views for the chip from the final layout into
 build/flow/handoff: GDS, abstract LEF, a timing model at each corner,
-netlist, SPEF (nominal and each corner), both constraint files and a table
-of clock and idle power figures (doc/integration.rst, section 7).
+netlist, SPEF (nominal and each corner), both constraint files as they stand
+and stand-alone for each mode and corner, and a table of clock and idle
+power figures. `make handoff-port-check` and `make handoff-model-check`
+compare the stand-alone constraints and the timing models with the block's
+own timing, and `make handoff-doc` writes their tables into the integration
+notes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make hold`, `make global-route`, `make route`, `make eco`, `make gds`,
 `make equiv`, `make function`, `make own-checks`, `make idle-power`,
-`make line-budget`, `make readme-picture`. FLOW_DIR selects the build folder
-(build/flow by default), and `signoff run ... -D flow=FOLDER` judges the
-layout of another one. build/ should be a link to a folder outside the
-checkout.
+`make line-budget`, `make check-layers`, `make readme-picture`. FLOW_DIR
+selects the build folder (build/flow by default), and `signoff run ... -D
+flow=FOLDER` judges the layout of another one. Run every target of one
+folder at the thread count that built it (THREADS, 8 by default), since the
+thread count is part of each stage's inputs. build/ should be a link to a
+folder outside the checkout.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS
 signs the block off) and the tools that tools/README.rst lists with their
 versions and the step that each one runs. Everything that names them lives in
-tools/. Python 3 with NumPy runs the model and the scripts.
+tools/. Python 3 with NumPy runs the model and the scripts, and the TopMetal2
+check uses KLayout's Python module.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/, tests/, model/ | testbench, case generator and cases, reference model |
+| tb/, tests/, model/ | testbench, case generator and cases, reference model, own-check faults |
 | constraints/ | SDC of the functional and shift modes |
 | flow/, tools/ | the Tcl flow by stage and the tool-specific parts |
-| scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| scripts/ | the project's own checks and the hand-off tables |
+| signoff/ | sign-off configurations, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table and records of the runs, and the sign-off record |
