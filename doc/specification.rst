@@ -578,8 +578,13 @@ of a regional gate, the extra buffers are moved behind it, so each gate lies at
 most two buffers from its port.
 
 Every macro clock pin with capture flops is driven from the parent of the leaf
-that clocks those flops, so that it leads them by one buffer stage (about
-0.15 ns). At least 90% of the core_clk flops sit behind the three gates.
+that clocks most of those flops, so that it leads them by one buffer stage
+(about 0.15 ns). The 64 capture flops of a macro spread over several leaves,
+so a macro that leads their mean by less than 0.05 ns on the estimates is
+moved one buffer further up its tree, until it does (run 25 had line_d5
+0.026 ns behind). The capture flops of the equivalence table, like those of
+the 512x64 macros, are held at their pins through placement. At least 90%
+of the core_clk flops sit behind the three gates.
 
 In shift mode the tester clock enters all three clock ports, so the
 crossings between the domains and the registers at every port are timed

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Reset X check, scan shift simulation and idle power
+# Reset X check, scan shift, idle power and TopMetal2
 # ============================================================================
 
 OWN_CHECKS = xcheck xcheck-netlist scan-shift idle-power
