@@ -45,6 +45,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 29  row-0 regions, failed       groute    +0.231   0        +0.074   134      \-  200,004 i 3.489
 30  final layout, SIGNOFF PASS  sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
+32  extra DRC rules, unfinished drc       \-       \-       \-       \-       \-  197,586 i 3.478
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run

@@ -65,7 +65,7 @@ extraction at each corner.
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
 | Global route | no gcell over the track reserve | 7 gcells over the reserve, none over full tracks | **open** |
 | Static IR drop | 3% per rail | 0.089% on VDD, 0.072% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met for the main rules; the kit's extra rules: see below |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met for the main rules; the kit's extra rules unfinished (run 32) |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 30's layout; stand-alone SDC within 1 ps of the block's own | met |
@@ -109,9 +109,10 @@ Open:
   keeps streaming (specification, section 9.5).
 - The RTL check compares 84 of 89,688 points (the threshold's limit
   register) by 20,000 random cycles, not by proof.
-- The kit's extra DRC rules did not complete on the release GDS: each start
-  beside a sign-off run was stopped for memory, and the run alone had not
-  ended when the session closed (runs/32-extra-drc.rst).
+- The kit's extra DRC rules did not complete on the release GDS: starts
+  beside a sign-off run were stopped for memory, and the start alone had
+  ended four of its six parts with no marker, but not the other two, when
+  the session closed (run 32, runs/32-extra-drc.rst).
 - Density is not checked, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is fed at all 62 TopMetal1 pin shapes of each rail; the chip's
   TopMetal2 strap pitch is not yet given.
