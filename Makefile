@@ -7,6 +7,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/report.mk
 include tests/checks.mk
 include tests/line_budget.mk
 
@@ -47,6 +48,7 @@ signoff: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/hessian_bdet || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-clocks check-layers || status=1; \
+	$(MAKE) --no-print-directory flow-report || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory line-budget || status=1; \
 	exit $$status
