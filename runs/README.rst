@@ -46,6 +46,8 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 30  final layout, SIGNOFF PASS  sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 32  extra DRC rules, unfinished drc       \-       \-       \-       \-       \-  197,586 i 3.478
+33  flow report as sign-off    report    +0.287   0        +0.081   \-       \-  197,586 i 3.478
+34  full reroutes, padding     groute    +0.065   0        +0.054   3        \-  \-        \-
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -71,4 +73,8 @@ come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
 and run 19's figures marked s come from sign-off's slack check alone, run
 16's, run 20's, run 30's and run 31's from its whole run. Sign-off's own slack check on the final layouts of
-runs 10 and 11 is given in run 11.
+runs 10 and 11 is given in run 11. Run 33 times run 30's layout with the
+kit flow's cell Liberty and the technology LEF's cut resistance, as
+sign-off does; every run before it used the kit's newer Liberty and a tenth
+of that resistance, which set its figures up to 0.14 ns below sign-off's
+for setup at the slow corner. Run 34 is the worst of its two steps.
