@@ -1,14 +1,14 @@
 .. ==========================================================================
 .. 34-overflow-passes.rst
-.. Two ways to take the last gcells over the reserve, judged at global route
+.. Three ways to take the last gcells over the reserve, judged at global route
 .. ==========================================================================
 
 Run 34: last gcells over the reserve, failed
 ============================================
 
 This run is the global route stage of run 30 (from its hold.odb, 4 threads)
-with one of two steps added after the two repair rounds, each in a scratch
-folder of its own. Neither is part of the flow.
+with one of three steps added after the two repair rounds, each in a scratch
+folder of its own. None is part of the flow.
 
 Where the seven come from
 -------------------------
@@ -33,10 +33,15 @@ Steps tried
   up to three times: 7, 11, 8, then 8 gcells over. The spots move with the
   cells; timing stayed as in run 30 (+0.145 / +0.076 ns).
 
+- One full route with 100 extra passes in place of 50 after the repair
+  rounds, with the first route at 50 or at 100 passes: 7 gcells over in
+  both. The first route stops at 2 with either count, so more passes do not
+  change where the router settles.
+
 Result
 ------
 
-Neither reaches zero. Full routes again come nearest but cost 0.11 ns of
+None reaches zero. Full routes again come nearest but cost 0.11 ns of
 setup at global route, and padding moves the spots without removing them,
 as in runs 28 and 29. The seven gcells stay open, with the detailed router
 clean (0 violations) on run 30's layout.

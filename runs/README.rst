@@ -47,7 +47,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 32  extra DRC rules, unfinished drc       \-       \-       \-       \-       \-  197,586 i 3.478
 33  flow report as sign-off    report    +0.287   0        +0.081   \-       \-  197,586 i 3.478
-34  full reroutes, padding     groute    +0.065   0        +0.054   3        \-  \-        \-
+34  reroutes, padding, passes  groute    +0.065   0        +0.054   3        \-  \-        \-
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -77,4 +77,4 @@ runs 10 and 11 is given in run 11. Run 33 times run 30's layout with the
 kit flow's cell Liberty and the technology LEF's cut resistance, as
 sign-off does; every run before it used the kit's newer Liberty and a tenth
 of that resistance, which set its figures up to 0.14 ns below sign-off's
-for setup at the slow corner. Run 34 is the worst of its two steps.
+for setup at the slow corner. Run 34 gives the full reroutes, the step of its three that came nearest.

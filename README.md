@@ -63,6 +63,7 @@ extraction at each corner.
 | Gated core_clk flops | at least 90% | 91.7% | met |
 | Idle standard-cell power | at most 15% of full load | 10.90% (13.47 mW against 123.58 mW, typical) | met |
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
+| Flow's timing against sign-off (`make flow-report`, run 33) | within 0.08 ns | setup slow +0.287 against +0.290 ns, hold fast +0.081 against +0.077 ns, setup fast +3.150 against +3.193 ns | met |
 | Global route | no gcell over the track reserve | 7 gcells over the reserve, none over full tracks | **open** |
 | Static IR drop | 3% per rail | 0.089% on VDD, 0.072% on VSS | met, fed at the block's pins |
 | DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met for the main rules; the kit's extra rules unfinished (run 32) |
@@ -72,7 +73,14 @@ extraction at each corner.
 | Hand-off model check (`make handoff-model-check`) | every arc within 25 ps | one AHB hold arc 27 ps pessimistic at slow | **open** |
 
 Clock figures are late arrivals at the slow corner on the flow's extraction
-with the slow corner's rules. The runs and their records are in runs/.
+with the slow corner's rules. The flow's timing row comes from run 33 (commit
+6991681, `make flow-report` on run 30's layout): a stage after the repair
+that times the layout as sign-off takes it, with the kit flow's cell
+Liberty (revision 0.1.3) and the technology LEF's via resistance. The
+repair itself works on the kit's newer Liberty (revision 0.1.4) and the
+flow's wire estimates, which put vias at a tenth of the LEF's resistance;
+its own figures (+0.146 ns setup at slow, +0.086 ns hold at fast) were the
+earlier comparison, 0.144 ns more pessimistic for setup than sign-off. The runs and their records are in runs/.
 
 ## What is closed and what is open
 
@@ -96,12 +104,12 @@ Open:
   then is the label pass and the upper window on joins and fourth segment
   starts (design review R18, signoff/pending). The camera's rate holds.
 - Global routing leaves 7 gcells over the track reserve, none over the full
-  track count; detailed routing is clean (runs 27 to 29).
+  track count; detailed routing is clean (runs 27 to 29). The first route
+  leaves 2 and the repair rounds' buffers the rest; routing again in full,
+  padding the cells round them and more router passes each left 3 or more
+  (run 34).
 - The hand-off model check fails on one arc (AHB hold at slow, 27 ps above
   the netlist's against 25 ps, on the safe side).
-- The flow's worst slack at slow (+0.146 ns, the reset recovery path) is
-  0.43 ns below sign-off's on that path, more than the 0.08 ns that run 19
-  reached.
 - The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
@@ -132,7 +140,8 @@ signoff/pending.
 
 `make signoff` builds the flow to GDS, runs the whole sign-off command and
 then the project's own checks: floorplan and scan, clocks, the TopMetal2
-check of the GDS, a four-state check that no output is unknown after reset,
+check of the GDS, the flow's report stage (`make flow-report`, figures in
+build/flow/report/), a four-state check that no output is unknown after reset,
 a shift simulation through every scan chain, idle power, and the line budget
 of the comb, worst and joins cases. `SIGNOFF_FLAGS=--release` makes it a
 release run. The kit's extra DRC rules run with the drc group alone in a
@@ -149,7 +158,7 @@ notes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make hold`, `make global-route`, `make route`, `make eco`, `make gds`,
-`make equiv`, `make function`, `make own-checks`, `make idle-power`,
+`make equiv`, `make flow-report`, `make function`, `make own-checks`, `make idle-power`,
 `make line-budget`, `make check-layers`, `make readme-picture`. FLOW_DIR
 selects the build folder (build/flow by default), and `signoff run ... -D
 flow=FOLDER` judges the layout of another one. Run every target of one
