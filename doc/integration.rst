@@ -618,6 +618,15 @@ in the slow model is 27 ps above the netlist's own, against the check's
 needs. Every other arc agrees within 13 ps. The difference is on the safe
 side and is listed as an open item of the hand-off.
 
+The cause is one cell. The ports ahb_hsel and ahb_htrans[1] reach their
+hold endpoint (u_regs.data_addr[8]) through an sg13g2_a22oi_1 whose B2
+input has three arcs, one for each state of the A inputs. The layout
+tool's timer, which writes the models, times the early arc at 0.105 ns;
+the stand-alone timer of the check and sign-off's timer both take 0.131 ns
+on the same netlist, extraction and constraints. Models written by the two
+other timers were tried and agree far worse (up to 0.27 ns apart), so the
+layout tool's models stay the hand-off's.
+
 8.3 Figures
 -----------
 

@@ -109,7 +109,10 @@ Open:
   padding the cells round them and more router passes each left 3 or more
   (run 34).
 - The hand-off model check fails on one arc (AHB hold at slow, 27 ps above
-  the netlist's against 25 ps, on the safe side).
+  the netlist's against 25 ps, on the safe side). The model writer's timer
+  times the early arc of one AOI cell on that path 26 ps faster than the
+  check's and sign-off's timers; models written by those timers agree far
+  worse (doc/integration.rst, section 8.2).
 - The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
