@@ -26,7 +26,7 @@ model-check:
 function: model-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-ci: function ci-flow
+ci: function ci-flow flow-report
 
 # Picture of the latest layout for the README
 readme-picture:

@@ -138,8 +138,9 @@ It runs the reference model's checks, then `signoff run` with the groups lock,
 design, bench, coverage and mutants, then the flow at full size through
 detailed routing and the repair on the routed layout, the early sign-off run
 on the placed DEF, the floorplan, scan and clock checks, the equivalence of
-the final netlist with the RTL, and the check of the flow's figures against
-signoff/pending.
+the final netlist with the RTL, the check of the flow's figures against
+signoff/pending, and the report stage that times the repaired layout as
+sign-off takes it.
 
 `make signoff` builds the flow to GDS, runs the whole sign-off command and
 then the project's own checks: floorplan and scan, clocks, the TopMetal2
