@@ -44,10 +44,18 @@ proc write_timing_figures {stage {clocks {core_clk pix_clk hclk}}} {
         set delay [expr {$check eq "setup" ? "max" : "min"}]
         foreach corner {slow fast} {
             foreach clock $clocks {
+                # One path comes back for each path group that ends at the
+                # clock (its own and the asynchronous one); the least counts
                 set worst none
                 foreach path [find_timing_paths -path_delay $delay -corner $corner -to [get_clocks $clock] \
                                   -group_path_count 1] {
-                    set worst [format %.3f [get_property $path slack]]
+                    set slack [get_property $path slack]
+                    if {$worst eq "none" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                if {$worst ne "none"} {
+                    set worst [format %.3f $worst]
                 }
                 set total 0.0
                 set failing 0

@@ -81,5 +81,4 @@ The repair stages' figure tables (flow/timing.tcl) keep the slack of the
 last path group that find_timing_paths returns for a clock, not the least
 over the groups; on run 30 that was the least (the core_clk group before
 the asynchronous one), but the code does not ensure it. The report stage
-takes the least. The repair stages were left as they are, since a change
-to flow/timing.tcl rebuilds every stage from placement.
+takes the least. Run 35 mends the repair stages' tables in the same way.

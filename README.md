@@ -28,9 +28,10 @@ worst lines that the interface allows (design review R18), and the design is
 signed off only when the command passes and every own check passes too. The
 hand-off views of release 1.0 come from this layout; the integration notes
 (doc/integration.rst) describe them for the chip. Later commits add the
-report stage (flow/report.tcl, run 33), run records and documents, and leave
-the flow's stages and the RTL as they were, so the flow still builds release
-1.0's layout.
+report stage (flow/report.tcl, run 33), make the repair stages' slack tables
+take the least slack over path groups (run 35), and add run records and
+documents; the RTL and the stages' repairs are as they were, and the flow
+still builds release 1.0's layout, the same DEF byte for byte (run 35).
 
 The RTL was frozen at commit 228f30c. One change followed, with its reason
 in the specification (section 10.1): the equivalence table's combiner holds
