@@ -77,6 +77,11 @@ ns more pessimistic for slow setup and 0.009 ns more optimistic for fast
 hold than sign-off; its figures in reports/eco_figures.txt are the repair's
 and no longer the flow's comparison with sign-off.
 
+The stage stops rather than guess a cut resistance. With a copy of the
+kit flow's platform folder whose technology LEF lacks Via2's RESISTANCE line
+(FLOW_HOME pointed at the copy), it ended with exit 1 and "gives no
+RESISTANCE for cut layer Via2" after setting Cont and Via1.
+
 The repair stages' figure tables (flow/timing.tcl) keep the slack of the
 last path group that find_timing_paths returns for a clock, not the least
 over the groups; on run 30 that was the least (the core_clk group before

@@ -96,8 +96,9 @@ through scan, placement, clock trees, hold repair, routing, the routed repair
 on each corner's wires and the GDS merge, the hand-off views with
 stand-alone constraints, and the project's own checks, each of which the
 sign-off command's faults check sees fail once. CI runs the function checks
-and the whole flow at full size in about 12 minutes; a clean clone at commit
-ce006e2 passed it with an empty HOME and gave run 30's flow figures.
+and the whole flow at full size, then the report stage, in about 13
+minutes; a clean clone at commit 3558a24 passed it with an empty HOME in 13
+min 26 s and built release 1.0's DEF byte for byte.
 
 Open:
 - The line budget of 1,152 cycles does not hold for every line. The joins
