@@ -49,6 +49,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 33  flow report as sign-off    report    +0.287   0        +0.081   \-       \-  197,586 i 3.478
 34  reroutes, padding, passes  groute    +0.065   0        +0.054   3        \-  \-        \-
 35  slack over path groups    eco       +0.146   0        +0.086   7        0   197,586 i 3.478
+36  extra DRC rules, release  drc       \-       \-       \-       \-       0   197,586 i 3.478
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run

@@ -70,7 +70,7 @@ extraction at each corner.
 | Flow's timing against sign-off (`make flow-report`, run 33) | within 0.08 ns | setup slow +0.287 against +0.290 ns, hold fast +0.081 against +0.077 ns, setup fast +3.150 against +3.193 ns | met |
 | Global route | no gcell over the track reserve | 7 gcells over the reserve, none over full tracks | **open** |
 | Static IR drop | 3% per rail | 0.089% on VDD, 0.072% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items | met for the main rules; the kit's extra rules unfinished (run 32) |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; with the kit's extra rules 3 of 3 (862 rules, run 36) | met |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 30's layout; stand-alone SDC within 1 ps of the block's own | met |
@@ -95,7 +95,8 @@ coverage and mutants, the constraints of both modes, the flow from synthesis
 through scan, placement, clock trees, hold repair, routing, the routed repair
 on each corner's wires and the GDS merge, the hand-off views with
 stand-alone constraints, and the project's own checks, each of which the
-sign-off command's faults check sees fail once. CI runs the function checks
+sign-off command's faults check sees fail once. The kit's extra DRC rules
+pass on the release GDS (run 36: 862 rules, no marker, 107 minutes). CI runs the function checks
 and the whole flow at full size, then the report stage, in about 13
 minutes; a clean clone at commit 3558a24 passed it with an empty HOME in 13
 min 26 s and built release 1.0's DEF byte for byte.
@@ -125,10 +126,6 @@ Open:
   keeps streaming (specification, section 9.5).
 - The RTL check compares 84 of 89,688 points (the threshold's limit
   register) by 20,000 random cycles, not by proof.
-- The kit's extra DRC rules did not complete on the release GDS: starts
-  beside a sign-off run were stopped for memory, and the start alone had
-  ended four of its six parts with no marker, but not the other two, when
-  the session closed (run 32, runs/32-extra-drc.rst).
 - Density is not checked, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is fed at all 62 TopMetal1 pin shapes of each rail; the chip's
   TopMetal2 strap pitch is not yet given.
