@@ -50,6 +50,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 34  reroutes, padding, passes  groute    +0.065   0        +0.054   3        \-  \-        \-
 35  slack over path groups    eco       +0.146   0        +0.086   7        0   197,586 i 3.478
 36  extra DRC rules, release  drc       \-       \-       \-       \-       0   197,586 i 3.478
+37  make signoff, 3a91b3d     sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -74,7 +75,7 @@ of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
 and run 19's figures marked s come from sign-off's slack check alone, run
-16's, run 20's, run 30's and run 31's from its whole run. Sign-off's own slack check on the final layouts of
+16's, run 20's, run 30's, run 31's and run 37's from its whole run. Sign-off's own slack check on the final layouts of
 runs 10 and 11 is given in run 11. Run 33 times run 30's layout with the
 kit flow's cell Liberty and the technology LEF's cut resistance, as
 sign-off does; every run before it used the kit's newer Liberty and a tenth

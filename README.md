@@ -32,6 +32,9 @@ report stage (flow/report.tcl, run 33), make the repair stages' slack tables
 take the least slack over path groups (run 35), and add run records and
 documents; the RTL and the stages' repairs are as they were, and the flow
 still builds release 1.0's layout, the same DEF byte for byte (run 35).
+`make signoff` at commit 3a91b3d (run 37, 61 minutes) gave SIGNOFF PASS
+with 31 checks and the same figures, and the own checks passed but the
+listed line budget.
 
 The RTL was frozen at commit 228f30c. One change followed, with its reason
 in the specification (section 10.1): the equivalence table's combiner holds
