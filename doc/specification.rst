@@ -1142,8 +1142,8 @@ flow in CI with the same figures. Its figures are listed below.
 | Idle power               | 10.90% of full load (13.47 against 123.58 mW at typical)            |
 +--------------------------+---------------------------------------------------------------------+
 | IR drop, DRC, LVS        | IR drop 0.089% on VDD and 0.072% on VSS; DRC passes the kit's main  |
-|                          | rules (590), without its extra rules and density; LVS passes with   |
-|                          | the SRAMs as black boxes                                            |
+|                          | rules (590), and with its extra rules (862, run 36), without        |
+|                          | density; LVS passes with the SRAMs as black boxes                   |
 +--------------------------+---------------------------------------------------------------------+
 
 The sign-off command's verdict on run 30 is SIGNOFF PASS, with 30 checks
