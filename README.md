@@ -121,7 +121,7 @@ Open:
   the netlist's against 25 ps, on the safe side). The model writer's timer
   times the early arc of one AOI cell on that path 26 ps faster than the
   check's and sign-off's timers; models written by those timers agree far
-  worse (doc/integration.rst, section 8.2).
+  worse (integration notes, section 8.2).
 - The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
