@@ -101,8 +101,8 @@ stand-alone constraints, and the project's own checks, each of which the
 sign-off command's faults check sees fail once. The kit's extra DRC rules
 pass on the release GDS (run 36: 862 rules, no marker, 107 minutes). CI runs the function checks
 and the whole flow at full size, then the report stage, in about 13
-minutes; a clean clone at commit 3558a24 passed it with an empty HOME in 13
-min 26 s and built release 1.0's DEF byte for byte.
+minutes; a clean clone at commit f583c20 passed it with an empty HOME in 12
+min 4 s and built release 1.0's DEF byte for byte.
 
 Open:
 - The line budget of 1,152 cycles does not hold for every line. The joins
