@@ -46,8 +46,9 @@ The figures come from run 30 (commit ce006e2, build folder made by `make
 gds`): the flow's own reports, the sign-off command's whole run on that
 layout, and the project's own checks. The release run of commit 99afcee
 (run 31) rebuilt the same layout from a clean clone and gave the same
-figures. Slack figures are sign-off's, with its own
-extraction at each corner.
+figures. The row of the flow's timing comes from run 33 and the extra DRC
+rules from run 36, both on that layout. Slack figures are sign-off's, with
+its own extraction at each corner.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
