@@ -57,7 +57,7 @@ Item                            Run 21    Run 23
 =============================== ========= =========
 gcells over the reserve         242       389
 horizontal / vertical           242 / 0   121 / 268
-channels B, C, D                112, 0, 60  0, 0, 6
+channels B, C, D                112/0/60  0/0/6
 east side beside rows B to D    34        332
 setup, core_clk, slow (ns)      +0.118    -0.240
 hold, core_clk, fast (ns)       +0.069    -0.126

@@ -55,7 +55,7 @@ Item                            Run 21    Run 25
 =============================== ========= =========
 macro leads found               13        14
 gcells over the reserve         242       447
-channels B, C, D                112, 0, 60  193, 8, 182
+channels B, C, D                112/0/60  193/8/182
 setup, core_clk, slow (ns)      +0.118    +0.140
 hold, core_clk, fast (ns)       +0.069    +0.074
 utilization, free core (%)      62.4      62.3

@@ -46,11 +46,13 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 30  final layout, SIGNOFF PASS  sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
 32  extra DRC rules, unfinished drc       \-       \-       \-       \-       \-  197,586 i 3.478
-33  flow report as sign-off    report    +0.287   0        +0.081   \-       \-  197,586 i 3.478
-34  reroutes, padding, passes  groute    +0.065   0        +0.054   3        \-  \-        \-
-35  slack over path groups    eco       +0.146   0        +0.086   7        0   197,586 i 3.478
-36  extra DRC rules, release  drc       \-       \-       \-       \-       0   197,586 i 3.478
-37  make signoff, 3a91b3d     sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
+33  flow report as sign-off     report    +0.287   0        +0.081   \-       \-  197,586 i 3.478
+34  reroutes, padding, passes   groute    +0.065   0        +0.054   3        \-  \-        \-
+35  slack over path groups      eco       +0.146   0        +0.086   7        0   197,586 i 3.478
+36  extra DRC rules, release    drc       \-       \-       \-       \-       0   197,586 i 3.478
+37  make signoff, 3a91b3d       sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
+38  placement reserve, failed   groute    +0.280   0        +0.072   19       \-  \-        \-
+39  route variants, failed      groute    +0.147   0        +0.057   5        \-  \-        \-
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -81,3 +83,5 @@ kit flow's cell Liberty and the technology LEF's cut resistance, as
 sign-off does; every run before it used the kit's newer Liberty and a tenth
 of that resistance, which set its figures up to 0.14 ns below sign-off's
 for setup at the slow corner. Run 34 gives the full reroutes, the step of its three that came nearest.
+Runs 38 and 39 were judged at global route in scratch folders and changed
+nothing in the flow.
