@@ -18,11 +18,21 @@ set_voltage_domain -power VDD -ground VSS
 
 # TopMetal1 straps are the block's supply pins; the chip joins them from
 # TopMetal2, which the block leaves free. The rails join them by stacked
-# vias, and every piece of row beside a macro keeps a strap of each net.
+# vias, and every piece of row beside a macro (the narrowest, in the gaps
+# between macro columns, is about 104 um) keeps a strap of each net.
+#
+# Each stack takes signal tracks at every rail it meets: five on Metal2 and
+# Metal4 under the strap, one on Metal3 and three on Metal5 round the
+# TopVia1 pad, so a gcell with a strap has about a fifth fewer horizontal
+# tracks than its neighbours. Six of the eight gcells over the global
+# router's reserve in run 30 held a strap. Straps of one net every 100 um,
+# 50 um apart, halve the stacks; the rails then carry their current twice
+# as far, which about quadruples a static drop that stood at 0.09% of the
+# 3% limit (run 30).
 define_pdn_grid -name core -pins TopMetal1
 
 add_pdn_stripe  -grid core -layer Metal1    -followpins -width 0.44
-add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -spacing 22.80 -pitch 50.00 -offset 12.00
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -spacing 47.80 -pitch 100.00 -offset 12.00
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------
