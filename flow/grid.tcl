@@ -21,14 +21,14 @@ set_voltage_domain -power VDD -ground VSS
 # vias, and every piece of row beside a macro (the narrowest, in the gaps
 # between macro columns, is about 104 um) keeps a strap of each net.
 #
-# Each stack takes signal tracks at every rail it meets: five on Metal2 and
-# Metal4 under the strap, one on Metal3 and three on Metal5 round the
-# TopVia1 pad, so a gcell with a strap has about a fifth fewer horizontal
-# tracks than its neighbours. Six of the eight gcells over the global
-# router's reserve in run 30 held a strap. Straps of one net every 100 um,
-# 50 um apart, halve the stacks; the rails then carry their current twice
-# as far, which about quadruples a static drop that stood at 0.09% of the
-# 3% limit (run 30).
+# Each stack takes signal tracks at every rail of its net: its pads cover
+# about five tracks on Metal2 and Metal4, one on Metal3 and three on Metal5
+# round the TopVia1 pad. Six of the eight gcells that run 30's global
+# route left over the reserve lay in a strap's column, where about 38% of
+# gcells do. Straps of one net every 100 um, 50 um apart, halve the stacks
+# (run 40: 2 gcells over, both in a strap's column); the rails then carry
+# their current twice as far, and the static drop rose from 0.09% to 0.19%
+# of the supply on VDD (runs 30 and 40), against the 3% limit.
 define_pdn_grid -name core -pins TopMetal1
 
 add_pdn_stripe  -grid core -layer Metal1    -followpins -width 0.44

@@ -68,7 +68,7 @@ idle over full load (own check)    10.90%
 mutants                            30 of 30 (1 proved equivalent), 20 of 20
 coverage                           99.1% lines, 98.2% branches
 synthesized cells                  155,085
-layout instances without fill      197,586
+layout instances without fill      200,550 (first given as 197,586, the count at global routing)
 standard-cell area                 3.478 mm2 (sign-off), 62.4% of the free
                                    core placed
 global route                       7 gcells over the track reserve (flow)

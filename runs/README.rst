@@ -43,23 +43,28 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 27  channel shares B to D +20%  eco       +0.146   0        +0.086   7        0   197,586 i 3.457
 28  channel shares +25%, failed groute    +0.206   0        +0.065   42       \-  197,882 i 3.464
 29  row-0 regions, failed       groute    +0.231   0        +0.074   134      \-  200,004 i 3.489
-30  final layout, SIGNOFF PASS  sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
-31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
-32  extra DRC rules, unfinished drc       \-       \-       \-       \-       \-  197,586 i 3.478
-33  flow report as sign-off     report    +0.287   0        +0.081   \-       \-  197,586 i 3.478
+30  final layout, SIGNOFF PASS  sign-off  +0.290 s 0        +0.077 s 7        0   200,550 i 3.478
+31  release 1.0, clean clone    sign-off  +0.290 s 0        +0.077 s 7        0   200,550 i 3.478
+32  extra DRC rules, unfinished drc       \-       \-       \-       \-       \-  200,550 i 3.478
+33  flow report as sign-off     report    +0.287   0        +0.081   \-       \-  200,550 i 3.478
 34  reroutes, padding, passes   groute    +0.065   0        +0.054   3        \-  \-        \-
-35  slack over path groups      eco       +0.146   0        +0.086   7        0   197,586 i 3.478
-36  extra DRC rules, release    drc       \-       \-       \-       \-       0   197,586 i 3.478
-37  make signoff, 3a91b3d       sign-off  +0.290 s 0        +0.077 s 7        0   197,586 i 3.478
+35  slack over path groups      eco       +0.146   0        +0.086   7        0   200,550 i 3.478
+36  extra DRC rules, release    drc       \-       \-       \-       \-       0   200,550 i 3.478
+37  make signoff, 3a91b3d       sign-off  +0.290 s 0        +0.077 s 7        0   200,550 i 3.478
 38  placement reserve, failed   groute    +0.280   0        +0.072   19       \-  \-        \-
 39  route variants, failed      groute    +0.147   0        +0.057   5        \-  \-        \-
+40  straps every 100 um         sign-off  +0.303 s 0        +0.082 s 2        0   198,562 i 3.463
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
 12's hold figure is the shift mode's at slow, the others' core_clk's at
 fast. Figures marked e are the synthesis tool's estimate of the placed design,
 before any repair. Cell counts marked i are the layout's instances, with
-the macros and the buffers of the trees and repairs and without fill. Hold
+the macros and the buffers of the trees and repairs and without fill. The
+count of runs 30 to 37 first stood at 197,586, which was the count at
+global routing; the final layout, after the routed repair, holds 200,550
+(counted again from release 1.0's DEF in run 40). The counts of earlier
+runs were not counted again and may be taken at global routing too. Hold
 is core_clk's worst slack at the fast corner, and overflow counts the
 gcells over the capacity that the global router's track reserve leaves.
 Run 03 used a trial outline of 3,220 x 2,480 um and ideal clocks; its
