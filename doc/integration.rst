@@ -45,7 +45,7 @@ chip may route over the block only on TopMetal2.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The signal pins of the abstract of run 30 are listed below by edge, from
+The signal pins of the abstract of run 40 are listed below by edge, from
 west to north, east and south, each edge in order of position. Positions are
 pin centres in um from the block's lower left corner, along the edge (y on
 the west and east edges, x on the north and south edges). The outline is
@@ -145,26 +145,26 @@ section 8).
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/eco_clocks.txt.
 
 The insertion and skew of each clock and region on the final layout of run
-30 are listed below. They are late arrivals at the clock pins of flops at
+40 are listed below. They are late arrivals at the clock pins of flops at
 the slow corner, on the flow's extraction, and the project's clock check
 passes on them.
 
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 | Clock    | Region  | Flops  | SRAM clock pins | Min (ns) | Max (ns) | Skew (ns) | Insertion limit (ns) | Skew limit (ns) |
 +==========+=========+========+=================+==========+==========+===========+======================+=================+
-| core_clk | morph   | 5,819  | 12              | 2.436    | 2.607    | 0.171     | 3.0                  | 0.6             |
+| core_clk | morph   | 5,819  | 12              | 2.343    | 2.553    | 0.210     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | label   | 16,096 | 4               | 2.475    | 2.780    | 0.305     | 3.0                  | 0.6             |
+| core_clk | label   | 16,096 | 4               | 2.427    | 2.695    | 0.268     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | accum   | 2,844  | 0               | 2.484    | 2.686    | 0.202     | 3.0                  | 0.6             |
+| core_clk | accum   | 2,844  | 0               | 2.454    | 2.532    | 0.079     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | control | 2,255  | 1               | 2.502    | 2.661    | 0.159     | 3.0                  | 0.6             |
+| core_clk | control | 2,255  | 1               | 2.427    | 2.597    | 0.170     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | domain  | 27,014 | 17              | 2.436    | 2.780    | 0.344     | 3.0                  | 0.8             |
+| core_clk | domain  | 27,014 | 17              | 2.343    | 2.695    | 0.352     | 3.0                  | 0.8             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| pix_clk  | domain  | 1,101  | 0               | 2.312    | 2.363    | 0.051     | 2.7                  | 0.5             |
+| pix_clk  | domain  | 1,101  | 0               | 2.356    | 2.419    | 0.063     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| hclk     | domain  | 269    | 0               | 2.285    | 2.297    | 0.012     | 2.7                  | 0.5             |
+| hclk     | domain  | 269    | 0               | 2.307    | 2.326    | 0.019     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 
 .. end generated: clocks
@@ -181,19 +181,19 @@ insertion at the fast corner is given only by the arrivals below.
 
 The port budgets count from the clock arrivals below, which are those of the
 register nearest the mean arrival of its clock on the final netlist of run
-30, with 5% derating early and late. The chip's registers on each interface
+40, with 5% derating early and late. The chip's registers on each interface
 must be clocked at these times after the edge at the block's clock port.
 
 +----------+-------+-----------------+----------------+-----------------+----------------+
 | Clock    | Mode  | Slow early (ns) | Slow late (ns) | Fast early (ns) | Fast late (ns) |
 +==========+=======+=================+================+=================+================+
-| core_clk | func  | 2.270           | 2.565          | 0.954           | 1.090          |
+| core_clk | func  | 2.204           | 2.496          | 0.922           | 1.057          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| pix_clk  | func  | 2.080           | 2.336          | 0.877           | 0.991          |
+| pix_clk  | func  | 2.125           | 2.379          | 0.882           | 0.996          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| hclk     | func  | 2.042           | 2.292          | 0.871           | 0.983          |
+| hclk     | func  | 2.062           | 2.314          | 0.884           | 0.998          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| scan_clk | shift | 2.259           | 2.555          | 0.950           | 1.086          |
+| scan_clk | shift | 2.191           | 2.498          | 0.923           | 1.051          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
 
 .. end generated: balance
@@ -284,52 +284,52 @@ by more than 1 ps. The results are listed below.
 
 The worst slack of each interface under the block's own constraints (own)
 and under the stand-alone file of the same mode and corner (alone) is listed
-below, on the final netlist and extraction of run 30. Each figure is the
+below, on the final netlist and extraction of run 40. Each figure is the
 worst of the interface's inputs and outputs, and the last column gives the
 largest difference of any input or output figure.
 
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 | Mode  | Interface | Corner | Setup own (ns) | Setup alone (ns) | Hold own (ns) | Hold alone (ns) | Difference (ps) |
 +=======+===========+========+================+==================+===============+=================+=================+
-| func  | camera    | slow   | 2.598          | 2.598            | 0.341         | 0.341           | 0.00            |
+| func  | camera    | slow   | 2.620          | 2.620            | 0.357         | 0.357           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | slow   | 1.922          | 1.922            | 0.716         | 0.716           | 0.00            |
+| func  | records   | slow   | 1.967          | 1.967            | 0.565         | 0.565           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | slow   | 5.321          | 5.321            | 0.420         | 0.420           | 0.00            |
+| func  | ahb       | slow   | 5.337          | 5.337            | 0.395         | 0.395           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | slow   | 2.265          | 2.265            | 0.542         | 0.542           | 0.00            |
+| func  | scan      | slow   | 2.103          | 2.103            | 0.574         | 0.574           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | slow   | 5.306          | 5.306            | none          | none            | 0.00            |
+| func  | resets    | slow   | 5.497          | 5.497            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | camera    | fast   | 4.162          | 4.162            | 0.094         | 0.094           | 0.00            |
+| func  | camera    | fast   | 4.195          | 4.195            | 0.101         | 0.101           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | fast   | 3.188          | 3.188            | 0.263         | 0.263           | 0.00            |
+| func  | records   | fast   | 3.269          | 3.269            | 0.209         | 0.209           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | fast   | 7.809          | 7.809            | 0.116         | 0.116           | 0.00            |
+| func  | ahb       | fast   | 7.820          | 7.820            | 0.108         | 0.108           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | fast   | 4.400          | 4.400            | 0.176         | 0.176           | 0.00            |
+| func  | scan      | fast   | 4.350          | 4.350            | 0.152         | 0.152           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | fast   | 6.820          | 6.820            | none          | none            | 0.00            |
+| func  | resets    | fast   | 6.869          | 6.869            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | slow   | 25.979         | 25.979           | 0.520         | 0.520           | 0.00            |
+| shift | camera    | slow   | 26.101         | 26.101           | 0.423         | 0.423           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | slow   | 26.751         | 26.751           | 0.727         | 0.727           | 0.00            |
+| shift | records   | slow   | 26.808         | 26.808           | 0.552         | 0.552           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | slow   | 24.457         | 24.457           | 0.636         | 0.636           | 0.00            |
+| shift | ahb       | slow   | 24.553         | 24.553           | 0.524         | 0.524           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | slow   | 25.536         | 25.536           | 0.531         | 0.531           | 0.00            |
+| shift | scan      | slow   | 25.363         | 25.363           | 0.561         | 0.561           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | slow   | 20.158         | 20.158           | 0.196         | 0.196           | 0.00            |
+| shift | resets    | slow   | 20.934         | 20.934           | 0.536         | 0.536           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | fast   | 27.667         | 27.667           | 0.167         | 0.167           | 0.00            |
+| shift | camera    | fast   | 27.739         | 27.739           | 0.142         | 0.142           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | fast   | 28.032         | 28.032           | 0.268         | 0.268           | 0.00            |
+| shift | records   | fast   | 28.103         | 28.103           | 0.210         | 0.210           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | fast   | 27.106         | 27.106           | 0.195         | 0.195           | 0.00            |
+| shift | ahb       | fast   | 27.167         | 27.167           | 0.147         | 0.147           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | fast   | 27.666         | 27.666           | 0.172         | 0.172           | 0.00            |
+| shift | scan      | fast   | 27.618         | 27.618           | 0.172         | 0.172           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | fast   | 25.417         | 25.417           | 0.039         | 0.039           | 0.00            |
+| shift | resets    | fast   | 25.738         | 25.738           | 0.176         | 0.176           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 
 .. end generated: ports
@@ -357,14 +357,14 @@ with a TopVia2 to every TopMetal1 pin that each strap crosses.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The supply pins of the abstract of run 30 are listed below.
+The supply pins of the abstract of run 40 are listed below.
 
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
 | Pin | Layer     | Straps | Width (um) | Pitch (um) | South to north (um) | First to last centre, x (um) |
 +=====+===========+========+============+============+=====================+==============================+
-| VDD | TopMetal1 | 62     | 2.20       | 50.00      | 11.12 to 2385.40    | 47.08 to 3097.08             |
+| VDD | TopMetal1 | 31     | 2.20       | 100.00     | 11.12 to 2385.40    | 72.08 to 3072.08             |
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
-| VSS | TopMetal1 | 62     | 2.20       | 50.00      | 10.71 to 2385.81    | 22.08 to 3072.08             |
+| VSS | TopMetal1 | 31     | 2.20       | 100.00     | 10.71 to 2385.81    | 22.08 to 3022.08             |
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
 
 .. end generated: supply
@@ -379,17 +379,17 @@ chip's grid from its supply pads down to the block's TopMetal1 pins.
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/signoff/hessian_bdet/report.json.
 
 The static IR drop of each rail in the sign-off command's run on the final
-layout of run 30 (verdict PASS) is listed below, with the share of the 3%
+layout of run 40 (verdict PASS) is listed below, with the share of the 3%
 limit that it leaves to the chip's grid. The command's note on the analysis
-reads: static, with ideal supplies: VDD over its 62 pin shapes on TopMetal1;
-VSS over its 62 pin shapes on TopMetal1.
+reads: static, with ideal supplies: VDD over its 31 pin shapes on TopMetal1;
+VSS over its 31 pin shapes on TopMetal1.
 
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 | Rail | Drop (% of 1.08 V) | Drop (mV) | Limit (%) | Left to the chip (%) | Left to the chip (mV) |
 +======+====================+===========+===========+======================+=======================+
-| VDD  | 0.089              | 1.06      | 3.0       | 2.911                | 31.4                  |
+| VDD  | 0.192              | 2.31      | 3.0       | 2.808                | 30.3                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
-| VSS  | 0.072              | 0.87      | 3.0       | 2.928                | 31.6                  |
+| VSS  | 0.158              | 1.90      | 3.0       | 2.842                | 30.7                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 
 .. end generated: drop
@@ -421,7 +421,7 @@ shift mode only, so capture at speed is not part of its sign-off.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/floorplan_check.txt.
 
-The scan chains of run 30 are listed below. Chain i runs from scan_in[i] to
+The scan chains of run 40 are listed below. Chain i runs from scan_in[i] to
 scan_out[i]. The longest chain takes 932 shift cycles, 37.28 us at 25 MHz.
 
 +----------+------------+---------------+-------+
@@ -558,7 +558,7 @@ late: 0.052 ns``.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet_model_check.txt.
 
-The binding arc of each interface in the timing models of run 30 is listed
+The binding arc of each interface in the timing models of run 40 is listed
 below beside the block's own timing of the same ports on the final netlist
 and extraction. Both are timed alike, with zero port delays and no
 uncertainty, the block's 5% derating early and late on cell and net delays,
@@ -572,39 +572,39 @@ exceeds 25 ps or an arc is found in one view only.
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 | Interface | Arc                    | Arcs | Slow model (ns) | Slow block (ns) | Slow difference (ns) | Fast model (ns) | Fast block (ns) | Fast difference (ns) |
 +===========+========================+======+=================+=================+======================+=================+=================+======================+
-| camera    | Setup                  | 66   | 0.266           | 0.266           | 0.011                | 0.047           | 0.047           | 0.002                |
+| camera    | Setup                  | 66   | 0.202           | 0.201           | 0.004                | 0.010           | 0.010           | 0.003                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Hold                   | 66   | 1.693           | 1.689           | 0.009                | 0.733           | 0.733           | 0.009                |
+| camera    | Hold                   | 66   | 1.718           | 1.718           | 0.008                | 0.732           | 0.731           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, late  | 2    | 3.805           | 3.803           | 0.003                | 1.569           | 1.567           | 0.002                |
+| camera    | Clock to output, late  | 2    | 3.708           | 3.705           | 0.003                | 1.525           | 1.524           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, early | 2    | 3.246           | 3.245           | 0.001                | 1.353           | 1.353           | 0.000                |
+| camera    | Clock to output, early | 2    | 3.093           | 3.094           | -0.001               | 1.246           | 1.246           | -0.000               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Setup                  | 1    | -0.668          | -0.667          | -0.001               | -0.318          | -0.317          | -0.001               |
+| records   | Setup                  | 1    | -1.070          | -1.069          | -0.001               | -0.455          | -0.455          | -0.000               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Hold                   | 1    | 1.246           | 1.240           | 0.006                | 0.556           | 0.554           | 0.002                |
+| records   | Hold                   | 1    | 1.593           | 1.588           | 0.004                | 0.665           | 0.663           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, late  | 65   | 4.606           | 4.604           | 0.004                | 1.798           | 1.797           | 0.002                |
+| records   | Clock to output, late  | 65   | 4.491           | 4.490           | 0.005                | 1.750           | 1.749           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, early | 65   | 3.037           | 3.036           | 0.002                | 1.268           | 1.268           | 0.001                |
+| records   | Clock to output, early | 65   | 3.107           | 3.106           | 0.002                | 1.245           | 1.244           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Setup                  | 46   | 1.787           | 1.787           | 0.004                | 0.608           | 0.608           | 0.003                |
+| ahb       | Setup                  | 46   | 1.749           | 1.749           | 0.012                | 0.582           | 0.581           | 0.003                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Hold                   | 46   | 1.581           | 1.572           | 0.027                | 0.707           | 0.705           | 0.013                |
+| ahb       | Hold                   | 46   | 1.623           | 1.617           | 0.008                | 0.728           | 0.726           | 0.004                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, late  | 34   | 3.797           | 3.794           | 0.003                | 1.534           | 1.533           | 0.002                |
+| ahb       | Clock to output, late  | 34   | 3.656           | 3.655           | 0.003                | 1.488           | 1.486           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, early | 34   | 3.105           | 3.106           | -0.001               | 1.262           | 1.262           | -0.001               |
+| ahb       | Clock to output, early | 34   | 3.042           | 3.041           | -0.002               | 1.235           | 1.235           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Setup                  | 32   | 0.709           | 0.708           | -0.003               | 0.047           | 0.048           | -0.001               |
+| scan      | Setup                  | 32   | 0.941           | 0.939           | 0.008                | 0.130           | 0.131           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Hold                   | 32   | 1.679           | 1.678           | 0.003                | 0.729           | 0.728           | 0.001                |
+| scan      | Hold                   | 32   | 1.581           | 1.580           | 0.007                | 0.702           | 0.701           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, late  | 32   | 5.803           | 5.796           | 0.009                | 2.219           | 2.218           | 0.002                |
+| scan      | Clock to output, late  | 32   | 5.761           | 5.755           | 0.009                | 2.166           | 2.165           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, early | 32   | 3.216           | 3.215           | 0.003                | 1.297           | 1.297           | 0.001                |
+| scan      | Clock to output, early | 32   | 3.192           | 3.191           | -0.002               | 1.269           | 1.268           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| resets    | Setup                  | 6    | 0.347           | 0.344           | 0.004                | 0.003           | 0.001           | 0.003                |
+| resets    | Setup                  | 6    | 0.137           | 0.135           | 0.004                | -0.060          | -0.061          | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 
 Every arc of the models has a counterpart in the netlist's timing, and the
@@ -612,20 +612,25 @@ reverse.
 
 .. end generated: models
 
-On run 30 the check fails on one arc. The hold requirement of one AHB input
-in the slow model is 27 ps above the netlist's own, against the check's
-25 ps, so the model asks the chip for slightly more hold than the block
-needs. Every other arc agrees within 13 ps. The difference is on the safe
-side and is listed as an open item of the hand-off.
+On run 30's layout the check failed on one arc. The hold requirement of one
+AHB input in the slow model was 27 ps above the netlist's own, against the
+check's 25 ps, so that model asked the chip for slightly more hold than the
+block needed; every other arc agreed within 13 ps. The cause was one cell.
+The ports ahb_hsel and ahb_htrans[1] reached their hold endpoint
+(u_regs.data_addr[8]) through an sg13g2_a22oi_1 whose B2 input has three
+arcs, one for each state of the A inputs. The layout tool's timer, which
+writes the models, timed the early arc at 0.105 ns; the stand-alone timer
+of the check and sign-off's timer both took 0.131 ns on the same netlist,
+extraction and constraints. Models written by the two other timers were
+tried and agreed far worse (up to 0.27 ns apart), so the layout tool's
+models stay the hand-off's.
 
-The cause is one cell. The ports ahb_hsel and ahb_htrans[1] reach their
-hold endpoint (u_regs.data_addr[8]) through an sg13g2_a22oi_1 whose B2
-input has three arcs, one for each state of the A inputs. The layout
-tool's timer, which writes the models, times the early arc at 0.105 ns;
-the stand-alone timer of the check and sign-off's timer both take 0.131 ns
-on the same netlist, extraction and constraints. Models written by the two
-other timers were tried and agree far worse (up to 0.27 ns apart), so the
-layout tool's models stay the hand-off's.
+On run 40's layout, whose repair left a different netlist on those paths,
+every arc agrees within 12 ps and the check passes (table above). The
+weakness stays: where a port's binding path runs through a cell whose arcs
+depend on the state of its other inputs, the models can differ from the
+block's own timing by some tens of picoseconds, which the check exists to
+catch, and it is run on every layout that is handed off.
 
 8.3 Figures
 -----------
