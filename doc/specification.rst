@@ -461,34 +461,36 @@ Channels B to D lie between two macro rows and carry the line delays' buses
 and the row units' own nets along them on two horizontal layers, so their
 shares are raised by a fifth, taken from the others (run 27). Each row edge is
 rounded up to the row grid. The rows, from north to south, are listed below
-with the channel heights and utilization of the final layout (run 30).
+with the channel heights and utilization of the final layout (run 40).
 
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
 | Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    | Utilization |
-|      |                                      |                                               | share        | height (um)| (run 30)    |
+|      |                                      |                                               | share        | height (um)| (run 40)    |
 |      |                                      |                                               | (1000 um2)   |            |             |
 +======+======================================+===============================================+==============+============+=============+
 | E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 848.16     | 66.1%       |
 |      | run_queue_ram                        |                                               |              |            |             |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| D    | line_e4, line_e5, line_e6            | Erosion rows 0 to 2, erosion combine,         | 187 x 1.2    | 111.06     | 59.9%       |
+| D    | line_e4, line_e5, line_e6            | Erosion rows 0 to 2, erosion combine,         | 187 x 1.2    | 111.06     | 60.0%       |
 |      |                                      | threshold                                     |              |            |             |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| C    | line_e1, line_e2, line_e3            | Erosion rows 3 to 6, centre-line delay        | 218 x 1.2    | 126.18     | 68.1%       |
+| C    | line_e1, line_e2, line_e3            | Erosion rows 3 to 6, centre-line delay        | 218 x 1.2    | 126.18     | 68.2%       |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
 | B    | line_d4, line_d5, line_d6            | Dilation rows 0 to 2, dilation combine        | 164 x 1.2    | 99.79      | 64.5%       |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation rows 3  | 487          | 215.46     | 64.4%       |
+| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation rows 3  | 487          | 215.46     | 64.5%       |
 |      |                                      | to 6                                          |              |            |             |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
 
 Heights are measured between the macros' edges (channel A from the core's
-floor). The placed cells take 62.4% of the free core. Without the raised
+floor). The placed cells take 62.5% of the free core. Without the raised
 shares, channels B to D overflowed the router's track reserve wherever the
 placer laid a row unit across a gap mouth (runs 20 to 26), and holding the
 units in placement regions moved the excess elsewhere (runs 23, 24, 26 and
-29). The final layout leaves 7 gcells over the reserve, none over the full
-track count (run 27).
+29). Run 27's layout left 7 gcells over the reserve, none over the full
+track count. Six of those lay in the column of a TopMetal1 strap, whose via
+stacks take signal tracks at every rail (section 7), and with half as many
+straps the final layout leaves 2, both in a strap's column (run 40).
 
 The share of the AHB subordinate and register file (50,000 um2) is meant for
 a band above row E, but rounding the row edges up leaves that band only
@@ -541,9 +543,15 @@ Metal5.
 7 Power grid
 ============
 
-Metal1 carries the cell rails, 0.44 um wide. TopMetal1 straps, 2.2 um wide at
-a 50 um pitch, run north-south over the whole block and are its supply pins.
-They feed the rails through stacked vias. Over each SRAM, Metal5 straps 2.0 um
+Metal1 carries the cell rails, 0.44 um wide. TopMetal1 straps, 2.2 um wide,
+run north-south over the whole block and are its supply pins, VDD and VSS
+50 um apart, each net's at a 100 um pitch (31 a net). They feed the rails
+through stacked vias. A stack takes signal tracks at every rail of its net
+(about five on Metal2 and Metal4, one on Metal3 and three on Metal5). At a
+50 um pitch (run 30) the straps' columns held six of the eight gcells over
+the global router's reserve, so the pitch was widened to 100 um, which the
+IR drop limit and the narrowest piece of row (about 104 um, in the gaps
+between macro columns, which keeps a strap of each net) allow. Over each SRAM, Metal5 straps 2.0 um
 wide at a 30 um pitch run east-west, cross the macro's vertical Metal4 supply
 pins and join them to the TopMetal1 straps above. VDDARRAY! joins VDD.
 
@@ -553,10 +561,11 @@ therefore fed from TopMetal1 alone, and Metal5 is used only over the SRAMs.
 TopMetal2 belongs to the chip and is not used.
 
 Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. The sign-off
-analysis feeds the supply at every TopMetal1 pin shape of the block (62 a
+analysis feeds the supply at every TopMetal1 pin shape of the block (31 a
 rail), so the drop along TopMetal1 between the chip's TopMetal2 straps falls
-to the chip's share. The block takes 0.081% on VDD and 0.082% on VSS of the 3%
-(run 20), and the integration notes give the chip's share.
+to the chip's share. The block takes 0.192% on VDD and 0.158% on VSS of the 3%
+(run 40; 0.089% and 0.072% at the 50 um pitch of run 30), and the
+integration notes give the chip's share.
 
 8 Clock structure
 =================
@@ -1057,7 +1066,7 @@ section 9.1 still misses the budget.
 -------------
 
 The results below come from the sign-off command's whole run on the RTL of
-commit 528beb9 and the final layout (run 30) and from the project's own
+commit 528beb9 and the final layout (run 40; the same on run 30) and from the project's own
 checks.
 
 +--------------------------+---------------------------------------------------------------------+
@@ -1115,40 +1124,43 @@ committed case is the same under both rules.
 10.3 Layout
 -----------
 
-The final layout is run 30: the RTL of commit 528beb9 through the whole flow
-at 8 threads, in the outline of 3,117 x 2,398 um. A clean clone ran the same
-flow in CI with the same figures. Its figures are listed below.
+The final layout is run 40: the RTL of commit 528beb9 through the whole flow
+at 8 threads, in the outline of 3,117 x 2,398 um, with the TopMetal1 straps
+at a 100 um pitch (section 7). Run 30, the layout of release 1.0, differed
+only in the straps' pitch (50 um). Its figures are listed below.
 
 +--------------------------+---------------------------------------------------------------------+
 | Item                     | Result                                                              |
 +==========================+=====================================================================+
-| Size                     | 155,085 cells after synthesis, 197,586 instances in the layout      |
-|                          | without fill, 3.478 mm2 of standard cells, 62.4% of the free core   |
+| Size                     | 155,085 cells after synthesis, 198,562 instances in the layout      |
+|                          | without fill, 3.463 mm2 of standard cells, 62.5% of the free core   |
 |                          | placed. The table combiner change added 3,401 cells after synthesis |
-|                          | and, with the new floorplan, 24,952 um2 of placed cells             |
+|                          | and, with the new floorplan, 24,952 um2 of placed cells (run 30)    |
 +--------------------------+---------------------------------------------------------------------+
 | Clock trees              | Section 8 and the integration notes. Every figure within its limit; |
 |                          | 91.7% of core_clk flops behind a regional gate                      |
 +--------------------------+---------------------------------------------------------------------+
-| Global route             | 7 gcells over the capacity that the track reserve leaves, none over |
-|                          | the full track count                                                |
+| Global route             | 2 gcells over the capacity that the track reserve leaves, none over |
+|                          | the full track count (run 30: 7)                                    |
 +--------------------------+---------------------------------------------------------------------+
 | Detailed route           | 0 router violations, no unrouted net, no antenna violation          |
 +--------------------------+---------------------------------------------------------------------+
 | Timing, sign-off         | 42 of 42 items in both modes at slow, typical and fast. Setup       |
-|                          | +0.290 ns (functional, slow), recovery +0.581 ns, hold +0.077 ns    |
-|                          | (fast), shift port skew 0.299 ns against 1.2 ns                     |
+|                          | +0.303 ns (functional, slow), recovery +1.092 ns, hold +0.082 ns    |
+|                          | (fast), shift port skew 0.185 ns against 1.2 ns                     |
 +--------------------------+---------------------------------------------------------------------+
-| Idle power               | 10.90% of full load (13.47 against 123.58 mW at typical)            |
+| Idle power               | 10.46% of full load (12.80 against 122.36 mW at typical)            |
 +--------------------------+---------------------------------------------------------------------+
-| IR drop, DRC, LVS        | IR drop 0.089% on VDD and 0.072% on VSS; DRC passes the kit's main  |
-|                          | rules (590), and with its extra rules (862, run 36), without        |
-|                          | density; LVS passes with the SRAMs as black boxes                   |
+| IR drop, DRC, LVS        | IR drop 0.192% on VDD and 0.158% on VSS; DRC passes the kit's main  |
+|                          | rules (590), without density; LVS passes with the SRAMs as black    |
+|                          | boxes. The kit's extra rules (862) passed on run 30 (run 36) and    |
+|                          | were not run on run 40                                              |
 +--------------------------+---------------------------------------------------------------------+
 
-The sign-off command's verdict on run 30 is SIGNOFF PASS, with 30 checks
-passed. The block is still not signed off, because the project's own line
-budget check fails on the joins and worst cases (section 9.1).
+The sign-off command's verdict on run 40 is SIGNOFF PASS, with 30 checks
+passed (the record check renewed with ``--record``). The block is still
+not signed off, because the project's own line budget check fails on the
+joins and worst cases (section 9.1).
 
 The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
 125 C) at an assumed slew and load. The routed timing of run 10 meets setup on

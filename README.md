@@ -13,28 +13,28 @@ corner (1.08 V, 125 C).
 ![Routed layout](doc/images/layout.png)
 
 The picture (`make readme-picture` on the final DEF) shows the routed layout
-of run 30 in runs/: five rows of three SRAMs with the logic in the channels
+of run 40 in runs/: five rows of three SRAMs with the logic in the channels
 under their pin edges, and the labeler and the accumulators in the wide
 channel under the top row.
 
 ## Status
 
-Release 1.0 is commit 99afcee. Its release run (run 31: `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, 61
-minutes) ends in SIGNOFF PASS from the sign-off command, with 31 checks
-passed, and rebuilt run 30's layout exactly. The block is **not signed off**: the sign-off command
-passes, but one of the project's own checks, the line budget, fails on the
-worst lines that the interface allows (design review R18), and the design is
-signed off only when the command passes and every own check passes too. The
-hand-off views of release 1.0 come from this layout; the integration notes
-(doc/integration.rst) describe them for the chip. Later commits add the
-report stage (flow/report.tcl, run 33), make the repair stages' slack tables
-take the least slack over path groups (run 35), and add run records and
-documents; the RTL and the stages' repairs are as they were, and the flow
-still builds release 1.0's layout, the same DEF byte for byte (run 35).
-`make signoff` at commit 3a91b3d (run 37, 61 minutes) gave SIGNOFF PASS
-with 31 checks and the same figures, and the own checks passed but the
-listed line budget.
+The final layout is run 40 (commit 02373f9, figures below). The block is
+**not signed off**: the sign-off command passes (SIGNOFF PASS, 30 checks), but
+one of the project's own checks, the line budget, fails on the worst lines
+that the interface allows (design review R18), and the design is signed off
+only when the command passes and every own check passes too. Global routing
+also leaves 2 gcells over the track reserve (open).
+
+Release 1.0 is commit 99afcee, with run 30's layout (run 31: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS with 31 checks,
+the same layout byte for byte). Run 40 differs from it in one respect: the
+TopMetal1 supply straps of each net stand 100 um apart in place of 50, since
+their via stacks took signal tracks in six of the seven gcells that run 30
+left over the reserve. That took the overflow from 7 to 2 gcells and the
+static IR drop from 0.089% to 0.192% of the supply, and the hand-off model
+check, which failed on one arc of run 30, passes on run 40. The RTL,
+constraints and every other stage are as in release 1.0.
 
 The RTL was frozen at commit 228f30c. One change followed, with its reason
 in the specification (section 10.1): the equivalence table's combiner holds
@@ -42,13 +42,12 @@ two roots (commit 528beb9), for the failing comb case of the line budget.
 
 ## Targets and results
 
-The figures come from run 30 (commit ce006e2, build folder made by `make
-gds`): the flow's own reports, the sign-off command's whole run on that
-layout, and the project's own checks. The release run of commit 99afcee
-(run 31) rebuilt the same layout from a clean clone and gave the same
-figures. The row of the flow's timing comes from run 33 and the extra DRC
-rules from run 36, both on that layout. Slack figures are sign-off's, with
-its own extraction at each corner.
+The figures come from run 40 (commit 1856719's flow, signed off at commit
+02373f9 with `make signoff SIGNOFF_FLAGS=--record`, 62 minutes): the flow's
+own reports, the sign-off command's whole run on that layout, and the
+project's own checks. Slack figures are sign-off's, with its own extraction
+at each corner. The extra DRC rules ran on run 30's GDS (run 36), not on run
+40's.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -59,36 +58,34 @@ its own extraction at each corner.
 | Bench runs | 12 runs pass | 12 of 12 on RTL; 24 of 24 gate-level items | met |
 | RTL coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 20 of 20 | met |
-| Instances | planned 105,000, ceiling 210,000 | 155,085 synthesized, 197,586 in the layout without fill | 48% over plan, under the ceiling |
+| Instances | planned 105,000, ceiling 210,000 | 155,085 synthesized, 198,562 in the layout without fill | 48% over plan, under the ceiling |
 | Die area goal | at most 7,475,000 um2 | 7,474,566 um2 (3,117 x 2,398 um) | met |
-| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 62.4% placed; channels 59.9 to 68.1% | met |
-| Setup, both modes, slow, 5% OCV | no negative slack | +0.290 ns (functional, slow), recovery +0.581 ns; shift +20.2 ns | met |
-| Hold, both modes, slow and fast | no negative slack | +0.077 ns (fast, both modes), +0.307 ns at slow | met |
-| core_clk insertion | at most 3.0 ns | 2.436 to 2.780 ns | met |
-| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.159 to 0.305 ns per region, 0.344 ns across | met |
-| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.312 to 2.363 ns, 0.051 ns; 2.285 to 2.297 ns, 0.012 ns | met |
+| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 62.5% placed; channels 60.0 to 68.2% | met |
+| Setup, both modes, slow, 5% OCV | no negative slack | +0.303 ns (functional, slow), recovery +1.092 ns; shift +24.7 ns | met |
+| Hold, both modes, slow and fast | no negative slack | +0.082 ns (fast, both modes), +0.291 ns at slow | met |
+| core_clk insertion | at most 3.0 ns | 2.343 to 2.695 ns | met |
+| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.079 to 0.268 ns per region, 0.352 ns across | met |
+| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.356 to 2.419 ns, 0.063 ns; 2.307 to 2.326 ns, 0.019 ns | met |
 | Regional gates | at most two buffers from the port | two (morph, accum), one (label) | met |
 | Gated core_clk flops | at least 90% | 91.7% | met |
-| Idle standard-cell power | at most 15% of full load | 10.90% (13.47 mW against 123.58 mW, typical) | met |
+| Idle standard-cell power | at most 15% of full load | 10.46% (12.80 mW against 122.36 mW, typical) | met |
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
-| Flow's timing against sign-off (`make flow-report`, run 33) | within 0.08 ns | setup slow +0.287 against +0.290 ns, hold fast +0.081 against +0.077 ns, setup fast +3.150 against +3.193 ns | met |
-| Global route | no gcell over the track reserve | 7 gcells over the reserve, none over full tracks | **open** |
-| Static IR drop | 3% per rail | 0.089% on VDD, 0.072% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; with the kit's extra rules 3 of 3 (862 rules, run 36) | met |
+| Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | setup slow +0.299 against +0.303 ns, hold fast +0.085 against +0.082 ns, setup fast +3.203 against +3.249 ns (output path of rec_data[61], which sign-off reports as output setup) | met |
+| Global route | no gcell over the track reserve | 2 gcells over the reserve, none over full tracks | **open** |
+| Static IR drop | 3% per rail | 0.192% on VDD, 0.158% on VSS | met, fed at the block's pins |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; extra rules on run 30 only (862 rules, run 36) | met |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 30's layout; stand-alone SDC within 1 ps of the block's own | met |
-| Hand-off model check (`make handoff-model-check`) | every arc within 25 ps | one AHB hold arc 27 ps pessimistic at slow | **open** |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 40's layout; stand-alone SDC within 1 ps of the block's own | met |
+| Hand-off model check (`make handoff-model-check`) | every arc within 25 ps | every arc within 12 ps | met |
 
 Clock figures are late arrivals at the slow corner on the flow's extraction
-with the slow corner's rules. The flow's timing row comes from run 33 (commit
-6991681, `make flow-report` on run 30's layout): a stage after the repair
-that times the layout as sign-off takes it, with the kit flow's cell
-Liberty (revision 0.1.3) and the technology LEF's via resistance. The
-repair itself works on the kit's newer Liberty (revision 0.1.4) and the
-flow's wire estimates, which put vias at a tenth of the LEF's resistance;
-its own figures (+0.146 ns setup at slow, +0.086 ns hold at fast) were the
-earlier comparison, 0.144 ns more pessimistic for setup than sign-off. The runs and their records are in runs/.
+with the slow corner's rules. The flow's timing row comes from `make
+flow-report` on run 40's layout: a stage after the repair that times the
+layout as sign-off takes it, with the kit flow's cell Liberty (revision
+0.1.3) and the technology LEF's via resistance (run 33). The repair itself
+works on the kit's newer Liberty (revision 0.1.4) and the flow's wire
+estimates. The runs and their records are in runs/.
 
 ## What is closed and what is open
 
@@ -98,12 +95,12 @@ model, the RTL at full size, the self-checking testbench with its twelve runs
 coverage and mutants, the constraints of both modes, the flow from synthesis
 through scan, placement, clock trees, hold repair, routing, the routed repair
 on each corner's wires and the GDS merge, the hand-off views with
-stand-alone constraints, and the project's own checks, each of which the
-sign-off command's faults check sees fail once. The kit's extra DRC rules
-pass on the release GDS (run 36: 862 rules, no marker, 107 minutes). CI runs the function checks
-and the whole flow at full size, then the report stage, in about 13
-minutes; a clean clone at commit f583c20 passed it with an empty HOME in 12
-min 4 s and built release 1.0's DEF byte for byte.
+stand-alone constraints and timing models that agree with the block's own
+timing, and the project's own checks, each of which the sign-off command's
+faults check sees fail once. The kit's extra DRC rules passed on release
+1.0's GDS (run 36: 862 rules, no marker, 107 minutes); they were not run
+on run 40's. CI runs the function checks and the whole flow at full size,
+then the report stage, in about 13 minutes.
 
 Open:
 - The line budget of 1,152 cycles does not hold for every line. The joins
@@ -113,16 +110,14 @@ Open:
   counter of each label's line area) each miss it, and what limits the line
   then is the label pass and the upper window on joins and fourth segment
   starts (design review R18, signoff/pending). The camera's rate holds.
-- Global routing leaves 7 gcells over the track reserve, none over the full
-  track count; detailed routing is clean (runs 27 to 29). The first route
-  leaves 2 and the repair rounds' buffers the rest; routing again in full,
-  padding the cells round them and more router passes each left 3 or more
-  (run 34).
-- The hand-off model check fails on one arc (AHB hold at slow, 27 ps above
-  the netlist's against 25 ps, on the safe side). The model writer's timer
-  times the early arc of one AOI cell on that path 26 ps faster than the
-  check's and sign-off's timers; models written by those timers agree far
-  worse (integration notes, section 8.2).
+- Global routing leaves 2 gcells over the track reserve, one track each and
+  none over the full track count; detailed routing is clean. Both lie in a
+  TopMetal1 strap's column below a macro's pin edge, where the strap's via
+  stacks take horizontal tracks (run 40). Placement with the reserve, a
+  timing-free first route, full routes again after the repair rounds and
+  leaving out hold padding did not reach zero on run 30's layout (runs 34,
+  38 and 39); fewer straps still would take more of the IR drop budget
+  that the chip shares.
 - The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
@@ -131,8 +126,13 @@ Open:
 - The RTL check compares 84 of 89,688 points (the threshold's limit
   register) by 20,000 random cycles, not by proof.
 - Density is not checked, and the SRAMs are black boxes in DRC and LVS.
-- IR drop is fed at all 62 TopMetal1 pin shapes of each rail; the chip's
+- IR drop is fed at all 31 TopMetal1 pin shapes of each rail; the chip's
   TopMetal2 strap pitch is not yet given.
+- The hand-off model check failed by 2 ps on one arc of run 30, where the
+  model writer's timer took one AOI cell's conditional arc 26 ps faster
+  than the other timers (integration notes, section 8.2). It passes on run
+  40, but the weakness of that timer stays, and the check runs on every
+  layout that is handed off.
 
 ## Use
 
