@@ -54,6 +54,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 38  placement reserve, failed   groute    +0.280   0        +0.072   19       \-  \-        \-
 39  route variants, failed      groute    +0.147   0        +0.057   5        \-  \-        \-
 40  straps every 100 um         sign-off  +0.303 s 0        +0.082 s 2        0   198,562 i 3.463
+41  stack columns, failed       groute    +0.300   0        +0.068   2        \-  \-        \-
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -88,5 +89,5 @@ kit flow's cell Liberty and the technology LEF's cut resistance, as
 sign-off does; every run before it used the kit's newer Liberty and a tenth
 of that resistance, which set its figures up to 0.14 ns below sign-off's
 for setup at the slow corner. Run 34 gives the full reroutes, the step of its three that came nearest.
-Runs 38 and 39 were judged at global route in scratch folders and changed
-nothing in the flow.
+Runs 38, 39 and 41 were judged at global route in scratch folders and
+changed nothing in the flow.

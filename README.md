@@ -116,8 +116,9 @@ Open:
   stacks take horizontal tracks (run 40). Placement with the reserve, a
   timing-free first route, full routes again after the repair rounds and
   leaving out hold padding did not reach zero on run 30's layout (runs 34,
-  38 and 39); fewer straps still would take more of the IR drop budget
-  that the chip shares.
+  38 and 39), and narrower stacks moved the two gcells on run 40's (run
+  41); fewer straps still would take more of the IR drop budget that the
+  chip shares.
 - The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
