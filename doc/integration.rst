@@ -29,9 +29,10 @@ Every figure in these notes names the run of the flow whose final layout
 made it. The figures of sections 2 to 7 are written into this file by
 ``make handoff-doc``, from that layout's hand-off views, reports and
 sign-off run, and are rebuilt with the layout. The final layout is run 40,
-which the sign-off command passed. Release 1.0 handed over the views of run
-30, whose TopMetal1 straps of each net stood 50 um apart in place of 100,
-with that layout's own timing figures. The block is not signed off as a whole, and the open items in
+which the sign-off command passed, and release 1.1 hands over its views.
+Release 1.0 handed over the views of run 30, whose TopMetal1 straps of each
+net stood 50 um apart in place of 100, with that layout's own timing
+figures. The block is not signed off as a whole, and the open items in
 signoff/pending hold for its views too.
 
 2 Pins

@@ -55,6 +55,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 39  route variants, failed      groute    +0.147   0        +0.057   5        \-  \-        \-
 40  straps every 100 um         sign-off  +0.303 s 0        +0.082 s 2        0   198,562 i 3.463
 41  stack columns, failed       groute    +0.300   0        +0.068   2        \-  \-        \-
+42  release 1.1, clean clone    sign-off  +0.303 s 0        +0.082 s 2        0   198,562 i 3.463
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -83,7 +84,7 @@ of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
 and run 19's figures marked s come from sign-off's slack check alone, run
-16's, run 20's, run 30's, run 31's and run 37's from its whole run. Sign-off's own slack check on the final layouts of
+16's, run 20's, run 30's, run 31's, run 37's, run 40's and run 42's from its whole run. Sign-off's own slack check on the final layouts of
 runs 10 and 11 is given in run 11. Run 33 times run 30's layout with the
 kit flow's cell Liberty and the technology LEF's cut resistance, as
 sign-off does; every run before it used the kit's newer Liberty and a tenth

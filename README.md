@@ -19,19 +19,29 @@ channel under the top row.
 
 ## Status
 
-The final layout is run 40 (commit 02373f9, figures below). The block is
+The final layout is run 40 (flow of commit 1856719, figures below). The block is
 **not signed off**: the sign-off command passes (SIGNOFF PASS, 30 checks), but
 one of the project's own checks, the line budget, fails on the worst lines
 that the interface allows (design review R18), and the design is signed off
 only when the command passes and every own check passes too. Global routing
 also leaves 2 gcells over the track reserve (open).
 
+Release 1.1 is commit 5b87381, with run 40's layout. Its release run (run
+42: `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty
+build folder, 67 minutes) ends in SIGNOFF PASS with 30 checks, the record
+among them, and rebuilt run 40's DEF byte for byte; the lock check had no
+locked limits beside the clone and passed in run 40. A clean clone of the
+same commit passed CI (.ci/run with an empty HOME, 13 minutes 15 seconds).
+Later commits change only documents. The hand-off views are run 40's
+(`make handoff`); the integration notes (doc/integration.rst) describe them
+for the chip.
+
 Release 1.0 is commit 99afcee, with run 30's layout (run 31: `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS with 31 checks,
 the same layout byte for byte). Run 40 differs from it in one respect: the
 TopMetal1 supply straps of each net stand 100 um apart in place of 50, since
-their via stacks took signal tracks in six of the seven gcells that run 30
-left over the reserve. That took the overflow from 7 to 2 gcells and the
+their via stacks take signal tracks, and six of the eight gcells that run
+30's global route left over the reserve lay in a strap's column. That took the overflow from 7 to 2 gcells and the
 static IR drop from 0.089% to 0.192% of the supply, and the hand-off model
 check, which failed on one arc of run 30, passes on run 40. The RTL,
 constraints and every other stage are as in release 1.0.
@@ -42,8 +52,9 @@ two roots (commit 528beb9), for the failing comb case of the line budget.
 
 ## Targets and results
 
-The figures come from run 40 (commit 1856719's flow, signed off at commit
-02373f9 with `make signoff SIGNOFF_FLAGS=--record`, 62 minutes): the flow's
+The figures come from run 40 (the flow of commit 1856719, signed off with
+`make signoff SIGNOFF_FLAGS=--record`, 62 minutes, whose record is in commit
+02373f9): the flow's
 own reports, the sign-off command's whole run on that layout, and the
 project's own checks. Slack figures are sign-off's, with its own extraction
 at each corner. The extra DRC rules ran on run 30's GDS (run 36), not on run
