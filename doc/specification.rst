@@ -1153,8 +1153,8 @@ only in the straps' pitch (50 um). Its figures are listed below.
 +--------------------------+---------------------------------------------------------------------+
 | IR drop, DRC, LVS        | IR drop 0.192% on VDD and 0.158% on VSS; DRC passes the kit's main  |
 |                          | rules (590), without density; LVS passes with the SRAMs as black    |
-|                          | boxes. The kit's extra rules (862) passed on run 30 (run 36) and    |
-|                          | were not run on run 40                                              |
+|                          | boxes. The kit's extra rules (862) pass on run 40's layout (run 43) |
+|                          | as on run 30's (run 36)                                             |
 +--------------------------+---------------------------------------------------------------------+
 
 The sign-off command's verdict on run 40 is SIGNOFF PASS, with 30 checks

@@ -56,6 +56,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 40  straps every 100 um         sign-off  +0.303 s 0        +0.082 s 2        0   198,562 i 3.463
 41  stack columns, failed       groute    +0.300   0        +0.068   2        \-  \-        \-
 42  release 1.1, clean clone    sign-off  +0.303 s 0        +0.082 s 2        0   198,562 i 3.463
+43  extra DRC rules, 1.1        drc       \-       \-       \-       \-       0   198,562 i 3.463
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run

@@ -57,8 +57,8 @@ The figures come from run 40 (the flow of commit 1856719, signed off with
 02373f9): the flow's
 own reports, the sign-off command's whole run on that layout, and the
 project's own checks. Slack figures are sign-off's, with its own extraction
-at each corner. The extra DRC rules ran on run 30's GDS (run 36), not on run
-40's.
+at each corner. The extra DRC rules ran on release 1.1's GDS, the same
+layout (run 43).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -84,7 +84,7 @@ at each corner. The extra DRC rules ran on run 30's GDS (run 36), not on run
 | Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | setup slow +0.299 against +0.303 ns, hold fast +0.085 against +0.082 ns, setup fast +3.203 against +3.249 ns (output path of rec_data[61], which sign-off reports as output setup) | met |
 | Global route | no gcell over the track reserve | 2 gcells over the reserve, none over full tracks | **open** |
 | Static IR drop | 3% per rail | 0.192% on VDD, 0.158% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; extra rules on run 30 only (862 rules, run 36) | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; with the kit's extra rules 3 of 3 (862 rules, run 43) | met |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 40's layout; stand-alone SDC within 1 ps of the block's own | met |
@@ -108,9 +108,9 @@ through scan, placement, clock trees, hold repair, routing, the routed repair
 on each corner's wires and the GDS merge, the hand-off views with
 stand-alone constraints and timing models that agree with the block's own
 timing, and the project's own checks, each of which the sign-off command's
-faults check sees fail once. The kit's extra DRC rules passed on release
-1.0's GDS (run 36: 862 rules, no marker, 107 minutes); they were not run
-on run 40's. CI runs the function checks and the whole flow at full size,
+faults check sees fail once. The kit's extra DRC rules pass on release
+1.1's GDS (run 43: 862 rules, 105 minutes), as on release 1.0's (run 36).
+CI runs the function checks and the whole flow at full size,
 then the report stage, in about 13 minutes.
 
 Open:
