@@ -29,7 +29,8 @@ Result
   pass; the line budget fails as listed (joins 1,342.42 and worst 1,328.80
   cycles a line).
 - The kit's extra DRC rules were not run (the command leaves them out of a
-  release over 10,000 cells); they passed on run 30's GDS (run 36).
+  release over 10,000 cells); they passed on run 30's GDS (run 36) and on
+  this GDS in run 43.
 
 A clean clone of the same commit also passed .ci/run with an empty HOME in
 13 minutes 15 seconds and built the same DEF.
