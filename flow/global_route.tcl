@@ -35,8 +35,13 @@ foreach {layer reserve} {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $reserve
 }
 
+# The router writes the congestion report only when gcells are over the
+# reserve, so each route starts without the last one's report.
+set congestion_report $flow_dir/reports/global_route_congestion.rpt
+file delete -force $congestion_report
+
 global_route -allow_congestion -verbose \
-    -congestion_report_file $flow_dir/reports/global_route_congestion.rpt
+    -congestion_report_file $congestion_report
 
 # ----------------------------------------------------------------------------
 # Timing on the global routes
@@ -61,8 +66,9 @@ foreach round {1 2} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold
     detailed_placement
+    file delete -force $congestion_report
     global_route -end_incremental -allow_congestion \
-        -congestion_report_file $flow_dir/reports/global_route_congestion.rpt
+        -congestion_report_file $congestion_report
 }
 
 # ----------------------------------------------------------------------------
@@ -88,9 +94,14 @@ set_case_analysis 0 [get_ports scan_en]
 write_timing_figures global_route
 
 # Overflow from the last congestion report: one entry per gcell whose usage
-# passes the capacity left after the reserve above
+# passes the capacity left after the reserve above. Without a report the
+# last route left no gcell over; an empty report then stands for it.
 set overflow 0
-set report [open $flow_dir/reports/global_route_congestion.rpt]
+if {![file exists $congestion_report]} {
+    puts "global route: no gcell over the reserve, so no congestion report"
+    close [open $congestion_report w]
+}
+set report [open $congestion_report]
 foreach line [split [read $report] \n] {
     if {[string match "*violation type*" $line]} {
         incr overflow
