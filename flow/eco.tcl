@@ -56,6 +56,26 @@ report_worst_slack -min
 remove_fillers
 {*}$eco_setup_repair
 {*}$eco_hold_repair
+
+# Capacitance and slew limits with a tenth in hand, on each corner's wires
+# as the repairs left them: sign-off's extraction read 301.5 fF on the net
+# of a scan input's port buffer whose limit is 300 fF, where the flow read
+# 290.6 fF (run 46). It comes after the timing repairs, which would size
+# such cells down again, with scan_en free so that the nets that only
+# shift uses count too.
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [set ${corner}_rules]
+    write_spef $flow_dir/reports/eco_limits_$corner.spef
+}
+global_route -start_incremental
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/reports/eco_limits_$corner.spef
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -cap_margin 10 -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
