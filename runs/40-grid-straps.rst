@@ -69,7 +69,7 @@ static IR drop, VDD / VSS (%)       0.089 / 0.072  0.192 / 0.158
 power, typical (mW)                 228.4          227.2
 idle over full load                 10.90%         10.46%
 standard-cell area (mm2)            3.478          3.463
-layout instances without fill      200,550        198,562
+layout instances without fill       200,550        198,562
 wire length (m)                     12.85          12.67
 router violations, antennas         0, 0           0, 0
 hand-off model check, largest diff  27 ps (fail)   12 ps (pass)
