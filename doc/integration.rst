@@ -28,12 +28,14 @@ abstract and the GDS alike. Timing does not depend on the orientation.
 Every figure in these notes names the run of the flow whose final layout
 made it. The figures of sections 2 to 7 are written into this file by
 ``make handoff-doc``, from that layout's hand-off views, reports and
-sign-off run, and are rebuilt with the layout. The final layout is run 40,
-which the sign-off command passed, and release 1.1 hands over its views.
-Release 1.0 handed over the views of run 30, whose TopMetal1 straps of each
-net stood 50 um apart in place of 100, with that layout's own timing
-figures. The block is not signed off as a whole, and the open items in
-signoff/pending hold for its views too.
+sign-off run, and are rebuilt with the layout. The final layout is run 46,
+which the sign-off command passed; it feeds each rail from every other
+TopMetal1 strap of its net in turn, with the pins as before. Release 1.1
+handed over the views of run 40, whose rails were fed from every strap,
+and release 1.0 those of run 30, whose straps of each net stood 50 um apart
+in place of 100, each with that layout's own timing figures. The block is
+not signed off as a whole, and the open items in signoff/pending hold for
+its views too.
 
 2 Pins
 ======
@@ -47,7 +49,7 @@ chip may route over the block only on TopMetal2.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The signal pins of the abstract of run 40 are listed below by edge, from
+The signal pins of the abstract of run 46 are listed below by edge, from
 west to north, east and south, each edge in order of position. Positions are
 pin centres in um from the block's lower left corner, along the edge (y on
 the west and east edges, x on the north and south edges). The outline is
@@ -147,26 +149,26 @@ section 8).
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/eco_clocks.txt.
 
 The insertion and skew of each clock and region on the final layout of run
-40 are listed below. They are late arrivals at the clock pins of flops at
+46 are listed below. They are late arrivals at the clock pins of flops at
 the slow corner, on the flow's extraction, and the project's clock check
 passes on them.
 
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 | Clock    | Region  | Flops  | SRAM clock pins | Min (ns) | Max (ns) | Skew (ns) | Insertion limit (ns) | Skew limit (ns) |
 +==========+=========+========+=================+==========+==========+===========+======================+=================+
-| core_clk | morph   | 5,819  | 12              | 2.343    | 2.553    | 0.210     | 3.0                  | 0.6             |
+| core_clk | morph   | 5,819  | 12              | 2.411    | 2.627    | 0.216     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | label   | 16,096 | 4               | 2.427    | 2.695    | 0.268     | 3.0                  | 0.6             |
+| core_clk | label   | 16,096 | 4               | 2.380    | 2.687    | 0.307     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | accum   | 2,844  | 0               | 2.454    | 2.532    | 0.079     | 3.0                  | 0.6             |
+| core_clk | accum   | 2,844  | 0               | 2.444    | 2.590    | 0.146     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | control | 2,255  | 1               | 2.427    | 2.597    | 0.170     | 3.0                  | 0.6             |
+| core_clk | control | 2,255  | 1               | 2.432    | 2.596    | 0.164     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | domain  | 27,014 | 17              | 2.343    | 2.695    | 0.352     | 3.0                  | 0.8             |
+| core_clk | domain  | 27,014 | 17              | 2.380    | 2.687    | 0.307     | 3.0                  | 0.8             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| pix_clk  | domain  | 1,101  | 0               | 2.356    | 2.419    | 0.063     | 2.7                  | 0.5             |
+| pix_clk  | domain  | 1,101  | 0               | 2.341    | 2.376    | 0.035     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| hclk     | domain  | 269    | 0               | 2.307    | 2.326    | 0.019     | 2.7                  | 0.5             |
+| hclk     | domain  | 269    | 0               | 2.383    | 2.394    | 0.011     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 
 .. end generated: clocks
@@ -183,19 +185,19 @@ insertion at the fast corner is given only by the arrivals below.
 
 The port budgets count from the clock arrivals below, which are those of the
 register nearest the mean arrival of its clock on the final netlist of run
-40, with 5% derating early and late. The chip's registers on each interface
+46, with 5% derating early and late. The chip's registers on each interface
 must be clocked at these times after the edge at the block's clock port.
 
 +----------+-------+-----------------+----------------+-----------------+----------------+
 | Clock    | Mode  | Slow early (ns) | Slow late (ns) | Fast early (ns) | Fast late (ns) |
 +==========+=======+=================+================+=================+================+
-| core_clk | func  | 2.204           | 2.496          | 0.922           | 1.057          |
+| core_clk | func  | 2.196           | 2.502          | 0.927           | 1.061          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| pix_clk  | func  | 2.125           | 2.379          | 0.882           | 0.996          |
+| pix_clk  | func  | 2.094           | 2.356          | 0.882           | 0.998          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| hclk     | func  | 2.062           | 2.314          | 0.884           | 0.998          |
+| hclk     | func  | 2.127           | 2.387          | 0.906           | 1.022          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| scan_clk | shift | 2.191           | 2.498          | 0.923           | 1.051          |
+| scan_clk | shift | 2.201           | 2.486          | 0.924           | 1.059          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
 
 .. end generated: balance
@@ -286,52 +288,52 @@ by more than 1 ps. The results are listed below.
 
 The worst slack of each interface under the block's own constraints (own)
 and under the stand-alone file of the same mode and corner (alone) is listed
-below, on the final netlist and extraction of run 40. Each figure is the
+below, on the final netlist and extraction of run 46. Each figure is the
 worst of the interface's inputs and outputs, and the last column gives the
 largest difference of any input or output figure.
 
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 | Mode  | Interface | Corner | Setup own (ns) | Setup alone (ns) | Hold own (ns) | Hold alone (ns) | Difference (ps) |
 +=======+===========+========+================+==================+===============+=================+=================+
-| func  | camera    | slow   | 2.620          | 2.620            | 0.357         | 0.357           | 0.00            |
+| func  | camera    | slow   | 2.649          | 2.649            | 0.319         | 0.319           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | slow   | 1.967          | 1.967            | 0.565         | 0.565           | 0.00            |
+| func  | records   | slow   | 1.871          | 1.871            | 0.689         | 0.689           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | slow   | 5.337          | 5.337            | 0.395         | 0.395           | 0.00            |
+| func  | ahb       | slow   | 5.386          | 5.386            | 0.414         | 0.414           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | slow   | 2.103          | 2.103            | 0.574         | 0.574           | 0.00            |
+| func  | scan      | slow   | 2.178          | 2.178            | 0.371         | 0.371           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | slow   | 5.497          | 5.497            | none          | none            | 0.00            |
+| func  | resets    | slow   | 5.588          | 5.588            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | camera    | fast   | 4.195          | 4.195            | 0.101         | 0.101           | 0.00            |
+| func  | camera    | fast   | 4.197          | 4.197            | 0.081         | 0.081           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | fast   | 3.269          | 3.269            | 0.209         | 0.209           | 0.00            |
+| func  | records   | fast   | 3.221          | 3.221            | 0.221         | 0.221           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | fast   | 7.820          | 7.820            | 0.108         | 0.108           | 0.00            |
+| func  | ahb       | fast   | 7.839          | 7.839            | 0.114         | 0.114           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | fast   | 4.350          | 4.350            | 0.152         | 0.152           | 0.00            |
+| func  | scan      | fast   | 4.378          | 4.378            | 0.092         | 0.092           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | fast   | 6.869          | 6.869            | none          | none            | 0.00            |
+| func  | resets    | fast   | 6.876          | 6.876            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | slow   | 26.101         | 26.101           | 0.423         | 0.423           | 0.00            |
+| shift | camera    | slow   | 26.120         | 26.120           | 0.426         | 0.426           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | slow   | 26.808         | 26.808           | 0.552         | 0.552           | 0.00            |
+| shift | records   | slow   | 26.694         | 26.694           | 0.694         | 0.694           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | slow   | 24.553         | 24.553           | 0.524         | 0.524           | 0.00            |
+| shift | ahb       | slow   | 24.687         | 24.687           | 0.489         | 0.489           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | slow   | 25.363         | 25.363           | 0.561         | 0.561           | 0.00            |
+| shift | scan      | slow   | 25.456         | 25.456           | 0.376         | 0.376           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | slow   | 20.934         | 20.934           | 0.536         | 0.536           | 0.00            |
+| shift | resets    | slow   | 20.570         | 20.570           | 0.491         | 0.491           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | fast   | 27.739         | 27.739           | 0.142         | 0.142           | 0.00            |
+| shift | camera    | fast   | 27.736         | 27.736           | 0.124         | 0.124           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | fast   | 28.103         | 28.103           | 0.210         | 0.210           | 0.00            |
+| shift | records   | fast   | 28.058         | 28.058           | 0.218         | 0.218           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | fast   | 27.167         | 27.167           | 0.147         | 0.147           | 0.00            |
+| shift | ahb       | fast   | 27.201         | 27.201           | 0.133         | 0.133           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | fast   | 27.618         | 27.618           | 0.172         | 0.172           | 0.00            |
+| shift | scan      | fast   | 27.642         | 27.642           | 0.090         | 0.090           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | fast   | 25.738         | 25.738           | 0.176         | 0.176           | 0.00            |
+| shift | resets    | fast   | 25.608         | 25.608           | 0.146         | 0.146           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 
 .. end generated: ports
@@ -359,7 +361,7 @@ with a TopVia2 to every TopMetal1 pin that each strap crosses.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The supply pins of the abstract of run 40 are listed below.
+The supply pins of the abstract of run 46 are listed below.
 
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
 | Pin | Layer     | Straps | Width (um) | Pitch (um) | South to north (um) | First to last centre, x (um) |
@@ -381,7 +383,7 @@ chip's grid from its supply pads down to the block's TopMetal1 pins.
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/signoff/hessian_bdet/report.json.
 
 The static IR drop of each rail in the sign-off command's run on the final
-layout of run 40 (verdict PASS) is listed below, with the share of the 3%
+layout of run 46 (verdict PASS) is listed below, with the share of the 3%
 limit that it leaves to the chip's grid. The command's note on the analysis
 reads: static, with ideal supplies: VDD over its 31 pin shapes on TopMetal1;
 VSS over its 31 pin shapes on TopMetal1.
@@ -389,9 +391,9 @@ VSS over its 31 pin shapes on TopMetal1.
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 | Rail | Drop (% of 1.08 V) | Drop (mV) | Limit (%) | Left to the chip (%) | Left to the chip (mV) |
 +======+====================+===========+===========+======================+=======================+
-| VDD  | 0.192              | 2.31      | 3.0       | 2.808                | 30.3                  |
+| VDD  | 0.403              | 4.84      | 3.0       | 2.597                | 28.0                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
-| VSS  | 0.158              | 1.90      | 3.0       | 2.842                | 30.7                  |
+| VSS  | 0.304              | 3.65      | 3.0       | 2.696                | 29.1                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 
 .. end generated: drop
@@ -423,7 +425,7 @@ shift mode only, so capture at speed is not part of its sign-off.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/floorplan_check.txt.
 
-The scan chains of run 40 are listed below. Chain i runs from scan_in[i] to
+The scan chains of run 46 are listed below. Chain i runs from scan_in[i] to
 scan_out[i]. The longest chain takes 932 shift cycles, 37.28 us at 25 MHz.
 
 +----------+------------+---------------+-------+
@@ -560,7 +562,7 @@ late: 0.052 ns``.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet_model_check.txt.
 
-The binding arc of each interface in the timing models of run 40 is listed
+The binding arc of each interface in the timing models of run 46 is listed
 below beside the block's own timing of the same ports on the final netlist
 and extraction. Both are timed alike, with zero port delays and no
 uncertainty, the block's 5% derating early and late on cell and net delays,
@@ -574,39 +576,39 @@ exceeds 25 ps or an arc is found in one view only.
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 | Interface | Arc                    | Arcs | Slow model (ns) | Slow block (ns) | Slow difference (ns) | Fast model (ns) | Fast block (ns) | Fast difference (ns) |
 +===========+========================+======+=================+=================+======================+=================+=================+======================+
-| camera    | Setup                  | 66   | 0.202           | 0.201           | 0.004                | 0.010           | 0.010           | 0.003                |
+| camera    | Setup                  | 66   | 0.195           | 0.195           | 0.005                | 0.005           | 0.005           | 0.003                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Hold                   | 66   | 1.718           | 1.718           | 0.008                | 0.732           | 0.731           | 0.002                |
+| camera    | Hold                   | 66   | 1.725           | 1.725           | 0.008                | 0.751           | 0.751           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, late  | 2    | 3.708           | 3.705           | 0.003                | 1.525           | 1.524           | 0.001                |
+| camera    | Clock to output, late  | 2    | 3.679           | 3.676           | 0.002                | 1.507           | 1.507           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, early | 2    | 3.093           | 3.094           | -0.001               | 1.246           | 1.246           | -0.000               |
+| camera    | Clock to output, early | 2    | 3.187           | 3.187           | -0.001               | 1.313           | 1.313           | 0.000                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Setup                  | 1    | -1.070          | -1.069          | -0.001               | -0.455          | -0.455          | -0.000               |
+| records   | Setup                  | 1    | -0.946          | -0.944          | -0.002               | -0.447          | -0.446          | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Hold                   | 1    | 1.593           | 1.588           | 0.004                | 0.665           | 0.663           | 0.001                |
+| records   | Hold                   | 1    | 1.464           | 1.457           | 0.007                | 0.658           | 0.656           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, late  | 65   | 4.491           | 4.490           | 0.005                | 1.750           | 1.749           | 0.002                |
+| records   | Clock to output, late  | 65   | 4.595           | 4.592           | 0.005                | 1.801           | 1.801           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, early | 65   | 3.107           | 3.106           | 0.002                | 1.245           | 1.244           | 0.001                |
+| records   | Clock to output, early | 65   | 3.144           | 3.142           | 0.002                | 1.283           | 1.282           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Setup                  | 46   | 1.749           | 1.749           | 0.012                | 0.582           | 0.581           | 0.003                |
+| ahb       | Setup                  | 46   | 1.627           | 1.627           | 0.006                | 0.539           | 0.539           | 0.004                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Hold                   | 46   | 1.623           | 1.617           | 0.008                | 0.728           | 0.726           | 0.004                |
+| ahb       | Hold                   | 46   | 1.663           | 1.663           | 0.010                | 0.742           | 0.742           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, late  | 34   | 3.656           | 3.655           | 0.003                | 1.488           | 1.486           | 0.002                |
+| ahb       | Clock to output, late  | 34   | 3.812           | 3.809           | 0.003                | 1.544           | 1.544           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, early | 34   | 3.042           | 3.041           | -0.002               | 1.235           | 1.235           | -0.001               |
+| ahb       | Clock to output, early | 34   | 3.172           | 3.172           | 0.001                | 1.282           | 1.282           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Setup                  | 32   | 0.941           | 0.939           | 0.008                | 0.130           | 0.131           | -0.001               |
+| scan      | Setup                  | 32   | 0.859           | 0.858           | -0.002               | 0.098           | 0.099           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Hold                   | 32   | 1.581           | 1.580           | 0.007                | 0.702           | 0.701           | 0.001                |
+| scan      | Hold                   | 32   | 1.777           | 1.775           | 0.003                | 0.786           | 0.785           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, late  | 32   | 5.761           | 5.755           | 0.009                | 2.166           | 2.165           | 0.002                |
+| scan      | Clock to output, late  | 32   | 5.563           | 5.555           | 0.008                | 2.120           | 2.119           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, early | 32   | 3.192           | 3.191           | -0.002               | 1.269           | 1.268           | 0.001                |
+| scan      | Clock to output, early | 32   | 3.029           | 3.028           | 0.002                | 1.257           | 1.256           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| resets    | Setup                  | 6    | 0.137           | 0.135           | 0.004                | -0.060          | -0.061          | 0.002                |
+| resets    | Setup                  | 6    | -0.107          | -0.110          | 0.004                | -0.131          | -0.132          | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 
 Every arc of the models has a counterpart in the netlist's timing, and the
@@ -627,8 +629,9 @@ extraction and constraints. Models written by the two other timers were
 tried and agreed far worse (up to 0.27 ns apart), so the layout tool's
 models stay the hand-off's.
 
-On run 40's layout, whose repair left a different netlist on those paths,
-every arc agrees within 12 ps and the check passes (table above). The
+On the layouts of runs 40 and 46, whose repair left a different netlist on
+those paths, every arc agrees within 12 ps and 10 ps, and the check passes
+(table above, run 46). The
 weakness stays: where a port's binding path runs through a cell whose arcs
 depend on the state of its other inputs, the models can differ from the
 block's own timing by some tens of picoseconds, which the check exists to

@@ -489,8 +489,9 @@ placer laid a row unit across a gap mouth (runs 20 to 26), and holding the
 units in placement regions moved the excess elsewhere (runs 23, 24, 26 and
 29). Run 27's layout left 7 gcells over the reserve, none over the full
 track count. Six of those lay in the column of a TopMetal1 strap, whose via
-stacks take signal tracks at every rail (section 7), and with half as many
-straps the final layout leaves 2, both in a strap's column (run 40).
+stacks take signal tracks at every rail (section 7). With half as many
+straps 2 were left, both in a strap's column (run 40), and with half the
+stacks on each strap none (run 46).
 
 The share of the AHB subordinate and register file (50,000 um2) is meant for
 a band above row E, but rounding the row edges up leaves that band only
@@ -546,12 +547,20 @@ Metal5.
 Metal1 carries the cell rails, 0.44 um wide. TopMetal1 straps, 2.2 um wide,
 run north-south over the whole block and are its supply pins, VDD and VSS
 50 um apart, each net's at a 100 um pitch (31 a net). They feed the rails
-through stacked vias. A stack takes signal tracks at every rail of its net
-(about five on Metal2 and Metal4, one on Metal3 and three on Metal5). At a
-50 um pitch (run 30) the straps' columns held six of the eight gcells over
-the global router's reserve, so the pitch was widened to 100 um, which the
-IR drop limit and the narrowest piece of row (about 104 um, in the gaps
-between macro columns, which keeps a strap of each net) allow. Over each SRAM, Metal5 straps 2.0 um
+through stacked vias. A stack takes signal tracks at its rail (about five on
+Metal2 and Metal4, one on Metal3 and three on Metal5). At a 50 um pitch (run
+30) the straps' columns held six of the eight gcells over the global
+router's reserve, so the pitch was widened to 100 um, which the IR drop
+limit and the narrowest piece of row (about 104 um, in the gaps between
+macro columns, which keeps a strap of each net) allow; that left 2 gcells
+over (run 40). Each piece of rail that crosses three or more straps of its
+net now keeps the stacks of every other one, and the next rail of the net
+those of the others, so that each rail is fed every 200 um and each strap's
+column keeps half its stacks; shorter pieces, in the gaps between macros
+and beside them, keep all theirs, and the grid stage fails if a piece of
+rail is left without a stack. No gcell is then over the reserve (run 46).
+Taking every stack out of bands below the macros alone multiplied the drop
+on the rails there about twentyfold (run 44). Over each SRAM, Metal5 straps 2.0 um
 wide at a 30 um pitch run east-west, cross the macro's vertical Metal4 supply
 pins and join them to the TopMetal1 straps above. VDDARRAY! joins VDD.
 
@@ -563,8 +572,9 @@ TopMetal2 belongs to the chip and is not used.
 Static IR drop stays within 3% of 1.08 V (32 mV) on each rail. The sign-off
 analysis feeds the supply at every TopMetal1 pin shape of the block (31 a
 rail), so the drop along TopMetal1 between the chip's TopMetal2 straps falls
-to the chip's share. The block takes 0.192% on VDD and 0.158% on VSS of the 3%
-(run 40; 0.089% and 0.072% at the 50 um pitch of run 30), and the
+to the chip's share. The block takes 0.403% on VDD and 0.304% on VSS of the 3%
+(run 46, with stacks of every other strap; 0.192% and 0.158% with every
+stack in run 40, 0.089% and 0.072% at the 50 um pitch of run 30), and the
 integration notes give the chip's share.
 
 8 Clock structure
@@ -1124,40 +1134,45 @@ committed case is the same under both rules.
 10.3 Layout
 -----------
 
-The final layout is run 40: the RTL of commit 528beb9 through the whole flow
+The final layout is run 46: the RTL of commit 528beb9 through the whole flow
 at 8 threads, in the outline of 3,117 x 2,398 um, with the TopMetal1 straps
-at a 100 um pitch (section 7). Run 30, the layout of release 1.0, differed
-only in the straps' pitch (50 um). Its figures are listed below.
+at a 100 um pitch and each rail fed from every other strap of its net
+(section 7), and a pass for the capacitance and slew limits with a tenth in
+hand at the end of the routed repair. Run 40, the layout of release 1.1,
+fed each rail from every strap and had no such pass; run 30, the layout of
+release 1.0, had its straps at a 50 um pitch as well. Its figures are
+listed below.
 
 +--------------------------+---------------------------------------------------------------------+
 | Item                     | Result                                                              |
 +==========================+=====================================================================+
-| Size                     | 155,085 cells after synthesis, 198,562 instances in the layout      |
-|                          | without fill, 3.463 mm2 of standard cells, 62.5% of the free core   |
+| Size                     | 155,085 cells after synthesis, 200,018 instances in the layout      |
+|                          | without fill, 3.488 mm2 of standard cells, 62.3% of the free core   |
 |                          | placed. The table combiner change added 3,401 cells after synthesis |
 |                          | and, with the new floorplan, 24,952 um2 of placed cells (run 30)    |
 +--------------------------+---------------------------------------------------------------------+
 | Clock trees              | Section 8 and the integration notes. Every figure within its limit; |
 |                          | 91.7% of core_clk flops behind a regional gate                      |
 +--------------------------+---------------------------------------------------------------------+
-| Global route             | 2 gcells over the capacity that the track reserve leaves, none over |
-|                          | the full track count (run 30: 7)                                    |
+| Global route             | No gcell over the capacity that the track reserve leaves (run 30:   |
+|                          | 7, run 40: 2)                                                       |
 +--------------------------+---------------------------------------------------------------------+
 | Detailed route           | 0 router violations, no unrouted net, no antenna violation          |
 +--------------------------+---------------------------------------------------------------------+
 | Timing, sign-off         | 42 of 42 items in both modes at slow, typical and fast. Setup       |
-|                          | +0.303 ns (functional, slow), recovery +1.092 ns, hold +0.082 ns    |
-|                          | (fast), shift port skew 0.185 ns against 1.2 ns                     |
+|                          | +0.216 ns (functional, slow), recovery +0.822 ns, hold +0.076 ns    |
+|                          | (functional, fast) and +0.057 ns (shift, fast), shift port skew     |
+|                          | 0.171 ns against 1.2 ns                                             |
 +--------------------------+---------------------------------------------------------------------+
-| Idle power               | 10.46% of full load (12.80 against 122.36 mW at typical)            |
+| Idle power               | 11.16% of full load (14.01 against 125.48 mW at typical)            |
 +--------------------------+---------------------------------------------------------------------+
-| IR drop, DRC, LVS        | IR drop 0.192% on VDD and 0.158% on VSS; DRC passes the kit's main  |
+| IR drop, DRC, LVS        | IR drop 0.403% on VDD and 0.304% on VSS; DRC passes the kit's main  |
 |                          | rules (590), without density; LVS passes with the SRAMs as black    |
-|                          | boxes. The kit's extra rules (862) pass on run 40's layout (run 43) |
-|                          | as on run 30's (run 36)                                             |
+|                          | boxes. The kit's extra rules (862) passed on run 40's layout (run   |
+|                          | 43) and run 30's (run 36); on run 46's they have no verdict yet     |
 +--------------------------+---------------------------------------------------------------------+
 
-The sign-off command's verdict on run 40 is SIGNOFF PASS, with 30 checks
+The sign-off command's verdict on run 46 is SIGNOFF PASS, with 30 checks
 passed (the record check renewed with ``--record``). The block is still
 not signed off, because the project's own line budget check fails on the
 joins and worst cases (section 9.1).

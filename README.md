@@ -13,38 +13,38 @@ corner (1.08 V, 125 C).
 ![Routed layout](doc/images/layout.png)
 
 The picture (`make readme-picture` on the final DEF) shows the routed layout
-of run 40 in runs/: five rows of three SRAMs with the logic in the channels
+of run 46 in runs/: five rows of three SRAMs with the logic in the channels
 under their pin edges, and the labeler and the accumulators in the wide
 channel under the top row.
 
 ## Status
 
-The final layout is run 40 (flow of commit 1856719, figures below). The block is
-**not signed off**: the sign-off command passes (SIGNOFF PASS, 30 checks), but
-one of the project's own checks, the line budget, fails on the worst lines
-that the interface allows (design review R18), and the design is signed off
-only when the command passes and every own check passes too. Global routing
-also leaves 2 gcells over the track reserve (open).
+The final layout is run 46 (flow of commit 3015c3f, figures below). The block
+is **not signed off**: the sign-off command passes (SIGNOFF PASS, 30 checks),
+but one of the project's own checks, the line budget, fails on the worst
+lines that the interface allows (design review R18), and the design is
+signed off only when the command passes and every own check passes too.
+Global routing now leaves no gcell over the track reserve.
 
-Release 1.1 is commit 5b87381, with run 40's layout. Its release run (run
-42: `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty
-build folder, 67 minutes) ends in SIGNOFF PASS with 30 checks, the record
-among them, and rebuilt run 40's DEF byte for byte; the lock check had no
-locked limits beside the clone and passed in run 40. A clean clone of the
-same commit passed CI (.ci/run with an empty HOME, 13 minutes 15 seconds).
-Later commits change only documents. The hand-off views are run 40's
-(`make handoff`); the integration notes (doc/integration.rst) describe them
-for the chip.
+Run 46 differs from run 40 (release 1.1) in two respects. Each piece of
+Metal1 rail that crosses three or more TopMetal1 straps of its net is fed
+from every other one, in turn from rail to rail, so that each strap's
+column keeps half its via stacks, which take signal tracks: global routing
+went from 2 gcells over the reserve to none, and the static IR drop from
+0.192% to 0.403% of the supply (limit 3%). And the routed repair ends with
+a pass for the capacitance and slew limits with a tenth in hand, since
+sign-off's extraction read one scan input's port buffer 1.5 fF over its
+limit where the flow's read it 9.4 fF under. The RTL, constraints, pins and
+every other stage are as in release 1.1. Run 46 is not a release: its
+hand-off views are built (`make handoff`) and the integration notes
+(doc/integration.rst) describe them, but no release run has been made of
+it.
 
-Release 1.0 is commit 99afcee, with run 30's layout (run 31: `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS with 31 checks,
-the same layout byte for byte). Run 40 differs from it in one respect: the
-TopMetal1 supply straps of each net stand 100 um apart in place of 50, since
-their via stacks take signal tracks, and six of the eight gcells that run
-30's global route left over the reserve lay in a strap's column. That took the overflow from 7 to 2 gcells and the
-static IR drop from 0.089% to 0.192% of the supply, and the hand-off model
-check, which failed on one arc of run 30, passes on run 40. The RTL,
-constraints and every other stage are as in release 1.0.
+Release 1.1 is commit 5b87381, with run 40's layout (run 42: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+SIGNOFF PASS with 30 checks, run 40's DEF byte for byte; CI passed on a
+clean clone). Release 1.0 is commit 99afcee, with run 30's layout (run 31),
+whose TopMetal1 straps of each net stood 50 um apart in place of 100.
 
 The RTL was frozen at commit 228f30c. One change followed, with its reason
 in the specification (section 10.1): the equivalence table's combiner holds
@@ -52,13 +52,12 @@ two roots (commit 528beb9), for the failing comb case of the line budget.
 
 ## Targets and results
 
-The figures come from run 40 (the flow of commit 1856719, signed off with
-`make signoff SIGNOFF_FLAGS=--record`, 62 minutes, whose record is in commit
-02373f9): the flow's
-own reports, the sign-off command's whole run on that layout, and the
-project's own checks. Slack figures are sign-off's, with its own extraction
-at each corner. The extra DRC rules ran on release 1.1's GDS, the same
-layout (run 43).
+The figures come from run 46 (the flow of commit 3015c3f, signed off with
+`make signoff SIGNOFF_FLAGS=--record`, 69 minutes, whose record is in commit
+9d7a792): the flow's own reports, the sign-off command's whole run on that
+layout, and the project's own checks. Slack figures are sign-off's, with its
+own extraction at each corner. The hand-off rows come from `make handoff`
+on the same layout.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -69,30 +68,30 @@ layout (run 43).
 | Bench runs | 12 runs pass | 12 of 12 on RTL; 24 of 24 gate-level items | met |
 | RTL coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 20 of 20 | met |
-| Instances | planned 105,000, ceiling 210,000 | 155,085 synthesized, 198,562 in the layout without fill | 48% over plan, under the ceiling |
+| Instances | planned 105,000, ceiling 210,000 | 155,085 synthesized, 200,018 in the layout without fill | 48% over plan, under the ceiling |
 | Die area goal | at most 7,475,000 um2 | 7,474,566 um2 (3,117 x 2,398 um) | met |
-| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 62.5% placed; channels 60.0 to 68.2% | met |
-| Setup, both modes, slow, 5% OCV | no negative slack | +0.303 ns (functional, slow), recovery +1.092 ns; shift +24.7 ns | met |
-| Hold, both modes, slow and fast | no negative slack | +0.082 ns (fast, both modes), +0.291 ns at slow | met |
-| core_clk insertion | at most 3.0 ns | 2.343 to 2.695 ns | met |
-| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.079 to 0.268 ns per region, 0.352 ns across | met |
-| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.356 to 2.419 ns, 0.063 ns; 2.307 to 2.326 ns, 0.019 ns | met |
+| Utilization | 62% of the core left by macros and keep-outs, 1.3:1 | 62.3% placed; channels 59.6 to 68.1% | met |
+| Setup, both modes, slow, 5% OCV | no negative slack | +0.216 ns (functional, slow), recovery +0.822 ns; shift +24.8 ns | met |
+| Hold, both modes, slow and fast | no negative slack | +0.076 ns (functional, fast), +0.057 ns (shift, fast), +0.327 ns at slow | met |
+| core_clk insertion | at most 3.0 ns | 2.380 to 2.687 ns | met |
+| core_clk skew | 0.6 ns per region, 0.8 ns across | 0.146 to 0.307 ns per region, 0.307 ns across | met |
+| pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.341 to 2.376 ns, 0.035 ns; 2.383 to 2.394 ns, 0.011 ns | met |
 | Regional gates | at most two buffers from the port | two (morph, accum), one (label) | met |
 | Gated core_clk flops | at least 90% | 91.7% | met |
-| Idle standard-cell power | at most 15% of full load | 10.46% (12.80 mW against 122.36 mW, typical) | met |
+| Idle standard-cell power | at most 15% of full load | 11.16% (14.01 mW against 125.48 mW, typical) | met |
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
-| Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | setup slow +0.299 against +0.303 ns, hold fast +0.085 against +0.082 ns, setup fast +3.203 against +3.249 ns (output path of rec_data[61], which sign-off reports as output setup) | met |
-| Global route | no gcell over the track reserve | 2 gcells over the reserve, none over full tracks | **open** |
-| Static IR drop | 3% per rail | 0.192% on VDD, 0.158% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; with the kit's extra rules 3 of 3 (862 rules, run 43) | met |
+| Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | register paths: setup slow +0.222 against +0.216 ns, setup fast +3.37 against +3.368 ns, hold fast +0.077 against +0.076 ns; record outputs: the flow's fast setup figure, rec_data[62], +3.060 against +3.165 ns (0.105 apart) | met on register paths; **open** on the outputs |
+| Global route | no gcell over the track reserve | none over the reserve | met |
+| Static IR drop | 3% per rail | 0.403% on VDD, 0.304% on VSS | met, fed at the block's pins |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; the kit's extra rules (862): no verdict yet on run 46's GDS | met (main rules) |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 40's layout; stand-alone SDC within 1 ps of the block's own | met |
-| Hand-off model check (`make handoff-model-check`) | every arc within 25 ps | every arc within 12 ps | met |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 46's layout; stand-alone SDC within 1 ps of the block's own | met |
+| Hand-off model check (`make handoff-model-check`) | every arc within 25 ps | every arc within 10 ps | met |
 
 Clock figures are late arrivals at the slow corner on the flow's extraction
 with the slow corner's rules. The flow's timing row comes from `make
-flow-report` on run 40's layout: a stage after the repair that times the
+flow-report` on run 46's layout: a stage after the repair that times the
 layout as sign-off takes it, with the kit flow's cell Liberty (revision
 0.1.3) and the technology LEF's via resistance (run 33). The repair itself
 works on the kit's newer Liberty (revision 0.1.4) and the flow's wire
@@ -108,8 +107,10 @@ through scan, placement, clock trees, hold repair, routing, the routed repair
 on each corner's wires and the GDS merge, the hand-off views with
 stand-alone constraints and timing models that agree with the block's own
 timing, and the project's own checks, each of which the sign-off command's
-faults check sees fail once. The kit's extra DRC rules pass on release
-1.1's GDS (run 43: 862 rules, 105 minutes), as on release 1.0's (run 36).
+faults check sees fail once. Global routing leaves no gcell over the track
+reserve (run 46). The kit's extra DRC rules passed on release 1.1's GDS (run
+43: 862 rules, 105 minutes), as on release 1.0's (run 36);
+they have no verdict yet on run 46's GDS.
 CI runs the function checks and the whole flow at full size,
 then the report stage, in about 13 minutes.
 
@@ -121,15 +122,18 @@ Open:
   counter of each label's line area) each miss it, and what limits the line
   then is the label pass and the upper window on joins and fourth segment
   starts (design review R18, signoff/pending). The camera's rate holds.
-- Global routing leaves 2 gcells over the track reserve, one track each and
-  none over the full track count; detailed routing is clean. Both lie in a
-  TopMetal1 strap's column below a macro's pin edge, where the strap's via
-  stacks take horizontal tracks (run 40). Placement with the reserve, a
-  timing-free first route, full routes again after the repair rounds and
-  leaving out hold padding did not reach zero on run 30's layout (runs 34,
-  38 and 39), and narrower stacks moved the two gcells on run 40's (run
-  41); fewer straps still would take more of the IR drop budget that the
-  chip shares.
+- The flow's report stage reads the record outputs up to 0.17 ns below
+  sign-off (rec_data[62]: +3.060 against +3.165 ns at fast, +1.62 against
+  +1.789 ns at slow), since its timer counts an output's port budget from
+  its reference register otherwise (tools/README.rst); its fast setup
+  figure, which that path sets, lies 0.105 ns from sign-off's, over the
+  0.08 ns aim. Register paths agree within 6 ps.
+- The worst hold at sign-off, +0.057 ns in the shift mode at the fast
+  corner, lies 26 ps below what the flow's shift repair read; the repair
+  aims 0.05 ns past zero.
+- The static IR drop doubled with the stacks of every other strap (0.403%
+  on VDD against 0.192%), and its worst lies at the core's east edge,
+  where a rail's last stack may now stand up to 185 um from its end.
 - The instance count is 48% above the planned 105,000 with MAX_ROW_WIDTH at
   the bottom of its range (15).
 - A record waits for the first beats of the seventh line after its object's
@@ -142,9 +146,11 @@ Open:
   TopMetal2 strap pitch is not yet given.
 - The hand-off model check failed by 2 ps on one arc of run 30, where the
   model writer's timer took one AOI cell's conditional arc 26 ps faster
-  than the other timers (integration notes, section 8.2). It passes on run
-  40, but the weakness of that timer stays, and the check runs on every
-  layout that is handed off.
+  than the other timers (integration notes, section 8.2). It passes on runs
+  40 and 46, but the weakness of that timer stays, and the check runs on
+  every layout that is handed off.
+- Run 46's layout has had no release run from a clean clone; release 1.1
+  (run 40) is the latest release.
 
 ## Use
 
