@@ -1,6 +1,6 @@
 # ============================================================================
 # report.tcl
-# Timing of the repaired layout as sign-off takes it, one corner a session
+# Extraction of the repaired layout as sign-off takes it, one corner a session
 # ============================================================================
 #
 # The repair stages time the layout with the kit's cell Liberty (revision
@@ -8,9 +8,10 @@
 # estimates set (a tenth of the technology LEF's). Sign-off times the cells
 # with the kit flow's copy of the Liberty (revision 0.1.3), extracts with the
 # technology LEF's cut resistances, and scales all capacitance 12% up at the
-# slow corner and down at the fast one. This stage reads the repaired layout
-# once for each corner in that way, so that its figures compare with
-# sign-off's, and leaves the layout as it is.
+# slow corner and down at the fast one. This stage extracts the repaired
+# layout once for each corner in that way and leaves the layout as it is;
+# flow/report_timing.tcl then times it with that Liberty, so that the
+# figures compare with sign-off's.
 
 set flow_dir $::env(FLOW_DIR)
 set corner   $::env(REPORT_CORNER)
@@ -18,34 +19,7 @@ set top      hessian_bdet
 
 set_thread_count $::env(THREADS)
 
-set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set kit_flow  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform  $kit_flow/platforms/ihp-sg13g2
-
-set line_macro  RM_IHPSG13_1P_512x64_c2_bm_bist
-set table_macro RM_IHPSG13_2P_256x32_c2_bm_bist
-
-switch -- $corner {
-    slow {
-        set cell_corner  slow_1p08V_125C
-        set macro_corner slow_1p08V_125C
-    }
-    fast {
-        set cell_corner  fast_1p32V_m40C
-        set macro_corner fast_1p32V_m55C
-    }
-    default {
-        error "REPORT_CORNER is slow or fast, not '$corner'"
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Libraries: the kit flow's cells, the kit's SRAM views
-# ----------------------------------------------------------------------------
-
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/${line_macro}_$macro_corner.lib
-read_liberty $kit/sg13g2_sram/lib/${table_macro}_$macro_corner.lib
+source flow/report_libs.tcl
 
 read_db $flow_dir/eco.odb
 
@@ -101,42 +75,3 @@ file mkdir $flow_dir/report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $flow_dir/report/$corner.spef
-
-read_spef $flow_dir/report/$corner.spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $flow_dir/report/$corner.spef
-
-# ----------------------------------------------------------------------------
-# Figures
-# ----------------------------------------------------------------------------
-
-# Worst slack of each clock and check, recovery and removal in their own
-# group; the worst over all path groups is taken, not the last group found.
-proc worst_slack {delay clock} {
-    set worst ""
-    foreach path [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    if {$worst eq ""} {
-        return none
-    }
-    return [format %.3f $worst]
-}
-
-set figures [open $flow_dir/report/${corner}_figures.txt w]
-foreach check {setup hold} {
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    foreach clock {core_clk pix_clk hclk} {
-        puts $figures [format "%-28s %s" ${check}_${clock}_$corner [worst_slack $delay $clock]]
-    }
-}
-close $figures
-
-report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 10 \
-    -endpoint_path_count 1 > $flow_dir/report/${corner}_paths.txt
-report_worst_slack -max
-report_worst_slack -min
