@@ -23,7 +23,7 @@ PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -e
 GDS_MERGE = klayout -zz
 
 # Versions that a run records
-TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version; sta -version
 
 # Four-state simulation: $(call simulate,FILE_LIST,TOP,SEED), plusargs after
 # it. The kit's SRAM models take their functional form.
