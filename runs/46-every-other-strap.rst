@@ -106,15 +106,21 @@ removal +0.163 ns. Shift mode, slow setup +24.83, recovery +20.64, hold
 corner, ends at u_regs.min_area_staged[4], where the flow's shift repair
 had read +0.083 ns.
 
-The flow's report stage agrees with sign-off on register paths: setup at
-slow +0.222 against +0.216 ns and at fast +3.37 against +3.368 ns (the same
-endpoints), hold at fast +0.077 against +0.076 ns. On the record outputs
-it reads less: rec_data[62] +3.060 against +3.165 ns at fast and +1.62
-against +1.789 ns at slow. The flow's timer counts an output's budget from
-its reference register otherwise than sign-off's (tools/README.rst), and
-that path is the flow's worst core_clk setup at fast, so the flow's fast
-setup figure lies 0.105 ns below sign-off's, over the 0.08 ns aim (run 40:
-0.046 ns on rec_data[61]).
+The flow's report stage, as the make run built it, agreed with sign-off on
+register paths: setup at slow +0.222 against +0.216 ns and at fast +3.37
+against +3.368 ns (the same endpoints), hold at fast +0.077 against +0.076
+ns. On the record outputs it read less: rec_data[62] +3.060 against +3.165
+ns at fast and +1.62 against +1.789 ns at slow. The layout tool's timer
+counts an output's budget from its reference register otherwise than
+sign-off's (tools/README.rst), and that path is the flow's worst core_clk
+setup at fast, so the fast setup figure lay 0.105 ns below sign-off's, over
+the 0.08 ns aim (run 40: 0.046 ns on rec_data[61]). The stand-alone timer of
+the hand-off checks, on the same extraction and Liberty, read +3.16 and
++1.79 ns. The report stage now extracts in the layout tool and times in
+the stand-alone timer (commit d4bc95e); ``make flow-report`` on this
+layout then gives setup +0.223 ns at slow and +3.164 ns at fast (rec_data[62])
+and hold +0.077 ns at fast, within 7 ps of sign-off's. The layout and the
+sign-off run are unchanged by it.
 
 Clock trees (late arrivals at slow on the flow's extraction): core_clk
 2.380 to 2.687 ns, region skew 0.146 to 0.307 ns, 0.307 ns across;

@@ -80,7 +80,7 @@ on the same layout.
 | Gated core_clk flops | at least 90% | 91.7% | met |
 | Idle standard-cell power | at most 15% of full load | 11.16% (14.01 mW against 125.48 mW, typical) | met |
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
-| Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | register paths: setup slow +0.222 against +0.216 ns, setup fast +3.37 against +3.368 ns, hold fast +0.077 against +0.076 ns; record outputs: the flow's fast setup figure, rec_data[62], +3.060 against +3.165 ns (0.105 apart) | met on register paths; **open** on the outputs |
+| Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | setup slow +0.223 against +0.216 ns, setup fast +3.164 against +3.165 ns (output rec_data[62]), hold fast +0.077 against +0.076 ns | met |
 | Global route | no gcell over the track reserve | none over the reserve | met |
 | Static IR drop | 3% per rail | 0.403% on VDD, 0.304% on VSS | met, fed at the block's pins |
 | DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; the kit's extra rules (862): no verdict yet on run 46's GDS | met (main rules) |
@@ -91,9 +91,12 @@ on the same layout.
 
 Clock figures are late arrivals at the slow corner on the flow's extraction
 with the slow corner's rules. The flow's timing row comes from `make
-flow-report` on run 46's layout: a stage after the repair that times the
-layout as sign-off takes it, with the kit flow's cell Liberty (revision
-0.1.3) and the technology LEF's via resistance (run 33). The repair itself
+flow-report` on run 46's layout (commit d4bc95e): a stage after the repair
+that extracts the layout as sign-off does, with the technology LEF's via
+resistance (run 33), and times it with the kit flow's cell Liberty
+(revision 0.1.3) in the stand-alone timer. The layout tool's own timer read
+the record outputs there up to 0.17 ns below sign-off (tools/README.rst),
+which put its fast setup figure 0.105 ns off. The repair itself
 works on the kit's newer Liberty (revision 0.1.4) and the flow's wire
 estimates. The runs and their records are in runs/.
 
@@ -122,12 +125,6 @@ Open:
   counter of each label's line area) each miss it, and what limits the line
   then is the label pass and the upper window on joins and fourth segment
   starts (design review R18, signoff/pending). The camera's rate holds.
-- The flow's report stage reads the record outputs up to 0.17 ns below
-  sign-off (rec_data[62]: +3.060 against +3.165 ns at fast, +1.62 against
-  +1.789 ns at slow), since its timer counts an output's port budget from
-  its reference register otherwise (tools/README.rst); its fast setup
-  figure, which that path sets, lies 0.105 ns from sign-off's, over the
-  0.08 ns aim. Register paths agree within 6 ps.
 - The worst hold at sign-off, +0.057 ns in the shift mode at the fast
   corner, lies 26 ps below what the flow's shift repair read; the repair
   aims 0.05 ns past zero.
