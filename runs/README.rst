@@ -60,6 +60,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 44  stack-free bands, failed    groute    +0.251   0        +0.075   0        \-  \-        \-
 45  half stacks in bands, fail. groute    +0.173   0        +0.074   1        \-  \-        \-
 46  stacks of every other strap sign-off  +0.216 s 0        +0.076 s 0        0   200,018 i 3.488
+47  extra DRC rules, run 46     drc       \-       \-       \-       \-       0   200,018 i 3.488
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run

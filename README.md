@@ -57,7 +57,7 @@ The figures come from run 46 (the flow of commit 3015c3f, signed off with
 9d7a792): the flow's own reports, the sign-off command's whole run on that
 layout, and the project's own checks. Slack figures are sign-off's, with its
 own extraction at each corner. The hand-off rows come from `make handoff`
-on the same layout.
+on the same layout, and the extra DRC rules from run 47 on its GDS.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -83,7 +83,7 @@ on the same layout.
 | Flow's timing against sign-off (`make flow-report`) | within 0.08 ns | setup slow +0.223 against +0.216 ns, setup fast +3.164 against +3.165 ns (output rec_data[62]), hold fast +0.077 against +0.076 ns | met |
 | Global route | no gcell over the track reserve | none over the reserve | met |
 | Static IR drop | 3% per rail | 0.403% on VDD, 0.304% on VSS | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; the kit's extra rules (862): no verdict yet on run 46's GDS | met (main rules) |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; with the kit's extra rules 3 of 3 (862 rules, run 47) | met |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 46's layout; stand-alone SDC within 1 ps of the block's own | met |
@@ -112,10 +112,12 @@ stand-alone constraints and timing models that agree with the block's own
 timing, and the project's own checks, each of which the sign-off command's
 faults check sees fail once. Global routing leaves no gcell over the track
 reserve (run 46). The kit's extra DRC rules passed on release 1.1's GDS (run
-43: 862 rules, 105 minutes), as on release 1.0's (run 36);
-they have no verdict yet on run 46's GDS.
+43: 862 rules, 105 minutes), as on release 1.0's (run 36),
+and on run 46's GDS (run 47: 115 minutes).
 CI runs the function checks and the whole flow at full size,
-then the report stage, in about 13 minutes.
+then the report stage, in about 20 minutes: a clean clone of commit 6e664bc
+passed .ci/run with an empty HOME in 19 minutes 35 seconds, beside another
+run, and built run 46's DEF byte for byte.
 
 Open:
 - The line budget of 1,152 cycles does not hold for every line. The joins
