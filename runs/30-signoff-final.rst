@@ -99,7 +99,7 @@ worst cases fail as listed in signoff/pending:
 The clock check of the routed repair gives core_clk 2.436 to 2.780 ns,
 region skew up to 0.305 ns and 0.344 ns across, pix_clk 2.312 to 2.363 ns
 and hclk 2.285 to 2.297 ns, with 91.7% of the core_clk flops gated. The
-final netlist is equivalent to the RTL (eqcheck, 59 s). The hand-off port
+final netlist is equivalent to the RTL (the equivalence checker, 59 s). The hand-off port
 check passes (stand-alone constraints within 1 ps of the block's own), and
 the model check fails on one AHB hold arc at slow, 27 ps above the netlist's
 against 25 ps, on the safe side.
