@@ -35,9 +35,9 @@ turn, and each strap's column keeps half its stacks; pieces in the gaps
 between macros and beside them keep all theirs. VDD keeps 3,543 of 6,550
 stacks and VSS 3,547 of 6,589. The grid stage fails if a piece of rail is
 left without a stack; with alternation on every piece, gaps included, it
-failed as it should (57 pieces, in a scratch folder). The global router's
-original resources grew by 2.2% on Metal2 and Metal4, 0.4% on Metal3 and
-1.0% on Metal5 against run 40.
+failed as it should (251 pieces without a stack, in a scratch folder from
+commit 8b085b8). The global router's original resources grew by 2.2% on
+Metal2 and Metal4, 0.4% on Metal3 and 1.0% on Metal5 against run 40.
 
 The router writes its congestion report only when gcells are over the
 reserve, so the global route stage now deletes the report before each
