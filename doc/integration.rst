@@ -30,8 +30,9 @@ made it. The figures of sections 2 to 7 are written into this file by
 ``make handoff-doc``, from that layout's hand-off views, reports and
 sign-off run, and are rebuilt with the layout. The final layout is run 46,
 which the sign-off command passed; it feeds each rail from every other
-TopMetal1 strap of its net in turn, with the pins as before. Release 1.1
-handed over the views of run 40, whose rails were fed from every strap,
+TopMetal1 strap of its net in turn, with the pins as before. Release 1.2
+hands over these views (run 48 rebuilt the same layout from a clean clone).
+Release 1.1 handed over the views of run 40, whose rails were fed from every strap,
 and release 1.0 those of run 30, whose straps of each net stood 50 um apart
 in place of 100, each with that layout's own timing figures. The block is
 not signed off as a whole, and the open items in signoff/pending hold for

@@ -1134,8 +1134,8 @@ committed case is the same under both rules.
 10.3 Layout
 -----------
 
-The final layout is run 46: the RTL of commit 528beb9 through the whole flow
-at 8 threads, in the outline of 3,117 x 2,398 um, with the TopMetal1 straps
+The final layout is run 46, the layout of release 1.2 (run 48): the RTL of
+commit 528beb9 through the whole flow at 8 threads, in the outline of 3,117 x 2,398 um, with the TopMetal1 straps
 at a 100 um pitch and each rail fed from every other strap of its net
 (section 7), and a pass for the capacitance and slew limits with a tenth in
 hand at the end of the routed repair. Run 40, the layout of release 1.1,

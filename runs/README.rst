@@ -61,6 +61,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 45  half stacks in bands, fail. groute    +0.173   0        +0.074   1        \-  \-        \-
 46  stacks of every other strap sign-off  +0.216 s 0        +0.076 s 0        0   200,018 i 3.488
 47  extra DRC rules, run 46     drc       \-       \-       \-       \-       0   200,018 i 3.488
+48  release 1.2, clean clone    sign-off  +0.216 s 0        +0.076 s 0        0   200,018 i 3.488
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -89,7 +90,7 @@ of 3,117 x 2,398 um fixed at RTL freeze. From run 19 on, the flow's figures
 come from extraction with each corner's rules (capacitance 12% over and
 under the kit's nominal rules) rather than the nominal rules alone. Run 13's
 and run 19's figures marked s come from sign-off's slack check alone, run
-16's, run 20's, run 30's, run 31's, run 37's, run 40's, run 42's and run 46's from its whole run. Sign-off's own slack check on the final layouts of
+16's, run 20's, run 30's, run 31's, run 37's, run 40's, run 42's, run 46's and run 48's from its whole run. Sign-off's own slack check on the final layouts of
 runs 10 and 11 is given in run 11. Run 33 times run 30's layout with the
 kit flow's cell Liberty and the technology LEF's cut resistance, as
 sign-off does; every run before it used the kit's newer Liberty and a tenth

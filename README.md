@@ -35,16 +35,17 @@ went from 2 gcells over the reserve to none, and the static IR drop from
 a pass for the capacitance and slew limits with a tenth in hand, since
 sign-off's extraction read one scan input's port buffer 1.5 fF over its
 limit where the flow's read it 9.4 fF under. The RTL, constraints, pins and
-every other stage are as in release 1.1. Run 46 is not a release: its
-hand-off views are built (`make handoff`) and the integration notes
-(doc/integration.rst) describe them, but no release run has been made of
-it.
+every other stage are as in release 1.1.
 
-Release 1.1 is commit 5b87381, with run 40's layout (run 42: `make signoff
+Release 1.2 is commit e51b5a1, with run 46's layout (run 48: `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-SIGNOFF PASS with 30 checks, run 40's DEF byte for byte; CI passed on a
-clean clone). Release 1.0 is commit 99afcee, with run 30's layout (run 31),
-whose TopMetal1 straps of each net stood 50 um apart in place of 100.
+SIGNOFF PASS with 30 checks, run 46's DEF byte for byte, 76 minutes). Its
+hand-off views are those of run 46 (`make handoff`), which the integration
+notes (doc/integration.rst) describe. Release 1.1 is commit 5b87381, with
+run 40's layout (run 42), and release 1.0 is commit 99afcee, with run 30's
+layout (run 31), whose TopMetal1 straps of each net stood 50 um apart in
+place of 100. Like release 1.2, both are declared from the best routed
+layout of their time and are not signed off.
 
 The RTL was frozen at commit 228f30c. One change followed, with its reason
 in the specification (section 10.1): the equivalence table's combiner holds
@@ -55,7 +56,8 @@ two roots (commit 528beb9), for the failing comb case of the line budget.
 The figures come from run 46 (the flow of commit 3015c3f, signed off with
 `make signoff SIGNOFF_FLAGS=--record`, 69 minutes, whose record is in commit
 9d7a792): the flow's own reports, the sign-off command's whole run on that
-layout, and the project's own checks. Slack figures are sign-off's, with its
+layout, and the project's own checks. The release run of commit e51b5a1
+(run 48) rebuilt the same layout and gave the same figures. Slack figures are sign-off's, with its
 own extraction at each corner. The hand-off rows come from `make handoff`
 on the same layout, and the extra DRC rules from run 47 on its GDS.
 
@@ -148,8 +150,6 @@ Open:
   than the other timers (integration notes, section 8.2). It passes on runs
   40 and 46, but the weakness of that timer stays, and the check runs on
   every layout that is handed off.
-- Run 46's layout has had no release run from a clean clone; release 1.1
-  (run 40) is the latest release.
 
 ## Use
 
