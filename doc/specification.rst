@@ -1076,8 +1076,8 @@ section 9.1 still misses the budget.
 -------------
 
 The results below come from the sign-off command's whole run on the RTL of
-commit 528beb9 and the final layout (run 40; the same on run 30) and from the project's own
-checks.
+commit 528beb9 and the final layout (run 46 and the release run 48; the
+same on runs 30 and 40) and from the project's own checks.
 
 +--------------------------+---------------------------------------------------------------------+
 | Check                    | Result                                                              |
@@ -1096,9 +1096,11 @@ checks.
 | Mutants                  | Pass, 30 of 30 caught (one more proved equivalent) and 20 of 20 on  |
 |                          | control logic, with no survivor                                     |
 +--------------------------+---------------------------------------------------------------------+
-| RTL against the netlist  | Passes, 7 of 7 items; 84 of 89,688 compare points, in the           |
-|                          | threshold's limit register, rest on 20,000 random cycles and not on |
-|                          | a proof                                                             |
+| RTL against the netlist  | Passes, 7 of 7 items; 84 of 89,688 compare points rest on 64 random |
+|                          | runs of 20,000 cycles and not on a proof: 20 bits of the            |
+|                          | threshold's limit, 40 of the table's work queue, 10 of the label    |
+|                          | pass's pushed area and 14 of the upper window's form and record     |
+|                          | registers (runs 46 and 48)                                          |
 +--------------------------+---------------------------------------------------------------------+
 | Reset X check            | No control output unknown after reset, on the RTL and on the placed |
 |                          | netlist, eight seeds each                                           |

@@ -140,8 +140,11 @@ Open:
 - A record waits for the first beats of the seventh line after its object's
   finishing line, so the eight-line deadline holds only while the camera
   keeps streaming (specification, section 9.5).
-- The RTL check compares 84 of 89,688 points (the threshold's limit
-  register) by 20,000 random cycles, not by proof.
+- The RTL check compares 84 of 89,688 points by 64 random runs of 20,000
+  cycles, not by proof: 20 bits of the threshold's limit register, 40 of
+  the equivalence table's work queue, 10 of the label pass's pushed area
+  and 14 in the upper window (runs 46 and 48). An earlier text named only
+  the threshold's register.
 - Density is not checked, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is fed at all 31 TopMetal1 pin shapes of each rail; the chip's
   TopMetal2 strap pitch is not yet given.
