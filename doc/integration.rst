@@ -680,20 +680,22 @@ at the camera rate of 12.5 us a line.
 +-----------+-------------------------------+---------------------------------------------------+
 
 The figures below come from ``make idle-power`` on the final layout of run
-20 (commit 256d922), with the windows at 198,214 to 298,235 ns and 98,055
+46, as ``make signoff`` ran it in run 46 and again in the release run 48
+with the same figures, with the windows at 198,214 to 298,235 ns and 98,055
 to 373,055 ns. The check takes about five minutes at four threads, most of
 it in the workload's activity run.
 
 +-----------+---------------+----------------+---------------+-------------+---------------------+
 | Run       | Internal (mW) | Switching (mW) | Leakage (mW)  | Total (mW)  | Annotated pins      |
 +===========+===============+================+===============+=============+=====================+
-| idle      | 9.337         | 3.462          | 0.046         | 12.845      | 696,935 of 696,935  |
+| idle      | 10.415        | 3.547          | 0.047         | 14.009      | 710,541 of 710,541  |
 +-----------+---------------+----------------+---------------+-------------+---------------------+
-| workload  | 89.200        | 33.333         | 0.046         | 122.579     | 696,935 of 696,935  |
+| workload  | 91.696        | 33.732         | 0.048         | 125.476     | 710,541 of 710,541  |
 +-----------+---------------+----------------+---------------+-------------+---------------------+
 
-Idle power is 10.48% of full load, within the limit. On run 12's layout it
-was 15.85%, over the limit. A report of each instance's power from that
+Idle power is 11.16% of full load, within the limit. On run 20's layout it
+was 10.48% (12.845 against 122.579 mW), and on run 12's layout 15.85%, over
+the limit. A report of each instance's power from that
 idle activity, made outside the check, gave 8.2 mW to the ungated control
 branch of core_clk's tree and 5.1 mW to the masker, whose 64-entry run
 buffer took the clock in every cycle. Each entry now has its own clock gate
@@ -711,3 +713,45 @@ Full-load power, the ratio's denominator, may therefore be understated,
 which raises the ratio. Full load is the workload run's traffic, and a
 denser scene would raise full-load power and lower the ratio. The SRAMs' own
 power is left out and comes from their typical Liberty.
+
+8.5 Density and fill
+--------------------
+
+The GDS carries no metal fill, and the block draws no TopMetal2. Its metal
+densities are therefore below the kit's minimums, and the chip's fill must
+cover the block on Metal1 to TopMetal2 before the kit's density rules pass.
+The sign-off command ran those rules on the GDS of run 46 (run 49, with the
+configuration signoff/hessian_bdet_density.toml), and the global densities
+that it measured are listed below.
+
++-----------+-------------+--------------------+------------------+
+| Layer     | Density (%) | Kit's range (%)    | Result           |
++===========+=============+====================+==================+
+| Activ     | 35.78       | 35 to 55           | within           |
++-----------+-------------+--------------------+------------------+
+| GatPoly   | 19.70       | at least 15        | within           |
++-----------+-------------+--------------------+------------------+
+| Metal1    | 32.81       | 35 to 60           | below (M1.j)     |
++-----------+-------------+--------------------+------------------+
+| Metal2    | 18.96       | 35 to 60           | below (M2.j)     |
++-----------+-------------+--------------------+------------------+
+| Metal3    | 22.80       | 35 to 60           | below (M3.j)     |
++-----------+-------------+--------------------+------------------+
+| Metal4    | 21.87       | 35 to 60           | below (M4.j)     |
++-----------+-------------+--------------------+------------------+
+| Metal5    | 12.43       | 35 to 60           | below (M5.j)     |
++-----------+-------------+--------------------+------------------+
+| TopMetal1 | 4.33        | 25 to 70           | below (TM1.c)    |
++-----------+-------------+--------------------+------------------+
+| TopMetal2 | 0.00        | 25 to 70           | below (TM2.c)    |
++-----------+-------------+--------------------+------------------+
+
+The local rules, in windows of 800 x 800 um stepped by 400 um, found no
+window over the 75% maximum on any metal and windows under the 25% minimum
+on Metal2 (35 windows), Metal3 (20), Metal4 (22) and Metal5 (35). Metal1
+meets the local minimum in every window.
+
+The block's timing and extraction include no fill. The chip's fill adds
+capacitance to the block's wires, so the chip must time the block with its
+fill in place or keep margin for it. The block's least setup slack at
+sign-off is 0.216 ns (functional mode, slow corner).

@@ -1171,7 +1171,9 @@ listed below.
 | IR drop, DRC, LVS        | IR drop 0.403% on VDD and 0.304% on VSS; DRC passes the kit's main  |
 |                          | rules (590), without density; LVS passes with the SRAMs as black    |
 |                          | boxes. The kit's extra rules (862) pass on run 46's layout (run 47) |
-|                          | as on run 40's (run 43) and run 30's (run 36)                       |
+|                          | as on run 40's (run 43) and run 30's (run 36). The density rules    |
+|                          | fail on every metal's minimum, since the block has no metal fill    |
+|                          | (run 49, integration notes section 8.5)                             |
 +--------------------------+---------------------------------------------------------------------+
 
 The sign-off command's verdict on run 46 is SIGNOFF PASS, with 30 checks

@@ -62,6 +62,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 46  stacks of every other strap sign-off  +0.216 s 0        +0.076 s 0        0   200,018 i 3.488
 47  extra DRC rules, run 46     drc       \-       \-       \-       \-       0   200,018 i 3.488
 48  release 1.2, clean clone    sign-off  +0.216 s 0        +0.076 s 0        0   200,018 i 3.488
+49  density rules, failed       drc       \-       \-       \-       \-       \-  200,018 i 3.488
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -98,3 +99,5 @@ of that resistance, which set its figures up to 0.14 ns below sign-off's
 for setup at the slow corner. Run 34 gives the full reroutes, the step of its three that came nearest.
 Runs 38, 39 and 41 were judged at global route in scratch folders and
 changed nothing in the flow.
+Run 49 failed on the kit's density rules alone (119 markers of 11 rules),
+since the flow inserts no metal fill.

@@ -86,6 +86,7 @@ on the same layout, and the extra DRC rules from run 47 on its GDS.
 | Global route | no gcell over the track reserve | none over the reserve | met |
 | Static IR drop | 3% per rail | 0.403% on VDD, 0.304% on VSS | met, fed at the block's pins |
 | DRC and LVS of the GDS | clean | DRC 3 of 3 (590 rules), LVS 11 of 11 items; with the kit's extra rules 3 of 3 (862 rules, run 47) | met |
+| Density (`signoff/hessian_bdet_density.toml`) | the kit's density rules | 11 minimum rules fail, the block has no fill (run 49) | **open**, for the chip's fill |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,900 um2 | met |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, figures | all built from run 46's layout; stand-alone SDC within 1 ps of the block's own | met |
@@ -145,7 +146,13 @@ Open:
   the equivalence table's work queue, 10 of the label pass's pushed area
   and 14 in the upper window (runs 46 and 48). An earlier text named only
   the threshold's register.
-- Density is not checked, and the SRAMs are black boxes in DRC and LVS.
+- The GDS carries no metal fill. The kit's density rules (run 49, on run
+  46's GDS, signoff/hessian_bdet_density.toml) find every metal below its
+  global minimum, Metal1 32.8% and Metal5 12.4% against 35%, TopMetal1 4.3%
+  and TopMetal2, the chip's layer, 0% against 25%, so the chip's fill must
+  cover the block, and the block's timing includes no fill (integration
+  notes, section 8.5). Every other rule passes.
+- The SRAMs are black boxes in DRC and LVS.
 - IR drop is fed at all 31 TopMetal1 pin shapes of each rail; the chip's
   TopMetal2 strap pitch is not yet given.
 - The hand-off model check failed by 2 ps on one arc of run 30, where the
@@ -175,7 +182,9 @@ build/flow/report/), a four-state check that no output is unknown after reset,
 a shift simulation through every scan chain, idle power, and the line budget
 of the comb, worst and joins cases. `SIGNOFF_FLAGS=--release` makes it a
 release run. The kit's extra DRC rules run with the drc group alone in a
-configuration of their own (signoff/hessian_bdet_drc.toml).
+configuration of their own (signoff/hessian_bdet_drc.toml), and so do its
+density rules (signoff/hessian_bdet_density.toml), which fail on the block
+without fill.
 
 `make handoff` writes the views for the chip from the final layout into
 build/flow/handoff: GDS, abstract LEF, a timing model at each corner,
