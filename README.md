@@ -118,9 +118,9 @@ reserve (run 46). The kit's extra DRC rules passed on release 1.1's GDS (run
 43: 862 rules, 105 minutes), as on release 1.0's (run 36),
 and on run 46's GDS (run 47: 115 minutes).
 CI runs the function checks and the whole flow at full size,
-then the report stage, in about 20 minutes: a clean clone of commit 6e664bc
-passed .ci/run with an empty HOME in 19 minutes 35 seconds, beside another
-run, and built run 46's DEF byte for byte.
+then the report stage, in about 20 minutes: a clean clone of commit 99d6d4b
+passed .ci/run with an empty HOME in 17 minutes 46 seconds and built run
+46's DEF byte for byte.
 
 Open:
 - The line budget of 1,152 cycles does not hold for every line. The joins
