@@ -129,11 +129,13 @@ Open:
   takes 1,342. Three designs of the table (one held root, two held roots, a
   counter of each label's line area) each miss it, and what limits the line
   then is the label pass and the upper window on joins and fourth segment
-  starts (design review R18, signoff/pending). By the same derivation the
-  budget holds for every line only if the labeler takes every beat but its
-  merges in one cycle, which changes the label pass, the upper window and
-  the table together, a new labeler architecture that would need its own
-  plan review. The camera's rate holds (96,870 lines/s at the worst line).
+  starts (design review R18, signoff/pending). By the same derivation a
+  line with 64 merges leaves 31 cycles for every other kind of extra
+  cycle, where fourth segment starts alone take up to 63 and joins 254, so
+  the budget holds for every line only with a label pass, upper window and
+  table that take nearly every beat in one cycle: a new labeler
+  architecture, which would need its own plan review. The camera's rate
+  holds (96,870 lines/s at the worst line).
 - The worst hold at sign-off, +0.057 ns in the shift mode at the fast
   corner, lies 26 ps below what the flow's shift repair read; the repair
   aims 0.05 ns past zero.
