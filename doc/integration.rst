@@ -35,7 +35,7 @@ hands over these views (run 48 rebuilt the same layout from a clean clone).
 Release 1.1 handed over the views of run 40, whose rails were fed from every strap,
 and release 1.0 those of run 30, whose straps of each net stood 50 um apart
 in place of 100, each with that layout's own timing figures. The block is
-not signed off as a whole, and the open items in signoff/pending hold for
+not signed off as a whole, and the open items in tb/pending hold for
 its views too.
 
 2 Pins

@@ -86,6 +86,12 @@ load_ff = 10
 figure = "bench_line_cycles"
 max    = 1152
 
+# The line budget for every line: the slowest stretch of lines sent back to
+# back that any bench run measures (FIGURE line_cycles, once a run)
+[[goal]]
+figure = "bench_max_line_cycles"
+max    = 1152
+
 # All fifteen SRAM macros at their planned size
 [[goal]]
 figure = "macro_area_um2"

@@ -129,7 +129,7 @@ Open:
   takes 1,342. Three designs of the table (one held root, two held roots, a
   counter of each label's line area) each miss it, and what limits the line
   then is the label pass and the upper window on joins and fourth segment
-  starts (design review R18, signoff/pending). By the same derivation a
+  starts (design review R18, tb/pending). By the same derivation a
   line with 64 merges leaves 31 cycles for every other kind of extra
   cycle, where fourth segment starts alone take up to 63 and joins 254, so
   the budget holds for every line only with a label pass, upper window and
@@ -178,7 +178,7 @@ design, bench, coverage and mutants, then the flow at full size through
 detailed routing and the repair on the routed layout, the early sign-off run
 on the placed DEF, the floorplan, scan and clock checks, the equivalence of
 the final netlist with the RTL, the check of the flow's figures against
-signoff/pending, and the report stage that times the repaired layout as
+tb/pending, and the report stage that times the repaired layout as
 sign-off takes it.
 
 `make signoff` builds the flow to GDS, runs the whole sign-off command and
