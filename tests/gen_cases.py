@@ -794,41 +794,54 @@ def join_columns(scene, y, left, columns, joining):
             scene.dark(y, start + 2, start + 6)
 
 
+def joins_scene(lines, columns=JOIN_COLUMNS, drops=DROP_BEATS, spine=2,
+                first=8, left=None, tag=5, seed=30):
+    """The joins line of two regions of `columns` columns from `left`.
+
+    A spine joins both regions into one component, whose root holds one
+    label. The regions take turns: on every line one of them gives each
+    column a new label that joins it, which costs the label pass a cycle for
+    the further contact, and the other sees three new labels above one beat
+    of each column, which costs the upper window a second cycle. From the
+    fourth line below the spine, 63 beats further right each hold a fourth
+    segment start behind a run boundary. One tag covers the line from
+    `first`.
+    """
+    left = first if left is None else left
+    width = 8 * columns + 8
+    lefts = [left, left + width]
+    drop_beats = [(lefts[1] + width) // 4 + 8 + 7 * k for k in range(drops)]
+    assert drop_beats[-1] < bm.BEATS_PER_LINE - 1
+    scene = Scene(lines, seed=seed)
+    for y in range(lines):
+        dropping = y > spine + 3
+        edges = [4 * beat + 3 for beat in drop_beats] if dropping else []
+        starts = [first] + edges
+        ends = [x - 1 for x in edges] + [bm.LINE_PIXELS - 1]
+        for run_first, run_last in zip(starts, ends):
+            scene.run(y, run_first, run_last, tag, texture=False)
+        if y == spine:
+            scene.dark(y, lefts[0], lefts[1] + width)
+        elif y > spine:
+            for region, region_left in enumerate(lefts):
+                joining = (y - spine + region) % 2 == 1
+                join_columns(scene, y, region_left, columns, joining)
+        if dropping:
+            for beat in drop_beats:
+                scene.dots(y, [4 * beat, 4 * beat + 2, 4 * beat + 3])
+    return scene
+
+
 def case_joins(columns=JOIN_COLUMNS, drops=DROP_BEATS):
     """The slowest line of new labels that join, back to back.
 
-    A spine joins two regions of `columns` columns into one component, whose
-    root holds one label. The regions take turns: on every line one of them
-    gives each column a new label that joins it, which costs the label pass
-    a cycle for the further contact, and the other sees three new labels
-    above one beat of each column, which costs the upper window a second
-    cycle. The 254 new labels of two lines take every label left, so the
-    segments at the 63 fourth segment starts further right are dropped.
+    The 254 new labels of two lines take every label left, so the segments
+    at the 63 fourth segment starts further right are dropped.
     """
     tag = 5
     spine = 2
     lines = spine + 30
-    width = 8 * columns + 8
-    lefts = [8, 8 + width]
-    drop_beats = [(lefts[1] + width) // 4 + 8 + 7 * k for k in range(drops)]
-    assert drop_beats[-1] < bm.BEATS_PER_LINE - 1
-    scene = Scene(lines, seed=30)
-    for y in range(lines):
-        dropping = y > spine + 3
-        edges = [4 * beat + 3 for beat in drop_beats] if dropping else []
-        starts = [lefts[0]] + edges
-        ends = [x - 1 for x in edges] + [bm.LINE_PIXELS - 1]
-        for first, last in zip(starts, ends):
-            scene.run(y, first, last, tag, texture=False)
-        if y == spine:
-            scene.dark(y, lefts[0], lefts[1] + width)
-        elif y > spine:
-            for region, left in enumerate(lefts):
-                joining = (y - spine + region) % 2 == 1
-                join_columns(scene, y, left, columns, joining)
-        if dropping:
-            for beat in drop_beats:
-                scene.dots(y, [4 * beat, 4 * beat + 2, 4 * beat + 3])
+    scene = joins_scene(lines, columns, drops, spine, tag=tag)
 
     # The columns are dark on most pixels of every line, so the closing
     # needs the widest element to stay bright over them.
@@ -852,6 +865,59 @@ def case_joins(columns=JOIN_COLUMNS, drops=DROP_BEATS):
     case.quiet(20000)
     case.measure(spine + 11, lines - 2, limit=LINE_BUDGET, figure=False)
     return case.finish()
+
+
+MERGE_DOTS = 65
+MERGE_COLUMNS = 29
+
+
+def merge_line_scene(lines, spine=1, tag=5, seed=32):
+    """64 merges two to a beat, of roots made two to a beat the line before.
+
+    Three ranges take turns. On each line one range holds 65 dots on every
+    other pixel, each with a new label, the range whose dots came on the
+    line before holds a bar over them, which merges their components, and
+    the third is blank, so that the next dots touch nothing. The dots of
+    two lines, the roots absorbed on the line before and the closing bars
+    hold 196 labels, and the joins line's two regions of 29 columns, whose
+    new labels each last two lines, take the rest. The segments of the 63
+    fourth segment starts are therefore dropped.
+    """
+    ranges = [16 + 140 * k for k in range(3)]
+    dots = [[first + 2 + 2 * i for i in range(MERGE_DOTS)] for first in ranges]
+    scene = joins_scene(lines, MERGE_COLUMNS, spine=spine, left=460, tag=tag,
+                        seed=seed)
+    for y in range(spine, lines):
+        turn = y - spine
+        scene.dots(y, dots[turn % 3])
+        if turn > 0:
+            below = dots[(turn - 1) % 3]
+            scene.dark(y, below[0] - 1, below[-1] + 1)
+    return scene
+
+
+STRETCH_LINES = 10
+STRETCH_TAIL = 8
+
+
+def budget_stretch(case, scene, first, last):
+    """A scene back to back with the widest element, against the budget.
+
+    The labeler works on the scene six or seven lines behind the camera, so
+    the first beats of lines `first` to `last` from the scene's start, the
+    last of them empty lines, give its pace on the scene's last lines. The
+    mean is printed as FIGURE line_cycles and not checked in the run.
+    """
+    set_widths(case, [MAX_ROW_WIDTH] * 7)
+    case.commit()
+    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(STRETCH_TAIL)
+    case.measure(start + first, start + last)
+    return start
 
 
 def case_idle():
@@ -1159,6 +1225,18 @@ def case_labels():
     lost = {y: a["lost"] for y, a in case.model.activity.items() if a["lost"]}
     assert lost == {3: 65, 5: 10, 11: 59}, lost
     assert case.model.activity[10]["merges"] == 200
+
+    # the joins line of the line budget, which takes every label
+    scene = joins_scene(STRETCH_LINES, spine=1)
+    start = budget_stretch(case, scene, 12, 16)
+    flags = (1 + 6 * JOIN_COLUMNS) + (1 + 5 * JOIN_COLUMNS) + 3 * DROP_BEATS
+    for y in range(start + 5, start + scene.count):
+        activity = case.model.activity[y]
+        assert activity["merges"] == 0, (y, activity)
+        assert activity["lost"] == 3 * DROP_BEATS, (y, activity["lost"])
+        assert activity["flags"] == flags, (y, activity["flags"])
+    record = case.model.records[-1]
+    assert (record.tag, record.count, record.ovf) == (5, 1, 1)
     return case.finish()
 
 
@@ -1429,6 +1507,19 @@ def case_merges():
     assert case.model.activity[merge_line]["merges"] >= 2
     for tag in (13, 14):
         assert records[tag].count == 2, (tag, records[tag])
+
+    # 64 merges in every line beside joins, against the line budget
+    scene = merge_line_scene(STRETCH_LINES)
+    start = budget_stretch(case, scene, 11, 15)
+    flags = (MERGE_DOTS + 2 * MERGE_DOTS + 1 + (1 + 6 * MERGE_COLUMNS)
+             + (1 + 5 * MERGE_COLUMNS) + 3 * DROP_BEATS)
+    # The closing of the last line takes in the empty lines after it, which
+    # leave its bar unflagged.
+    for y in range(start + 5, start + scene.count - 1):
+        activity = case.model.activity[y]
+        assert activity["merges"] == MERGE_DOTS - 1, (y, activity)
+        assert activity["lost"] == 3 * DROP_BEATS, (y, activity["lost"])
+        assert activity["flags"] == flags, (y, activity["flags"])
     return case.finish()
 
 
