@@ -91,7 +91,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description="Flow figures against the pending list")
     parser.add_argument("figures", nargs="+", type=Path, help="STAGE_figures.txt files of the flow")
-    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
+    parser.add_argument("--pending", type=Path, default=ROOT / "tb" / "pending")
     args = parser.parse_args()
 
     try:
