@@ -21,7 +21,12 @@ core_clk for the shift mode and widened the gaps between the macros was
 reviewed by the same method, which found R19 to R23. The change to the
 table's combiner after RTL freeze, made for R18, was reviewed by the same
 method, which found R24 and R25, and its probe of label-starved scenes found
-R26 in the reference model.
+R26 in the reference model. The labeler that takes every beat in one cycle
+(hessian_bdet specification, section 3.1) was reviewed by the same method
+before its RTL, working the joins, nests and 64-merge lines, four segments in
+one beat, merges in one beat, label exhaustion and a reset and a flush in
+mid-line through it. The review found R27 to R31 and the low findings of
+R32, and the plan was fixed as listed.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -238,6 +243,75 @@ runs. A fault marked planned has no covering run yet.
 |        | first pixel and a later contact held   |            |                                        |                    |
 |        | one label less for two lines and moved |            |                                        |                    |
 |        | the point where labels ran out.        |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R27    | Line A ends with 64 merges two to a    | high       | Merges write nothing into the table at | planned: case of   |
+|        | beat in its last 32 beats, and line B  |            | once. An absorbed root keeps its area  | lines A and B in   |
+|        | begins with 64 merges two to a beat    |            | and is marked to move, and the table   | make line-budget   |
+|        | and has 64 runs in 16 beats. With a    |            | moves old marks during the next line   |                    |
+|        | merge queue of 32 the queue is full at |            | (section 3.4). No merge work reaches   |                    |
+|        | B's first beat, each merge beat of B   |            | the pass, and the worst line is 1,093  |                    |
+|        | takes four cycles, and B takes 1,024 + |            | cycles (section 9.1.1).                |                    |
+|        | 96 + 47 = 1,167 cycles, over the       |            |                                        |                    |
+|        | budget, where the plan derived 1,115   |            |                                        |                    |
+|        | for the worst line from an empty       |            |                                        |                    |
+|        | queue.                                 |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R28    | No label is free on line y. Components | high       | Dropped segments are decided first,    | planned: model     |
+|        | P and Q of tag 4 lie above pixels 102  |            | from registers, and their contacts,    | check and labels   |
+|        | and 104. A tag-4 segment over pixels   |            | like a carried LOST segment's, are     | run case           |
+|        | 100 to 103 touches nothing at pixel    |            | masked before the classes (section     |                    |
+|        | 100 and is dropped, but its pixels 101 |            | 3.2).                                  |                    |
+|        | and 103 touch P and Q. Section 2.6     |            |                                        |                    |
+|        | keeps P and Q apart (two closes),      |            |                                        |                    |
+|        | while the plan put both in one class   |            |                                        |                    |
+|        | and merged them (one close).           |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R29    | Pixels x-1 to x+4 of the line above    | medium     | A beat holds at most four merges, two  | planned: merges    |
+|        | are one-pixel runs of tags 1, 2, 1, 2, |            | of each tag. The pass splits it two    | run case           |
+|        | 1, 2, each its own root, and pixels x  |            | and two, and 64 merges cost at most 21 |                    |
+|        | to x+3 are one-pixel runs of tags 1,   |            | cycles (sections 3.2 and 9.1.1).       |                    |
+|        | 2, 1, 2. The beat holds four merges,   |            |                                        |                    |
+|        | where the plan claimed three at most,  |            |                                        |                    |
+|        | and the merge bound grew from 43 to 47 |            |                                        |                    |
+|        | cycles.                                |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R30    | Root 7 is absorbed on line m and the   | medium     | The supply also forms the eight lowest | planned: labels    |
+|        | other 254 labels are held through line |            | free and returning labels and loads    | run case           |
+|        | m+1. Beat 0 of line m+2 has a tag-2    |            | them, and the count with the returning |                    |
+|        | segment that touches nothing. The      |            | labels, in the cycle of a line end     |                    |
+|        | supply, rebuilt from the states of the |            | (section 3.1).                         |                    |
+|        | line-end cycle, still counts label 7   |            |                                        |                    |
+|        | as returning, so the segment is        |            |                                        |                    |
+|        | dropped where section 2.6 gives it     |            |                                        |                    |
+|        | label 7.                               |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R31    | On the first beat of a line, position  | medium     | On the first beat the window looks up  | planned: lists run |
+|        | 0 lies outside the line, and positions |            | positions 1 to 5 and also uses the     | case               |
+|        | 1 to 5 are pixels 0 to 4 of the line   |            | map's fifth port, which the table then |                    |
+|        | above, which one-pixel runs of tags 1, |            | leaves for one cycle (section 3.1).    |                    |
+|        | 2, 1, 2, 1 can fill with five new      |            |                                        |                    |
+|        | labels. The plan's window had four     |            |                                        |                    |
+|        | ports and took positions 0 and 1 from  |            |                                        |                    |
+|        | the beat before, which is the end of   |            |                                        |                    |
+|        | the line before last.                  |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R32    | Low findings of the same review: the   | low        | Sections 3.1 to 3.5, 9.1 and 9.10      | specification      |
+|        | worst line of 1,115 could not be       |            | corrected. The walker bound stays 48   | sections 3 and 9;  |
+|        | built; the walker bound ignored its    |            | as a maximum. The interface changes    | interface with the |
+|        | buffer (about 41 against 48); the      |            | with the RTL.                          | RTL                |
+|        | table's work per line left out merges  |            |                                        |                    |
+|        | carried from the line before; the      |            |                                        |                    |
+|        | line-end wait named the wrong line's   |            |                                        |                    |
+|        | closes; the state table had no         |            |                                        |                    |
+|        | transition for a label given out and   |            |                                        |                    |
+|        | joined in one beat; the line areas'    |            |                                        |                    |
+|        | cell count was short by 1,000 to 4,000 |            |                                        |                    |
+|        | cells; the loop depth left out the     |            |                                        |                    |
+|        | split and the dropped segments; a      |            |                                        |                    |
+|        | flush did not clear the walker's       |            |                                        |                    |
+|        | buffer or the carried segment; and the |            |                                        |                    |
+|        | interface still gives the record       |            |                                        |                    |
+|        | deadline's condition.                  |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.

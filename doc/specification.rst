@@ -28,7 +28,9 @@ The parameter MAX_ROW_WIDTH is the widest row of the structuring element in
 pixels. It is accepted at any odd value from 15 to 79 and is set to 15, the
 value nearest the planned 105,000 instances. Even at 15 the block synthesizes
 to 155,658 cells, 48% above the plan, because the logic outside the row units
-takes about twice its planned share (section 9.9). The RTL is not frozen.
+takes about twice its planned share (section 9.9). The labeler is re-planned
+to take every beat in one cycle (section 3.1). The RTL of release 1.2 holds
+the earlier labeler, which misses the line budget on some lines (section 9.1).
 
 2 Function
 ==========
@@ -249,26 +251,10 @@ Morphology must emit every beat of a closing line once the last beat of the
 line that completes it has been taken, without waiting for the next line,
 because the run queue is sized on that (section 9.2).
 
-The labeler takes the flag beats through the blemish FIFO and masks them with
-the runs of their line, which the run walker reads from the run queue. The
-upper window reads the labels of the line above from the label line macro and
-looks up their roots. The label pass then labels one beat a cycle and writes
-the beat's labels back into the label line.
-
-The merge map holds in flops the current root and tag of all 255 labels. A
-merge moves every label of the absorbed root to the surviving root in one
-cycle, so one lookup always gives a root, however many merges a line holds.
-This is the fix of review case R6 (hessian_bdet design review, section 1).
-The equivalence table holds the parent, tag and area of each label. It is
-updated through a two-cycle loop, a registered read followed by compare,
-bypass and write-back, which runs behind the pass through a four-entry work
-queue. The parent is written at each merge and is never read for a lookup,
-so the map is never written back into the table. After a reset or a
-pixel-side flush the table clears its 256 entries in 256 cycles before it
-takes the first line.
-
-For each line the labeler sends one close event for each component that
-closes and then one line event with the tags present and the cut mark.
+The labeler takes the flag beats through the blemish FIFO and labels them one
+beat a cycle in each of its stages, as section 3.1 describes. For each line it
+sends one close event for each component that closes and then one line event
+with the tags present and the cut mark.
 
 The accumulators add each close event to the count and area of its tag and
 apply each line event. Objects that finish wait with their totals and move one
@@ -317,6 +303,267 @@ that the restart and flush pulses reach the gated units.
 A producer only sends while its consumer's region runs. The flop words of the
 run queue are clocked in the label region, so the masker writes a list only
 while the label clock runs.
+
+3.1 Labeler
+-----------
+
+This section is the plan of the labeler that takes every beat in one cycle.
+The RTL of release 1.2 holds an earlier labeler, which takes extra cycles on
+some lines (section 9.1.3). The function of section 2 is the same for both.
+
+The stages of the labeler are listed below with the work that each does for a
+beat and what it can do in one cycle. Two beats wait between the walker and
+the window and two between the window and the pass, so a stage waits only for
+a cause that section 9.1 counts.
+
++--------------------+--------------------------------------------------+--------------------------------+
+| Stage              | Work for one beat                                | Capacity in one cycle          |
++====================+==================================================+================================+
+| Run walker         | Masks the flags with the runs of their line and  | One beat that meets up to four |
+|                    | gives each pixel its tag, whether it continues   | runs, from a buffer of eight   |
+|                    | the pixel on its left and whether a run starts   | run words filled one word a    |
+|                    | there                                            | cycle                          |
++--------------------+--------------------------------------------------+--------------------------------+
+| Upper window       | Reads the labels of pixels x-1 to x+4 of the     | Four lookups                   |
+|                    | line above from the label line and looks up the  |                                |
+|                    | root and tag of each new label among x+1 to x+4  |                                |
++--------------------+--------------------------------------------------+--------------------------------+
+| Label pass         | Splits the beat into segments, joins them to the | Four segments, four new        |
+|                    | components above, merges components, gives out   | labels, one join and two       |
+|                    | new labels and writes the beat's labels          | merges                         |
++--------------------+--------------------------------------------------+--------------------------------+
+| Label supply       | Offers the lowest free labels                    | Four labels                    |
++--------------------+--------------------------------------------------+--------------------------------+
+| Merge map          | Root and tag of each label, in flops             | Four new entries, one join,    |
+|                    |                                                  | two merges and five lookups,   |
+|                    |                                                  | four of them for the window    |
++--------------------+--------------------------------------------------+--------------------------------+
+| Line areas         | Count of each label's pixels not yet added to    | Four pixels                    |
+|                    | the table                                        |                                |
++--------------------+--------------------------------------------------+--------------------------------+
+| Label states       | Life cycle of each label, the closes due and the | Four new labels, four touched  |
+|                    | areas still to move                              | labels, four absorbed labels   |
+|                    |                                                  | and one close                  |
++--------------------+--------------------------------------------------+--------------------------------+
+| Equivalence table  | Moves of absorbed roots' areas, folds of line    | One update started             |
+|                    | areas and closes, each a read, compare and       |                                |
+|                    | write-back on the table macro                    |                                |
++--------------------+--------------------------------------------------+--------------------------------+
+
+The run walker reads the run queue one word a cycle into a buffer of eight
+words, ahead of need. It takes a beat when the buffer holds every run that
+meets the beat and the word after them, or the line's last word. A beat can
+end four runs, so a stretch of one-pixel runs takes words faster than the
+queue gives them, and the walker then waits for words. When it takes the last
+beat of a line it hands the line's tags present and its cut mark to the pass.
+
+The upper window numbers the six pixels above a beat as positions 0 to 5
+(pixels x-1 to x+4 of the line above). Positions 0 and 1 are positions 4 and 5
+of the beat before and keep their roots. A position holds a new label when its
+label differs from the label on its left. Positions 2 to 5 can hold four new
+labels, where four runs of the line above meet them or where a new label
+joined on that line, so the window has four lookup ports on the merge map and
+looks up every new label in one cycle. For each pixel of the beat it gives the
+contacts with its three upper neighbours (labelled and of the pixel's tag) and
+the equality of the six roots. A root that has been looked up follows every
+merge and join that the map takes until the pass takes its beat. The first
+beat of a line has no position 0, since pixel x-1 lies outside the line, and
+its positions 1 to 5 (pixels 0 to 4 of the line above) can hold five new
+labels. The window then also uses the map's fifth port, which the table's
+folds and moves use in every other cycle, so that table starts no update in
+that cycle.
+
+The label supply keeps a register of the eight lowest free labels, rebuilt
+every cycle from the label states. The labels given out in the cycle before
+are struck from it by value, and the first four that remain are offered. The
+number of free labels is a register of its own, so the pass knows early how
+many of its segments can have a label. Labels return at the pass's line end
+(section 2.6) and must be offered in the very next cycle, which takes the
+first beat of the next line. The supply therefore also forms the eight lowest
+of the free and returning labels, and loads that list, and the count with the
+returning labels added, in the cycle of a line end.
+
+3.2 Label pass
+--------------
+
+A beat holds at most four segments. The first may continue the segment that
+ended the beat before, which the pass carries with its kind and label. The
+kind is ROOT with a root, FRESH with a new label that has met no component
+yet, or LOST for a segment that was dropped.
+
+In each cycle the pass first decides which segments are dropped. A segment
+that starts in the beat needs a new label when its first pixel touches no
+labelled pixel above of its tag and no segment on its left of its tag that
+has a label. Those that need one take the offered labels in order from the
+left, and the rest are dropped. This depends only on registers (the beat, the
+carried segment and the free count), so it runs beside the merges' follow. A
+dropped segment, like a carried LOST one, connects nothing (section 2.6), so
+its contacts are masked before the classes are formed.
+
+The pass then forms the classes of the beat. Two upper positions are in one
+class when they hold the same root or touch one segment that is not dropped,
+and the carried segment is in the class of the positions that it touches. The
+relation is closed over the six positions in three steps. In a class that
+holds more than one root the survivor is the carried segment's root when that
+segment is ROOT and in the class, and otherwise the root of the class's
+leftmost position. Every other root of the class is absorbed by the survivor,
+which is a merge. A FRESH carried segment in a class with a root is joined,
+so its new label is absorbed by the survivor.
+
+Each segment that starts in the beat and does not need a new label takes the
+survivor of its class. A new label whose segment touches a component later in
+the same beat is absorbed at once, which is a join, and the segment takes the
+survivor. A segment that starts at a run boundary beside a segment of its tag
+continues that segment's component (the left touch of section 2.6), unless
+that segment was dropped.
+
+Every pixel of a segment gets the segment's label at the end of the cycle.
+That is the survivor for a segment in a class with a root, the new label for a
+segment that touched nothing, and 0 for a dropped segment. A new label that
+joined in its own beat is therefore never written to the label line. Labels
+are written to the label line one word of two beats at a time, as before.
+
+The map takes two merges a cycle. A segment holds at most two merges, since
+it meets at most three roots of its tag, and the segments of one tag in a
+beat hold at most two together, but a beat can hold four, two of each of two
+tags. For example, pixels x-1 to x+4 of the line above are one-pixel runs of
+tags 1, 2, 1, 2, 1, 2, each its own root, and pixels x to x+3 are one-pixel
+runs of tags 1, 2, 1, 2. The pass then takes the segments up to the one whose
+merges would be the third, and the rest of the beat in the next cycle.
+
+Only the carried segment can join a new label that is already in the label
+line, so the map takes one join a cycle, written into that label's entry.
+Labels given out in the beat and joined in it need no entry. At the end of
+the cycle the map writes up to four new entries (root the label itself, and
+the tag), the join and the two merges, which move every entry on an absorbed
+root to the survivor. The beats that wait in the window and the carried
+segment follow the same two merges.
+
+The pass also sends, from each cycle, the label of each pixel to the line
+areas and the label states, the absorbed roots and joined labels to the label
+states, and the dropped segments to ERRORS and to their objects' overflow
+flags. Nothing goes to the table, so the pass never waits for it.
+
+The pass ends a line in the cycle of its last beat. The carried segment ends,
+the label states step (section 3.3), the line areas mark their counts, and the
+line's tags, cut mark and dropped tags go to the events. At the line end of
+line f+1 the pass waits until the table has finished the folds and moves
+marked old at the line end of f and the closes of the roots that closed at
+the line end of f, which section 9.1 shows never makes it wait.
+
+3.3 Label states
+----------------
+
+Each label has one of the states below. The pass gives the events of new
+labels, touches (every label written for a pixel, which is always a root when
+it is written) and absorbed labels (merges and joins). The table gives the
+closes. The line end is the pass's. A root absorbed by a merge is also marked
+to move, since its area still lies in its table entry.
+
++--------------+----------------------------------------------------+------------------------------------+
+| State        | Meaning                                            | Next state                         |
++==============+====================================================+====================================+
+| FREE         | Can be given out                                   | TOUCHED when given out, ABSORBED   |
+|              |                                                    | when given out and joined in the   |
+|              |                                                    | same beat                          |
++--------------+----------------------------------------------------+------------------------------------+
+| TOUCHED      | A root that a pixel of the current line holds      | IDLE at the line end, ABSORBED     |
+|              |                                                    | when absorbed                      |
++--------------+----------------------------------------------------+------------------------------------+
+| IDLE         | A root that no pixel of the current line holds yet | TOUCHED when touched, CLOSING at   |
+|              |                                                    | the line end, ABSORBED when        |
+|              |                                                    | absorbed                           |
++--------------+----------------------------------------------------+------------------------------------+
+| CLOSING      | A root whose component closed at the last line end | RETURNING when the table has read  |
+|              |                                                    | it                                 |
++--------------+----------------------------------------------------+------------------------------------+
+| ABSORBED     | Absorbed on the current line                       | RETURNING at the line end          |
++--------------+----------------------------------------------------+------------------------------------+
+| RETURNING    | Held until the next line end, as section 2.6       | FREE at the line end               |
+|              | states                                             |                                    |
++--------------+----------------------------------------------------+------------------------------------+
+
+3.4 Line areas and the equivalence table
+----------------------------------------
+
+Each label has a line area of 14 bits, with a dirty bit and an old bit. The
+pass adds the pixels of each beat to the line areas of their labels, four
+pixels a cycle through four decoders. A line area is cleared when its label is
+given out, and marked dirty when it gains a pixel. At the pass's line end
+every dirty line area becomes old. The table folds an old line area into the
+entry of its label's current root, which it looks up in the merge map when
+the fold starts, and then clears it. A line area can gain pixels of the next
+line before its fold, so it holds at most two lines (8,192 pixels).
+
+A merge writes nothing into the table at once. The absorbed root keeps its
+area in its entry and is marked to move, and at the pass's line end every
+mark becomes old, like the line areas.
+
+The table macro is read on port A and written on port B. An update reads an
+entry and, two cycles later, compares it with the update before, bypasses
+and writes it back. This is the merge loop of two cycles. One update starts a
+cycle, taken in the order of priority below. Only old marks and old line areas
+are worked, so the work of one line is done during the next.
+
++------------+--------------------------------------+----------------------------------------------------+
+| Priority   | Update                               | Entries                                            |
++============+======================================+====================================================+
+| 1          | Move of an old mark, lowest label    | Two updates: the absorbed root's entry takes its   |
+|            | first                                | current root (looked up in the merge map) as its   |
+|            |                                      | parent and area 0 and gives its area, and that     |
+|            |                                      | root's entry adds the area                         |
++------------+--------------------------------------+----------------------------------------------------+
+| 2          | Fold of an old line area, lowest     | The current root's entry (looked up in the merge   |
+|            | label first                          | map) adds the line area, and takes the label's tag |
++------------+--------------------------------------+----------------------------------------------------+
+| 3          | Close of a CLOSING root, lowest      | The entry is read for the close event (tag, area,  |
+|            | label first                          | saturation) and cleared                            |
++------------+--------------------------------------+----------------------------------------------------+
+| 4          | Sweep after a reset or a pixel-side  | Every entry cleared, 256 cycles                    |
+|            | flush                                |                                                    |
++------------+--------------------------------------+----------------------------------------------------+
+
+Nothing else reaches the table. Joins, segment ends and line ends change no
+entry. A joined new label keeps area 0 and no parent in its entry, because its
+pixels reach the survivor through its line area. The parent field records each
+merge and is never read, since every lookup uses the merge map.
+
+Folds and moves may use the root of the moment. The map always holds the
+newest root, and every area still outside it (in a line area or in the entry
+of an absorbed root) reaches it by its own fold or move, so the additions
+come out the same in any order. A close of root R needs every pixel of R in
+its entry. R was touched by no pixel of its closing line f and was no
+survivor on it, so each of its pixels lies in a line area that became old,
+or in an absorbed root whose mark became old, at the end of line f-1 or
+earlier, and the pass's line end of f waits until those are worked. The
+closes of line f can therefore start at once after that line end, and the
+line event of line f follows its closes. No beat of a later line is needed,
+which is what ends the condition of the record deadline (section 9.5). An
+absorbed root returns two line ends after its merge, after its move.
+
+3.5 Starts, resets and other events
+-----------------------------------
+
+A core reset or a pixel-side flush sets every label FREE, clears the dirty,
+old and move marks, empties the walker's buffer, the beats in flight and the
+carried segment, and starts the table's sweep, after which the labeler takes
+the first line. The merge map
+entries and the line areas need no reset, because each is written when its
+label is given out, before any read.
+
+When labels run out, the segments of a beat that need labels take the free
+ones from the left, and the rest are dropped as section 2.6 states, up to
+four in a cycle. ERRORS counts each, and the tags of dropped segments give
+their objects the overflow flag at the line end.
+
+Cut lists, tag reuse, sleep and wake and the configuration load points are
+handled outside the pass and do not change. The walker hands a cut mark with
+the line's tags, the accumulators keep the records of a reused tag apart,
+and MIN_AREA is loaded in the accumulators at the line end that section 2.8
+gives. The label region stops only when no label is open, no line area is
+dirty or old, no move is marked and no close waits, and after a wake
+the labeler takes the closings of the six lines before the first line as
+empty, as before.
 
 4 Memories
 ==========
@@ -667,15 +914,211 @@ core_clk flops sit behind a gate (run 09).
 ---------------
 
 A line is 1,024 beats of four pixels. The budget for a line is 1,152 core_clk
-cycles with up to 64 merges, which gives
+cycles with up to 64 merges, and it must hold for every line that the
+interface allows. It gives
 
 ::
 
     130 MHz / 1,152 = 112,847 lines/s
 
 against the camera's 80,000 lines/s, a margin of 41%. The masker needs at most
-1,024 cycles plus one for each run, 1,088 in all, and other per-line work
-overlaps these cycles. The labeler sets the line time.
+1,024 cycles plus one for each run, 1,088 in all, and works ahead of the
+labeler behind the blemish FIFO, so the labeler sets the line time.
+
+9.1.1 Labeler at one beat a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage of the labeler of section 3.1 takes a beat in one cycle. The
+kinds of extra cycle that remain are listed below with their causes and the
+most that one line can hold of each alone. The figures are derived for a line
+that repeats back to back, with up to 64 runs, 255 labels and 64 merges.
+
++--------------------------+----------------------------------------------------------+----------------+
+| Extra cycle              | Cause and bound                                          | Alone          |
++==========================+==========================================================+================+
+| Third and fourth merge   | The map takes two merges a cycle, so a beat with three   | 21             |
+| of a beat                | or four takes a second cycle. 64 merges fill at most 21  |                |
+|                          | such beats                                               |                |
++--------------------------+----------------------------------------------------------+----------------+
+| Run words                | The walker waits for a word only when a beat ends more   | 48             |
+|                          | runs than one. Each beat gets one word a cycle, so it    |                |
+|                          | waits at most one cycle for each run that leaves with    |                |
+|                          | another in the same beat. 64 runs need at least 16 beats |                |
++--------------------------+----------------------------------------------------------+----------------+
+| Table                    | Merges write nothing at once, and moves, folds and       | 0              |
+|                          | closes of a line take at most 128 + 255 updates in the   |                |
+|                          | next line, against at least 1,023 free cycles            |                |
++--------------------------+----------------------------------------------------------+----------------+
+| Upper window             | Four lookups a cycle, and five on the first beat of a    | 0              |
+|                          | line                                                     |                |
++--------------------------+----------------------------------------------------------+----------------+
+| Further contact after a  | The join and the merges of a class are made in one cycle | 0              |
+| join                     |                                                          |                |
++--------------------------+----------------------------------------------------------+----------------+
+| New labels               | Four a cycle, as many as a beat has segments             | 0              |
++--------------------------+----------------------------------------------------------+----------------+
+| Third and fourth segment | Four segments a cycle                                    | 0              |
+| starts                   |                                                          |                |
++--------------------------+----------------------------------------------------------+----------------+
+| Segment ends             | Pixels go to the line areas, which take four a cycle,    | 0              |
+|                          | and each label's area reaches the table once a line      |                |
++--------------------------+----------------------------------------------------------+----------------+
+| Line end                 | Made in the cycle of the last beat                       | 0              |
++--------------------------+----------------------------------------------------------+----------------+
+| Wait for a label         | Labels return at the pass's own line end and are offered | 0              |
+|                          | in the next cycle                                        |                |
++--------------------------+----------------------------------------------------------+----------------+
+
+Merges are the only kind that the requirements pay for, and the run words are
+the only other kind that remains. A merge costs a cycle only as the third or
+fourth of a beat, so 64 merges cost at most 21 cycles, with three in each of
+21 beats. No merge work waits for the table in the pass, so a line that
+follows merges at the end of the line before costs no more. The run words
+cost at most 48 cycles in the stretch that holds the runs. The two can lie in
+different stretches of the line, since only two beats wait between the
+stages, so the bound of the worst line adds them:
+
+::
+
+    1,024 + 21 + 48 = 1,093 cycles,   130 MHz / 1,093 = 118,939 lines/s
+
+which holds the budget with 59 cycles to spare. Beats with three or four
+merges need run boundaries, so a line cannot give both bounds in full, and
+its real worst lies lower.
+
+The table keeps up with every line. In the cycles of line f+1 it makes the
+moves of the roots absorbed on line f (at most 128 updates for 64 merges),
+the folds of the line areas that line f touched and the closes of the roots
+that line f did not touch. Folds and closes take different labels, so they
+are at most 255 together, and all of them end within the line, which leaves
+the table at least 1,023 cycles (the first beat's lookup takes one). That is
+the condition on which the pass's line end waits, so it never waits. A line
+with more than 64 merges is outside the budget and can take longer, once its
+moves no longer fit in the next line.
+
+The lines below are the slowest of each kind, with the cycles of release 1.2
+and those derived for the labeler at one beat a cycle.
+
++------------------------------------------------+--------------------------+--------------------------+
+| Line                                           | Release 1.2              | One beat a cycle         |
+|                                                |                          | (derived)                |
++================================================+==========================+==========================+
+| Comb: 250 beats that each end segments of two  | 1,025 measured           | 1,024                    |
+| components                                     |                          |                          |
++------------------------------------------------+--------------------------+--------------------------+
+| Nests: two nests of 127 components, a stripe   | 1,341 derived, 1,329     | 1,024                    |
+| and 63 fourth segment starts                   | measured                 |                          |
++------------------------------------------------+--------------------------+--------------------------+
+| Joins: 127 joins, each with a further contact, | 1,342 derived and        | 1,024                    |
+| and 63 run boundaries                          | measured                 |                          |
++------------------------------------------------+--------------------------+--------------------------+
+| 64 merges two to a beat, their absorbed roots  | 1,276 derived, 1,269     | 1,024                    |
+| made two to a beat on the line before, joins   | measured                 |                          |
+| in the other labels                            |                          |                          |
++------------------------------------------------+--------------------------+--------------------------+
+| 64 merges in every line (capacity run)         | 1,150 measured           | 1,024 to 1,045           |
++------------------------------------------------+--------------------------+--------------------------+
+| 64 merges at the end of one line and 64 at the | not derived              | 1,024 and 1,072          |
+| start of the next, 64 runs of the next in 16   |                          |                          |
+| beats                                          |                          |                          |
++------------------------------------------------+--------------------------+--------------------------+
+| Worst line: 64 one-pixel runs in 16 beats and  | not derived              | 1,093 at most            |
+| 64 merges three or four to a beat elsewhere    |                          |                          |
++------------------------------------------------+--------------------------+--------------------------+
+
+The testbench measures the joins line in its labels run, the line of 64
+merges in its merges run and the comb line in its capacity run (the
+hessian_bdet testbench, section 1), and the goal bench_max_line_cycles holds
+the slowest to the budget. The nests line needs 254 lines of arches, which
+take about 15 s in the simulator, so make line-budget alone runs it, beside
+the comb and joins lines, on the RTL in the four-state simulator.
+
+9.1.2 Cost of the labeler at one beat a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The labeler of release 1.2 was synthesized alone with the block's synthesis
+settings at the slow corner (a trial outside the run records). Its figures and
+the estimate for the labeler at one beat a cycle are listed below. The
+estimate adds the parts in the second table to the present labeler. Scan
+flops are counted at 63.50 um2 in place of 48.99 um2, as the layout flow swaps
+them in.
+
++------------------------------------------------+--------------------------+----------------------------+
+| Figure                                         | Release 1.2              | One beat a cycle           |
+|                                                |                          | (estimate)                 |
++================================================+==========================+============================+
+| Labeler cells after synthesis                  | 55,979                   | about 91,000               |
++------------------------------------------------+--------------------------+----------------------------+
+| Labeler flops                                  | 7,860                    | about 12,300               |
++------------------------------------------------+--------------------------+----------------------------+
+| Labeler standard-cell area, scan flops swapped | 943,569 um2              | about 1,870,000 um2        |
+| in                                             |                          |                            |
++------------------------------------------------+--------------------------+----------------------------+
+| Block cells after synthesis                    | 155,085                  | about 190,000              |
++------------------------------------------------+--------------------------+----------------------------+
+| Block standard-cell area, scan flops swapped   | 2,952,608 um2            | about 3,870,000 um2        |
+| in                                             |                          |                            |
++------------------------------------------------+--------------------------+----------------------------+
+| Block placed cells after repair, at the ratio  | 3,084,634 um2 (run 17)   | about 4,050,000 um2        |
+| 1.045 of run 17                                |                          |                            |
++------------------------------------------------+--------------------------+----------------------------+
+
+The parts that the labeler at one beat a cycle adds are listed below. The
+line areas and the merge map's ports are most of it. Both follow from the
+table's one write port and the four lookups of a beat, so a cheaper labeler
+that meets the budget on every line is not known.
+
++------------------------------------------------------+--------------+---------------+---------------+
+| Part                                                 | Flops        | Cells         | Area (um2)    |
++======================================================+==============+===============+===============+
+| Line areas: 255 x 14 bits with dirty and old bits,   | 4,080        | 12,500        | 471,000       |
+| four decoders, 255 adders of up to four, fold select |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Merge map: two more window ports and a fold port (14 | 0            | 11,000        | 295,000       |
+| bits, 255 ways), a second merge port, four new-entry |              |               |               |
+| writes and a join write                              |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Label supply of the eight lowest free labels and of  | 64           | 6,000         | 75,000        |
+| the eight lowest free and returning ones, and label  |              |               |               |
+| states with four new labels, four touches and four   |              |               |               |
+| absorbed labels a cycle                              |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Label pass with four segments, dropped segments      | 150          | 4,000         | 48,000        |
+| masked, and classes, in place of the present pass    |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Run walker buffer of eight words and four runs a     | 130          | 900           | 18,000        |
+| beat                                                 |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Upper window with four lookups and the merges and    | 60           | 1,000         | 15,000        |
+| join to follow                                       |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Move marks (255 x 2 bits) and their select, in place | -90          | 0             | 0             |
+| of the table's combiner and work queue               |              |               |               |
++------------------------------------------------------+--------------+---------------+---------------+
+| Total added                                          | about 4,400  | about 35,400  | about 922,000 |
++------------------------------------------------------+--------------+---------------+---------------+
+
+At 62% utilization and 1.3:1 the outline grows as follows, with the macros and
+keep-outs of section 6.1.
+
+::
+
+    placed cells                                   4,050,000 um2 (estimate)
+    free core needed   4,050,000 / 0.62         = 6,532,000 um2
+    macros, keep-outs                            = 2,377,549 um2
+    core needed        6,532,000 + 2,377,549    = 8,910,000 um2
+    core of a 1.3:1 die, 10.08 and 11.34 um in   = 3,408 x 2,614 um
+    die                                          = 3,428 x 2,637 um = 9,040,000 um2
+
+That is about 21% above the outline of section 6.1 and the die area goal of
+the limits (7,475,000 um2). The outline is derived again from the placed
+area of the new RTL at its first placement and fixed at its freeze. The block
+would have about 190,000 cells after synthesis, under the ceiling of 210,000
+but further above the 150,000 that the sign-off machine is said to serve at
+130 nm, so the whole sign-off run may need more time and memory.
+
+9.1.3 Labeler of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three stages of the labeler each take a beat in one cycle unless the beat asks
 for more. The upper window takes a second cycle for a beat with more than two
@@ -909,8 +1352,10 @@ only when the first flag beat of the next closing line arrives. The closing of
 line f+1 is made while line f+7 arrives, so the record of an object that
 finishes on line f waits for the first beats of line f+7. If the camera pauses
 after fewer than seven lines past line f, the record stays in the block until
-the camera sends more lines. This is a known weakness of the current RTL
-(section 10).
+the camera sends more lines. This is a known weakness of the RTL of release
+1.2 (section 10). The labeler at one beat a cycle ends a line on its last
+beat and starts the line's closes at once (section 3.4), which removes this
+condition.
 
 At the camera's rate 100 us is 13,000 cycles. The closing of line f is made
 while line f+6 arrives, so it is labelled seven line times (11,375 cycles)
@@ -1048,6 +1493,57 @@ machine serves at 130 nm and under the sign-off ceiling of 210,000 cells. The
 routed layout of run 10 has 196,284 instances, with the macros and the
 buffers of the trees and repairs and without fill. The width fields keep 6
 bits, and a width above 15 acts as 15 (section 2.2).
+
+9.10 Label pass cycle
+---------------------
+
+The label pass is the loop that sets the labeler's cycle. In the labeler of
+release 1.2 its worst path runs from the carried segment's kind through the
+segment's area adder into the carried area, 42 cells deep, and a synthesis of
+the labeler alone at slow with 5% derate and 0.231 ns of uncertainty leaves it
+0.907 ns short before placement, while the synthesis tool's own estimate with
+wires and repair meets the period by 0.001 ns. The labeler at one beat a cycle
+carries no area through the loop, since pixels go to the line areas.
+
+Its loop starts at the registers of the carried segment (kind and label), the
+two merges of the cycle before and the beat from the window, whose contacts,
+segments and root equalities the window has already formed. The steps of one
+cycle and their estimated depth are listed below.
+
++----------------------------+------------------------------------------------------------+----------+
+| Step                       | Logic                                                      | Levels   |
++============================+============================================================+==========+
+| Roots follow the two       | 8-bit compare and select for the six roots, and the        | 4        |
+| merges and the join        | equality of roots that a move touched                      |          |
++----------------------------+------------------------------------------------------------+----------+
+| Dropped segments           | Segments that need a label against the free count, from    | (6)      |
+|                            | registers, beside the step above                           |          |
++----------------------------+------------------------------------------------------------+----------+
+| Classes                    | Closure of the relation of six positions and the carried   | 9        |
+|                            | segment in three steps, with the contacts of dropped       |          |
+|                            | segments masked                                            |          |
++----------------------------+------------------------------------------------------------+----------+
+| Survivors and absorbed     | Compare with the carried label, leftmost root of each      | 6        |
+| roots                      | class, first two absorbed roots                            |          |
++----------------------------+------------------------------------------------------------+----------+
+| Split                      | Segment at which a third merge would start                 | 3        |
++----------------------------+------------------------------------------------------------+----------+
+| Next carried segment       | Select of the last segment's class survivor, new label,    | 3        |
+|                            | carried label or dropped                                   |          |
++----------------------------+------------------------------------------------------------+----------+
+| Total                      |                                                            | 25       |
++----------------------------+------------------------------------------------------------+----------+
+
+At about 0.2 ns a level at slow with its wires, 25 levels take about 5.0 ns.
+The path has 7.692 ns less 0.231 ns of uncertainty, about 0.35 ns of 5% late
+derate, 0.4 ns from clock to output of a scan flop and 0.3 ns of setup, which
+leaves about 6.4 ns. The map's merge write (an 8-bit compare and select in
+each entry behind the registered merges), the window's lookups (a 255-way
+select behind the map's registers, 19 to 23 cells deep in release 1.2) and
+the label supply (the eight lowest of 255 free labels, registered) are loops
+of one cycle each. Clock gates add no path, since the label region's gate
+sits at the root. The synthesis of the new labeler alone at RTL gives the
+figures that replace these estimates.
 
 10 Status
 =========
