@@ -13,9 +13,12 @@
     "rtl/input_stage.sv",
     "rtl/label_line_port.sv",
     "rtl/label_pass.sv",
+    "rtl/label_pass_core.sv",
     "rtl/label_state.sv",
+    "rtl/label_supply.sv",
     "rtl/label_table.sv",
     "rtl/labeler.sv",
+    "rtl/line_area.sv",
     "rtl/line_delay.sv",
     "rtl/masker.sv",
     "rtl/merge_map.sv",

@@ -17,10 +17,9 @@ module event_out
   input  logic [TAGS-1:0]           end_lost,
   output logic                      end_free,
 
-  // Table side
-  input  logic                      marker,
-  output logic                      marker_ok,
-  input  logic                      any_closing,
+  // Label states and table
+  input  logic                      stepped,
+  input  logic                      closing_any,
   input  logic [1:0]                close_in_flight,
   output logic                      close_enable,
   output logic [2:0]                close_room,
@@ -68,6 +67,7 @@ module event_out
 
   step_t           step;
   logic            held;
+  logic            step_waiting;
   logic [TAGS-1:0] lost;
 
   // --------------------------------------------------------------------------
@@ -154,9 +154,20 @@ module event_out
   // Line end steps
   // --------------------------------------------------------------------------
 
-  assign marker_ok    = (step == IDLE);
   assign close_enable = (step == SCAN);
   assign end_free     = ~held;
+
+  // The pass can end a line while the flush line event still waits, so its
+  // step is kept until the steps are idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_waiting <= 1'b0;
+    end else if (flush) begin
+      step_waiting <= 1'b0;
+    end else begin
+      step_waiting <= (step_waiting | stepped) & (step != IDLE);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,12 +192,12 @@ module event_out
       end
       case (step)
         IDLE: begin
-          if (marker) begin
+          if (stepped || step_waiting) begin
             step <= SCAN;
           end
         end
         SCAN: begin
-          if (!any_closing && close_in_flight == 2'd0) begin
+          if (!closing_any && close_in_flight == 2'd0) begin
             step <= LOST;
           end
         end

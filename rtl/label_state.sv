@@ -1,47 +1,62 @@
 // ============================================================================
 // label_state.sv
-// Life cycle of every label and the free list
+// Life cycle of every label and the label supply
 // ============================================================================
 
 module label_state
   import hessian_bdet_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  flush,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       flush,
 
-  // The free label shown in this cycle is taken by a new segment
-  input  logic                  alloc_valid,
+  // Label supply
+  output logic [3:0]                 offer_valid,
+  output logic [3:0][LABEL_BITS-1:0] offer_label,
+  output logic [3:0]                 free_at_least,
+  input  logic [3:0]                 take_now,
 
-  // Events in table order
-  input  logic                  touch_valid,
-  input  logic                  absorb_valid,
-  input  logic                  close_valid,
-  input  logic [LABEL_BITS-1:0] event_label,
-  input  logic                  line_end,
+  // Pass events of the last pass cycle
+  input  logic [3:0]                 alloc_valid_q,
+  input  logic [3:0][LABEL_BITS-1:0] alloc_label_q,
+  input  logic [3:0]                 pix_valid_q,
+  input  logic [3:0][LABEL_BITS-1:0] pix_label_q,
+  input  logic [3:0]                 absorb_valid_q,
+  input  logic [3:0][LABEL_BITS-1:0] absorb_label_q,
+  input  logic [3:0]                 absorb_move_q,
 
-  // Lowest free label and lowest label waiting to close
-  output logic [LABEL_BITS-1:0] free_label,
-  output logic                  any_free,
-  output logic [LABEL_BITS-1:0] closing_label,
-  output logic                  any_closing,
-  output logic                  any_open
+  // Line end of the pass
+  input  logic                       line_end_now,
+  input  logic                       line_end_q,
+
+  // Table
+  input  logic                       close_done,
+  input  logic [LABEL_BITS-1:0]      close_done_label,
+  input  logic                       move_done,
+  input  logic [LABEL_BITS-1:0]      move_done_label,
+  output logic                       closing_any,
+  output logic [LABEL_BITS-1:0]      closing_label,
+  output logic                       move_any,
+  output logic [LABEL_BITS-1:0]      move_label,
+
+  // Status
+  output logic [LABEL_BITS-1:0]      returning_count,
+  output logic                       any_open,
+  output logic                       marks_any,
+  output logic                       stepped
 );
 
-  // States, as {held, absorbed, mark}
-  localparam logic [2:0] FREE         = 3'b000;
-  localparam logic [2:0] CLOSING      = 3'b010;
-  localparam logic [2:0] ROOT_IDLE    = 3'b100;
-  localparam logic [2:0] ROOT_TOUCHED = 3'b101;
-  localparam logic [2:0] RETURNING    = 3'b110;
-  localparam logic [2:0] ABSORBED     = 3'b111;
+  localparam int HALF_BITS = LABEL_BITS / 2;
+  localparam int HALF_WAYS = 1 << HALF_BITS;
 
-  logic [2:0]        state [1:LABELS-1];
-  logic [LABELS-1:0] free_vec;
-  logic [LABELS-1:0] closing_vec;
-  logic [LABELS-1:0] open_vec;
-  logic [LABELS-1:0] taken;
-  logic [LABELS-1:0] hit;
+  // States, coded so that FREE, free or returning, and open each take one
+  // gate to decode
+  localparam logic [2:0] FREE      = 3'b000;
+  localparam logic [2:0] RETURNING = 3'b001;
+  localparam logic [2:0] CLOSING   = 3'b010;
+  localparam logic [2:0] ABSORBED  = 3'b011;
+  localparam logic [2:0] IDLE      = 3'b100;
+  localparam logic [2:0] TOUCHED   = 3'b110;
 
   // Lowest set bit of a label vector as {found, index}, by a tree of halves
   function automatic logic [LABEL_BITS:0] lowest(input logic [LABELS-1:0] vec);
@@ -62,109 +77,277 @@ module label_state
     lowest = {found[0], index[0]};
   endfunction
 
-  // A label taken in one cycle changes state in the next, and is kept out of
-  // the free search meanwhile
-  logic                  alloc_held;
-  logic [LABEL_BITS-1:0] alloc_label;
-  logic [LABELS-1:0]     pending;
+  // ==========================================================================
+  // Event decodes
+  // ==========================================================================
+
+  // Labels are decoded in two halves, so that each label needs one gate per
+  // event port
+  logic [3:0][HALF_WAYS-1:0] alloc_high;
+  logic [3:0][HALF_WAYS-1:0] alloc_low;
+  logic [3:0][HALF_WAYS-1:0] touch_high;
+  logic [3:0][HALF_WAYS-1:0] touch_low;
+  logic [3:0][HALF_WAYS-1:0] absorb_high;
+  logic [3:0][HALF_WAYS-1:0] mark_high;
+  logic [3:0][HALF_WAYS-1:0] absorb_low;
+  logic [HALF_WAYS-1:0]      close_high;
+  logic [HALF_WAYS-1:0]      close_low;
+  logic [HALF_WAYS-1:0]      move_high;
+  logic [HALF_WAYS-1:0]      move_low;
 
   always_comb begin
-    free_vec    = '0;
-    closing_vec = '0;
-    open_vec    = '0;
-    for (int label = 1; label < LABELS; label++) begin
-      free_vec[label]    = (state[label] == FREE);
-      closing_vec[label] = (state[label] == CLOSING);
-      open_vec[label]    = (state[label] == ROOT_IDLE) || (state[label] == ROOT_TOUCHED);
+    for (int n = 0; n < HALF_WAYS; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        alloc_high[k][n]  = alloc_valid_q[k] & (alloc_label_q[k][LABEL_BITS-1:HALF_BITS] == HALF_BITS'(n));
+        alloc_low[k][n]   = (alloc_label_q[k][HALF_BITS-1:0] == HALF_BITS'(n));
+        touch_high[k][n]  = pix_valid_q[k] & (pix_label_q[k][LABEL_BITS-1:HALF_BITS] == HALF_BITS'(n));
+        touch_low[k][n]   = (pix_label_q[k][HALF_BITS-1:0] == HALF_BITS'(n));
+        absorb_high[k][n] = absorb_valid_q[k] & (absorb_label_q[k][LABEL_BITS-1:HALF_BITS] == HALF_BITS'(n));
+        mark_high[k][n]   = absorb_high[k][n] & absorb_move_q[k];
+        absorb_low[k][n]  = (absorb_label_q[k][HALF_BITS-1:0] == HALF_BITS'(n));
+      end
+      close_high[n] = close_done & (close_done_label[LABEL_BITS-1:HALF_BITS] == HALF_BITS'(n));
+      close_low[n]  = (close_done_label[HALF_BITS-1:0] == HALF_BITS'(n));
+      move_high[n]  = move_done & (move_done_label[LABEL_BITS-1:HALF_BITS] == HALF_BITS'(n));
+      move_low[n]   = (move_done_label[HALF_BITS-1:0] == HALF_BITS'(n));
     end
-    pending = '0;
-    pending[alloc_label] = alloc_held;
   end
 
-  logic free_found_unused;
+  // ==========================================================================
+  // Label states
+  // ==========================================================================
 
-  assign {free_found_unused, free_label} = lowest(free_vec & ~pending);
-  assign {any_closing, closing_label} = lowest(closing_vec);
-  assign any_open                     = |open_vec;
+  logic [LABELS-1:0] allocated;
+  logic [LABELS-1:0] free_now;
+  logic [LABELS-1:0] open_now;
+  logic [LABELS-1:0] closing_now;
+  logic [LABELS-1:0] old_now;
+  logic [LABELS-1:0] mark_now;
+  logic [LABELS-1:0] closing_next;
+  logic [LABELS-1:0] old_next;
 
-  // Label counts, so that the free test is a register. Absorbed and closed
-  // labels return at the second line end after their event.
-  logic [LABEL_BITS-1:0] free_count;
-  logic [LABEL_BITS-1:0] returning_count;
-  logic [LABEL_BITS-1:0] absorbed_count;
+  assign free_now[0]     = 1'b0;
+  assign allocated[0]    = 1'b0;
+  assign open_now[0]     = 1'b0;
+  assign closing_now[0]  = 1'b0;
+  assign old_now[0]      = 1'b0;
+  assign mark_now[0]     = 1'b0;
+  assign closing_next[0] = 1'b0;
+  assign old_next[0]     = 1'b0;
 
-  assign any_free = (free_count != '0);
+  // The registered events of the last pass cycle act first and the line end
+  // step after them, so that the last beat's touches and absorbs count for
+  // the line that it ends. A label given out at the step belongs to the next
+  // line and ends TOUCHED.
+  for (genvar label = 1; label < LABELS; label++) begin : g_label
+    localparam int HIGH = label / HALF_WAYS;
+    localparam int LOW  = label % HALF_WAYS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alloc_held      <= 1'b0;
-      free_count      <= LABEL_BITS'(LABELS - 1);
-      returning_count <= '0;
-      absorbed_count  <= '0;
-    end else if (flush) begin
-      alloc_held      <= 1'b0;
-      free_count      <= LABEL_BITS'(LABELS - 1);
-      returning_count <= '0;
-      absorbed_count  <= '0;
-    end else begin
-      alloc_held <= alloc_valid;
-      if (line_end) begin
-        free_count      <= free_count + returning_count - {7'd0, alloc_valid};
-        returning_count <= absorbed_count;
-        absorbed_count  <= '0;
+    logic [2:0] state;
+    logic       mark;
+    logic       old;
+    logic       touched;
+    logic       given;
+    logic       absorbed;
+    logic       marked;
+    logic       closed;
+    logic       moved;
+    logic [2:0] after_events;
+    logic [2:0] after_step;
+    logic       mark_new;
+
+    always_comb begin
+      touched  = 1'b0;
+      given    = 1'b0;
+      absorbed = 1'b0;
+      marked   = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        given    = given    | (alloc_high[k][HIGH] & alloc_low[k][LOW]);
+        touched  = touched  | (touch_high[k][HIGH] & touch_low[k][LOW]);
+        absorbed = absorbed | (absorb_high[k][HIGH] & absorb_low[k][LOW]);
+        marked   = marked   | (mark_high[k][HIGH] & absorb_low[k][LOW]);
+      end
+      closed = close_high[HIGH] & close_low[LOW];
+      moved  = move_high[HIGH] & move_low[LOW];
+
+      // Events
+      after_events = state;
+      if (absorbed) begin
+        after_events = ABSORBED;
+      end else if (given) begin
+        after_events = TOUCHED;
+      end else if (touched && state == IDLE) begin
+        after_events = TOUCHED;
+      end else if (closed && state == CLOSING) begin
+        after_events = RETURNING;
+      end
+
+      // Line end step
+      after_step = after_events;
+      if (line_end_q) begin
+        case (after_events)
+          TOUCHED:   after_step = IDLE;
+          IDLE:      after_step = CLOSING;
+          ABSORBED:  after_step = RETURNING;
+          RETURNING: after_step = FREE;
+          default:   after_step = after_events;
+        endcase
+      end
+    end
+
+    // Move marks become old at the step and clear when the table moves them
+    assign mark_new            = mark | marked;
+    assign closing_next[label] = (after_step == CLOSING);
+    assign old_next[label]     = ~moved & (old | (line_end_q & mark_new));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= FREE;
+        mark  <= 1'b0;
+        old   <= 1'b0;
+      end else if (flush) begin
+        state <= FREE;
+        mark  <= 1'b0;
+        old   <= 1'b0;
       end else begin
-        free_count      <= free_count - {7'd0, alloc_valid};
-        returning_count <= returning_count + {7'd0, close_valid};
-        absorbed_count  <= absorbed_count + {7'd0, absorb_valid};
+        state <= after_step;
+        mark  <= ~moved & ~line_end_q & mark_new;
+        old   <= old_next[label];
       end
+    end
+
+    assign allocated[label]   = given;
+    assign free_now[label]    = (state == FREE);
+    assign open_now[label]    = state[2];
+    assign closing_now[label] = (state == CLOSING);
+    assign old_now[label]     = old;
+    assign mark_now[label]    = mark;
+  end
+
+  assign any_open  = |open_now;
+  assign marks_any = |mark_now;
+
+  // ==========================================================================
+  // Returning count
+  // ==========================================================================
+
+  // Absorbed labels turn RETURNING at the step and closed ones when the
+  // table reads them, and every RETURNING label is free after the step
+  logic [LABEL_BITS-1:0] absorbed_count;
+  logic [LABEL_BITS-1:0] absorbed_total;
+
+  assign absorbed_total = absorbed_count + LABEL_BITS'(absorb_valid_q[0]) + LABEL_BITS'(absorb_valid_q[1])
+                        + LABEL_BITS'(absorb_valid_q[2]) + LABEL_BITS'(absorb_valid_q[3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absorbed_count  <= '0;
+      returning_count <= '0;
+    end else if (flush) begin
+      absorbed_count  <= '0;
+      returning_count <= '0;
+    end else if (line_end_q) begin
+      absorbed_count  <= '0;
+      returning_count <= absorbed_total;
+    end else begin
+      absorbed_count  <= absorbed_total;
+      returning_count <= returning_count + LABEL_BITS'(close_done);
     end
   end
 
-  always_ff @(posedge clk) begin
-    alloc_label <= free_label;
-  end
+  // ==========================================================================
+  // Label supply
+  // ==========================================================================
 
-  // One-hot of the label taken and of the event's label
-  always_comb begin
-    taken = '0;
-    hit   = '0;
-    taken[alloc_label] = alloc_held;
-    hit[event_label]   = touch_valid | absorb_valid | close_valid;
-  end
+  label_supply u_supply (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .flush           (flush),
+    .free_labels     (free_now),
+    .returning_count (returning_count),
+    .take_now        (take_now),
+    .allocated       (allocated),
+    .line_end_q      (line_end_q),
+    .offer_valid     (offer_valid),
+    .offer_label     (offer_label),
+    .free_at_least   (free_at_least)
+  );
 
-  // A root that no flush touched on a line closes at its end. A closed or
-  // absorbed label waits one more line end before it is free, so that it can
-  // still be read from the label line of the line that follows.
+  // ==========================================================================
+  // Table work and step
+  // ==========================================================================
+
+  // The lowest CLOSING and old-marked labels are registered from the next
+  // states, so that a label that the table has just taken is never shown
+  // again
+  logic                  closing_found;
+  logic [LABEL_BITS-1:0] closing_lowest;
+  logic                  move_found;
+  logic [LABEL_BITS-1:0] move_lowest;
+
+  assign {closing_found, closing_lowest} = lowest(closing_next);
+  assign {move_found, move_lowest}       = lowest(old_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int label = 1; label < LABELS; label++) begin
-        state[label] <= FREE;
-      end
+      closing_any   <= 1'b0;
+      closing_label <= '0;
+      move_any      <= 1'b0;
+      move_label    <= '0;
+      stepped       <= 1'b0;
     end else if (flush) begin
-      for (int label = 1; label < LABELS; label++) begin
-        state[label] <= FREE;
-      end
+      closing_any   <= 1'b0;
+      closing_label <= '0;
+      move_any      <= 1'b0;
+      move_label    <= '0;
+      stepped       <= 1'b0;
     end else begin
-      for (int label = 1; label < LABELS; label++) begin
-        if (taken[label]) begin
-          state[label] <= ROOT_TOUCHED;
-        end else if (hit[label] && absorb_valid) begin
-          state[label] <= ABSORBED;
-        end else if (hit[label] && touch_valid && state[label] == ROOT_IDLE) begin
-          state[label] <= ROOT_TOUCHED;
-        end else if (hit[label] && close_valid) begin
-          state[label] <= RETURNING;
-        end else if (line_end) begin
-          case (state[label])
-            ROOT_TOUCHED: state[label] <= ROOT_IDLE;
-            ROOT_IDLE:    state[label] <= CLOSING;
-            ABSORBED:     state[label] <= RETURNING;
-            RETURNING:    state[label] <= FREE;
-            default:      state[label] <= state[label];
-          endcase
+      closing_any   <= closing_found;
+      closing_label <= closing_lowest;
+      move_any      <= move_found;
+      move_label    <= move_lowest;
+      stepped       <= line_end_q;
+    end
+  end
+
+  // ==========================================================================
+  // Event rules
+  // ==========================================================================
+
+  // Touches and absorbs name roots, closes name CLOSING labels, moves name
+  // old marks, and the pass ends no line while a close or move is due or in
+  // the cycle of the step
+  function automatic logic events_legal(input logic [3:0]                 touch_valid,
+                                        input logic [3:0][LABEL_BITS-1:0] touch_label,
+                                        input logic [3:0]                 absorb_valid,
+                                        input logic [3:0][LABEL_BITS-1:0] absorb_label,
+                                        input logic [LABELS-1:0]          open_labels);
+    events_legal = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (touch_valid[k] && !open_labels[touch_label[k]]) begin
+        events_legal = 1'b0;
+      end
+      if (absorb_valid[k] && !open_labels[absorb_label[k]]) begin
+        events_legal = 1'b0;
+      end
+      for (int n = 0; n < k; n++) begin
+        if (absorb_valid[k] && absorb_valid[n] && absorb_label[k] == absorb_label[n]) begin
+          events_legal = 1'b0;
         end
       end
     end
-  end
+  endfunction
+
+  events_on_roots : assert property (@(posedge clk) disable iff (!rst_n || flush)
+    events_legal(pix_valid_q, pix_label_q, absorb_valid_q, absorb_label_q, open_now | allocated));
+
+  close_of_closing : assert property (@(posedge clk) disable iff (!rst_n || flush)
+    close_done |-> closing_now[close_done_label]);
+
+  move_of_old_mark : assert property (@(posedge clk) disable iff (!rst_n || flush)
+    move_done |-> old_now[move_done_label]);
+
+  line_end_after_work : assert property (@(posedge clk) disable iff (!rst_n || flush)
+    line_end_now |-> !closing_any && !move_any && !line_end_q);
 
 endmodule

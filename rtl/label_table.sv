@@ -1,6 +1,6 @@
 // ============================================================================
 // label_table.sv
-// Equivalence table updates in line order
+// Equivalence table moves, folds and closes
 // ============================================================================
 
 module label_table
@@ -10,40 +10,41 @@ module label_table
   input  logic                       rst_n,
   input  logic                       flush,
 
-  // Work of one pass, in order: flushes, join, merge, line end
-  input  logic                       push_valid,
-  input  logic [1:0]                 push_flush,
-  input  logic [1:0][LABEL_BITS-1:0] push_root,
-  input  logic [1:0][TAG_BITS-1:0]   push_tag,
-  input  logic [1:0][12:0]           push_area,
-  input  logic                       push_join,
-  input  logic [LABEL_BITS-1:0]      push_join_label,
-  input  logic                       push_merge,
-  input  logic [LABEL_BITS-1:0]      push_merge_from,
-  input  logic [LABEL_BITS-1:0]      push_merge_to,
-  input  logic                       push_end,
-  output logic                       push_room,
-  output logic                       end_pending,
-  output logic                       sweeping,
+  // Moves seen this cycle
+  input  logic [2:0]                 move_valid_q,
+  input  logic [2:0][LABEL_BITS-1:0] move_from_q,
+  input  logic [2:0][LABEL_BITS-1:0] move_to_q,
 
-  // Line end and closes
-  input  logic                       marker_ok,
-  output logic                       marker,
+  // Merge map port 4
+  input  logic                       p4_use,
+  output logic [LABEL_BITS-1:0]      table_look_label,
+  input  logic [LABEL_BITS-1:0]      table_look_root,
+  input  logic [TAG_BITS-1:0]        table_look_tag,
+
+  // Absorbed roots to move
+  input  logic                       move_any,
+  input  logic [LABEL_BITS-1:0]      move_label,
+  output logic                       move_done,
+  output logic [LABEL_BITS-1:0]      move_done_label,
+
+  // Old line areas to fold
+  input  logic                       fold_any,
+  input  logic [LABEL_BITS-1:0]      fold_label,
+  input  logic [13:0]                fold_area,
+  output logic                       fold_take,
+
+  // Closes
   input  logic                       close_enable,
-  input  logic                       any_closing,
+  input  logic                       closing_any,
   input  logic [LABEL_BITS-1:0]      closing_label,
   input  logic [2:0]                 close_room,
+  output logic                       close_done,
+  output logic [LABEL_BITS-1:0]      close_done_label,
   output logic [1:0]                 close_in_flight,
   output logic                       result_valid,
   output logic [TAG_BITS-1:0]        result_tag,
   output logic [COMP_AREA_BITS-1:0]  result_area,
   output logic                       result_sat,
-
-  // Label events, in table order
-  output logic                       touch_valid,
-  output logic                       absorb_valid,
-  output logic                       close_valid,
-  output logic [LABEL_BITS-1:0]      event_label,
 
   // Table memory: port A reads, port B writes
   output logic                       mem_read,
@@ -53,329 +54,122 @@ module label_table
   output logic [7:0]                 mem_write_addr,
   output logic [31:0]                mem_wdata,
 
-  output logic                       busy
+  output logic                       sweeping,
+  output logic                       busy,
+  output logic                       ops_idle
 );
 
-  localparam int                        QUEUE      = 4;
   localparam logic [COMP_AREA_BITS-1:0] AREA_LIMIT = '1;
-
-  typedef struct packed {
-    logic [3:0]                 flush;
-    logic [3:0][LABEL_BITS-1:0] root;
-    logic [3:0][TAG_BITS-1:0]   tag;
-    logic [3:0][12:0]           area;
-    logic                       joined;
-    logic [LABEL_BITS-1:0]      join_label;
-    logic                       merge;
-    logic [LABEL_BITS-1:0]      merge_from;
-    logic [LABEL_BITS-1:0]      merge_to;
-    logic                       line_end;
-  } work_t;
 
   typedef enum logic [2:0] {
     OP_NONE,
     OP_INIT,
-    OP_FLUSH,
-    OP_MERGE_FROM,
-    OP_MERGE_TO,
+    OP_MOVE_FROM,
+    OP_MOVE_TO,
+    OP_FOLD,
     OP_CLOSE
   } op_kind_t;
 
   typedef struct packed {
-    logic [7:0]            addr;
-    logic [LABEL_BITS-1:0] root;
-    logic [TAG_BITS-1:0]   tag;
-    logic [12:0]           area;
+    logic [7:0]          addr;
+    logic [TAG_BITS-1:0] tag;
+    logic [13:0]         area;
   } op_t;
 
   // --------------------------------------------------------------------------
-  // Flush combining
+  // Root lookup
   // --------------------------------------------------------------------------
 
-  // The last two flushed roots are held back and take the areas of later
-  // flushes to the same roots, so that a line of short segments of one or two
-  // components costs one table update a root. A flush to a third root sends
-  // the least recent one to the table. Held roots follow each merge, and the
-  // line end releases both. The order of touches and areas within a line does
-  // not change a result.
-  logic [1:0]                 held_valid;
-  logic [1:0][LABEL_BITS-1:0] held_root;
-  logic [1:0][TAG_BITS-1:0]   held_tag;
-  logic [1:0][12:0]           held_area;
-  logic [1:0]                 next_valid;
-  logic [1:0][LABEL_BITS-1:0] next_root;
-  logic [1:0][TAG_BITS-1:0]   next_tag;
-  logic [1:0][12:0]           next_area;
-  logic [3:0]                 out_flush;
-  logic [3:0][LABEL_BITS-1:0] out_root;
-  logic [3:0][TAG_BITS-1:0]   out_tag;
-  logic [3:0][12:0]           out_area;
-  logic                       queue_push;
+  logic [LABEL_BITS-1:0] look_root;
 
-  // Entry 0 is the most recent
+  // Moves go before folds
+  assign table_look_label = move_any ? move_label : fold_label;
+
+  // The map takes the moves seen this cycle at the edge that ends it
   always_comb begin
-    logic [2:0]          count;
-    logic [TAG_BITS-1:0] hit_tag;
-    logic [12:0]         hit_area;
-    next_valid = held_valid;
-    next_root  = held_root;
-    next_tag   = held_tag;
-    next_area  = held_area;
-    out_flush  = '0;
-    out_root   = '0;
-    out_tag    = '0;
-    out_area   = '0;
-    count      = '0;
-    hit_tag    = '0;
-    hit_area   = '0;
-    for (int k = 0; k < 2; k++) begin
-      if (push_flush[k]) begin
-        if (next_valid[0] && next_root[0] == push_root[k]) begin
-          next_area[0] = next_area[0] + push_area[k];
-        end else if (next_valid[1] && next_root[1] == push_root[k]) begin
-          hit_tag       = next_tag[1];
-          hit_area      = next_area[1] + push_area[k];
-          next_root[1]  = next_root[0];
-          next_tag[1]   = next_tag[0];
-          next_area[1]  = next_area[0];
-          next_valid[1] = next_valid[0];
-          next_root[0]  = push_root[k];
-          next_tag[0]   = hit_tag;
-          next_area[0]  = hit_area;
-          next_valid[0] = 1'b1;
-        end else begin
-          if (next_valid[1]) begin
-            out_flush[count[1:0]] = 1'b1;
-            out_root[count[1:0]]  = next_root[1];
-            out_tag[count[1:0]]   = next_tag[1];
-            out_area[count[1:0]]  = next_area[1];
-            count                 = count + 3'd1;
-          end
-          next_root[1]  = next_root[0];
-          next_tag[1]   = next_tag[0];
-          next_area[1]  = next_area[0];
-          next_valid[1] = next_valid[0];
-          next_root[0]  = push_root[k];
-          next_tag[0]   = push_tag[k];
-          next_area[0]  = push_area[k];
-          next_valid[0] = 1'b1;
-        end
-      end
-    end
-    if (push_end) begin
-      for (int e = 1; e >= 0; e--) begin
-        if (next_valid[e]) begin
-          out_flush[count[1:0]] = 1'b1;
-          out_root[count[1:0]]  = next_root[e];
-          out_tag[count[1:0]]   = next_tag[e];
-          out_area[count[1:0]]  = next_area[e];
-          count                 = count + 3'd1;
-        end
-      end
-      next_valid = '0;
-    end
-    if (push_merge) begin
-      for (int e = 0; e < 2; e++) begin
-        if (next_root[e] == push_merge_from) begin
-          next_root[e] = push_merge_to;
-        end
-      end
+    if (move_valid_q[0] && table_look_root == move_from_q[0]) begin
+      look_root = move_to_q[0];
+    end else if (move_valid_q[1] && table_look_root == move_from_q[1]) begin
+      look_root = move_to_q[1];
+    end else if (move_valid_q[2] && table_look_root == move_from_q[2]) begin
+      look_root = move_to_q[2];
+    end else begin
+      look_root = table_look_root;
     end
   end
-
-  assign queue_push = push_valid & ((out_flush != '0) | push_join | push_merge | push_end);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= '0;
-    end else if (flush) begin
-      held_valid <= '0;
-    end else if (push_valid) begin
-      held_valid <= next_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      held_root <= next_root;
-      held_tag  <= next_tag;
-      held_area <= next_area;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Work queue
-  // --------------------------------------------------------------------------
-
-  work_t      queue [QUEUE];
-  logic [1:0] queue_read;
-  logic [1:0] queue_write;
-  logic [2:0] queue_count;
-  logic [2:0] part;
-  logic [1:0] ends_queued;
-  logic       queue_pop;
-  work_t      head;
-  logic [7:0] parts;
-
-  // The pass registers its work, so one push may be on its way
-  assign push_room   = ({1'b0, queue_count} + {3'd0, push_valid}) < 4'(QUEUE);
-  assign end_pending = (ends_queued != 2'd0) | (push_valid & push_end);
-  assign head        = queue[queue_read];
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= '{
-        flush:      out_flush,
-        root:       out_root,
-        tag:        out_tag,
-        area:       out_area,
-        joined:     push_join,
-        join_label: push_join_label,
-        merge:      push_merge,
-        merge_from: push_merge_from,
-        merge_to:   push_merge_to,
-        line_end:   push_end
-      };
-    end
-  end
-
-  // Parts of the head, in launch order
-  assign parts = {head.line_end, head.merge, head.merge, head.joined, head.flush};
 
   // --------------------------------------------------------------------------
   // Launch
   // --------------------------------------------------------------------------
 
-  logic [7:0] sweep_addr;
-  logic [2:0] next_part;
-  logic       has_part;
-  logic       more_parts;
-  logic       part_blocked;
-  logic       launch_part;
-  logic       launch_close;
-  op_kind_t   launch_kind;
-  op_t        launch_op;
+  logic [7:0]            sweep_addr;
+  logic                  move_second;
+  logic [LABEL_BITS-1:0] move_root;
+  logic                  launch_move;
+  logic                  launch_fold;
+  logic                  launch_close;
+  op_kind_t              launch_kind;
+  op_t                   launch_op;
 
-  always_comb begin
-    next_part  = 3'd0;
-    has_part   = 1'b0;
-    more_parts = 1'b0;
-    for (int i = 7; i >= 0; i--) begin
-      if (parts[i] && (3'(i) >= part)) begin
-        next_part = 3'(i);
-        has_part  = 1'b1;
-      end
-    end
-    for (int i = 0; i < 8; i++) begin
-      if (parts[i] && (3'(i) > next_part)) begin
-        more_parts = 1'b1;
-      end
-    end
-  end
+  // The second update of a move always follows its first, and neither a move
+  // nor a fold starts while the window holds port 4
+  assign launch_move  = ~sweeping & ~move_second & move_any & ~p4_use;
+  assign launch_fold  = ~sweeping & ~move_second & ~move_any & fold_any & ~p4_use;
+  assign launch_close = ~sweeping & ~move_second & ~launch_move & ~launch_fold
+                      & close_enable & closing_any & (close_room > {1'b0, close_in_flight});
 
-  assign part_blocked = (next_part == 3'd7) & ~marker_ok;
-  assign launch_part   = ~sweeping & (queue_count != 3'd0) & has_part & ~part_blocked;
-  assign launch_close  = ~sweeping & ~launch_part & close_enable & any_closing
-                      & (close_room > {1'b0, close_in_flight});
-  assign queue_pop    = launch_part & ~more_parts;
-  assign marker       = launch_part & (next_part == 3'd7);
+  assign move_done        = launch_move;
+  assign move_done_label  = move_label;
+  assign fold_take        = launch_fold;
+  assign close_done       = launch_close;
+  assign close_done_label = closing_label;
 
   always_comb begin
     launch_kind = OP_NONE;
-    launch_op   = '{addr: '0, root: '0, tag: '0, area: '0};
+    launch_op   = '{addr: '0, tag: '0, area: '0};
     if (sweeping) begin
       launch_kind    = OP_INIT;
       launch_op.addr = sweep_addr;
-    end else if (launch_part) begin
-      case (next_part)
-        3'd0: begin
-          launch_kind = OP_FLUSH;
-          launch_op   = '{addr: head.root[0], root: head.root[0], tag: head.tag[0], area: head.area[0]};
-        end
-        3'd1: begin
-          launch_kind = OP_FLUSH;
-          launch_op   = '{addr: head.root[1], root: head.root[1], tag: head.tag[1], area: head.area[1]};
-        end
-        3'd2: begin
-          launch_kind = OP_FLUSH;
-          launch_op   = '{addr: head.root[2], root: head.root[2], tag: head.tag[2], area: head.area[2]};
-        end
-        3'd3: begin
-          launch_kind = OP_FLUSH;
-          launch_op   = '{addr: head.root[3], root: head.root[3], tag: head.tag[3], area: head.area[3]};
-        end
-        3'd5: begin
-          launch_kind = OP_MERGE_FROM;
-          launch_op   = '{addr: head.merge_from, root: head.merge_to, tag: '0, area: '0};
-        end
-        3'd6: begin
-          launch_kind = OP_MERGE_TO;
-          launch_op   = '{addr: head.merge_to, root: head.merge_to, tag: '0, area: '0};
-        end
-        default: begin
-        end
-      endcase
+    end else if (move_second) begin
+      launch_kind    = OP_MOVE_TO;
+      launch_op.addr = move_root;
+    end else if (launch_move) begin
+      launch_kind    = OP_MOVE_FROM;
+      launch_op.addr = move_label;
+    end else if (launch_fold) begin
+      launch_kind = OP_FOLD;
+      launch_op   = '{addr: look_root, tag: table_look_tag, area: fold_area};
     end else if (launch_close) begin
       launch_kind    = OP_CLOSE;
       launch_op.addr = closing_label;
     end
   end
 
-  // Label events
-  assign touch_valid  = launch_part & (next_part <= 3'd3);
-  assign absorb_valid = launch_part & ((next_part == 3'd4) | (next_part == 3'd5));
-  assign close_valid  = launch_close;
-
-  always_comb begin
-    if (!launch_part) begin
-      event_label = closing_label;
-    end else begin
-      case (next_part)
-        3'd0:    event_label = head.root[0];
-        3'd1:    event_label = head.root[1];
-        3'd2:    event_label = head.root[2];
-        3'd3:    event_label = head.root[3];
-        3'd4:    event_label = head.join_label;
-        default: event_label = head.merge_from;
-      endcase
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
-      part        <= '0;
-      ends_queued <= '0;
       sweeping    <= 1'b1;
       sweep_addr  <= '0;
+      move_second <= 1'b0;
     end else if (flush) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
-      part        <= '0;
-      ends_queued <= '0;
       sweeping    <= 1'b1;
       sweep_addr  <= '0;
+      move_second <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
-        part       <= '0;
-      end else if (launch_part) begin
-        part       <= next_part + 3'd1;
-      end
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
-      ends_queued <= ends_queued + {1'b0, push_valid & push_end} - {1'b0, marker};
+      move_second <= launch_move;
       if (sweeping) begin
         sweep_addr <= sweep_addr + 8'd1;
         if (sweep_addr == 8'hFF) begin
           sweeping <= 1'b0;
         end
       end
+    end
+  end
+
+  // The first update writes its parent in the cycle after the second starts,
+  // and no move can load this register again before then
+  always_ff @(posedge clk) begin
+    if (launch_move) begin
+      move_root <= look_root;
     end
   end
 
@@ -427,8 +221,8 @@ module label_table
       read_kind   <= launch_kind;
       write_kind  <= read_kind;
       newer_valid <= writes;
-      // A read meets the write of the op before it and the write in its own
-      // cycle, whose read result the macro leaves undefined
+      // A read meets the write of the update before it and the write in its
+      // own cycle, whose read result the macro leaves undefined
       use_newer   <= read_writes & writes & (read_op.addr == write_op.addr);
       use_older   <= read_writes & newer_valid & (read_op.addr == newer_addr);
     end
@@ -442,7 +236,7 @@ module label_table
     newer_addr <= write_op.addr;
     newer_data <= write_data[23:0];
     older_data <= newer_data;
-    if (write_kind == OP_MERGE_FROM) begin
+    if (write_kind == OP_MOVE_FROM) begin
       carry_area <= area;
     end
   end
@@ -461,7 +255,7 @@ module label_table
   assign tag  = entry[COMP_AREA_BITS +: TAG_BITS];
 
   always_comb begin
-    if (write_kind == OP_MERGE_TO) begin
+    if (write_kind == OP_MOVE_TO) begin
       sum = {1'b0, area} + {1'b0, carry_area};
     end else begin
       sum = {1'b0, area} + (COMP_AREA_BITS+1)'(write_op.area);
@@ -469,14 +263,14 @@ module label_table
     sum_sat = sum[COMP_AREA_BITS] ? AREA_LIMIT : sum[COMP_AREA_BITS-1:0];
   end
 
-  // Entry is {parent, tag, area}. The parent records each merge for the
-  // table's reader, and lookups use the merge map instead.
+  // Entry is {parent, tag, area}. The parent records each merge, and lookups
+  // use the merge map instead.
   always_comb begin
     case (write_kind)
-      OP_FLUSH:      write_data = {write_op.root, write_op.tag, sum_sat};
-      OP_MERGE_FROM: write_data = {write_op.root, tag, {COMP_AREA_BITS{1'b0}}};
-      OP_MERGE_TO:   write_data = {write_op.root, tag, sum_sat};
-      default:       write_data = '0;
+      OP_MOVE_FROM: write_data = {move_root, tag, {COMP_AREA_BITS{1'b0}}};
+      OP_MOVE_TO:   write_data = {write_op.addr, tag, sum_sat};
+      OP_FOLD:      write_data = {write_op.addr, write_op.tag, sum_sat};
+      default:      write_data = '0;
     endcase
   end
 
@@ -492,6 +286,16 @@ module label_table
 
   assign close_in_flight = {1'b0, read_kind == OP_CLOSE} + {1'b0, write_kind == OP_CLOSE};
 
-  assign busy = (queue_count != 3'd0) | (held_valid != '0) | read_writes | writes | sweeping;
+  // --------------------------------------------------------------------------
+  // Status
+  // --------------------------------------------------------------------------
+
+  logic updates_in_flight;
+
+  assign updates_in_flight = (read_kind == OP_MOVE_FROM) | (read_kind == OP_MOVE_TO) | (read_kind == OP_FOLD)
+                           | (write_kind == OP_MOVE_FROM) | (write_kind == OP_MOVE_TO) | (write_kind == OP_FOLD);
+
+  assign ops_idle = ~move_second & ~updates_in_flight;
+  assign busy     = sweeping | move_second | read_writes | writes;
 
 endmodule

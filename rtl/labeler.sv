@@ -166,22 +166,28 @@ module labeler
   // Upper window and merge map
   // --------------------------------------------------------------------------
 
-  logic [1:0][LABEL_BITS-1:0]  look_label;
-  logic [1:0][LABEL_BITS-1:0]  look_root;
-  logic [1:0][TAG_BITS-1:0]    look_tag;
-  logic                        merge_valid;
-  logic [LABEL_BITS-1:0]       merge_from;
-  logic [LABEL_BITS-1:0]       merge_to;
-  logic                        map_write;
-  logic [LABEL_BITS-1:0]       map_label;
-  logic [LABEL_BITS-1:0]       map_root;
-  logic [TAG_BITS-1:0]         map_tag;
+  logic [3:0][LABEL_BITS-1:0]  look_label;
+  logic [3:0][LABEL_BITS-1:0]  look_root;
+  logic [3:0][TAG_BITS-1:0]    look_tag;
+  logic                        p4_use;
+  logic [LABEL_BITS-1:0]       p4_label;
+  logic [LABEL_BITS-1:0]       table_look_label;
+  logic [4:0][LABEL_BITS-1:0]  map_look_label;
+  logic [4:0][LABEL_BITS-1:0]  map_look_root;
+  logic [4:0][TAG_BITS-1:0]    map_look_tag;
+  logic [3:0]                  alloc_valid_q;
+  logic [3:0][LABEL_BITS-1:0]  alloc_label_q;
+  logic [3:0][TAG_BITS-1:0]    alloc_tag_q;
+  logic [2:0]                  move_valid_q;
+  logic [2:0][LABEL_BITS-1:0]  move_from_q;
+  logic [2:0][LABEL_BITS-1:0]  move_to_q;
   logic                        pass_valid;
   logic                        pass_take;
   logic [3:0]                  pass_flag;
   logic [3:0][TAG_BITS-1:0]    pass_tag;
   logic [3:0]                  pass_cont;
   logic [3:0]                  pass_rbnd;
+  logic                        pass_first_unused;
   logic                        pass_last;
   logic [3:0][2:0]             pass_contact;
   logic [5:0][LABEL_BITS-1:0]  pass_root;
@@ -189,76 +195,84 @@ module labeler
   logic                        window_busy;
 
   upper_window u_window (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .flush       (flush),
-    .in_valid    (masked_valid),
-    .in_take     (masked_take),
-    .in_flag     (masked_flag),
-    .in_tag      (masked_tag),
-    .in_cont     (masked_cont),
-    .in_rbnd     (masked_rbnd),
-    .in_first    (masked_first),
-    .in_last     (masked_last),
-    .word0       (upper_word0),
-    .word1_first (upper_word1_first),
-    .words       (upper_words),
-    .word_pop    (upper_pop),
-    .look_label  (look_label),
-    .look_root   (look_root),
-    .look_tag    (look_tag),
-    .merge_valid (merge_valid),
-    .merge_from  (merge_from),
-    .merge_to    (merge_to),
-    .out_valid   (pass_valid),
-    .out_take    (pass_take),
-    .out_flag    (pass_flag),
-    .out_tag     (pass_tag),
-    .out_cont    (pass_cont),
-    .out_rbnd    (pass_rbnd),
-    .out_last    (pass_last),
-    .out_contact (pass_contact),
-    .out_root    (pass_root),
-    .out_same    (pass_same),
-    .busy        (window_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (flush),
+    .in_valid     (masked_valid),
+    .in_take      (masked_take),
+    .in_flag      (masked_flag),
+    .in_tag       (masked_tag),
+    .in_cont      (masked_cont),
+    .in_rbnd      (masked_rbnd),
+    .in_first     (masked_first),
+    .in_last      (masked_last),
+    .word0        (upper_word0),
+    .word1_first  (upper_word1_first),
+    .words        (upper_words),
+    .word_pop     (upper_pop),
+    .look_label   (look_label),
+    .look_root    (look_root),
+    .look_tag     (look_tag),
+    .p4_use       (p4_use),
+    .p4_label     (p4_label),
+    .p4_root      (map_look_root[4]),
+    .p4_tag       (map_look_tag[4]),
+    .move_valid_q (move_valid_q),
+    .move_from_q  (move_from_q),
+    .move_to_q    (move_to_q),
+    .out_valid    (pass_valid),
+    .out_take     (pass_take),
+    .out_flag     (pass_flag),
+    .out_tag      (pass_tag),
+    .out_cont     (pass_cont),
+    .out_rbnd     (pass_rbnd),
+    .out_first    (pass_first_unused),
+    .out_last     (pass_last),
+    .out_contact  (pass_contact),
+    .out_root     (pass_root),
+    .out_same     (pass_same),
+    .busy         (window_busy)
   );
 
+  // The fifth port serves the first beat of a line, and the table otherwise
+  always_comb begin
+    map_look_label[3:0] = look_label;
+    map_look_label[4]   = p4_use ? p4_label : table_look_label;
+    look_root           = map_look_root[3:0];
+    look_tag            = map_look_tag[3:0];
+  end
+
   merge_map u_map (
-    .clk         (clk),
-    .look_label  (look_label),
-    .look_root   (look_root),
-    .look_tag    (look_tag),
-    .write_valid (map_write),
-    .write_label (map_label),
-    .write_root  (map_root),
-    .write_tag   (map_tag),
-    .merge_valid (merge_valid),
-    .merge_from  (merge_from),
-    .merge_to    (merge_to)
+    .clk           (clk),
+    .look_label    (map_look_label),
+    .look_root     (map_look_root),
+    .look_tag      (map_look_tag),
+    .alloc_valid_q (alloc_valid_q),
+    .alloc_label_q (alloc_label_q),
+    .alloc_tag_q   (alloc_tag_q),
+    .move_valid_q  (move_valid_q),
+    .move_from_q   (move_from_q),
+    .move_to_q     (move_to_q)
   );
 
   // --------------------------------------------------------------------------
-  // Segment pass
+  // Label pass
   // --------------------------------------------------------------------------
 
   logic                        sweeping;
-  logic [LABEL_BITS-1:0]       free_label;
-  logic                        any_free;
-  logic                        end_pending;
-  logic                        alloc_valid;
-  logic                        push_room;
-  logic                        push_valid;
-  logic [1:0]                  push_flush;
-  logic [1:0][LABEL_BITS-1:0]  push_root;
-  logic [1:0][TAG_BITS-1:0]    push_tag;
-  logic [1:0][12:0]            push_area;
-  logic                        push_join;
-  logic [LABEL_BITS-1:0]       push_join_label;
-  logic                        push_merge;
-  logic [LABEL_BITS-1:0]       push_merge_from;
-  logic [LABEL_BITS-1:0]       push_merge_to;
-  logic                        push_end;
+  logic [3:0]                  offer_valid;
+  logic [3:0][LABEL_BITS-1:0]  offer_label;
+  logic [3:0]                  free_at_least;
+  logic [3:0]                  take_now;
+  logic [3:0]                  pix_valid_q;
+  logic [3:0][LABEL_BITS-1:0]  pix_label_q;
+  logic [3:0]                  absorb_valid_q;
+  logic [3:0][LABEL_BITS-1:0]  absorb_label_q;
+  logic [3:0]                  absorb_move_q;
+  logic                        end_ok;
   logic                        end_free;
+  logic                        line_end_now;
+  logic                        line_end_q;
   logic                        end_load;
   logic [TAGS-1:0]             end_tags;
   logic                        end_cut;
@@ -267,93 +281,129 @@ module labeler
   logic                        pass_busy;
 
   label_pass u_pass (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .flush           (flush),
-    .hold            (sweeping),
-    .in_valid        (pass_valid),
-    .in_take         (pass_take),
-    .in_flag         (pass_flag),
-    .in_tag          (pass_tag),
-    .in_cont         (pass_cont),
-    .in_rbnd         (pass_rbnd),
-    .in_last         (pass_last),
-    .in_contact      (pass_contact),
-    .in_root         (pass_root),
-    .in_same         (pass_same),
-    .beat_valid      (labels_valid),
-    .beat_labels     (labels),
-    .free_label      (free_label),
-    .any_free        (any_free),
-    .end_pending     (end_pending),
-    .alloc_valid     (alloc_valid),
-    .map_write       (map_write),
-    .map_label       (map_label),
-    .map_root        (map_root),
-    .map_tag         (map_tag),
-    .merge_valid     (merge_valid),
-    .merge_from      (merge_from),
-    .merge_to        (merge_to),
-    .push_room       (push_room),
-    .push_valid      (push_valid),
-    .push_flush      (push_flush),
-    .push_root       (push_root),
-    .push_tag        (push_tag),
-    .push_area       (push_area),
-    .push_join       (push_join),
-    .push_join_label (push_join_label),
-    .push_merge      (push_merge),
-    .push_merge_from (push_merge_from),
-    .push_merge_to   (push_merge_to),
-    .push_end        (push_end),
-    .info_valid      (info_valid),
-    .info_tags       (info_tags),
-    .info_cut        (info_cut),
-    .info_take       (info_take),
-    .end_free        (end_free),
-    .end_load        (end_load),
-    .end_tags        (end_tags),
-    .end_cut         (end_cut),
-    .end_lost        (end_lost),
-    .overflow_pulse  (overflow_pulse),
-    .busy            (pass_busy)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (flush),
+    .hold           (sweeping),
+    .in_valid       (pass_valid),
+    .in_take        (pass_take),
+    .in_flag        (pass_flag),
+    .in_tag         (pass_tag),
+    .in_cont        (pass_cont),
+    .in_rbnd        (pass_rbnd),
+    .in_last        (pass_last),
+    .in_contact     (pass_contact),
+    .in_root        (pass_root),
+    .in_same        (pass_same),
+    .beat_valid     (labels_valid),
+    .beat_labels    (labels),
+    .offer_valid    (offer_valid),
+    .offer_label    (offer_label),
+    .free_at_least  (free_at_least),
+    .take_now       (take_now),
+    .alloc_valid_q  (alloc_valid_q),
+    .alloc_label_q  (alloc_label_q),
+    .alloc_tag_q    (alloc_tag_q),
+    .move_valid_q   (move_valid_q),
+    .move_from_q    (move_from_q),
+    .move_to_q      (move_to_q),
+    .pix_valid_q    (pix_valid_q),
+    .pix_label_q    (pix_label_q),
+    .absorb_valid_q (absorb_valid_q),
+    .absorb_label_q (absorb_label_q),
+    .absorb_move_q  (absorb_move_q),
+    .end_ok         (end_ok),
+    .info_valid     (info_valid),
+    .info_tags      (info_tags),
+    .info_cut       (info_cut),
+    .info_take      (info_take),
+    .end_free       (end_free),
+    .line_end_now   (line_end_now),
+    .line_end_q     (line_end_q),
+    .end_load       (end_load),
+    .end_tags       (end_tags),
+    .end_cut        (end_cut),
+    .end_lost       (end_lost),
+    .overflow_pulse (overflow_pulse),
+    .busy           (pass_busy)
   );
 
   // --------------------------------------------------------------------------
-  // Label states
+  // Label states and line areas
   // --------------------------------------------------------------------------
 
-  logic                  touch_valid;
-  logic                  absorb_valid;
-  logic                  close_launch;
-  logic [LABEL_BITS-1:0] event_label;
-  logic                  marker;
+  logic                  close_done;
+  logic [LABEL_BITS-1:0] close_done_label;
+  logic                  move_done;
+  logic [LABEL_BITS-1:0] move_done_label;
+  logic                  closing_any;
   logic [LABEL_BITS-1:0] closing_label;
-  logic                  any_closing;
+  logic                  move_any;
+  logic [LABEL_BITS-1:0] move_label;
+  logic [LABEL_BITS-1:0] returning_count_unused;
   logic                  any_open;
+  logic                  marks_any;
+  logic                  stepped;
 
   label_state u_state (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .offer_valid      (offer_valid),
+    .offer_label      (offer_label),
+    .free_at_least    (free_at_least),
+    .take_now         (take_now),
+    .alloc_valid_q    (alloc_valid_q),
+    .alloc_label_q    (alloc_label_q),
+    .pix_valid_q      (pix_valid_q),
+    .pix_label_q      (pix_label_q),
+    .absorb_valid_q   (absorb_valid_q),
+    .absorb_label_q   (absorb_label_q),
+    .absorb_move_q    (absorb_move_q),
+    .line_end_now     (line_end_now),
+    .line_end_q       (line_end_q),
+    .close_done       (close_done),
+    .close_done_label (close_done_label),
+    .move_done        (move_done),
+    .move_done_label  (move_done_label),
+    .closing_any      (closing_any),
+    .closing_label    (closing_label),
+    .move_any         (move_any),
+    .move_label       (move_label),
+    .returning_count  (returning_count_unused),
+    .any_open         (any_open),
+    .marks_any        (marks_any),
+    .stepped          (stepped)
+  );
+
+  logic                  fold_any;
+  logic [LABEL_BITS-1:0] fold_label;
+  logic [13:0]           fold_area;
+  logic                  fold_take;
+  logic                  old_any;
+  logic                  dirty_any;
+
+  line_area u_areas (
     .clk           (clk),
     .rst_n         (rst_n),
     .flush         (flush),
-    .alloc_valid   (alloc_valid),
-    .touch_valid   (touch_valid),
-    .absorb_valid  (absorb_valid),
-    .close_valid   (close_launch),
-    .event_label   (event_label),
-    .line_end      (marker),
-    .free_label    (free_label),
-    .any_free      (any_free),
-    .closing_label (closing_label),
-    .any_closing   (any_closing),
-    .any_open      (any_open)
+    .pix_valid_q   (pix_valid_q),
+    .pix_label_q   (pix_label_q),
+    .alloc_valid_q (alloc_valid_q),
+    .alloc_label_q (alloc_label_q),
+    .line_end_q    (line_end_q),
+    .fold_any      (fold_any),
+    .fold_label    (fold_label),
+    .fold_area     (fold_area),
+    .fold_take     (fold_take),
+    .old_any       (old_any),
+    .dirty_any     (dirty_any)
   );
 
   // --------------------------------------------------------------------------
   // Equivalence table
   // --------------------------------------------------------------------------
 
-  logic                      marker_ok;
   logic                      close_enable;
   logic [2:0]                close_room;
   logic [1:0]                close_in_flight;
@@ -368,47 +418,47 @@ module labeler
   logic [7:0]                table_write_addr;
   logic [31:0]               table_wdata;
   logic                      table_busy;
+  logic                      table_idle;
 
   label_table u_table (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .flush           (flush),
-    .push_valid      (push_valid),
-    .push_flush      (push_flush),
-    .push_root       (push_root),
-    .push_tag        (push_tag),
-    .push_area       (push_area),
-    .push_join       (push_join),
-    .push_join_label (push_join_label),
-    .push_merge      (push_merge),
-    .push_merge_from (push_merge_from),
-    .push_merge_to   (push_merge_to),
-    .push_end        (push_end),
-    .push_room       (push_room),
-    .end_pending     (end_pending),
-    .sweeping        (sweeping),
-    .marker_ok       (marker_ok),
-    .marker          (marker),
-    .close_enable    (close_enable),
-    .any_closing     (any_closing),
-    .closing_label   (closing_label),
-    .close_room      (close_room),
-    .close_in_flight (close_in_flight),
-    .result_valid    (result_valid),
-    .result_tag      (result_tag),
-    .result_area     (result_area),
-    .result_sat      (result_sat),
-    .touch_valid     (touch_valid),
-    .absorb_valid    (absorb_valid),
-    .close_valid     (close_launch),
-    .event_label     (event_label),
-    .mem_read        (table_read),
-    .mem_read_addr   (table_read_addr),
-    .mem_rdata       (table_rdata[23:0]),
-    .mem_write       (table_write),
-    .mem_write_addr  (table_write_addr),
-    .mem_wdata       (table_wdata),
-    .busy            (table_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .move_valid_q     (move_valid_q),
+    .move_from_q      (move_from_q),
+    .move_to_q        (move_to_q),
+    .p4_use           (p4_use),
+    .table_look_label (table_look_label),
+    .table_look_root  (map_look_root[4]),
+    .table_look_tag   (map_look_tag[4]),
+    .move_any         (move_any),
+    .move_label       (move_label),
+    .move_done        (move_done),
+    .move_done_label  (move_done_label),
+    .fold_any         (fold_any),
+    .fold_label       (fold_label),
+    .fold_area        (fold_area),
+    .fold_take        (fold_take),
+    .close_enable     (close_enable),
+    .closing_any      (closing_any),
+    .closing_label    (closing_label),
+    .close_room       (close_room),
+    .close_done       (close_done),
+    .close_done_label (close_done_label),
+    .close_in_flight  (close_in_flight),
+    .result_valid     (result_valid),
+    .result_tag       (result_tag),
+    .result_area      (result_area),
+    .result_sat       (result_sat),
+    .mem_read         (table_read),
+    .mem_read_addr    (table_read_addr),
+    .mem_rdata        (table_rdata[23:0]),
+    .mem_write        (table_write),
+    .mem_write_addr   (table_write_addr),
+    .mem_wdata        (table_wdata),
+    .sweeping         (sweeping),
+    .busy             (table_busy),
+    .ops_idle         (table_idle)
   );
 
   logic [31:0] port_b_rdata_unused;
@@ -433,6 +483,10 @@ module labeler
     .b_rdata (port_b_rdata_unused)
   );
 
+  // A line ends once the work of the line before is done, so that closed and
+  // absorbed labels return on their schedule
+  assign end_ok = ~old_any & ~move_any & ~closing_any & (close_in_flight == 2'd0) & table_idle;
+
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
@@ -448,9 +502,8 @@ module labeler
     .end_cut         (end_cut),
     .end_lost        (end_lost),
     .end_free        (end_free),
-    .marker          (marker),
-    .marker_ok       (marker_ok),
-    .any_closing     (any_closing),
+    .stepped         (stepped),
+    .closing_any     (closing_any),
     .close_in_flight (close_in_flight),
     .close_enable    (close_enable),
     .close_room      (close_room),
@@ -483,7 +536,7 @@ module labeler
       label_busy <= 1'b0;
     end else begin
       label_busy <= walker_busy | window_busy | pass_busy | table_busy | events_busy
-                  | line_port_busy | any_open | map_write | merge_valid;
+                  | line_port_busy | any_open | closing_any | marks_any | dirty_any | old_any;
     end
   end
 

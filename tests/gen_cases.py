@@ -617,7 +617,8 @@ def case_capacity():
     comb_flags = flags
 
     # new labels that join at pixel 0 and touch again at pixel 1, back to
-    # back, against the cost that the line budget section gives them. The
+    # back, against the cost that the line budget section gives them (none,
+    # since the pass makes a join and its further contacts in one cycle). The
     # columns start two lines after the comb, once its labels have returned.
     # The labeler works on them while the camera sends the empty lines
     # after them, whose first beats the measurement takes.
@@ -628,7 +629,7 @@ def case_capacity():
         case.scene_line(scene, y)
     case.empty_lines(8)
     case.measure(start + STOP_FROM, start + STOP_TO, figure=False,
-                 exact=bm.BEATS_PER_LINE + 1 + STOP_COLUMNS // 2, tolerance=2)
+                 exact=bm.BEATS_PER_LINE, tolerance=2)
     for y in comb_lines:
         activity = case.model.activity[y]
         assert activity["merges"] == 0 and activity["lost"] == 0, y
@@ -906,7 +907,7 @@ def budget_stretch(case, scene, first, last):
     The labeler works on the scene six or seven lines behind the camera, so
     the first beats of lines `first` to `last` from the scene's start, the
     last of them empty lines, give its pace on the scene's last lines. The
-    mean is printed as FIGURE line_cycles and not checked in the run.
+    mean is printed as FIGURE line_cycles and checked against the budget.
     """
     set_widths(case, [MAX_ROW_WIDTH] * 7)
     case.commit()
@@ -916,7 +917,7 @@ def budget_stretch(case, scene, first, last):
     for y in range(scene.count):
         case.scene_line(scene, y)
     case.empty_lines(STRETCH_TAIL)
-    case.measure(start + first, start + last)
+    case.measure(start + first, start + last, limit=LINE_BUDGET)
     return start
 
 
