@@ -24,15 +24,15 @@ set dbu   [$block getDefUnits]
 
 # Outline at 62% cell utilization of the core left by the macros and their
 # keep-outs, 1.3:1, fixed at RTL freeze. Cells after placement repair, scan
-# flops included, took 3,084,634 um2 (run 17), so they need 4,975,216 um2 of
-# free core. The fifteen macros with their 8 um keep-out rings take
-# 2,377,549 um2, which makes a core of 7,352,765 um2. With the core 10.08 um
-# and 11.34 um inside the die, a 1.3:1 die is 3117 x 2398 um, whose
-# 3096.48 x 2373.84 um core leaves 4,973,014 um2 free (62.0%). The gaps
-# between the macros count as free core. DIE_WIDTH and DIE_HEIGHT give a
-# trial outline.
-set die_width   3117.0
-set die_height  2398.0
+# flops included, took 3,888,872 um2 with the labeler that takes a beat a
+# cycle (run 50), so they need 6,272,374 um2 of free core. The fifteen
+# macros with their 8 um keep-out rings take 2,377,549 um2, which makes a
+# core of 8,649,923 um2. With the core 10.08 um and 11.34 um inside the die,
+# a 1.3:1 die is 3380 x 2600 um, whose 3359.52 x 2574.18 um core leaves
+# 6,270,463 um2 free (62.0%). The gaps between the macros count as free
+# core. DIE_WIDTH and DIE_HEIGHT give a trial outline.
+set die_width   3380.0
+set die_height  2600.0
 if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
     set die_width  $::env(DIE_WIDTH)
     set die_height $::env(DIE_HEIGHT)
@@ -74,7 +74,7 @@ make_tracks TopMetal2
 #
 # Row j of the element takes line y-6+j, so row j of each chain reads the
 # line delay that holds line y-6+j, and row 6 takes the newest line.
-#   E     1960   labeler, run queue, accumulators, record register
+#   E     2690   labeler, run queue, accumulators, record register
 #   north   50   AHB subordinate and register file
 #
 # The other 26 (port, reset and tie buffers) spread over the whole core.
@@ -83,7 +83,7 @@ set macro_rows {
     B  164.0 {line_d4    line_d5     line_d6}
     C  218.0 {line_e1    line_e2     line_e3}
     D  187.0 {line_e4    line_e5     line_e6}
-    E 1960.0 {label_line equiv_table run_queue_ram}
+    E 2690.0 {label_line equiv_table run_queue_ram}
 }
 set north_share 50.0
 

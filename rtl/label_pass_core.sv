@@ -299,27 +299,23 @@ module label_pass_core
   assign join_from  = carried_label;
   assign join_to    = seg_label[0];
 
+  // Absorbed labels in fixed slots: the two merges, then the joins. A beat
+  // holds at most two joins, one of the carried segment or of a segment
+  // from pixel 0, and one of a segment from pixel 1 or 2, since a join in
+  // its own beat needs two pixels.
   always_comb begin
-    logic [2:0] count;
-    absorb_valid = '0;
-    absorb_label = '0;
-    absorb_move  = '0;
-    count        = '0;
-    for (int m = 0; m < 2; m++) begin
-      if (merge_valid[m]) begin
-        absorb_valid[count[1:0]] = 1'b1;
-        absorb_label[count[1:0]] = merge_from[m];
-        absorb_move[count[1:0]]  = 1'b1;
-        count                    = count + 3'd1;
-      end
-    end
-    for (int s = 0; s < 5; s++) begin
-      if (seg_joined[s] && count < 3'd4) begin
-        absorb_valid[count[1:0]] = 1'b1;
-        absorb_label[count[1:0]] = seg_new[s];
-        count                    = count + 3'd1;
-      end
-    end
+    absorb_valid[0] = merge_valid[0];
+    absorb_label[0] = merge_from[0];
+    absorb_move[0]  = 1'b1;
+    absorb_valid[1] = merge_valid[1];
+    absorb_label[1] = merge_from[1];
+    absorb_move[1]  = 1'b1;
+    absorb_valid[2] = seg_joined[0] | seg_joined[1];
+    absorb_label[2] = seg_joined[0] ? seg_new[0] : seg_new[1];
+    absorb_move[2]  = 1'b0;
+    absorb_valid[3] = seg_joined[2] | seg_joined[3];
+    absorb_label[3] = seg_joined[2] ? seg_new[2] : seg_new[3];
+    absorb_move[3]  = 1'b0;
   end
 
   // Segment carried into the next cycle
