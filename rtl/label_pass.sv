@@ -74,7 +74,7 @@ module label_pass
   logic                  resume;
   logic [1:0]            carried_kind;
   logic [LABEL_BITS-1:0] carried_label;
-  logic [1:0][7:0]       done_labels;
+  logic [3:0][7:0]       done_labels;
   logic [TAGS-1:0]       lost_tags;
 
   // --------------------------------------------------------------------------
@@ -136,14 +136,14 @@ module label_pass
   end
 
   // --------------------------------------------------------------------------
-  // The whole beat, and its first half for a beat of more than two merges
+  // The beat
   // --------------------------------------------------------------------------
 
+  // A beat of more than two merges is labelled in one cycle, and its further
+  // merges are written in a second cycle, in which the pass takes no pixel
   logic [3:0] active_whole;
-  logic [3:0] active_half;
 
-  assign active_whole = resume ? 4'b1100 : 4'b1111;
-  assign active_half  = resume ? 4'b1100 : 4'b0011;
+  assign active_whole = resume ? 4'b0000 : 4'b1111;
 
   logic                        whole_wait;
   logic [3:0]                  whole_take;
@@ -151,9 +151,15 @@ module label_pass
   logic [3:0]                  whole_pixel_valid;
   logic [3:0][LABEL_BITS-1:0]  whole_pixel_label;
   logic [2:0]                  whole_merge_count;
+  logic [3:0]                  whole_merges;
+  logic [3:0][LABEL_BITS-1:0]  whole_merges_from;
+  logic [3:0][LABEL_BITS-1:0]  whole_merges_to;
   logic [1:0]                  whole_merge_valid;
   logic [1:0][LABEL_BITS-1:0]  whole_merge_from;
   logic [1:0][LABEL_BITS-1:0]  whole_merge_to;
+  logic [1:0]                  whole_later_valid;
+  logic [1:0][LABEL_BITS-1:0]  whole_later_from;
+  logic [1:0][LABEL_BITS-1:0]  whole_later_to;
   logic                        whole_join_valid;
   logic [LABEL_BITS-1:0]       whole_join_from;
   logic [LABEL_BITS-1:0]       whole_join_to;
@@ -164,6 +170,13 @@ module label_pass
   logic [TAGS-1:0]             whole_drop_tags;
   logic [1:0]                  whole_next_kind;
   logic [LABEL_BITS-1:0]       whole_next_label;
+
+  assign whole_merge_valid = whole_merges[1:0];
+  assign whole_merge_from  = whole_merges_from[1:0];
+  assign whole_merge_to    = whole_merges_to[1:0];
+  assign whole_later_valid = whole_merges[3:2];
+  assign whole_later_from  = whole_merges_from[3:2];
+  assign whole_later_to    = whole_merges_to[3:2];
 
   label_pass_core u_whole (
     .active        (active_whole),
@@ -187,9 +200,9 @@ module label_pass
     .pixel_valid   (whole_pixel_valid),
     .pixel_label   (whole_pixel_label),
     .merge_count   (whole_merge_count),
-    .merge_valid   (whole_merge_valid),
-    .merge_from    (whole_merge_from),
-    .merge_to      (whole_merge_to),
+    .merge_valid   (whole_merges),
+    .merge_from    (whole_merges_from),
+    .merge_to      (whole_merges_to),
     .join_valid    (whole_join_valid),
     .join_from     (whole_join_from),
     .join_to       (whole_join_to),
@@ -202,79 +215,33 @@ module label_pass
     .next_label    (whole_next_label)
   );
 
-  logic                        half_wait;
-  logic [3:0]                  half_take;
-  logic [3:0][TAG_BITS-1:0]    half_take_tag;
-  logic [3:0]                  half_pixel_valid;
-  logic [3:0][LABEL_BITS-1:0]  half_pixel_label;
-  logic [2:0]                  half_merge_count;
-  logic [1:0]                  half_merge_valid;
-  logic [1:0][LABEL_BITS-1:0]  half_merge_from;
-  logic [1:0][LABEL_BITS-1:0]  half_merge_to;
-  logic                        half_join_valid;
-  logic [LABEL_BITS-1:0]       half_join_from;
-  logic [LABEL_BITS-1:0]       half_join_to;
-  logic [3:0]                  half_absorb_valid;
-  logic [3:0][LABEL_BITS-1:0]  half_absorb_label;
-  logic [3:0]                  half_absorb_move;
-  logic [2:0]                  half_drop_count;
-  logic [TAGS-1:0]             half_drop_tags;
-  logic [1:0]                  half_next_kind;
-  logic [LABEL_BITS-1:0]       half_next_label;
-
-  label_pass_core u_half (
-    .active        (active_half),
-    .flag          (in_flag),
-    .tag           (in_tag),
-    .cont          (in_cont),
-    .rbnd          (in_rbnd),
-    .contact       (in_contact),
-    .labelled      (labelled),
-    .root          (root),
-    .same          (same),
-    .on_carried    (on_carried),
-    .carried_kind  (carried_kind),
-    .carried_label (carried_label),
-    .offer_valid   (offer_valid),
-    .offer_label   (offer_label),
-    .free_at_least (free_at_least),
-    .wait_label    (half_wait),
-    .take          (half_take),
-    .take_tag      (half_take_tag),
-    .pixel_valid   (half_pixel_valid),
-    .pixel_label   (half_pixel_label),
-    .merge_count   (half_merge_count),
-    .merge_valid   (half_merge_valid),
-    .merge_from    (half_merge_from),
-    .merge_to      (half_merge_to),
-    .join_valid    (half_join_valid),
-    .join_from     (half_join_from),
-    .join_to       (half_join_to),
-    .absorb_valid  (half_absorb_valid),
-    .absorb_label  (half_absorb_label),
-    .absorb_move   (half_absorb_move),
-    .drop_count    (half_drop_count),
-    .drop_tags     (half_drop_tags),
-    .next_kind     (half_next_kind),
-    .next_label    (half_next_label)
-  );
-
   // --------------------------------------------------------------------------
-  // Choice of this cycle
+  // Merges of this cycle
   // --------------------------------------------------------------------------
 
-  // A beat of more than two merges takes its first two pixels now and the
-  // rest in the next cycle. Each half holds two merges at most.
-  logic split;
-  logic wait_label;
-  logic completes;
-  logic line_end_here;
-  logic go;
+  // The map takes two merges a cycle. A beat holds at most four, two of each
+  // of two tags, so the other two wait in a register for the second cycle,
+  // which also takes the beat and ends the line if it is the last one. The
+  // beat's absorbed labels leave with their merges.
+  logic                        split;
+  logic                        wait_label;
+  logic                        completes;
+  logic                        line_end_here;
+  logic                        go;
+  logic [1:0]                  later_valid;
+  logic [1:0][LABEL_BITS-1:0]  later_from;
+  logic [1:0][LABEL_BITS-1:0]  later_to;
+  logic [1:0]                  pick_merge_valid;
+  logic [1:0][LABEL_BITS-1:0]  pick_merge_from;
+  logic [1:0][LABEL_BITS-1:0]  pick_merge_to;
+  logic [3:0]                  pick_absorb_valid;
+  logic [3:0][LABEL_BITS-1:0]  pick_absorb_label;
+  logic [3:0]                  pick_absorb_move;
 
   // The labels returned at a line end are counted from the cycle after it,
-  // so a beat that would drop a segment then waits one cycle. Whether a beat
-  // goes does not depend on the split: the first half of a beat waits
-  // wherever the whole beat would.
+  // so a beat that would drop a segment then waits one cycle. The last beat
+  // of a line waits for the line end's conditions in both of its cycles, so
+  // that whether the pass goes does not hang on the merge count.
   assign split         = ~resume & (whole_merge_count > 3'd2);
   assign wait_label    = whole_wait | (line_end_q & (whole_drop_count != 3'd0));
   assign completes     = ~split;
@@ -282,79 +249,36 @@ module label_pass
   assign go            = in_valid & ~hold & ~wait_label
                        & (~in_last | (info_valid & end_ok & end_free));
 
-  logic [3:0]                  pick_take;
-  logic [3:0][TAG_BITS-1:0]    pick_take_tag;
-  logic [3:0]                  pick_pixel_valid;
-  logic [3:0][LABEL_BITS-1:0]  pick_pixel_label;
-  logic [1:0]                  pick_merge_valid;
-  logic [1:0][LABEL_BITS-1:0]  pick_merge_from;
-  logic [1:0][LABEL_BITS-1:0]  pick_merge_to;
-  logic                        pick_join_valid;
-  logic [LABEL_BITS-1:0]       pick_join_from;
-  logic [LABEL_BITS-1:0]       pick_join_to;
-  logic [3:0]                  pick_absorb_valid;
-  logic [3:0][LABEL_BITS-1:0]  pick_absorb_label;
-  logic [3:0]                  pick_absorb_move;
-  logic [2:0]                  pick_drop_count;
-  logic [TAGS-1:0]             pick_drop_tags;
-  logic [1:0]                  pick_next_kind;
-  logic [LABEL_BITS-1:0]       pick_next_label;
-
   always_comb begin
-    if (split) begin
-      pick_take         = half_take;
-      pick_take_tag     = half_take_tag;
-      pick_pixel_valid  = half_pixel_valid;
-      pick_pixel_label  = half_pixel_label;
-      pick_merge_valid  = half_merge_valid;
-      pick_merge_from   = half_merge_from;
-      pick_merge_to     = half_merge_to;
-      pick_join_valid   = half_join_valid;
-      pick_join_from    = half_join_from;
-      pick_join_to      = half_join_to;
-      pick_absorb_valid = half_absorb_valid;
-      pick_absorb_label = half_absorb_label;
-      pick_absorb_move  = half_absorb_move;
-      pick_drop_count   = half_drop_count;
-      pick_drop_tags    = half_drop_tags;
-      pick_next_kind    = half_next_kind;
-      pick_next_label   = half_next_label;
+    if (resume) begin
+      pick_merge_valid  = later_valid;
+      pick_merge_from   = later_from;
+      pick_merge_to     = later_to;
+      pick_absorb_valid = {2'b00, later_valid};
+      pick_absorb_label = {16'd0, later_from};
+      pick_absorb_move  = 4'b0011;
     end else begin
-      pick_take         = whole_take;
-      pick_take_tag     = whole_take_tag;
-      pick_pixel_valid  = whole_pixel_valid;
-      pick_pixel_label  = whole_pixel_label;
       pick_merge_valid  = whole_merge_valid;
       pick_merge_from   = whole_merge_from;
       pick_merge_to     = whole_merge_to;
-      pick_join_valid   = whole_join_valid;
-      pick_join_from    = whole_join_from;
-      pick_join_to      = whole_join_to;
       pick_absorb_valid = whole_absorb_valid;
       pick_absorb_label = whole_absorb_label;
       pick_absorb_move  = whole_absorb_move;
-      pick_drop_count   = whole_drop_count;
-      pick_drop_tags    = whole_drop_tags;
-      pick_next_kind    = whole_next_kind;
-      pick_next_label   = whole_next_label;
     end
   end
 
-  // The split guarantees two merges a cycle, which the map takes
+  // The third and fourth merges of a beat
   merges_fit : assert property (@(posedge clk) disable iff (!rst_n)
-    (in_valid && !hold && !resume && !wait_label) |-> (split ? half_merge_count : whole_merge_count) <= 3'd2);
+    (in_valid && !hold && !resume) |-> whole_merge_count <= 3'd4);
 
-  merges_fit_resumed : assert property (@(posedge clk) disable iff (!rst_n)
-    (in_valid && !hold && resume && !wait_label) |-> whole_merge_count <= 3'd2);
-
-  assign take_now     = go ? pick_take : 4'b0000;
+  assign take_now     = go ? whole_take : 4'b0000;
   assign line_end_now = go & line_end_here;
   assign in_take      = go & completes;
   assign info_take    = line_end_now;
   assign end_load     = line_end_now;
   assign end_tags     = info_tags;
   assign end_cut      = info_cut;
-  assign end_lost     = lost_tags | pick_drop_tags;
+  assign end_lost     = lost_tags | whole_drop_tags;
 
   // --------------------------------------------------------------------------
   // Registers
@@ -374,7 +298,7 @@ module label_pass
       lost_waiting   <= '0;
       overflow_pulse <= 1'b0;
     end else begin
-      dropped        <= (go && !flush) ? pick_drop_count : 3'd0;
+      dropped        <= (go && !flush) ? whole_drop_count : 3'd0;
       overflow_pulse <= (lost_total != '0);
       if (lost_total > 9'd256) begin
         lost_waiting <= 8'hFF;
@@ -395,6 +319,7 @@ module label_pass
       absorb_valid_q <= '0;
       line_end_q     <= 1'b0;
       beat_valid     <= 1'b0;
+      later_valid    <= '0;
     end else if (flush) begin
       resume         <= 1'b0;
       carried_kind   <= NONE;
@@ -405,21 +330,23 @@ module label_pass
       absorb_valid_q <= '0;
       line_end_q     <= 1'b0;
       beat_valid     <= 1'b0;
+      later_valid    <= '0;
     end else begin
       alloc_valid_q  <= take_now;
-      move_valid_q   <= go ? {pick_join_valid, pick_merge_valid} : 3'b000;
-      pix_valid_q    <= go ? pick_pixel_valid : 4'b0000;
+      move_valid_q   <= go ? {whole_join_valid, pick_merge_valid} : 3'b000;
+      pix_valid_q    <= go ? whole_pixel_valid : 4'b0000;
       absorb_valid_q <= go ? pick_absorb_valid : 4'b0000;
       line_end_q     <= line_end_now;
       beat_valid     <= go & completes;
       if (go) begin
-        resume <= split;
+        resume      <= split;
+        later_valid <= split ? whole_later_valid : 2'b00;
         if (line_end_here) begin
           carried_kind <= NONE;
           lost_tags    <= '0;
         end else begin
-          carried_kind <= pick_next_kind;
-          lost_tags    <= lost_tags | pick_drop_tags;
+          carried_kind <= whole_next_kind;
+          lost_tags    <= lost_tags | whole_drop_tags;
         end
       end
     end
@@ -427,24 +354,27 @@ module label_pass
 
   always_ff @(posedge clk) begin
     alloc_label_q <= offer_label;
-    alloc_tag_q   <= pick_take_tag;
+    alloc_tag_q   <= whole_take_tag;
     if (go) begin
-      carried_label  <= pick_next_label;
-      move_from_q    <= {pick_join_from, pick_merge_from};
-      move_to_q      <= {pick_join_to, pick_merge_to};
-      pix_label_q    <= pick_pixel_label;
+      carried_label  <= whole_next_label;
+      move_from_q    <= {whole_join_from, pick_merge_from};
+      move_to_q      <= {whole_join_to, pick_merge_to};
+      pix_label_q    <= whole_pixel_label;
       absorb_label_q <= pick_absorb_label;
       absorb_move_q  <= pick_absorb_move;
       if (split) begin
-        done_labels[0] <= pick_pixel_valid[0] ? pick_pixel_label[0] : 8'd0;
-        done_labels[1] <= pick_pixel_valid[1] ? pick_pixel_label[1] : 8'd0;
+        later_from <= whole_later_from;
+        later_to   <= whole_later_to;
+        for (int i = 0; i < 4; i++) begin
+          done_labels[i] <= whole_pixel_valid[i] ? whole_pixel_label[i] : 8'd0;
+        end
       end
     end
     for (int i = 0; i < 4; i++) begin
-      if (resume && i < 2) begin
+      if (resume) begin
         beat_labels[8*i +: 8] <= done_labels[i];
       end else begin
-        beat_labels[8*i +: 8] <= pick_pixel_valid[i] ? pick_pixel_label[i] : 8'd0;
+        beat_labels[8*i +: 8] <= whole_pixel_valid[i] ? whole_pixel_label[i] : 8'd0;
       end
     end
   end

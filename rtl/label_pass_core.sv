@@ -36,9 +36,9 @@ module label_pass_core
   output logic [3:0]                  pixel_valid,
   output logic [3:0][LABEL_BITS-1:0]  pixel_label,
   output logic [2:0]                  merge_count,
-  output logic [1:0]                  merge_valid,
-  output logic [1:0][LABEL_BITS-1:0]  merge_from,
-  output logic [1:0][LABEL_BITS-1:0]  merge_to,
+  output logic [3:0]                  merge_valid,
+  output logic [3:0][LABEL_BITS-1:0]  merge_from,
+  output logic [3:0][LABEL_BITS-1:0]  merge_to,
   output logic                        join_valid,
   output logic [LABEL_BITS-1:0]       join_from,
   output logic [LABEL_BITS-1:0]       join_to,
@@ -230,22 +230,20 @@ module label_pass_core
     end
   end
 
+  // Merges in position order, four at most
   always_comb begin
-    logic [1:0] count;
     merge_count = '0;
     merge_valid = '0;
     merge_from  = '0;
     merge_to    = '0;
-    count       = '0;
     for (int p = 0; p < 6; p++) begin
+      if (merging[p] && merge_count < 3'd4) begin
+        merge_valid[merge_count[1:0]] = 1'b1;
+        merge_from[merge_count[1:0]]  = root[p];
+        merge_to[merge_count[1:0]]    = survivor[p];
+      end
       if (merging[p]) begin
         merge_count = merge_count + 3'd1;
-        if (count < 2'd2) begin
-          merge_valid[count[0]] = 1'b1;
-          merge_from[count[0]]  = root[p];
-          merge_to[count[0]]    = survivor[p];
-        end
-        count = (count == 2'd2) ? count : count + 2'd1;
       end
     end
   end
