@@ -76,94 +76,6 @@ foreach inst [$block getInsts] {
 puts "read capture flops at their pins: [llength $capture_flops]"
 
 # ----------------------------------------------------------------------------
-# Labeler region
-# ----------------------------------------------------------------------------
-
-# The labeler's arrays of 255 entries (merge map, line areas, label states)
-# are loose clumps that the placer strung down the core's west side into
-# channels D to A, whose wires back to channel E overflowed there (run 51).
-# The labeler is therefore held in channel E through global placement: its
-# registers by name, and each logic cell whose cone reaches the labeler's
-# registers and no other register. Other cells may share the channel.
-proc is_register {inst} {
-    regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)} [[$inst getMaster] getName]
-}
-
-array unset in_labeler
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    if {[string match {u_labeler.*} [string map {\\ {}} [$inst getName]]] && [is_register $inst]} {
-        set in_labeler($inst) 1
-    }
-}
-
-# Cone marks: 1 labeler registers alone, 2 other registers alone, 3 both
-array unset cone_mark
-proc labeler_cone {inst direction} {
-    global cone_mark in_labeler
-    set key "$direction,$inst"
-    if {[info exists cone_mark($key)]} {
-        return $cone_mark($key)
-    }
-    set cone_mark($key) 0
-    set mark 0
-    foreach iterm [$inst getITerms] {
-        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
-        foreach other [$net getITerms] {
-            if {$direction eq "in" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-            set neighbour [$other getInst]
-            if {[[$neighbour getMaster] getType] ne "CORE"} {
-                set mark [expr {$mark | 2}]
-            } elseif {[is_register $neighbour]} {
-                set mark [expr {$mark | ([info exists in_labeler($neighbour)] ? 1 : 2)}]
-            } else {
-                set mark [expr {$mark | [labeler_cone $neighbour $direction]}]
-            }
-        }
-    }
-    set cone_mark($key) $mark
-    return $mark
-}
-
-set labeler_cells [array names in_labeler]
-foreach inst [$block getInsts] {
-    if {[info exists in_labeler($inst)] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
-    if {[[$inst getMaster] getType] ne "CORE" || [is_register $inst]} continue
-    if {([labeler_cone $inst in] | [labeler_cone $inst out]) == 1} {
-        lappend labeler_cells $inst
-    }
-}
-array unset cone_mark
-
-# Channel E between the keep-outs of rows D and E, across the core
-set core        [$block getCoreArea]
-set row_d_top   [$core yMin]
-set row_e_floor [$core yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set name [$inst getName]
-    if {[regexp {u_line_e[456]} $name]} {
-        set row_d_top [expr {max($row_d_top, [[$inst getBBox] yMax] + $keep_out)}]
-    }
-    if {[regexp {u_label_line|u_equiv_table|u_run_queue_ram} $name]} {
-        set row_e_floor [expr {min($row_e_floor, [[$inst getBBox] yMin] - $keep_out)}]
-    }
-}
-set region_low  [expr {$core_bottom + ($row_d_top - $core_bottom + $row_height - 1) / $row_height * $row_height}]
-set region_high [expr {$core_bottom + ($row_e_floor - $core_bottom) / $row_height * $row_height}]
-
-set region [odb::dbRegion_create $block labeler]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $region_low [$core xMax] $region_high
-set group [odb::dbGroup_create $region labeler]
-foreach inst $labeler_cells {
-    $group addInst $inst
-}
-puts "labeler cells held in channel E: [llength $labeler_cells]"
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -174,11 +86,6 @@ global_placement -timing_driven -density $place_density
 foreach flop $capture_flops {
     $flop setPlacementStatus PLACED
 }
-foreach inst [$group getInsts] {
-    $group removeInst $inst
-}
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 
 # ----------------------------------------------------------------------------
 # Scan chains

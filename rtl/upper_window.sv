@@ -76,7 +76,7 @@ module upper_window
     logic [5:0][5:0]            same;
   } beat_t;
 
-  // The froms of one cycle are distinct, so at most one move hits a root
+  // The froms of one cycle differ, and at most one of them hits a root
   function automatic logic [LABEL_BITS-1:0] follow(input logic [LABEL_BITS-1:0] root);
     logic [2:0] hit;
     for (int m = 0; m < 3; m++) begin
@@ -88,7 +88,8 @@ module upper_window
            | ({LABEL_BITS{hit[2]}} & move_to_q[2]);
   endfunction
 
-  // Root equality of labelled positions; a root is 0 exactly when unlabelled
+  // Equal roots of labelled positions. A root is 0 only where no label lies
+  // above.
   function automatic logic [5:0][5:0] equal_roots(input logic [5:0][LABEL_BITS-1:0] root);
     for (int p = 0; p < 6; p++) begin
       equal_roots[p][p] = (root[p] != '0);
