@@ -997,7 +997,36 @@ def case_resets():
     status_sweeps(case)
     crossing_sweeps(case)
     case.settle()
+
+    # a core reset alone while 140 labels are open, then a line that needs
+    # every label
+    scene = Scene(RESET_COLUMNS_LINE + 1, seed=37)
+    columns = [200 + 8 * k for k in range(RESET_COLUMNS)]
+    scene.rect(1, range(scene.count), 100, columns[-1] + 100, texture=False)
+    for y in range(1, scene.count):
+        scene.dots(y, columns)
+    start = case.line_index
+    for y in range(scene.count):
+        if y == RESET_COLUMNS_LINE:
+            case.reset(CORE, 500)
+        case.scene_line(scene, y)
+    assert case.model.activity[start + 2]["flags"] == RESET_COLUMNS
+    scene = Scene(3, seed=38)
+    scene.rect(2, range(scene.count), 900, 1600, texture=False)
+    scene.dots(1, range(1000, 1000 + 2 * RESET_DOTS, 2))
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    assert case.model.activity[start + 1]["lost"] == RESET_DOTS - 255
+    record = case.model.records[-1]
+    assert (record.tag, record.count, record.ovf) == (2, 255, 1)
     return case.finish()
+
+
+RESET_COLUMNS = 140
+RESET_COLUMNS_LINE = 12
+RESET_DOTS = 270
 
 
 SNAPSHOT_NS = 700
@@ -1238,7 +1267,81 @@ def case_labels():
         assert activity["flags"] == flags, (y, activity["flags"])
     record = case.model.records[-1]
     assert (record.tag, record.count, record.ovf) == (5, 1, 1)
+
+    # beats of three new labels between beats of none, then a comb whose
+    # new labels each join in their own beat at pixel 1 until they run out
+    scene = Scene(5, seed=35)
+    pairs = three_label_beats(scene, (40, 41), 1000, THREE_LABEL_PAIRS,
+                              (1, 3))
+    first = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    scene = Scene(8, seed=36)
+    beats = joined_comb(scene, 42, 400, JOINED_BEATS)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    for y in (1, 3):
+        activity = case.model.activity[first + y]
+        assert activity["flags"] == 3 * len(pairs), (y, activity)
+        assert activity["lost"] == activity["merges"] == 0, (y, activity)
+    for y in (5, 7):
+        activity = case.model.activity[start + y]
+        assert activity["lost"] == len(beats) - 254, (y, activity)
+        assert activity["merges"] == 0, (y, activity)
+    record = case.model.records[-1]
+    assert (record.tag, record.count, record.ovf) == (42, 1, 1)
     return case.finish()
+
+
+THREE_LABEL_PAIRS = 30
+JOINED_BEATS = 300
+
+
+def three_label_beats(scene, tags, first, pairs, lines):
+    """Beats of three new labels, each followed by a beat of none.
+
+    Pair j holds the beat x = first + 8j, where a run boundary lies between
+    pixels 0 and 1 and pixels 0, 1 and 3 are dark on `lines`, three
+    segments with nothing above, and the beat after it is bright. The
+    label supply is thus left with three labels taken and then none, on
+    every pair. Returns the beats.
+    """
+    assert first % 8 == 0
+    beats = [first + 8 * j for j in range(pairs)]
+    for y in range(scene.count):
+        scene.run(y, first - 8, first, tags[1], texture=False)
+        for j, x in enumerate(beats):
+            scene.run(y, x + 1, x + 8, tags[j % 2], texture=False)
+    for y in lines:
+        for x in beats:
+            scene.dots(y, [x, x + 1, x + 3])
+    return beats
+
+
+def joined_comb(scene, tag, first, beats, spine=3):
+    """A comb whose every beat gives a new label at pixel 1 that joins it.
+
+    The spine joins teeth at pixel 3 of `beats` beats. On every other line
+    below it pixels 1 to 3 of each beat are dark, a segment whose first
+    pixel touches nothing, so it takes a new label, and whose second pixel
+    touches the tooth above, so the label joins in its own beat. Every
+    label given out there is absorbed through the segment from pixel 1,
+    and with more beats than labels the line runs out of them. Returns the
+    beats.
+    """
+    places = [first + 4 * k for k in range(beats)]
+    scene.rect(tag, range(scene.count), first - 16, places[-1] + 20,
+               texture=False)
+    scene.dark(spine, first, places[-1] + 3)
+    for y in range(spine + 1, scene.count):
+        for x in places:
+            if (y - spine) % 2 == 0:
+                scene.dark(y, x + 1, x + 3)
+            else:
+                scene.dots(y, [x + 3])
+    return places
 
 
 def width_registers(widths):
@@ -1446,6 +1549,83 @@ def evicted_merge(scene, tag, left, late, top=3):
     return merge
 
 
+def pixel_runs(scene, y, left, right, pixels, base):
+    """Dark one-pixel runs at `pixels` ({x: tag}), bright runs of `base`
+    over the rest of `left` to `right`."""
+    x = left
+    for pixel in sorted(pixels):
+        if pixel > x:
+            scene.run(y, x, pixel - 1, base, texture=False)
+        scene.run(y, pixel, pixel, pixels[pixel], texture=False)
+        scene.dots(y, [pixel])
+        x = pixel + 1
+    if right >= x:
+        scene.run(y, x, right, base, texture=False)
+
+
+def four_merge_beats(scene, tags, base, first, groups, tops):
+    """Beats of four merges, written in a second cycle of the label pass.
+
+    Above each group's beat x, pixels x-1 to x+4 of line top are one-pixel
+    runs of tags a, b, a, b, a, b, each a component of its own. Pixels x to
+    x+3 of the next line are one-pixel runs of a, b, a, b, so each meets a
+    root of its tag on both sides and the beat holds four merges. The line
+    after repeats them and touches every pixel of the beat, so it reads the
+    labels that the second cycle wrote. Returns the beats.
+    """
+    a, b = tags
+    beats = [first + 8 * g for g in range(groups)]
+    left, right = first - 8, beats[-1] + 8
+    for y in range(scene.count):
+        pixels = {}
+        for top in tops:
+            for x in beats:
+                if y == top:
+                    pixels.update({x - 1 + k: (a, b)[k % 2] for k in range(6)})
+                elif top < y <= top + 2:
+                    pixels.update({x + k: (a, b)[k % 2] for k in range(4)})
+        pixel_runs(scene, y, left, right, pixels, base)
+    return beats
+
+
+def followed_merge(scene, tag, first, groups, top=1):
+    """Roots that the beat before made equal, the survivor at position 5.
+
+    An arch R stands over pixels x-6 and x+4 of line top + 2, beside
+    single pixels F at x and M at x+2. On line top + 3 a segment from
+    R's left leg to x-1 absorbs F into R in beat x-4, and pixel x+3 of the
+    next beat touches M and R. That beat holds F, moved to R in the cycle
+    before, at position 1, and R at position 5, so M must merge into R.
+    """
+    scene.rect(tag, range(scene.count), first - 16, first + 32 * groups,
+               texture=False)
+    for g in range(groups):
+        x = first + 32 * g
+        scene.dark(top, x - 6, x + 4)
+        scene.dots(top + 1, [x - 6, x + 4])
+        scene.dots(top + 2, [x - 6, x + 4, x, x + 2])
+        scene.dark(top + 3, x - 5, x - 1)
+        scene.dots(top + 3, [x + 3])
+
+
+def followed_join(scene, tags, first, groups, top=1):
+    """A join in one beat and another tag's root at position 5 of the next.
+
+    Single pixels S of the first tag at x-3 and R of the second at x+4
+    stand on line top, with the tag boundary at x. On the next line a
+    segment starts at x-5 with a new label and joins S at x-4, and pixel
+    x+3 of the next beat touches R alone.
+    """
+    for g in range(groups):
+        x = first + 32 * g
+        for y in range(scene.count):
+            scene.run(y, x - 16, x - 1, tags[0], texture=False)
+            scene.run(y, x, x + 15, tags[1], texture=False)
+        scene.dots(top, [x - 3, x + 4])
+        scene.dark(top + 1, x - 5, x - 4)
+        scene.dots(top + 1, [x + 3])
+
+
 def case_merges():
     """Two-spur merges, 65 merges in a line, blemishes across objects, and
     full work queue entries of the table's combiner."""
@@ -1521,7 +1701,38 @@ def case_merges():
         assert activity["merges"] == MERGE_DOTS - 1, (y, activity)
         assert activity["lost"] == 3 * DROP_BEATS, (y, activity["lost"])
         assert activity["flags"] == flags, (y, activity["flags"])
+
+    # beats of four merges with the lines below them, and beats that
+    # follow the moves of the cycle before
+    tops = (2, 7)
+    scene = Scene(11, seed=33)
+    beats = four_merge_beats(scene, (30, 31), 32, 2000, FOUR_MERGE_GROUPS,
+                             tops)
+    followed_merge(scene, 20, 64, FOLLOW_GROUPS)
+    followed_join(scene, (21, 22), 608, FOLLOW_GROUPS)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    for top in tops:
+        activity = case.model.activity[start + top + 1]
+        assert activity["merges"] >= 4 * len(beats), (top, activity)
+    records = case.model.records
+    for tag in (30, 31):
+        found = [r for r in records if r.tag == tag]
+        assert [r.count for r in found[-2:]] == [len(beats)] * 2, found
+    found = {r.tag: r for r in records if r.tag in (20, 21, 22)}
+    assert (found[20].count, found[20].area) == (FOLLOW_GROUPS,
+                                                 23 * FOLLOW_GROUPS)
+    assert (found[21].count, found[21].area) == (FOLLOW_GROUPS,
+                                                 3 * FOLLOW_GROUPS)
+    assert (found[22].count, found[22].area) == (FOLLOW_GROUPS,
+                                                 2 * FOLLOW_GROUPS)
     return case.finish()
+
+
+FOUR_MERGE_GROUPS = 6
+FOLLOW_GROUPS = 8
 
 
 def case_records():
