@@ -26,7 +26,7 @@ R26 in the reference model. The labeler that takes every beat in one cycle
 before its RTL, working the joins, nests and 64-merge lines, four segments in
 one beat, merges in one beat, label exhaustion and a reset and a flush in
 mid-line through it. The review found R27 to R31 and the low findings of
-R32, and the plan was fixed as listed.
+R32, and the plan was fixed as listed. A probe of its RTL found R33.
 
 Every fault is listed below with its failing case, its severity, the fix in
 the current design and the testbench run or layout run that covers it. Bench
@@ -312,6 +312,21 @@ runs. A fault marked planned has no covering run yet.
 |        | buffer or the carried segment; and the |            |                                        |                    |
 |        | interface still gives the record       |            |                                        |                    |
 |        | deadline's condition.                  |            |                                        |                    |
++--------+----------------------------------------+------------+----------------------------------------+--------------------+
+| R33    | The plan said that the labeler at one  | medium     | The condition stays listed, with       | probe of commit    |
+|        | beat a cycle, which ends a line on its |            | morphology as its cause                | 0f857cc outside    |
+|        | last beat, removes the record          |            | (specification, sections 3, 3.4 and    | the bench (section |
+|        | deadline's condition on line f+7. An   |            | 9.5).                                  | 10.2)              |
+|        | object with one blemish finishes on    |            |                                        |                    |
+|        | line f = 4 and the camera pauses six   |            |                                        |                    |
+|        | lines after it: the record stays in    |            |                                        |                    |
+|        | the block through a 400 us pause and   |            |                                        |                    |
+|        | leaves 0.28 us after the first beat of |            |                                        |                    |
+|        | line f+7, in both simulators.          |            |                                        |                    |
+|        | Morphology holds the last 13 beats of  |            |                                        |                    |
+|        | a closing line until about 17 beats of |            |                                        |                    |
+|        | the camera line after next have        |            |                                        |                    |
+|        | entered.                               |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
 
 The review recomputed the other budgets of the plan and found them to hold.

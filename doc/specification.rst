@@ -28,9 +28,10 @@ The parameter MAX_ROW_WIDTH is the widest row of the structuring element in
 pixels. It is accepted at any odd value from 15 to 79 and is set to 15, the
 value nearest the planned 105,000 instances. Even at 15 the block synthesizes
 to 155,658 cells, 48% above the plan, because the logic outside the row units
-takes about twice its planned share (section 9.9). The labeler is re-planned
-to take every beat in one cycle (section 3.1). The RTL of release 1.2 holds
-the earlier labeler, which misses the line budget on some lines (section 9.1).
+takes about twice its planned share (section 9.9). The labeler takes every
+beat in one cycle (section 3.1), and the RTL is frozen (section 10.1). The
+RTL of release 1.2 holds an earlier labeler, which misses the line budget on
+some lines (section 9.1.3).
 
 2 Function
 ==========
@@ -226,9 +227,9 @@ the order of the data flow.
 |                                |                      | through a short delay in flops.                      |
 +--------------------------------+----------------------+------------------------------------------------------+
 | labeler                        | label                | Blemish FIFO (128 beats), run walker, upper window,  |
-|                                |                      | label pass, label line, merge map, equivalence table |
-|                                |                      | with its work queue, label states and the close and  |
-|                                |                      | line events.                                         |
+|                                |                      | label pass, label line, merge map, label supply and  |
+|                                |                      | states, line areas, equivalence table, and the close |
+|                                |                      | and line events (section 3.1).                       |
 +--------------------------------+----------------------+------------------------------------------------------+
 | accum                          | accum                | Count, area and flags for 64 tags, object completion |
 |                                |                      | and the order of waiting records.                    |
@@ -247,9 +248,13 @@ The input stage writes each line's kept runs into the run queue and feeds
 masked beats to morphology. The dilation reads the six raw line delays beside
 the newest line, and the erosion reads the six dilated line delays beside the
 newest dilated line, so the closing of line y is ready while line y+6 arrives.
-Morphology must emit every beat of a closing line once the last beat of the
-line that completes it has been taken, without waiting for the next line,
-because the run queue is sized on that (section 9.2).
+The run queue is sized on morphology emitting every beat of a closing line
+once the last beat of the line that completes it has been taken (section
+9.2). It holds the last 13 beats of a closing line until about 17 beats of
+the camera line after next have entered (section 9.5). The run walker frees
+each run word of a closing line as it passes it, so the words left then are
+those of the last 13 beats, and the lists run of the testbench, with full
+lists back to back, passes.
 
 The labeler takes the flag beats through the blemish FIFO and labels them one
 beat a cycle in each of its stages, as section 3.1 describes. For each line it
@@ -307,9 +312,11 @@ while the label clock runs.
 3.1 Labeler
 -----------
 
-This section is the plan of the labeler that takes every beat in one cycle.
-The RTL of release 1.2 holds an earlier labeler, which takes extra cycles on
-some lines (section 9.1.3). The function of section 2 is the same for both.
+The labeler takes every beat in one cycle. It was planned and reviewed
+before its RTL (hessian_bdet design review, R27 to R33), and the RTL of commit
+2049a7b implements it. The RTL of release 1.2 holds an earlier labeler, which
+takes extra cycles on some lines (section 9.1.3). The function of section 2
+is the same for both.
 
 The stages of the labeler are listed below with the work that each does for a
 beat and what it can do in one cycle. Two beats wait between the walker and
@@ -373,15 +380,22 @@ labels. The window then also uses the map's fifth port, which the table's
 folds and moves use in every other cycle, so that table starts no update in
 that cycle.
 
-The label supply keeps a register of the eight lowest free labels, rebuilt
-every cycle from the label states. The labels given out in the cycle before
-are struck from it by value, and the first four that remain are offered. The
-number of free labels is a register of its own, so the pass knows early how
-many of its segments can have a label. Labels return at the pass's line end
-(section 2.6) and must be offered in the very next cycle, which takes the
-first beat of the next line. The supply therefore also forms the eight lowest
-of the free and returning labels, and loads that list, and the count with the
-returning labels added, in the cycle of a line end.
+The label supply keeps a queue of up to eight free labels and offers the
+first four. A sweep over the free labels fills it: each cycle it moves up to
+four free labels of the current window of 32 into the queue, and it moves to
+the next window once the current one holds no more. Labels leave the free set
+only during a line and return at its end (section 2.6), so one sweep from the
+lowest window finds every label that is free on a line, and the sweep starts
+again after each line end. Labels in the queue are reserved, so that the
+sweep passes them over. The pass's takes come late in its cycle, so the
+labels taken stay in the queue register for one more cycle and the offers
+skip them. The number of free labels is a register as well, and the pass
+reads from registers and a select whether one to four labels are free. A
+segment is dropped only when no label is free. When labels are free but not
+yet in the queue, the pass waits for the sweep, which happens only while few
+labels are free, at most for the eight windows of one sweep a line. The
+labels returned at a line end are counted from the cycle after it, so a beat
+that would drop a segment in that cycle waits one cycle.
 
 3.2 Label pass
 --------------
@@ -428,8 +442,11 @@ it meets at most three roots of its tag, and the segments of one tag in a
 beat hold at most two together, but a beat can hold four, two of each of two
 tags. For example, pixels x-1 to x+4 of the line above are one-pixel runs of
 tags 1, 2, 1, 2, 1, 2, each its own root, and pixels x to x+3 are one-pixel
-runs of tags 1, 2, 1, 2. The pass then takes the segments up to the one whose
-merges would be the third, and the rest of the beat in the next cycle.
+runs of tags 1, 2, 1, 2. The pass then labels the whole beat in one cycle
+and writes its first two merges, and it writes the other two in a second
+cycle, in which it takes no pixel. The beat leaves the window, and the line
+ends if it is the last, in the second cycle, so that every absorbed label
+reaches the label states before the line end's step.
 
 Only the carried segment can join a new label that is already in the label
 line, so the map takes one join a cycle, written into that label's entry.
@@ -456,9 +473,11 @@ the line end of f, which section 9.1 shows never makes it wait.
 
 Each label has one of the states below. The pass gives the events of new
 labels, touches (every label written for a pixel, which is always a root when
-it is written) and absorbed labels (merges and joins). The table gives the
-closes. The line end is the pass's. A root absorbed by a merge is also marked
-to move, since its area still lies in its table entry.
+it is written) and absorbed labels (merges and joins), all registered, so
+that they act at the edge after the pass cycle. The table gives the closes.
+The line end is the pass's, and its step acts after the events of the line's
+last cycle. A root absorbed by a merge is also marked to move, since its area
+still lies in its table entry.
 
 +--------------+----------------------------------------------------+------------------------------------+
 | State        | Meaning                                            | Next state                         |
@@ -537,9 +556,10 @@ survivor on it, so each of its pixels lies in a line area that became old,
 or in an absorbed root whose mark became old, at the end of line f-1 or
 earlier, and the pass's line end of f waits until those are worked. The
 closes of line f can therefore start at once after that line end, and the
-line event of line f follows its closes. No beat of a later line is needed,
-which is what ends the condition of the record deadline (section 9.5). An
-absorbed root returns two line ends after its merge, after its move.
+line event of line f follows its closes. The labeler needs no beat of a later
+line for them, while morphology still holds the end of the closing line until
+the next camera line but one arrives (section 9.5). An absorbed root returns
+two line ends after its merge, after its move.
 
 3.5 Starts, resets and other events
 -----------------------------------
@@ -672,26 +692,29 @@ domains.
 6.1 Outline
 -----------
 
-The outline is 3,117 x 2,398 um (7.47 mm2, 1.30:1), fixed at RTL freeze. It
-follows from 62% utilization of the core area that the macros and their 8 um
-keep-out rings leave. A placement of the frozen RTL at MAX_ROW_WIDTH 15, after
-repair and with scan flops, took 3,084,634 um2 of cells (run 17). The
-arithmetic is shown below. The gaps between the macros count as free core,
+The outline is 3,380 x 2,600 um (8.79 mm2, 1.30:1). It follows from 62%
+utilization of the core area that the macros and their 8 um keep-out rings
+leave. A placement of the RTL with the labeler that takes every beat in one
+cycle, after repair and with scan flops, took 3,888,872 um2 of cells (run 50).
+The arithmetic is shown below. The gaps between the macros count as free core,
 because the legalizer may place cells there.
 
 ::
 
-    free core needed   3,084,634 / 0.62         = 4,975,216 um2
+    free core needed   3,888,872 / 0.62         = 6,272,374 um2
     macros, keep-outs                            = 2,377,549 um2
-    core needed        4,975,216 + 2,377,549    = 7,352,765 um2
-    core of the die    3,096.48 x 2,373.84 um   = 7,350,563 um2
-    free core          7,350,563 - 2,377,549    = 4,973,014 um2 (62.0%)
+    core needed        6,272,374 + 2,377,549    = 8,649,923 um2
+    core of the die    3,359.52 x 2,574.18 um   = 8,648,012 um2
+    free core          8,648,012 - 2,377,549    = 6,270,463 um2 (62.0%)
 
 The core lies 10.08 um inside the die at the sides and 11.34 um at the top
 and bottom, with its edges on the site and row grid (0.48 um and 3.78 um), so
-a 1.3:1 die of 3,117 x 2,398 um gives the core above. Routing needed no
-keep-out beyond the 8 um rings (runs 08 to 18). Utilization is also checked
-in each channel, because the channels hold logic of very different density.
+a 1.3:1 die of 3,380 x 2,600 um gives the core above. The outline of release
+1.2, 3,117 x 2,398 um (7.47 mm2), followed in the same way from 3,084,634 um2
+of cells (run 17), and the die area goal of the limits still gives it, so the
+goal stands as an open item. Routing needed no keep-out beyond the 8 um rings
+(runs 08 to 18). Utilization is also checked in each channel, because the
+channels hold logic of very different density.
 
 6.2 Rows and channels
 ---------------------
@@ -701,36 +724,38 @@ row faces its own channel below it. Each channel holds the logic that reads and
 writes the macros above it. Row j of the structuring element takes line
 y-6+j, so row j of each chain stands under the line delay that holds that
 line, and row 6 takes the newest line. The height left by the macros
-(2,373.84 - 5 x 191.34 = 1,417.14 um) less the 8 um keep-out bands along the
+(2,574.18 - 5 x 191.34 = 1,617.48 um) less the 8 um keep-out bands along the
 macros is shared out in proportion to the placed area of each channel's units
 at MAX_ROW_WIDTH 15, and each channel gets its keep-out bands on top.
 Channels B to D lie between two macro rows and carry the line delays' buses
 and the row units' own nets along them on two horizontal layers, so their
-shares are raised by a fifth, taken from the others (run 27). Each row edge is
-rounded up to the row grid. The rows, from north to south, are listed below
-with the channel heights and utilization of the final layout (run 40).
+shares are raised by a fifth, taken from the others (run 27). Channel E's
+share was raised from 1,960 to 2,690 for the labeler at one beat a cycle
+(run 50). Each row edge is rounded up to the row grid. The rows, from north
+to south, are listed below with the channel heights and utilization of run
+53.
 
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
 | Row  | Macros, west to east                 | Channel below the row                         | Placed area  | Channel    | Utilization |
-|      |                                      |                                               | share        | height (um)| (run 40)    |
+|      |                                      |                                               | share        | height (um)| (run 53)    |
 |      |                                      |                                               | (1000 um2)   |            |             |
 +======+======================================+===============================================+==============+============+=============+
-| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 1,960        | 848.16     | 66.1%       |
+| E    | label_line, equiv_table,             | Labeler, run queue, accumulators, record_out  | 2,690        | 1,086.30   | 65.6%       |
 |      | run_queue_ram                        |                                               |              |            |             |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| D    | line_e4, line_e5, line_e6            | Erosion rows 0 to 2, erosion combine,         | 187 x 1.2    | 111.06     | 60.0%       |
+| D    | line_e4, line_e5, line_e6            | Erosion rows 0 to 2, erosion combine,         | 187 x 1.2    | 103.50     | 61.9%       |
 |      |                                      | threshold                                     |              |            |             |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| C    | line_e1, line_e2, line_e3            | Erosion rows 3 to 6, centre-line delay        | 218 x 1.2    | 126.18     | 68.2%       |
+| C    | line_e1, line_e2, line_e3            | Erosion rows 3 to 6, centre-line delay        | 218 x 1.2    | 118.60     | 64.9%       |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| B    | line_d4, line_d5, line_d6            | Dilation rows 0 to 2, dilation combine        | 164 x 1.2    | 99.79      | 64.5%       |
+| B    | line_d4, line_d5, line_d6            | Dilation rows 0 to 2, dilation combine        | 164 x 1.2    | 92.20      | 65.3%       |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
-| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation rows 3  | 487          | 215.46     | 64.5%       |
+| A    | line_d1, line_d2, line_d3            | Input stage at the west end, dilation rows 3  | 487          | 200.40     | 63.0%       |
 |      |                                      | to 6                                          |              |            |             |
 +------+--------------------------------------+-----------------------------------------------+--------------+------------+-------------+
 
 Heights are measured between the macros' edges (channel A from the core's
-floor). The placed cells take 62.5% of the free core. Without the raised
+floor). The placed cells take 61.8% of the free core. Without the raised
 shares, channels B to D overflowed the router's track reserve wherever the
 placer laid a row unit across a gap mouth (runs 20 to 26), and holding the
 units in placement regions moved the excess elsewhere (runs 23, 24, 26 and
@@ -922,8 +947,10 @@ interface allows. It gives
     130 MHz / 1,152 = 112,847 lines/s
 
 against the camera's 80,000 lines/s, a margin of 41%. The masker needs at most
-1,024 cycles plus one for each run, 1,088 in all, and works ahead of the
-labeler behind the blemish FIFO, so the labeler sets the line time.
+1,024 cycles plus one for each run, 1,088 in all. It works ahead of the
+labeler behind the blemish FIFO of 128 beats, which takes up the difference
+of the two within a line, so a line takes the longer of the two, and a line
+of 64 runs takes 1,088 cycles however little it asks of the labeler.
 
 9.1.1 Labeler at one beat a cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -965,26 +992,29 @@ that repeats back to back, with up to 64 runs, 255 labels and 64 merges.
 +--------------------------+----------------------------------------------------------+----------------+
 | Line end                 | Made in the cycle of the last beat                       | 0              |
 +--------------------------+----------------------------------------------------------+----------------+
-| Wait for a label         | Labels return at the pass's own line end and are offered | 0              |
-|                          | in the next cycle                                        |                |
+| Wait for a label         | Only while few labels are free: the supply's sweep       | 9              |
+|                          | reaches every free label within its eight windows, and a |                |
+|                          | beat that would drop a segment waits one more cycle      |                |
+|                          | after a line end                                         |                |
 +--------------------------+----------------------------------------------------------+----------------+
 
-Merges are the only kind that the requirements pay for, and the run words are
-the only other kind that remains. A merge costs a cycle only as the third or
+Merges are the only kind that the requirements pay for. The run words and the
+waits for a label are the only other kinds that remain, and a wait for a label
+needs a line that has nearly run out of labels. A merge costs a cycle only as the third or
 fourth of a beat, so 64 merges cost at most 21 cycles, with three in each of
 21 beats. No merge work waits for the table in the pass, so a line that
 follows merges at the end of the line before costs no more. The run words
-cost at most 48 cycles in the stretch that holds the runs. The two can lie in
-different stretches of the line, since only two beats wait between the
-stages, so the bound of the worst line adds them:
+cost at most 48 cycles in the stretch that holds the runs, and the waits for
+a label at most 9. They can lie in different stretches of the line, since only
+two beats wait between the stages, so the bound of the worst line adds them:
 
 ::
 
-    1,024 + 21 + 48 = 1,093 cycles,   130 MHz / 1,093 = 118,939 lines/s
+    1,024 + 21 + 48 + 9 = 1,102 cycles,   130 MHz / 1,102 = 117,967 lines/s
 
-which holds the budget with 59 cycles to spare. Beats with three or four
+which holds the budget with 50 cycles to spare. Beats with three or four
 merges need run boundaries, so a line cannot give both bounds in full, and
-its real worst lies lower.
+its real worst lies lower. The masker's 1,088 cycles lie below this bound.
 
 The table keeps up with every line. In the cycles of line f+1 it makes the
 moves of the roots absorbed on line f (at most 128 updates for 64 merges),
@@ -997,34 +1027,48 @@ with more than 64 merges is outside the budget and can take longer, once its
 moves no longer fit in the next line.
 
 The lines below are the slowest of each kind, with the cycles of release 1.2
-and those derived for the labeler at one beat a cycle.
+and those of the labeler at one beat a cycle, derived and measured on the RTL
+of commit 8eb53b1 by the testbench in Verilator and by make line-budget in the
+four-state simulator.
 
-+------------------------------------------------+--------------------------+--------------------------+
-| Line                                           | Release 1.2              | One beat a cycle         |
-|                                                |                          | (derived)                |
-+================================================+==========================+==========================+
-| Comb: 250 beats that each end segments of two  | 1,025 measured           | 1,024                    |
-| components                                     |                          |                          |
-+------------------------------------------------+--------------------------+--------------------------+
-| Nests: two nests of 127 components, a stripe   | 1,341 derived, 1,329     | 1,024                    |
-| and 63 fourth segment starts                   | measured                 |                          |
-+------------------------------------------------+--------------------------+--------------------------+
-| Joins: 127 joins, each with a further contact, | 1,342 derived and        | 1,024                    |
-| and 63 run boundaries                          | measured                 |                          |
-+------------------------------------------------+--------------------------+--------------------------+
-| 64 merges two to a beat, their absorbed roots  | 1,276 derived, 1,269     | 1,024                    |
-| made two to a beat on the line before, joins   | measured                 |                          |
-| in the other labels                            |                          |                          |
-+------------------------------------------------+--------------------------+--------------------------+
-| 64 merges in every line (capacity run)         | 1,150 measured           | 1,024 to 1,045           |
-+------------------------------------------------+--------------------------+--------------------------+
-| 64 merges at the end of one line and 64 at the | not derived              | 1,024 and 1,072          |
-| start of the next, 64 runs of the next in 16   |                          |                          |
-| beats                                          |                          |                          |
-+------------------------------------------------+--------------------------+--------------------------+
-| Worst line: 64 one-pixel runs in 16 beats and  | not derived              | 1,093 at most            |
-| 64 merges three or four to a beat elsewhere    |                          |                          |
-+------------------------------------------------+--------------------------+--------------------------+
++------------------------------------+------------------+----------------------+------------------------------+
+| Line                               | Release 1.2      | One beat a cycle     | Measured by                  |
++====================================+==================+======================+==============================+
+| Comb: 250 beats that each end      | 1,025 measured   | 1,024 derived,       | make line-budget, comb case; |
+| segments of two components         |                  | 1,025.09 measured    | the capacity run, lines 94   |
+|                                    |                  |                      | to 104, 1,023.92             |
++------------------------------------+------------------+----------------------+------------------------------+
+| Nests: two nests of 127            | 1,341 derived,   | 1,024 derived for    | make line-budget, worst      |
+| components, a stripe and 63 fourth | 1,329 measured   | the labeler,         | case, whose 64 runs a line   |
+| segment starts                     |                  | 1,088.22 measured    | the masker takes in 1,088    |
++------------------------------------+------------------+----------------------+------------------------------+
+| Joins: 127 joins, each with a      | 1,342 derived    | 1,024 derived,       | labels run, lines 40 to 44;  |
+| further contact, and 63 run        | and measured     | 1,023.95 and         | make line-budget, joins      |
+| boundaries                         |                  | 1,088.11 measured    | case, whose 64 runs a line   |
+|                                    |                  |                      | the masker takes in 1,088    |
++------------------------------------+------------------+----------------------+------------------------------+
+| 64 merges two to a beat, their     | 1,276 derived,   | 1,024 derived,       | merges run, lines 35 to 39   |
+| absorbed roots made two to a beat  | 1,269 measured   | 1,023.95 measured    |                              |
+| on the line before, joins in the   |                  |                      |                              |
+| other labels                       |                  |                      |                              |
++------------------------------------+------------------+----------------------+------------------------------+
+| 64 merges in every line            | 1,150 measured   | 1,024 to 1,045       | capacity run, lines 8 to 24  |
+|                                    |                  | derived, 1,024.93    | (FIGURE line_cycles)         |
+|                                    |                  | measured             |                              |
++------------------------------------+------------------+----------------------+------------------------------+
+| 60 joins, each with a further      | 1,084 measured   | 1,024 derived,       | capacity run, lines 118 to   |
+| contact at pixel 1 of its beat,    |                  | 1,024.18 measured    | 123, checked against 1,024   |
+| and one run                        |                  |                      | within 2                     |
++------------------------------------+------------------+----------------------+------------------------------+
+| 64 merges at the end of one line   | not derived      | 1,024 and 1,072      | not measured                 |
+| and 64 at the start of the next,   |                  | derived              |                              |
+| 64 runs of the next in 16 beats    |                  |                      |                              |
++------------------------------------+------------------+----------------------+------------------------------+
+| Worst line: 64 one-pixel runs in   | not derived      | 1,102 at most,       | not measured                 |
+| 16 beats, 64 merges three or four  |                  | derived              |                              |
+| to a beat elsewhere, few labels    |                  |                      |                              |
+| free                               |                  |                      |                              |
++------------------------------------+------------------+----------------------+------------------------------+
 
 The testbench measures the joins line in its labels run, the line of 64
 merges in its merges run and the comb line in its capacity run (the
@@ -1036,86 +1080,66 @@ the comb and joins lines, on the RTL in the four-state simulator.
 9.1.2 Cost of the labeler at one beat a cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The labeler of release 1.2 was synthesized alone with the block's synthesis
-settings at the slow corner (a trial outside the run records). Its figures and
-the estimate for the labeler at one beat a cycle are listed below. The
-estimate adds the parts in the second table to the present labeler. Scan
-flops are counted at 63.50 um2 in place of 48.99 um2, as the layout flow swaps
-them in.
+The labeler was synthesized alone with the block's synthesis settings at the
+slow corner, with its modules kept apart (a trial outside the run records), on
+the RTL of release 1.2 and of commit 2049a7b. Its modules are listed below,
+with the area that the scan flops of the layout flow (63.50 in place of 48.99
+um2 each) give them.
 
-+------------------------------------------------+--------------------------+----------------------------+
-| Figure                                         | Release 1.2              | One beat a cycle           |
-|                                                |                          | (estimate)                 |
-+================================================+==========================+============================+
-| Labeler cells after synthesis                  | 55,979                   | about 91,000               |
-+------------------------------------------------+--------------------------+----------------------------+
-| Labeler flops                                  | 7,860                    | about 12,300               |
-+------------------------------------------------+--------------------------+----------------------------+
-| Labeler standard-cell area, scan flops swapped | 943,569 um2              | about 1,870,000 um2        |
-| in                                             |                          |                            |
-+------------------------------------------------+--------------------------+----------------------------+
-| Block cells after synthesis                    | 155,085                  | about 190,000              |
-+------------------------------------------------+--------------------------+----------------------------+
-| Block standard-cell area, scan flops swapped   | 2,952,608 um2            | about 3,870,000 um2        |
-| in                                             |                          |                            |
-+------------------------------------------------+--------------------------+----------------------------+
-| Block placed cells after repair, at the ratio  | 3,084,634 um2 (run 17)   | about 4,050,000 um2        |
-| 1.045 of run 17                                |                          |                            |
-+------------------------------------------------+--------------------------+----------------------------+
++----------------------------+--------------+----------------+------------------+------------------+
+| Module                     | Cells,       | Cells, one     | Area with scan   | Area with scan   |
+|                            | release 1.2  | beat a cycle   | flops (um2),     | flops (um2), one |
+|                            |              |                | release 1.2      | beat a cycle     |
++============================+==============+================+==================+==================+
+| merge_map                  | 25,098       | 46,704         | 437,014          | 650,016          |
++----------------------------+--------------+----------------+------------------+------------------+
+| line_area                  |              | 26,369         |                  | 459,045          |
++----------------------------+--------------+----------------+------------------+------------------+
+| label_state with           | 9,728        | 20,768         | 126,550          | 273,345          |
+| label_supply               |              |                |                  |                  |
++----------------------------+--------------+----------------+------------------+------------------+
+| label_pass with            | 3,455        | 8,152          | 47,608           | 100,523          |
+| label_pass_core            |              |                |                  |                  |
++----------------------------+--------------+----------------+------------------+------------------+
+| upper_window               | 5,052        | 5,119          | 82,608           | 75,001           |
++----------------------------+--------------+----------------+------------------+------------------+
+| run_walker                 | 2,091        | 3,593          | 40,915           | 60,401           |
++----------------------------+--------------+----------------+------------------+------------------+
+| label_table                | 4,299        | 878            | 83,047           | 17,811           |
++----------------------------+--------------+----------------+------------------+------------------+
+| blemish_fifo,              | 5,963        | 6,335          | 126,579          | 129,491          |
+| label_line_port, event_out |              |                |                  |                  |
+| and the rest               |              |                |                  |                  |
++----------------------------+--------------+----------------+------------------+------------------+
+| labeler                    | 55,686       | 117,920        | 944,321          | 1,765,633        |
++----------------------------+--------------+----------------+------------------+------------------+
 
-The parts that the labeler at one beat a cycle adds are listed below. The
-line areas and the merge map's ports are most of it. Both follow from the
-table's one write port and the four lookups of a beat, so a cheaper labeler
-that meets the budget on every line is not known.
+The merge map nearly doubles with its five lookup ports, four new entries and
+three moves a cycle, and the line areas add 26,369 cells. Both follow from
+the table's one write port and the four lookups of a beat. The table itself
+shrinks, since its combiner and work queue are gone. The supply's sweep costs
+4,229 cells, where a search for the lowest eight free labels, tried first,
+took 26,750. In the block, whose synthesis joins logic across modules, the
+labeler adds 41,327 cells, as listed below for the block's own synthesis.
 
-+------------------------------------------------------+--------------+---------------+---------------+
-| Part                                                 | Flops        | Cells         | Area (um2)    |
-+======================================================+==============+===============+===============+
-| Line areas: 255 x 14 bits with dirty and old bits,   | 4,080        | 12,500        | 471,000       |
-| four decoders, 255 adders of up to four, fold select |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Merge map: two more window ports and a fold port (14 | 0            | 11,000        | 295,000       |
-| bits, 255 ways), a second merge port, four new-entry |              |               |               |
-| writes and a join write                              |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Label supply of the eight lowest free labels and of  | 64           | 6,000         | 75,000        |
-| the eight lowest free and returning ones, and label  |              |               |               |
-| states with four new labels, four touches and four   |              |               |               |
-| absorbed labels a cycle                              |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Label pass with four segments, dropped segments      | 150          | 4,000         | 48,000        |
-| masked, and classes, in place of the present pass    |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Run walker buffer of eight words and four runs a     | 130          | 900           | 18,000        |
-| beat                                                 |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Upper window with four lookups and the merges and    | 60           | 1,000         | 15,000        |
-| join to follow                                       |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Move marks (255 x 2 bits) and their select, in place | -90          | 0             | 0             |
-| of the table's combiner and work queue               |              |               |               |
-+------------------------------------------------------+--------------+---------------+---------------+
-| Total added                                          | about 4,400  | about 35,400  | about 922,000 |
-+------------------------------------------------------+--------------+---------------+---------------+
++------------------------------------------+----------------------+----------------------+
+| Figure                                   | Release 1.2          | One beat a cycle     |
++==========================================+======================+======================+
+| Block cells after synthesis              | 155,085              | 196,412              |
++------------------------------------------+----------------------+----------------------+
+| Block flops                              | 28,384               | 32,752               |
++------------------------------------------+----------------------+----------------------+
+| Block standard-cell area                 | 2,539,715 um2        | 3,147,753 um2        |
++------------------------------------------+----------------------+----------------------+
+| Block standard-cell area with scan flops | 2,952,608 um2        | 3,625,601 um2        |
++------------------------------------------+----------------------+----------------------+
 
-At 62% utilization and 1.3:1 the outline grows as follows, with the macros and
-keep-outs of section 6.1.
-
-::
-
-    placed cells                                   4,050,000 um2 (estimate)
-    free core needed   4,050,000 / 0.62         = 6,532,000 um2
-    macros, keep-outs                            = 2,377,549 um2
-    core needed        6,532,000 + 2,377,549    = 8,910,000 um2
-    core of a 1.3:1 die, 10.08 and 11.34 um in   = 3,408 x 2,614 um
-    die                                          = 3,428 x 2,637 um = 9,040,000 um2
-
-That is about 21% above the outline of section 6.1 and the die area goal of
-the limits (7,475,000 um2). The outline is derived again from the placed
-area of the new RTL at its first placement and fixed at its freeze. The block
-would have about 190,000 cells after synthesis, under the ceiling of 210,000
-but further above the 150,000 that the sign-off machine is said to serve at
-130 nm, so the whole sign-off run may need more time and memory.
+The outline follows from the placed area at 62% utilization and 1.3:1. The
+first placement took 3,888,872 um2 of cells (run 50), which gives an outline
+of 3,380 x 2,600 um (section 6.1), 18% above the die area goal of the limits
+(7,475,000 um2). The block has about 196,000 cells after synthesis, under the
+ceiling of 210,000 but above the 150,000 that the sign-off machine is said to
+serve at 130 nm, so the whole sign-off run may need more time and memory.
 
 9.1.3 Labeler of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1347,15 +1371,19 @@ is high or toggles every cycle, and only while the camera keeps sending lines
 at its rate up to line f+7. Records of objects closed by a pixel-side reset
 have no deadline.
 
-The second condition comes from the label pass, which ends a closing line
-only when the first flag beat of the next closing line arrives. The closing of
-line f+1 is made while line f+7 arrives, so the record of an object that
+The second condition comes from morphology, whose pipeline has no flush at a
+line end: the last 13 beats of a closing line leave it only when about 17
+beats of the camera line after next have entered. The closing of line f is
+therefore finished while line f+7 arrives, and the record of an object that
 finishes on line f waits for the first beats of line f+7. If the camera pauses
 after fewer than seven lines past line f, the record stays in the block until
-the camera sends more lines. This is a known weakness of the RTL of release
-1.2 (section 10). The labeler at one beat a cycle ends a line on its last
-beat and starts the line's closes at once (section 3.4), which removes this
-condition.
+the camera sends more lines. The RTL of release 1.2 attributed this to its
+label pass, which also ended a closing line only at the next line's first
+flag beat. The labeler at one beat a cycle ends a line on its last beat and
+starts the line's closes at once (section 3.4), but a probe of commit 0f857cc
+(section 10.2) shows the record still held while the camera paused six lines
+after line f, and sent 0.28 us after the first beat of line f+7. The
+condition is a known weakness of the RTL (section 10).
 
 At the camera's rate 100 us is 13,000 cycles. The closing of line f is made
 while line f+6 arrives, so it is labelled seven line times (11,375 cycles)
@@ -1506,7 +1534,7 @@ wires and repair meets the period by 0.001 ns. The labeler at one beat a cycle
 carries no area through the loop, since pixels go to the line areas.
 
 Its loop starts at the registers of the carried segment (kind and label), the
-two merges of the cycle before and the beat from the window, whose contacts,
+moves of the cycle before and the beat from the window, whose contacts,
 segments and root equalities the window has already formed. The steps of one
 cycle and their estimated depth are listed below.
 
@@ -1516,34 +1544,37 @@ cycle and their estimated depth are listed below.
 | Roots follow the two       | 8-bit compare and select for the six roots, and the        | 4        |
 | merges and the join        | equality of roots that a move touched                      |          |
 +----------------------------+------------------------------------------------------------+----------+
-| Dropped segments           | Segments that need a label against the free count, from    | (6)      |
-|                            | registers, beside the step above                           |          |
+| Dropped segments           | Segments that need a label against the registered flags of | (6)      |
+|                            | one to four free labels, beside the step above             |          |
 +----------------------------+------------------------------------------------------------+----------+
 | Classes                    | Closure of the relation of six positions and the carried   | 9        |
 |                            | segment in three steps, with the contacts of dropped       |          |
 |                            | segments masked                                            |          |
 +----------------------------+------------------------------------------------------------+----------+
-| Survivors and absorbed     | Compare with the carried label, leftmost root of each      | 6        |
-| roots                      | class, first two absorbed roots                            |          |
+| Survivors and merges       | Compare with the carried label, leftmost root of each      | 6        |
+|                            | class, the merges in position order                        |          |
 +----------------------------+------------------------------------------------------------+----------+
-| Split                      | Segment at which a third merge would start                 | 3        |
+| Labels and next carried    | Select of each segment's class survivor, new label,        | 4        |
+| segment                    | carried label or nothing                                   |          |
 +----------------------------+------------------------------------------------------------+----------+
-| Next carried segment       | Select of the last segment's class survivor, new label,    | 3        |
-|                            | carried label or dropped                                   |          |
-+----------------------------+------------------------------------------------------------+----------+
-| Total                      |                                                            | 25       |
+| Total                      |                                                            | 23       |
 +----------------------------+------------------------------------------------------------+----------+
 
-At about 0.2 ns a level at slow with its wires, 25 levels take about 5.0 ns.
-The path has 7.692 ns less 0.231 ns of uncertainty, about 0.35 ns of 5% late
-derate, 0.4 ns from clock to output of a scan flop and 0.3 ns of setup, which
-leaves about 6.4 ns. The map's merge write (an 8-bit compare and select in
-each entry behind the registered merges), the window's lookups (a 255-way
-select behind the map's registers, 19 to 23 cells deep in release 1.2) and
-the label supply (the eight lowest of 255 free labels, registered) are loops
-of one cycle each. Clock gates add no path, since the label region's gate
-sits at the root. The synthesis of the new labeler alone at RTL gives the
-figures that replace these estimates.
+A beat of three or four merges is labelled whole in one cycle, and only its
+third and fourth merges wait for a second cycle (section 3.2), so no select
+between parts of a beat lies in the loop. Whether the pass goes does not hang
+on the merge count, and the takes of new labels reach the label states and
+the supply only through registers, since the supply subtracts them a cycle
+late and the label states take new labels as registered events.
+
+The loop was measured on the RTL of commit 2049a7b. A synthesis of the labeler
+alone with the block's settings meets 7.692 ns by the synthesis tool's
+estimate with wires and repair (0.07 ns to spare). The first placement of the
+block met setup with +0.014 ns (run 53). After the clock trees and routing
+the routed repair leaves the pass 0.869 ns short at slow (run 53), on paths
+from the window's beat registers through the pass, whose launch clock
+arrives 0.41 ns after the capture clock. Closing it is the work that follows
+the first pass.
 
 10 Status
 =========
@@ -1551,131 +1582,127 @@ figures that replace these estimates.
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit 228f30c, with MAX_ROW_WIDTH at 15 and the
-outline of section 6.1. Later RTL changes need a reason from a report, a
-review or a failing test, and each is listed here with that reason. The last
-changes before the freeze were the clock gates on the masker's run buffer,
-which took idle power from 15.85% to 10.48% of full load (runs 17 and 19),
-and writing those entries as registers of their own, which the sign-off
-command's RTL check required (run 19).
+The RTL with the labeler that takes every beat in one cycle is frozen at
+commit 2049a7b, with MAX_ROW_WIDTH at 15 and the outline of section 6.1, once
+it has been through the whole flow and the sign-off run for the first time
+(run 53). Later RTL changes need a reason from a report, a review or a
+failing test, and each is listed here with that reason. The last changes
+before the freeze took the label pass's split selects out of its loop and
+gave its absorbed labels fixed slots (commits 0f857cc and 59cb971), for the
+placed timing of runs 50 and 51.
 
-One change followed the freeze. The failing line budget of the comb case
-(design review R18) showed that the equivalence table waited on every beat
-that ends segments of two components. The table's combiner now holds the last
-two flushed roots instead of one, and a queue entry carries up to four
-flushes (commit 528beb9). The comb case went from 1,265 to 1,025 cycles a
-line. The change adds 3,401 cells after synthesis (151,699 to 155,100), and
-the placed area that it adds is given in section 10.3. The worst line of
-section 9.1 still misses the budget.
+The RTL of release 1.2 was frozen at commit 228f30c, with one change after
+it: the equivalence table's combiner held two roots in place of one (commit
+528beb9), which took the comb case from 1,265 to 1,025 cycles a line and
+left the worst line at 1,342 cycles.
 
 10.2 Function
 -------------
 
 The results below come from the sign-off command's whole run on the RTL of
-commit 528beb9 and the final layout (run 46 and the release run 48; the
-same on runs 30 and 40) and from the project's own checks.
+commit 2049a7b and run 53's layout, from CI's run of commit aae109e, and from
+the project's own checks.
 
-+--------------------------+---------------------------------------------------------------------+
-| Check                    | Result                                                              |
-+==========================+=====================================================================+
-| Testbench                | All twelve runs pass on the RTL, and on the synthesized and final   |
-|                          | netlists from three random starts and from all ones (24 items)      |
-+--------------------------+---------------------------------------------------------------------+
-| Throughput               | FIGURE line_cycles 1,150 from the capacity run, against 1,152. The  |
-|                          | capacity run also checks the comb lines (1,024 cycles a line) and   |
-|                          | its joins beside runs of another tag against the budget. The joins  |
-|                          | and worst cases of make line-budget fail it at 1,342 and 1,329      |
-|                          | cycles a line (section 9.1, design review R18)                      |
-+--------------------------+---------------------------------------------------------------------+
-| Coverage                 | Passes, 99.1% of lines and 98.2% of branches                        |
-+--------------------------+---------------------------------------------------------------------+
-| Mutants                  | Pass, 30 of 30 caught (one more proved equivalent) and 20 of 20 on  |
-|                          | control logic, with no survivor                                     |
-+--------------------------+---------------------------------------------------------------------+
-| RTL against the netlist  | Passes, 7 of 7 items; 84 of 89,688 compare points rest on 64 random |
-|                          | runs of 20,000 cycles and not on a proof: 20 bits of the            |
-|                          | threshold's limit, 40 of the table's work queue, 10 of the label    |
-|                          | pass's pushed area and 14 of the upper window's form and record     |
-|                          | registers (runs 46 and 48)                                          |
-+--------------------------+---------------------------------------------------------------------+
-| Reset X check            | No control output unknown after reset, on the RTL and on the placed |
-|                          | netlist, eight seeds each                                           |
-+--------------------------+---------------------------------------------------------------------+
-| Own-check faults         | The sign-off command plants a fault in each own check and sees each |
-|                          | fail (9 of 9)                                                       |
-+--------------------------+---------------------------------------------------------------------+
-
-The mutant of the label pass that survived earlier runs (a_join_stop) is
-caught by the capacity run's exact check of the line cycles of lines 118 to
-123, which hold 60 joins with a further contact each.
-
-The record deadline holds only while the camera keeps sending lines (section
-9.5). A record of an object that finishes on line f stays in the block while
-the camera pauses after fewer than seven lines past line f. This is a known
-weakness of the frozen RTL. Every testbench run sends at least seven lines
-after the finishing line of its last object, and a probe of the capacity run
-with six such lines showed the record held while the camera paused. The
-table combiner change after freeze leaves this as it was.
++--------------------------+------------------------------------------------------------------------+
+| Check                    | Result                                                                 |
++==========================+========================================================================+
+| Testbench                | All twelve runs pass on the RTL of commit 2049a7b with the cases of    |
+|                          | commit 3f34053, and on the synthesized and final netlists of run 53    |
+|                          | (24 items)                                                             |
++--------------------------+------------------------------------------------------------------------+
+| Throughput               | bench_max_line_cycles 1,025 (capacity run), 1,024 on the joins line    |
+|                          | (labels run) and the line of 64 merges (merges run), each against      |
+|                          | 1,152 in the run and in the goal. make line-budget: comb 1,025.09,     |
+|                          | nests 1,088.22, joins 1,088.11 (section 9.1)                           |
++--------------------------+------------------------------------------------------------------------+
+| Coverage                 | Passes, 98.9% of lines and 97.7% of branches (CI run of commit         |
+|                          | aae109e)                                                               |
++--------------------------+------------------------------------------------------------------------+
+| Mutants                  | Pass, 28 of 30 caught and 19 of 20 on control logic (CI run of commit  |
+|                          | aae109e). The three survivors change no output: a move mark set by a   |
+|                          | flush on label 203 (the move that follows finds the swept entries and  |
+|                          | writes only the parent field, which is never read), a same-root bit of |
+|                          | positions 5 and 3 that another term covers (a SAT miter of the follow  |
+|                          | logic and the pass core found no difference), and the pass's line-end  |
+|                          | wait for closes, which end_free already implies                        |
++--------------------------+------------------------------------------------------------------------+
+| RTL against the netlist  | Passes, 7 of 7 items (run 53)                                          |
++--------------------------+------------------------------------------------------------------------+
+| Reset X check            | No control output unknown after reset, on the RTL and on the placed    |
+|                          | netlist, eight seeds each (run 53)                                     |
++--------------------------+------------------------------------------------------------------------+
+| Record deadline probe    | An object with one blemish finishes on line f = 4 and the camera       |
+|                          | pauses k lines after it. The record stays in the block through a 400   |
+|                          | us pause for k = 5 and 6 and leaves 0.28 us after the first beat of    |
+|                          | line f+7, in Verilator and the four-state simulator, on commit 0f857cc |
+|                          | (outside the bench)                                                    |
++--------------------------+------------------------------------------------------------------------+
 
 The testbench commits the ratio and MIN_AREA only while no object is in
-view, so the load line c of section 2.8 is not checked to the line.
+view, so the load line c of section 2.8 is not checked to the line. The
+record deadline holds only while the camera keeps sending lines up to line
+f+7 (section 9.5, design review R33).
 
 The reference model took the label decision of section 2.6 on the whole
 segment rather than on its first pixel until commit 06a2e7d. A review probe
 of random scenes that run out of labels found six seeds out of 120 whose
-records from the RTL differed from the model. In each, a segment with a free
-first pixel and a later contact held one more label for two lines under the
-rule, which moved the point where labels ran out. The RTL follows the rule,
-and the corrected model now gives the RTL's records for all six seeds. Every
-committed case is the same under both rules.
+records from the RTL differed from the model. The RTL follows the rule, and
+the corrected model gives the RTL's records for all six seeds.
 
 10.3 Layout
 -----------
 
-The final layout is run 46, the layout of release 1.2 (run 48): the RTL of
-commit 528beb9 through the whole flow at 8 threads, in the outline of 3,117 x 2,398 um, with the TopMetal1 straps
-at a 100 um pitch and each rail fed from every other strap of its net
-(section 7), and a pass for the capacitance and slew limits with a tenth in
-hand at the end of the routed repair. Run 40, the layout of release 1.1,
-fed each rail from every strap and had no such pass; run 30, the layout of
-release 1.0, had its straps at a 50 um pitch as well. Its figures are
+Run 53 is the first full pass of the RTL with the labeler at one beat a cycle
+(commit 2049a7b), through the whole flow at 8 threads in the outline of 3,380
+x 2,600 um, and make signoff. The sign-off command ran out of memory at 8
+parallel jobs and was run again at 4 on the same layout. Its figures are
 listed below.
 
-+--------------------------+---------------------------------------------------------------------+
-| Item                     | Result                                                              |
-+==========================+=====================================================================+
-| Size                     | 155,085 cells after synthesis, 200,018 instances in the layout      |
-|                          | without fill, 3.488 mm2 of standard cells, 62.3% of the free core   |
-|                          | placed. The table combiner change added 3,401 cells after synthesis |
-|                          | and, with the new floorplan, 24,952 um2 of placed cells (run 30)    |
-+--------------------------+---------------------------------------------------------------------+
-| Clock trees              | Section 8 and the integration notes. Every figure within its limit; |
-|                          | 91.7% of core_clk flops behind a regional gate                      |
-+--------------------------+---------------------------------------------------------------------+
-| Global route             | No gcell over the capacity that the track reserve leaves (run 30:   |
-|                          | 7, run 40: 2)                                                       |
-+--------------------------+---------------------------------------------------------------------+
-| Detailed route           | 0 router violations, no unrouted net, no antenna violation          |
-+--------------------------+---------------------------------------------------------------------+
-| Timing, sign-off         | 42 of 42 items in both modes at slow, typical and fast. Setup       |
-|                          | +0.216 ns (functional, slow), recovery +0.822 ns, hold +0.076 ns    |
-|                          | (functional, fast) and +0.057 ns (shift, fast), shift port skew     |
-|                          | 0.171 ns against 1.2 ns                                             |
-+--------------------------+---------------------------------------------------------------------+
-| Idle power               | 11.16% of full load (14.01 against 125.48 mW at typical)            |
-+--------------------------+---------------------------------------------------------------------+
-| IR drop, DRC, LVS        | IR drop 0.403% on VDD and 0.304% on VSS; DRC passes the kit's main  |
-|                          | rules (590), without density; LVS passes with the SRAMs as black    |
-|                          | boxes. The kit's extra rules (862) pass on run 46's layout (run 47) |
-|                          | as on run 40's (run 43) and run 30's (run 36). The density rules    |
-|                          | fail on every metal's minimum, since the block has no metal fill    |
-|                          | (run 49, integration notes section 8.5)                             |
-+--------------------------+---------------------------------------------------------------------+
++------------------------+--------------------------------------------------------------------------+
+| Item                   | Result                                                                   |
++========================+==========================================================================+
+| Size                   | 196,412 cells after synthesis, 252,193 instances in the layout without   |
+|                        | fill, 4.224 mm2 of standard cells, 61.8% of the free core placed,        |
+|                        | channels 61.9 to 65.6%                                                   |
++------------------------+--------------------------------------------------------------------------+
+| Clock trees            | core_clk insertion 2.736 to 2.938 ns, skew within 0.305 ns per region    |
+|                        | and across; pix_clk 2.497 ns, 0.014 ns; hclk 2.480 ns, 0.009 ns; 92.8%   |
+|                        | of core_clk flops behind a regional gate; every macro clocked ahead of   |
+|                        | its capture flops                                                        |
++------------------------+--------------------------------------------------------------------------+
+| Global route           | 13 gcells over the track reserve, none over the full track count         |
++------------------------+--------------------------------------------------------------------------+
+| Detailed route         | 0 router violations, no unrouted net, no antenna violation               |
++------------------------+--------------------------------------------------------------------------+
+| Timing, flow           | Placed setup +0.014 ns; routed -0.683 ns; after the routed repair -0.869 |
+|                        | ns at slow (628 endpoints, all in the labeler), hold at fast +0.101 ns   |
++------------------------+--------------------------------------------------------------------------+
+| Timing, sign-off       | 41 of 42 items. Setup -0.579 ns (functional, slow, 625 endpoints),       |
+|                        | +2.482 ns typical, +3.125 ns fast; shift +21.13 ns; hold +0.061 ns       |
+|                        | (fast), +0.170 ns (typical), +0.330 ns (slow) in both modes              |
++------------------------+--------------------------------------------------------------------------+
+| Idle power             | 8.56% of full load (12.83 against 149.95 mW at typical)                  |
++------------------------+--------------------------------------------------------------------------+
+| IR drop, DRC, LVS      | IR drop 0.37% on VDD and 0.24% on VSS; DRC passes the kit's main rules,  |
+|                        | without density; LVS passes with the SRAMs as black boxes                |
++------------------------+--------------------------------------------------------------------------+
 
-The sign-off command's verdict on run 46 is SIGNOFF PASS, with 30 checks
-passed (the record check renewed with ``--record``). The block is still
-not signed off, because the project's own line budget check fails on the
-joins and worst cases (section 9.1).
+The sign-off command's verdict on run 53 is SIGNOFF FAIL: 28 checks pass, the
+slack check fails on the setup above, the record check fails because its
+figures are still release 1.2's, and the goals are open on the die area. The
+block is not signed off. The labeler's loop misses setup at the slow corner
+after routing, on paths from the upper window's beat registers through the
+label pass, whose launch clock the tree leaves 0.41 ns after the capture
+clock. The line areas' registers lie along the core's west side, away from
+the rest of the labeler (runs 51 and 53). Holding the labeler in channel E
+crowded the thin channels (run 52). The die area goal of the limits still
+gives release 1.2's outline of 3,117 x 2,398 um.
+
+The final layout of release 1.2 is run 46 (commit 528beb9's RTL, commit
+3015c3f's flow), whose sign-off run passed with 30 checks (runs 46 and 48):
+setup +0.216 ns (functional, slow), hold +0.076 ns (functional, fast) and
++0.057 ns (shift, fast), 200,018 instances and 3.488 mm2 of standard cells
+in 3,117 x 2,398 um, idle power 11.16%, IR drop 0.403% and 0.304%.
 
 The SRAM delays of section 9.7 come from the kit's slow Liberty (1.08 V,
 125 C) at an assumed slew and load. The routed timing of run 10 meets setup on

@@ -63,6 +63,10 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 47  extra DRC rules, run 46     drc       \-       \-       \-       \-       0   200,018 i 3.488
 48  release 1.2, clean clone    sign-off  +0.216 s 0        +0.076 s 0        0   200,018 i 3.488
 49  density rules, failed       drc       \-       \-       \-       \-       \-  200,018 i 3.488
+50  placement, one beat cycle   placement -0.157   -1.700   \-       \-       \-  199,037   3.889 placed
+51  line areas west, stopped    groute    -1.262   -361.5   +0.074   2,585    \-  198,262   4.289
+52  labeler region, failed      placement -1.318   \-       \-       \-       \-  196,412   3.965 placed
+53  first full pass, 2049a7b    sign-off  -0.579 s -241.5 s +0.061 s 13       0   252,193 i 4.224
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -100,4 +104,6 @@ for setup at the slow corner. Run 34 gives the full reroutes, the step of its th
 Runs 38, 39 and 41 were judged at global route in scratch folders and
 changed nothing in the flow.
 Run 49 failed on the kit's density rules alone (119 markers of 11 rules),
-since the flow inserts no metal fill.
+since the flow inserts no metal fill. Runs 50 to 53 carry the labeler at one
+beat a cycle in the outline of 3,380 x 2,600 um (run 50's trial outline was
+3,354 x 2,580 um); run 53's figures marked s come from sign-off's whole run.
