@@ -97,8 +97,10 @@ max    = 1152
 figure = "macro_area_um2"
 min    = 2143000
 
-# Outline fixed at RTL freeze: 3,117 x 2,398 um, 1.3:1, 62% cell utilization
-# of the core left by the macros and their keep-outs
+# Outline fixed at the RTL freeze of the labeler that takes every beat in
+# one cycle: 3,380 x 2,600 um, 1.3:1, 62% cell utilization of the core left
+# by the macros and their keep-outs (8,788,000 um2, rounded up to the next
+# thousand)
 [[goal]]
 figure = "die_area_um2"
-max    = 7475000
+max    = 8789000
