@@ -901,24 +901,68 @@ STRETCH_LINES = 10
 STRETCH_TAIL = 8
 
 
-def budget_stretch(case, scene, first, last):
+def budget_stretch(case, scene, first, last, figure=True):
     """A scene back to back with the widest element, against the budget.
 
     The labeler works on the scene six or seven lines behind the camera, so
     the first beats of lines `first` to `last` from the scene's start, the
     last of them empty lines, give its pace on the scene's last lines. The
-    mean is printed as FIGURE line_cycles and checked against the budget.
+    mean is checked against the budget, and printed as FIGURE line_cycles
+    where `figure` asks for it.
     """
-    set_widths(case, [MAX_ROW_WIDTH] * 7)
-    case.commit()
-    case.poll(bm.REG_STATUS, 0, mask=0x3)
+    widest = [MAX_ROW_WIDTH] * 7
+    if case.model.widths != widest or case.model.waiting_widths is not None:
+        set_widths(case, widest)
+        case.commit()
+        case.poll(bm.REG_STATUS, 0, mask=0x3)
     case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
     start = case.line_index
     for y in range(scene.count):
         case.scene_line(scene, y)
     case.empty_lines(STRETCH_TAIL)
-    case.measure(start + first, start + last, limit=LINE_BUDGET)
+    case.measure(start + first, start + last, limit=LINE_BUDGET,
+                 figure=figure)
     return start
+
+
+def merge_ends_scene(lines, tags, seed=39):
+    """Lines that end with 64 merges, each followed by one that begins with 64.
+
+    The two kinds take turns, and every merge meets roots of the line before
+    two to a beat. A beginning line holds one tag in 63 one-pixel runs at
+    pixels 0 to 62 and one run over the rest of the line, so 64 runs start
+    in its first 16 beats. Its bar over pixels 0 to 129 absorbs the dots
+    above it in beats 0 to 31, and 65 dots at the odd pixels from 3967 take
+    new labels. An ending line holds 65 dots at the even pixels from 0, each
+    a new label, and a bar from pixel 3966 to the line's end that absorbs
+    the dots above it in beats 992 to 1023. Its left half carries the next
+    of the two tags and its right half the tag of the line above, so no dot
+    touches the bar above it.
+    """
+    start_dots = [2 * i for i in range(MERGE_DOTS)]
+    end_dots = [bm.LINE_PIXELS - 1 - 2 * i for i in range(MERGE_DOTS)]
+    half = bm.LINE_PIXELS // 2
+    scene = Scene(lines, seed=seed)
+    for y in range(lines):
+        if y % 2 == 0:
+            tag = tags[y // 2 % 2]
+            for x in range(EDGE_RUNS):
+                scene.run(y, x, x, tag, texture=False)
+            scene.run(y, EDGE_RUNS, bm.LINE_PIXELS - 1, tag, texture=False)
+            if y > 0:
+                scene.dark(y, 0, start_dots[-1] + 1)
+            scene.dots(y, end_dots)
+        else:
+            scene.run(y, 0, half - 1, tags[(y + 1) // 2 % 2], texture=False)
+            scene.run(y, half, bm.LINE_PIXELS - 1, tags[(y - 1) // 2 % 2],
+                      texture=False)
+            scene.dots(y, start_dots)
+            scene.dark(y, end_dots[-1] - 1, bm.LINE_PIXELS - 1)
+    return scene
+
+
+EDGE_RUNS = 63
+MERGE_END_LINES = 10
 
 
 def case_idle():
@@ -1181,6 +1225,19 @@ def case_lists():
     flagged = sorted(r.tag for r in case.model.records if r.ovf)
     assert flagged == sorted(middle + late)
     assert len(case.model.records) == bm.TAGS + len(early)
+
+    # five roots above a line's first beat, back to back
+    scene = Scene(5, seed=43)
+    first_beat_roots(scene, (1, 2), 3)
+    case.pace(BACK_TO_BACK_NS, pix_ps=FAST_PIX_PS, ahead=True)
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    assert case.model.activity[start + 2]["merges"] == 3
+    found = {r.tag: (r.count, r.area) for r in case.model.records
+             if r.finish_line > start}
+    assert (found[1], found[2]) == ((1, 7), (1, 6)), found
     return case.finish()
 
 
@@ -1292,6 +1349,29 @@ def case_labels():
         assert activity["merges"] == 0, (y, activity)
     record = case.model.records[-1]
     assert (record.tag, record.count, record.ovf) == (42, 1, 1)
+
+    # segments dropped for want of a label that touch two roots, then a new
+    # label on a line's first beat from the label that the line end returns
+    scene = dropped_contact_scene((26, 27), 28)
+    first = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(1)
+    scene = returned_label_scene((29, 30, 31, 32))
+    start = case.line_index
+    for y in range(scene.count):
+        case.scene_line(scene, y)
+    case.empty_lines(8)
+    activity = case.model.activity[first + 1]
+    assert (activity["lost"], activity["merges"], activity["closes"]) == \
+        (2, 0, 4), activity
+    assert case.model.activity[start + 1]["merges"] == 1
+    assert case.model.activity[start + 3]["lost"] == 1
+    found = {r.tag: r for r in case.model.records if r.finish_line > first}
+    for tag in (26, 27):
+        assert (found[tag].count, found[tag].ovf) == (2, 1), found[tag]
+    assert (found[30].count, found[30].ovf) == (1, 0), found[30]
+    assert (found[31].count, found[31].ovf) == (0, 1), found[31]
     return case.finish()
 
 
@@ -1342,6 +1422,86 @@ def joined_comb(scene, tag, first, beats, spine=3):
             else:
                 scene.dots(y, [x + 3])
     return places
+
+
+DROP_COLUMNS = 251
+WAIT_RUNS = 62
+
+
+def dropped_contact_scene(tags, column_tag, seed=41):
+    """Dropped segments whose later pixels touch two roots of their tag.
+
+    On line 0 components P and Q of tags[0] lie at pixels 102 and 104, P'
+    and Q' of tags[1] at 142 and 144, and 251 columns of `column_tag` take
+    every other label. On line 1, where the columns go on and no label is
+    free, the segment over pixels 100 to 103 touches nothing at its first
+    pixel and is dropped, though pixels 101 and 103 touch P and Q. The
+    segment over 138 to 143 is dropped in beat 34 and touches P' and Q' in
+    the next beat. A dropped segment connects nothing, so all four close
+    apart at the end of line 1.
+    """
+    scene = Scene(3, seed=seed)
+    columns = [200 + 2 * k for k in range(DROP_COLUMNS)]
+    groups = ((tags[0], 60, 120, 100, 103), (tags[1], 125, 160, 138, 143))
+    for y in range(scene.count):
+        for tag, left, right, _, _ in groups:
+            scene.run(y, left, right, tag, texture=False)
+        scene.run(y, 180, columns[-1] + 20, column_tag, texture=False)
+    for y in (0, 1):
+        scene.dots(y, columns)
+    for _, _, _, first, last in groups:
+        scene.dots(0, [last - 1, last + 1])
+        scene.dark(1, first, last)
+    return scene
+
+
+def returned_label_scene(tags, seed=42):
+    """A line's first beat that needs the label returned at the line end.
+
+    Line 0 gives every label to 255 dots of tags[0], left to right, so the
+    seventh dot holds label 7. On line 1 a segment over the sixth and
+    seventh dots absorbs root 7, and the dots go on as columns through line
+    3, which holds the other 254 labels. Label 7 is free from line 3, whose
+    first beat holds a segment of tags[1] that touches nothing and takes it,
+    so that a dot of tags[2] further on finds no label and is dropped. Line
+    2 ends with 62 one-pixel runs of tags[3], for which the run walker
+    waits, so that the labeler meets line 3's first beat straight after
+    the line end.
+    """
+    scene = Scene(4, seed=seed)
+    dots = [200 + 2 * k for k in range(bm.USABLE_LABELS)]
+    for y in range(scene.count):
+        scene.run(y, 150, dots[-1] + 50, tags[0], texture=False)
+        scene.dots(y, dots)
+    scene.dots(1, [dots[5] + 1])
+    first = bm.LINE_PIXELS - 4 * 40
+    for x in range(first, first + WAIT_RUNS):
+        scene.run(2, x, x, tags[3], texture=False)
+    scene.run(3, 0, 40, tags[1], texture=False)
+    scene.dark(3, 1, 2)
+    scene.run(3, 3000, 3100, tags[2], texture=False)
+    scene.dots(3, [3050])
+    return scene
+
+
+def first_beat_roots(scene, tags, base, top=1, right=40):
+    """Five roots above a line's first beat, all touched by its segments.
+
+    Pixels 0 to 4 of line `top` are one-pixel runs of tags a, b, a, b, a,
+    each a component of its own, so the upper window looks up five new
+    labels for the first beat of the next line. Pixels 0 to 3 of that line
+    are one-pixel runs of b, a, b, a, which touch all five with three
+    merges, and the line after repeats them. Bright runs of `base` fill the
+    rest up to `right`.
+    """
+    a, b = tags
+    for y in range(scene.count):
+        pixels = {}
+        if y == top:
+            pixels = {x: (a, b)[x % 2] for x in range(5)}
+        elif top < y <= top + 2:
+            pixels = {x: (b, a)[x % 2] for x in range(4)}
+        pixel_runs(scene, y, 0, right, pixels, base)
 
 
 def width_registers(widths):
@@ -1689,9 +1849,10 @@ def case_merges():
     for tag in (13, 14):
         assert records[tag].count == 2, (tag, records[tag])
 
-    # 64 merges in every line beside joins, against the line budget
+    # 64 merges in every line beside joins, against the line budget; the
+    # run's figure comes from the slower stretch at its end
     scene = merge_line_scene(STRETCH_LINES)
-    start = budget_stretch(case, scene, 11, 15)
+    start = budget_stretch(case, scene, 11, 15, figure=False)
     flags = (MERGE_DOTS + 2 * MERGE_DOTS + 1 + (1 + 6 * MERGE_COLUMNS)
              + (1 + 5 * MERGE_COLUMNS) + 3 * DROP_BEATS)
     # The closing of the last line takes in the empty lines after it, which
@@ -1728,6 +1889,14 @@ def case_merges():
                                                  3 * FOLLOW_GROUPS)
     assert (found[22].count, found[22].area) == (FOLLOW_GROUPS,
                                                  2 * FOLLOW_GROUPS)
+
+    # 64 merges at the end of a line and 64 at the start of the next
+    scene = merge_ends_scene(MERGE_END_LINES, (24, 25))
+    start = budget_stretch(case, scene, 11, 15)
+    for y in range(start + 1, start + scene.count - 1):
+        activity = case.model.activity[y]
+        assert activity["merges"] == MERGE_DOTS - 1, (y, activity)
+        assert activity["lost"] == 0, (y, activity)
     return case.finish()
 
 

@@ -226,6 +226,23 @@ class LabellingByHand(unittest.TestCase):
             1, *flag_line(dots + span(600, 603), run))
         self.assertEqual((closed, lost, merges), ([(1, 1, False)], [1], 0))
 
+    def test_dropped_segment_keeps_the_roots_it_touches_apart(self):
+        # 253 dots hold 253 labels, and P at 102 and Q at 104 take the last
+        # two.  On line 1 the segment at 100..103 touches nothing at pixel
+        # 100, so it needs a new label and is dropped, although pixels 101
+        # and 103 touch P and Q.  P and Q close apart at the end of line 1.
+        # With one dot less the segment takes a label and merges them, so
+        # nothing closes there.
+        run = [(0, 999, 4)]
+        outcomes = ((253, [(4, 1, False)] * 2, [4], 0), (252, [], [], 1))
+        for columns, closes, lost, merges in outcomes:
+            labeler = bm.Labeler()
+            dots = [200 + 2 * i for i in range(columns)]
+            labeler.line(0, *flag_line(dots + [102, 104], run))
+            closed, dropped, merged = labeler.line(
+                1, *flag_line(dots + span(100, 103), run))
+            self.assertEqual((closed, dropped, merged), (closes, lost, merges))
+
     def test_segment_left_of_a_dropped_one(self):
         # two touching runs of one tag: the right segment joins the left
         labeler = bm.Labeler()
