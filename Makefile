@@ -16,7 +16,7 @@ include tests/line_budget.mk
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG = signoff/hessian_bdet.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
 .PHONY: model-check function ci
 

@@ -180,6 +180,61 @@ foreach region $regions {
     puts "$region gate: [llength $chain] buffers from its port, $extra moved behind it"
 }
 
+# ----------------------------------------------------------------------------
+# Useful skew in the label pass loop
+# ----------------------------------------------------------------------------
+
+# The loop's worst paths at sign-off (run 54) start at the label supply's
+# pending flags and the upper window's first beat, and end at the label
+# pass's label registers, whose clock the tree delivers earlier than the
+# starts' (0.22 to 0.36 ns, late against early). The pending flags' own
+# inputs keep 1.3 ns, so they hang one level up the tree; the label
+# registers' outputs keep 0.6 ns and more, so each leaf gives them a buffer
+# of their own. Paths from the first beat into other units keep their
+# slack.
+proc clock_pins_of {patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin is_clock]} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+set early_patterns {u_labeler.u_state.u_supply.pending*}
+set late_patterns  {u_labeler.u_pass.done_labels* u_labeler.u_pass.beat_labels* u_labeler.u_pass.pix_label_q*}
+set late_buffer    sg13g2_buf_2
+
+set raised 0
+foreach pin [clock_pins_of $early_patterns] {
+    set iterm  [$block findITerm [get_full_name $pin]]
+    set leaf   [$iterm getNet]
+    set buffer [driver_of $leaf]
+    if {$buffer eq "" || ![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} continue
+    set parent [[$buffer findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} continue
+    $iterm disconnect
+    $iterm connect $parent
+    incr raised
+}
+puts "label supply pending flags moved one level up the tree: $raised"
+
+set late_leaves [dict create]
+foreach pin [clock_pins_of $late_patterns] {
+    dict lappend late_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set delayed 0
+dict for {leaf pins} $late_leaves {
+    insert_buffer -buffer_cell $late_buffer -load_pins $pins -buffer_name label_late -net_name label_late
+    incr delayed [llength $pins]
+}
+puts "label pass label registers behind late leaf buffers: $delayed on [dict size $late_leaves] leaves"
+
 detailed_placement
 check_placement -verbose
 global_connect
@@ -301,7 +356,9 @@ detailed_placement
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-repair_timing -setup
+# With the trees built, the margin covers what the global routes and routing
+# took in run 53 (0.34 and 0.37 ns)
+repair_timing -setup -setup_margin 0.7
 detailed_placement
 estimate_parasitics -placement
 

@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/timing.tcl
 source flow/clock_report.tcl
+source flow/setup_guard.tcl
 
 read_db $flow_dir/eco_shift.odb
 source $rc_script
@@ -53,6 +54,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 report_worst_slack -max
 report_worst_slack -min
 
+# Setup as the stage found it, on the slow corner's wires; the stage may not
+# leave it worse (below)
+set setup_found [core_setup_slow]
+puts [format "routed repair: setup of core_clk at slow found at %.3f ns" $setup_found]
+
 remove_fillers
 {*}$eco_setup_repair
 {*}$eco_hold_repair
@@ -83,6 +89,40 @@ global_connect
 # A last pass of the router confirms a clean layout after the fill
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+
+# The limit repair and the last route come after the timing repairs and can
+# take from setup (run 53: the stage ended 0.05 ns better than it found the
+# layout, after losing ground in its later steps). On the final wires, setup
+# is repaired once more where it fell below what the stage found, and the
+# stage stops if it still has.
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [set ${corner}_rules]
+    write_spef $flow_dir/reports/eco_end_$corner.spef
+    read_spef -corner $corner $flow_dir/reports/eco_end_$corner.spef
+}
+set setup_left [core_setup_slow]
+puts [format "routed repair: setup of core_clk at slow left at %.3f ns" $setup_left]
+if {$setup_left < $setup_found - 0.001} {
+    remove_fillers
+    {*}$eco_setup_repair
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [set ${corner}_rules]
+        write_spef $flow_dir/reports/eco_end_$corner.spef
+        read_spef -corner $corner $flow_dir/reports/eco_end_$corner.spef
+    }
+    set setup_left [core_setup_slow]
+    puts [format "routed repair: setup of core_clk at slow after a last repair %.3f ns" $setup_left]
+    setup_guard $setup_found $setup_left
+}
+
+set guard [open $flow_dir/reports/eco_setup_guard.txt w]
+puts $guard [format "setup of core_clk at slow, found %.3f ns, left %.3f ns" $setup_found $setup_left]
+close $guard
 
 write_db      $flow_dir/eco.odb
 write_def     $flow_dir/final.def

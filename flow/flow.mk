@@ -35,7 +35,7 @@ define run_stage
 	@$(2) > $(or $(3),$(FLOW_DIR)/logs)/$(1).log 2>&1 || { tail -40 $(or $(3),$(FLOW_DIR)/logs)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route route eco gds equiv equiv-synth ci-flow clean FORCE
+.PHONY: synth floorplan place check-floorplan cts check-clocks hold global-route route eco gds ci-flow clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -102,8 +102,13 @@ $(CLOCKED): $(FLOW_DIR)/cts.sum
 
 cts: $(CLOCKED)
 
-check-clocks: $(CLOCKED)
-	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt
+# The tree as built and as the final layout holds it: routing and the
+# repairs move the insertion by up to 0.17 ns (release 1.2)
+check-clocks: $(CLOCKED) $(REPAIRED)
+	@status=0; \
+	echo "clock tree stage:"; python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt || status=1; \
+	echo "final layout:"; python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -139,12 +144,21 @@ $(GROUTED): $(FLOW_DIR)/global_route.sum
 
 global-route: $(GROUTED)
 
-ROUTE_FILES = flow/route.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py constraints/func.sdc $(wildcard tools/settings/route.tcl)
+ROUTE_FILES = flow/route.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py scripts/corner_rules.py \
+              constraints/func.sdc $(wildcard tools/settings/route.tcl)
+
+# The kit's extraction rules are nominal. The routed figures, the repair and
+# the reports use rules of each corner with the capacitance 12% over and
+# under them, as sign-off takes its corners.
+KIT_FLOW         ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+EXTRACTION_RULES  = $(KIT_FLOW)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(FLOW_DIR)/route.sum: $(GROUTED) FORCE
 	$(call checksum,$(GROUTED) $(ROUTE_FILES) $(SETUP_FILES),$(LAYOUT))
 
 $(ROUTED): $(FLOW_DIR)/route.sum
+	python3 scripts/corner_rules.py --scale 1.12 $(EXTRACTION_RULES) $(FLOW_DIR)/rules/slow.rules
+	python3 scripts/corner_rules.py --scale 0.88 $(EXTRACTION_RULES) $(FLOW_DIR)/rules/fast.rules
 	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/route_clocks.txt \
 	    > $(FLOW_DIR)/reports/route_clock_check.txt || echo "clock check on the routed layout: FAIL"
@@ -155,21 +169,13 @@ route: $(ROUTED)
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 
-ECO_FILES = flow/eco.tcl flow/eco_shift.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py \
+ECO_FILES = flow/eco.tcl flow/eco_shift.tcl flow/setup_guard.tcl flow/timing.tcl flow/clock_report.tcl scripts/check_clocks.py \
             scripts/corner_rules.py constraints/func.sdc constraints/shift.sdc $(wildcard tools/settings/eco.tcl)
-
-# The kit's extraction rules are nominal. The repair and the reports use
-# rules of each corner with the capacitance 12% over and under them, as
-# sign-off takes its corners.
-KIT_FLOW         ?= $(or $(FLOW_HOME),/opt/orfs/flow)
-EXTRACTION_RULES  = $(KIT_FLOW)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(FLOW_DIR)/eco.sum: $(ROUTED) FORCE
 	$(call checksum,$(ROUTED) $(ECO_FILES) $(SETUP_FILES),$(LAYOUT))
 
 $(REPAIRED): $(FLOW_DIR)/eco.sum
-	python3 scripts/corner_rules.py --scale 1.12 $(EXTRACTION_RULES) $(FLOW_DIR)/rules/slow.rules
-	python3 scripts/corner_rules.py --scale 0.88 $(EXTRACTION_RULES) $(FLOW_DIR)/rules/fast.rules
 	$(call run_stage,eco_shift,$(LAYOUT) flow/eco_shift.tcl)
 	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt \
@@ -319,36 +325,24 @@ handoff-doc: $(HANDOFF_DIR)/hessian_bdet.lef $(HANDOFF_ALONE) $(HANDOFF_DIR)/hes
 	    --signoff $(SIGNOFF_REPORT) --layout $(FLOW_DIR)/final.def
 
 # ----------------------------------------------------------------------------
-# Equivalence with the RTL
-# ----------------------------------------------------------------------------
-
-# The last netlist of the flow, now the repaired routed one, and the
-# synthesized one
-equiv: $(REPAIRED)
-	$(EQUIVALENCE) $(FLOW_DIR)/equiv/eco $(FLOW_DIR)/eco.v $(FLOW_DIR)/synth/stages $(RTL_FILES)
-
-equiv-synth: $(NETLIST)
-	$(EQUIVALENCE) $(FLOW_DIR)/equiv/synth $(NETLIST) $(FLOW_DIR)/synth/stages $(RTL_FILES)
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # The flow as far as it goes, then every check on its result. Each check runs
-# even when one before it failed, and any failure fails the target. An
-# equivalence that is not proved counts as a miss of the equiv stage, which
-# passes only where the open items list it.
+# even when one before it failed, and any failure fails the target. The
+# netlist's equivalence with the RTL is the sign-off command's check, run
+# here alone on the flow's layout.
 ci-flow: $(REPAIRED)
 	@status=0; \
 	signoff run signoff/hessian_bdet.toml --early $(FLOW_DIR)/place.def --out build/signoff/early || status=1; \
+	signoff run signoff/hessian_bdet.toml -D flow=$(FLOW_DIR) --only equiv -j $(SIGNOFF_CORES) \
+	    --out build/signoff/equiv || status=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def \
 	    --report $(FLOW_DIR)/reports/floorplan_check.txt || status=1; \
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/cts_clocks.txt || status=1; \
 	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/eco_clocks.txt || status=1; \
-	if EQUIV_BUDGET_S=900 $(MAKE) --no-print-directory equiv; then unproved=0; else unproved=1; fi; \
-	printf 'unproved_netlists %s\n' $$unproved > $(FLOW_DIR)/reports/equiv_figures.txt; \
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/place_figures.txt \
-	    $(FLOW_DIR)/reports/eco_figures.txt $(FLOW_DIR)/reports/equiv_figures.txt || status=1; \
+	    $(FLOW_DIR)/reports/eco_figures.txt || status=1; \
 	exit $$status
 
 clean:

@@ -50,8 +50,8 @@ global_route -allow_congestion -verbose \
 # Setup is repaired in the functional mode and hold with scan_en free, so
 # that shift paths keep their hold repair. Rerouted nets detour round
 # crowded gcells, so a second round mends what the first cost, and setup
-# is repaired to 0.1 ns, which the last reroute and detailed routing take
-# back on the few paths through the crowded channels.
+# is repaired to 0.4 ns: in run 53 detailed routing and the slow corner's
+# extraction took 0.37 ns from the global routes' estimate.
 set macro_clock_pins [set_sram_hold_margin]
 
 foreach round {1 2} {
@@ -62,7 +62,7 @@ foreach round {1 2} {
     global_route -start_incremental
     set_case_analysis 0 [get_ports scan_en]
     repair_design
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin 0.4
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold
     detailed_placement

@@ -97,13 +97,20 @@ source flow/scan_stitch.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
+# Setup is repaired to a margin that covers what the later stages took from
+# the label pass's loop in run 53, all on the Liberty that sign-off reads:
+# the clock trees 0.23 ns, the global routes 0.34 ns, and routing with the
+# slow corner's extraction 0.37 ns. The repair goes as far as it can reach;
+# only the labeler's paths lie this close to the period.
+set place_setup_margin 0.9
+
 estimate_parasitics -placement
 
 # Every switching port gets its own buffer next to the pin
 buffer_ports
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -115,7 +122,7 @@ detailed_placement
 # broke a few morphology paths by over 2 ns: repair once more and legalize
 # the few cells that this changes.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -3,12 +3,11 @@
 # Extraction of the repaired layout as sign-off takes it, one corner a session
 # ============================================================================
 #
-# The repair stages time the layout with the kit's cell Liberty (revision
-# 0.1.4, in libs.ref) and with the via resistance that the flow's wire
-# estimates set (a tenth of the technology LEF's). Sign-off times the cells
-# with the kit flow's copy of the Liberty (revision 0.1.3), extracts with the
-# technology LEF's cut resistances, and scales all capacitance 12% up at the
-# slow corner and down at the fast one. This stage extracts the repaired
+# The repair stages time the layout with the via resistance that the flow's
+# wire estimates set (a tenth of the technology LEF's). Sign-off extracts
+# with the technology LEF's cut resistances, and scales all capacitance 12%
+# up at the slow corner and down at the fast one; both read the kit flow's
+# cell Liberty (revision 0.1.3). This stage extracts the repaired
 # layout once for each corner in that way and leaves the layout as it is;
 # flow/report_timing.tcl then times it with that Liberty, so that the
 # figures compare with sign-off's.

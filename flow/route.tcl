@@ -57,11 +57,17 @@ foreach net [[ord::get_db_block] getNets] {
 check_antennas -report_file $flow_dir/reports/route_antenna.txt
 set antennas [ant::antenna_violation_count]
 
-# The extraction reaches timing through its SPEF, read for both corners
+# The nominal extraction is the shift mode's hold repair's start. The
+# figures take each corner's rules, as the routed repair and sign-off do: on
+# the nominal rules run 53's routed layout read setup 0.24 ns better than
+# the repair found it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/route.spef
-read_spef -corner slow $flow_dir/route.spef
-read_spef -corner fast $flow_dir/route.spef
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $flow_dir/rules/$corner.rules
+    write_spef $flow_dir/route_$corner.spef
+    read_spef -corner $corner $flow_dir/route_$corner.spef
+}
 set_case_analysis 0 [get_ports scan_en]
 write_timing_figures route
 write_clock_report $flow_dir/reports/route_clocks.txt

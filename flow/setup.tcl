@@ -18,11 +18,20 @@ set table_macro RM_IHPSG13_2P_256x32_c2_bm_bist
 
 define_corners slow fast
 
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' Liberty is the kit flow's, the one that sign-off times with: the
+# kit's own copy is a later revision whose slow-corner delays read the
+# labeler's worst path 0.28 ns longer (run 54's path table), so that the
+# flow's figures parted from sign-off's by that much (run 53). The SRAMs'
+# views are the kit's, as sign-off reads the 256x32 one; the 512x64 one is
+# the same in both.
+set kit_flow  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform  $kit_flow/platforms/ihp-sg13g2
+
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_sram/lib/${line_macro}_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_sram/lib/${table_macro}_slow_1p08V_125C.lib
 
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $kit/sg13g2_sram/lib/${line_macro}_fast_1p32V_m55C.lib
 read_liberty -corner fast $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.lib
 
@@ -32,9 +41,6 @@ read_liberty -corner fast $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.li
 
 # The views that sign-off reads the layout with: the kit flow's technology,
 # cell and 512x64 views, and the kit's own 256x32 view, which the flow lacks
-set kit_flow  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform  $kit_flow/platforms/ihp-sg13g2
-
 set lef_files [list \
     $platform/lef/sg13g2_tech.lef \
     $platform/lef/sg13g2_stdcell.lef \

@@ -33,6 +33,21 @@ proc sram_hold_slack {} {
 # Worst and total slack with the failing endpoints of each clock, check and
 # corner, as a table in reports/STAGE_timing.txt and as figures for the
 # pending check in reports/STAGE_figures.txt.
+# Worst setup slack of core_clk at the slow corner, over its path groups
+proc core_setup_slow {} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -corner slow -to [get_clocks core_clk] -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "no setup path of core_clk at the slow corner"
+    }
+    return $worst
+}
+
 proc write_timing_figures {stage {clocks {core_clk pix_clk hclk}}} {
     global flow_dir
 

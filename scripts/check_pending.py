@@ -26,7 +26,6 @@ COUNT_ITEMS = {
     "antenna_violations",
     "unrouted_nets",
     "router_violations",
-    "unproved_netlists",
 }
 
 # Rows for the flow's own figures: flow:STAGE:ITEM, then the figure and reason

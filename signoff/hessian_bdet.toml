@@ -165,6 +165,12 @@ command = "make scan-shift FLOW_DIR=$flow THREADS=1"
 says    = "SCAN SHIFT FAIL: 1 of 32 chains"
 needs   = ["$flow/place.v"]
 
+# The routed repair's setup guard, called with a repair that lost setup
+[[fault]]
+name    = "routed_repair_lost_setup"
+command = "tclsh tests/faults/setup_guard.tcl"
+says    = "SETUP GUARD FAIL: the routed repair left setup at -0.250 ns"
+
 # The idle-power runs come after the sign-off command in make signoff, so
 # this fault reads run 20's figures from tests/cases instead of the flow.
 [[fault]]
