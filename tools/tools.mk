@@ -13,8 +13,6 @@ SYNTHESIS = THREADS=$(THREADS) gatesyn tools/synth.tcl
 # stage in tools/settings
 LAYOUT    = LAYOUT_SETTINGS=tools/settings laypnr -threads $(THREADS) -no_splash -exit
 
-# Equivalence: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_FILES..
-EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
 
 # Pictures, which the layout tool does not draw
 PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
@@ -23,7 +21,7 @@ PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -e
 GDS_MERGE = klayout -zz
 
 # Versions that a run records
-TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version; sta -version
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; openroad -version; sta -version
 
 # Four-state simulation: $(call simulate,FILE_LIST,TOP,SEED), plusargs after
 # it. The kit's SRAM models take their functional form.
