@@ -244,52 +244,52 @@ runs. A fault marked planned has no covering run yet.
 |        | one label less for two lines and moved |            |                                        |                    |
 |        | the point where labels ran out.        |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R27    | Line A ends with 64 merges two to a    | high       | Merges write nothing into the table at | planned: case of   |
-|        | beat in its last 32 beats, and line B  |            | once. An absorbed root keeps its area  | lines A and B in   |
-|        | begins with 64 merges two to a beat    |            | and is marked to move, and the table   | make line-budget   |
-|        | and has 64 runs in 16 beats. With a    |            | moves old marks during the next line   |                    |
-|        | merge queue of 32 the queue is full at |            | (section 3.4). No merge work reaches   |                    |
-|        | B's first beat, each merge beat of B   |            | the pass, and the worst line is 1,093  |                    |
-|        | takes four cycles, and B takes 1,024 + |            | cycles (section 9.1.1).                |                    |
-|        | 96 + 47 = 1,167 cycles, over the       |            |                                        |                    |
-|        | budget, where the plan derived 1,115   |            |                                        |                    |
-|        | for the worst line from an empty       |            |                                        |                    |
+| R27    | Line A ends with 64 merges two to a    | high       | Merges write nothing into the table at | merges run, lines  |
+|        | beat in its last 32 beats, and line B  |            | once. An absorbed root keeps its area  | 61 to 70 (commit   |
+|        | begins with 64 merges two to a beat    |            | and is marked to move, and the table   | 0843ca9): 64       |
+|        | and has 64 runs in 16 beats. With a    |            | moves old marks during the next line   | merges in the last |
+|        | merge queue of 32 the queue is full at |            | (section 3.4). No merge work reaches   | 32 beats, then 64  |
+|        | B's first beat, each merge beat of B   |            | the pass, and the worst line is 1,102  | in the first 32    |
+|        | takes four cycles, and B takes 1,024 + |            | cycles (section 9.1.1).                | with 64 runs in 16 |
+|        | 96 + 47 = 1,167 cycles, over the       |            |                                        | beats; 1,038.9     |
+|        | budget, where the plan derived 1,115   |            |                                        | cycles a line      |
+|        | for the worst line from an empty       |            |                                        | against 1,152      |
 |        | queue.                                 |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R28    | No label is free on line y. Components | high       | Dropped segments are decided first,    | planned: model     |
-|        | P and Q of tag 4 lie above pixels 102  |            | from registers, and their contacts,    | check and labels   |
-|        | and 104. A tag-4 segment over pixels   |            | like a carried LOST segment's, are     | run case           |
-|        | 100 to 103 touches nothing at pixel    |            | masked before the classes (section     |                    |
-|        | 100 and is dropped, but its pixels 101 |            | 3.2).                                  |                    |
+| R28    | No label is free on line y. Components | high       | Dropped segments are decided first,    | labels run, line   |
+|        | P and Q of tag 4 lie above pixels 102  |            | from registers, and their contacts,    | 68 (commit         |
+|        | and 104. A tag-4 segment over pixels   |            | like a carried LOST segment's, are     | 0843ca9), and a    |
+|        | 100 to 103 touches nothing at pixel    |            | masked before the classes (section     | model check: two   |
+|        | 100 and is dropped, but its pixels 101 |            | 3.2).                                  | closes, no merge   |
 |        | and 103 touch P and Q. Section 2.6     |            |                                        |                    |
 |        | keeps P and Q apart (two closes),      |            |                                        |                    |
 |        | while the plan put both in one class   |            |                                        |                    |
 |        | and merged them (one close).           |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R29    | Pixels x-1 to x+4 of the line above    | medium     | A beat holds at most four merges, two  | planned: merges    |
-|        | are one-pixel runs of tags 1, 2, 1, 2, |            | of each tag. The pass splits it two    | run case           |
-|        | 1, 2, each its own root, and pixels x  |            | and two, and 64 merges cost at most 21 |                    |
-|        | to x+3 are one-pixel runs of tags 1,   |            | cycles (sections 3.2 and 9.1.1).       |                    |
-|        | 2, 1, 2. The beat holds four merges,   |            |                                        |                    |
+| R29    | Pixels x-1 to x+4 of the line above    | medium     | A beat holds at most four merges, two  | merges run, beats  |
+|        | are one-pixel runs of tags 1, 2, 1, 2, |            | of each tag. The pass splits it two    | of four merges     |
+|        | 1, 2, each its own root, and pixels x  |            | and two, and 64 merges cost at most 21 | (commit 3f34053);  |
+|        | to x+3 are one-pixel runs of tags 1,   |            | cycles (sections 3.2 and 9.1.1).       | the 21-cycle bound |
+|        | 2, 1, 2. The beat holds four merges,   |            |                                        | is derived only    |
 |        | where the plan claimed three at most,  |            |                                        |                    |
 |        | and the merge bound grew from 43 to 47 |            |                                        |                    |
 |        | cycles.                                |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R30    | Root 7 is absorbed on line m and the   | medium     | The supply also forms the eight lowest | planned: labels    |
-|        | other 254 labels are held through line |            | free and returning labels and loads    | run case           |
-|        | m+1. Beat 0 of line m+2 has a tag-2    |            | them, and the count with the returning |                    |
-|        | segment that touches nothing. The      |            | labels, in the cycle of a line end     |                    |
-|        | supply, rebuilt from the states of the |            | (section 3.1).                         |                    |
-|        | line-end cycle, still counts label 7   |            |                                        |                    |
+| R30    | Root 7 is absorbed on line m and the   | medium     | As built, the supply counts the labels | labels run, lines  |
+|        | other 254 labels are held through line |            | returned at a line end from the cycle  | 71 to 74 (commit   |
+|        | m+1. Beat 0 of line m+2 has a tag-2    |            | after it, and the pass waits that one  | 0843ca9): the      |
+|        | segment that touches nothing. The      |            | cycle for a first beat that needs a    | first beat takes   |
+|        | supply, rebuilt from the states of the |            | label while only returning labels are  | label 7            |
+|        | line-end cycle, still counts label 7   |            | free (section 3.1).                    |                    |
 |        | as returning, so the segment is        |            |                                        |                    |
 |        | dropped where section 2.6 gives it     |            |                                        |                    |
 |        | label 7.                               |            |                                        |                    |
 +--------+----------------------------------------+------------+----------------------------------------+--------------------+
-| R31    | On the first beat of a line, position  | medium     | On the first beat the window looks up  | planned: lists run |
-|        | 0 lies outside the line, and positions |            | positions 1 to 5 and also uses the     | case               |
-|        | 1 to 5 are pixels 0 to 4 of the line   |            | map's fifth port, which the table then |                    |
-|        | above, which one-pixel runs of tags 1, |            | leaves for one cycle (section 3.1).    |                    |
-|        | 2, 1, 2, 1 can fill with five new      |            |                                        |                    |
+| R31    | On the first beat of a line, position  | medium     | On the first beat the window looks up  | lists run, lines   |
+|        | 0 lies outside the line, and positions |            | positions 1 to 5 and also uses the     | 46 and 47 (commit  |
+|        | 1 to 5 are pixels 0 to 4 of the line   |            | map's fifth port, which the table then | 0843ca9): labels 1 |
+|        | above, which one-pixel runs of tags 1, |            | leaves for one cycle (section 3.1).    | to 5 above the     |
+|        | 2, 1, 2, 1 can fill with five new      |            |                                        | first beat         |
 |        | labels. The plan's window had four     |            |                                        |                    |
 |        | ports and took positions 0 and 1 from  |            |                                        |                    |
 |        | the beat before, which is the end of   |            |                                        |                    |
