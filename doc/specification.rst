@@ -1567,14 +1567,17 @@ on the merge count, and the takes of new labels reach the label states and
 the supply only through registers, since the supply subtracts them a cycle
 late and the label states take new labels as registered events.
 
-The loop was measured on the RTL of commit 2049a7b. A synthesis of the labeler
-alone with the block's settings meets 7.692 ns by the synthesis tool's
-estimate with wires and repair (0.07 ns to spare). The first placement of the
-block met setup with +0.014 ns (run 53). After the clock trees and routing
-the routed repair leaves the pass 0.869 ns short at slow (run 53), on paths
-from the window's beat registers through the pass, whose launch clock
-arrives 0.41 ns after the capture clock. Closing it is the work that follows
-the first pass.
+The loop was measured on the RTL of commit 2049a7b. Its worst path at
+sign-off on run 53's layout took 7.3 ns of cells over some 50 stages, 0.15
+ns of wire and 0.36 ns of clock skew (late launch against early capture),
+and missed the period by 0.579 ns at slow. No RTL change closed it. The
+layout closes it (runs 54 to 57): synthesis builds the paths into the
+labeler with 0.9 ns in hand and at high effort, every stage repairs to a
+margin that covers the stages after it, the label supply's pending flags
+take their clock one buffer earlier and the pass's label registers one
+buffer later, and the flow times with the cell Liberty that sign-off reads.
+The loop then meets setup at sign-off, and the worst path of the block
+(+0.024 ns at slow) runs from the line areas into the label table.
 
 10 Status
 =========
@@ -1600,36 +1603,41 @@ left the worst line at 1,342 cycles.
 -------------
 
 The results below come from the sign-off command's whole run on the RTL of
-commit 2049a7b and run 53's layout, from CI's run of commit aae109e, and from
-the project's own checks.
+commit 2049a7b, the testbench cases of commit 0843ca9 and run 57's layout
+(commit 8aade41), and from the project's own checks.
 
 +--------------------------+------------------------------------------------------------------------+
 | Check                    | Result                                                                 |
 +==========================+========================================================================+
-| Testbench                | All twelve runs pass on the RTL of commit 2049a7b with the cases of    |
-|                          | commit 3f34053, and on the synthesized and final netlists of run 53    |
-|                          | (24 items)                                                             |
+| Testbench                | All twelve runs pass on the RTL (17 of 17 items), and on the           |
+|                          | synthesized and final netlists of run 57 (24 of 24 gate-level items,   |
+|                          | second run)                                                            |
 +--------------------------+------------------------------------------------------------------------+
-| Throughput               | bench_max_line_cycles 1,025 (capacity run), 1,024 on the joins line    |
-|                          | (labels run) and the line of 64 merges (merges run), each against      |
-|                          | 1,152 in the run and in the goal. make line-budget: comb 1,025.09,     |
-|                          | nests 1,088.22, joins 1,088.11 (section 9.1)                           |
+| Throughput               | bench_max_line_cycles 1,038 (merges run, the pair of lines of design   |
+|                          | review R27), each stretch against 1,152 in the run and in the goal.    |
+|                          | make line-budget: comb 1,025.09, nests 1,088.22, joins 1,088.11        |
+|                          | (section 9.1)                                                          |
 +--------------------------+------------------------------------------------------------------------+
-| Coverage                 | Passes, 98.9% of lines and 97.7% of branches (CI run of commit         |
-|                          | aae109e)                                                               |
+| Coverage                 | Passes, 3 of 3 items (run 57; the percentages stood in the run's       |
+|                          | report, which a full disk cut off)                                     |
 +--------------------------+------------------------------------------------------------------------+
-| Mutants                  | Pass, 28 of 30 caught and 19 of 20 on control logic (CI run of commit  |
-|                          | aae109e). The three survivors change no output: a move mark set by a   |
-|                          | flush on label 203 (the move that follows finds the swept entries and  |
-|                          | writes only the parent field, which is never read), a same-root bit of |
-|                          | positions 5 and 3 that another term covers (a SAT miter of the follow  |
-|                          | logic and the pass core found no difference), and the pass's line-end  |
-|                          | wait for closes, which end_free already implies                        |
+| Mutants                  | Not judged on run 57's layout: the whole run's mutants check stopped   |
+|                          | on the full disk, and the second run was stopped before its mutants    |
+|                          | ended (28 of 30, 19 of 20 in control logic in run 53, on the cases     |
+|                          | before commit 0843ca9). The three survivors of earlier runs change no  |
+|                          | output: a move mark set by a flush on label 203 (the move that follows |
+|                          | finds the swept entries and writes only the parent field, which is     |
+|                          | never read), a same-root bit of positions 5 and 3 that another term    |
+|                          | covers (a SAT miter of the follow logic and the pass core found no     |
+|                          | difference), and the pass's line-end wait for closes, which end_free   |
+|                          | already implies                                                        |
 +--------------------------+------------------------------------------------------------------------+
-| RTL against the netlist  | Passes, 7 of 7 items (run 53)                                          |
+| RTL against the netlist  | Passes, 7 of 7 items (run 57, second run)                              |
++--------------------------+------------------------------------------------------------------------+
+| Equivalence              | The sign-off command's equiv check passes, 6 of 6 items (run 57)       |
 +--------------------------+------------------------------------------------------------------------+
 | Reset X check            | No control output unknown after reset, on the RTL and on the placed    |
-|                          | netlist, eight seeds each (run 53)                                     |
+|                          | netlist, eight seeds each (run 57)                                     |
 +--------------------------+------------------------------------------------------------------------+
 | Record deadline probe    | An object with one blemish finishes on line f = 4 and the camera       |
 |                          | pauses k lines after it. The record stays in the block through a 400   |
@@ -1652,51 +1660,45 @@ the corrected model gives the RTL's records for all six seeds.
 10.3 Layout
 -----------
 
-Run 53 is the first full pass of the RTL with the labeler at one beat a cycle
-(commit 2049a7b), through the whole flow at 8 threads in the outline of 3,380
-x 2,600 um, and make signoff. The sign-off command ran out of memory at 8
-parallel jobs and was run again at 4 on the same layout. Its figures are
-listed below.
+Run 57 is make signoff from commit 8aade41 at 8 threads in the outline of
+3,380 x 2,600 um, with the sign-off command at 4 parallel jobs. It closes
+the labeler's loop in the layout (runs 54 to 56), and its final DEF equals
+run 56's byte for byte. Its figures are listed below.
 
 +------------------------+--------------------------------------------------------------------------+
 | Item                   | Result                                                                   |
 +========================+==========================================================================+
-| Size                   | 196,412 cells after synthesis, 252,193 instances in the layout without   |
-|                        | fill, 4.224 mm2 of standard cells, 61.8% of the free core placed,        |
-|                        | channels 61.9 to 65.6%                                                   |
+| Size                   | 195,198 cells after synthesis, 257,094 instances in the layout without   |
+|                        | fill, 4.284 mm2 of standard cells, 62.6% of the free core placed,        |
+|                        | channels 60.6 to 67.1%                                                   |
 +------------------------+--------------------------------------------------------------------------+
-| Clock trees            | core_clk insertion 2.736 to 2.938 ns, skew within 0.305 ns per region    |
-|                        | and across; pix_clk 2.497 ns, 0.014 ns; hclk 2.480 ns, 0.009 ns; 92.8%   |
-|                        | of core_clk flops behind a regional gate; every macro clocked ahead of   |
-|                        | its capture flops                                                        |
+| Clock trees            | Final layout: core_clk insertion 2.541 to 2.935 ns, skew 0.051 to 0.466  |
+|                        | ns per region and 0.466 ns across; pix_clk 2.465 ns, 0.078 ns; hclk      |
+|                        | 2.325 ns, 0.031 ns; 92.8% of core_clk flops behind a regional gate;      |
+|                        | every macro clocked ahead of its capture flops. The label region's       |
+|                        | insertion reads 3.000 ns after the trees, at its limit                   |
 +------------------------+--------------------------------------------------------------------------+
-| Global route           | 13 gcells over the track reserve, none over the full track count         |
+| Global route           | No gcell over the track reserve                                          |
 +------------------------+--------------------------------------------------------------------------+
 | Detailed route         | 0 router violations, no unrouted net, no antenna violation               |
 +------------------------+--------------------------------------------------------------------------+
-| Timing, flow           | Placed setup +0.014 ns; routed -0.683 ns; after the routed repair -0.869 |
-|                        | ns at slow (628 endpoints, all in the labeler), hold at fast +0.101 ns   |
+| Timing, flow           | Setup at slow +0.223 ns after the trees and hold repair, +0.242 ns at    |
+|                        | global route, -0.137 ns routed, +0.118 ns after the routed repair; hold  |
+|                        | at fast +0.081 ns. The report stage reads setup +0.057 ns at slow and    |
+|                        | hold +0.055 ns at fast                                                   |
 +------------------------+--------------------------------------------------------------------------+
-| Timing, sign-off       | 41 of 42 items. Setup -0.579 ns (functional, slow, 625 endpoints),       |
-|                        | +2.482 ns typical, +3.125 ns fast; shift +21.13 ns; hold +0.061 ns       |
-|                        | (fast), +0.170 ns (typical), +0.330 ns (slow) in both modes              |
+| Timing, sign-off       | 42 of 42 items. Setup +0.024 ns (functional, slow), +2.808 ns typical,   |
+|                        | +3.276 ns fast; shift +20.69 ns; hold +0.055 ns (fast), +0.138 ns        |
+|                        | (typical), +0.264 ns (slow) in both modes                                |
 +------------------------+--------------------------------------------------------------------------+
-| Idle power             | 8.56% of full load (12.83 against 149.95 mW at typical)                  |
+| Idle power             | 8.34% of full load (12.60 against 151.08 mW at typical)                  |
 +------------------------+--------------------------------------------------------------------------+
-| IR drop, DRC, LVS      | IR drop 0.37% on VDD and 0.24% on VSS; DRC passes the kit's main rules,  |
-|                        | without density; LVS passes with the SRAMs as black boxes                |
+| IR drop, DRC, LVS      | IR drop 0.35% on VDD and 0.28% on VSS (second run); DRC passes the kit's |
+|                        | main rules (3 of 3 items), without density; LVS passes with the SRAMs as |
+|                        | black boxes (11 of 11 items)                                             |
 +------------------------+--------------------------------------------------------------------------+
 
-The sign-off command's verdict on run 53 is SIGNOFF FAIL: 28 checks pass, the
-slack check fails on the setup above, the record check fails because its
-figures are still release 1.2's, and the goals are open on the die area. The
-block is not signed off. The labeler's loop misses setup at the slow corner
-after routing, on paths from the upper window's beat registers through the
-label pass, whose launch clock the tree leaves 0.41 ns after the capture
-clock. The line areas' registers lie along the core's west side, away from
-the rest of the labeler (runs 51 and 53). Holding the labeler in channel E
-crowded the thin channels (run 52). The die area goal of the limits still
-gives release 1.2's outline of 3,117 x 2,398 um.
+The sign-off command's whole run on run 57 passed 19 checks, slack among them, and was cut short by a full disk during its ir and mutants checks. A second run of the checks that were left passed rtl, exceptions, constrained, clocks, sdc, ir, routing and gatesim, and was stopped at the session's end before mutants, levels, goals, faults and record ended. No whole run has given a verdict on this layout, so the block is not signed off, and the record still holds release 1.2's figures.
 
 The final layout of release 1.2 is run 46 (commit 528beb9's RTL, commit
 3015c3f's flow), whose sign-off run passed with 30 checks (runs 46 and 48):

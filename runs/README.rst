@@ -67,6 +67,10 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 51  line areas west, stopped    groute    -1.262   -361.5   +0.074   2,585    \-  198,262   4.289
 52  labeler region, failed      placement -1.318   \-       \-       \-       \-  196,412   3.965 placed
 53  first full pass, 2049a7b    sign-off  -0.579 s -241.5 s +0.061 s 13       0   252,193 i 4.224
+54  Liberty, margins by stage   sign-off  -0.138 s -2.613 s +0.016 s 5        0   254,127 i 4.265
+55  loop region, failed         groute    -4.845   \-       \-       20,000   \-  \-        \-
+56  useful skew, repair effort  sign-off  +0.024 s 0        +0.055 s 0        0   257,094 i 4.284
+57  make signoff, 8aade41       sign-off  +0.024 s 0        +0.055 s 0        0   257,094 i 4.284
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -106,4 +110,11 @@ changed nothing in the flow.
 Run 49 failed on the kit's density rules alone (119 markers of 11 rules),
 since the flow inserts no metal fill. Runs 50 to 53 carry the labeler at one
 beat a cycle in the outline of 3,380 x 2,600 um (run 50's trial outline was
-3,354 x 2,580 um); run 53's figures marked s come from sign-off's whole run.
+3,354 x 2,580 um); run 53's figures marked s come from sign-off's whole run. Runs 54 to 57 time every
+stage with the kit flow's cell Liberty, as sign-off does (run 53's flow
+figures are on the kit's newer Liberty, which read its worst path 0.28 ns
+slower); run 54's and run 56's figures marked s come from sign-off's slack
+check alone, run 57's from its whole run, which a full disk cut short after its slack check. Run 55 was stopped at global
+route, whose congestion report lists 20,000 gcells. Run 56 took synthesis
+and the floorplan from run 54, and run 57 rebuilt it from the commit to the
+same final DEF.
