@@ -28,15 +28,13 @@ abstract and the GDS alike. Timing does not depend on the orientation.
 Every figure in these notes names the run of the flow whose final layout
 made it. The figures of sections 2 to 7 are written into this file by
 ``make handoff-doc``, from that layout's hand-off views, reports and
-sign-off run, and are rebuilt with the layout. The final layout is run 46,
-which the sign-off command passed; it feeds each rail from every other
-TopMetal1 strap of its net in turn, with the pins as before. Release 1.2
-hands over these views (run 48 rebuilt the same layout from a clean clone).
-Release 1.1 handed over the views of run 40, whose rails were fed from every strap,
-and release 1.0 those of run 30, whose straps of each net stood 50 um apart
-in place of 100, each with that layout's own timing figures. The block is
-not signed off as a whole, and the open items in tb/pending hold for
-its views too.
+sign-off run, and are rebuilt with the layout. The final layout is run 66,
+whose whole sign-off run passed in both modes at every corner. It carries
+the reset and commit repairs of the RTL (hessian_bdet specification,
+section 10.1) in the outline of 3,380 x 2,600 um. Release 1.2 handed over
+the views of run 46, in the outline of 3,117 x 2,398 um with other pin
+positions, and releases 1.1 and 1.0 those of runs 40 and 30. No release
+has been made of run 66's views yet.
 
 2 Pins
 ======
@@ -50,72 +48,72 @@ chip may route over the block only on TopMetal2.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The signal pins of the abstract of run 46 are listed below by edge, from
+The signal pins of the abstract of run 66 are listed below by edge, from
 west to north, east and south, each edge in order of position. Positions are
 pin centres in um from the block's lower left corner, along the edge (y on
 the west and east edges, x on the north and south edges). The outline is
-3,117 x 2,398 um.
+3,380 x 2,600 um.
 
 +-------+--------+--------------------+--------+------+-----------+---------+
 | Edge  | Layer  | Port               | Dir    | Pins | From (um) | To (um) |
 +=======+========+====================+========+======+===========+=========+
-| west  | Metal3 | cam_pix_data[31:0] | input  | 32   | 39.90     | 176.82  |
+| west  | Metal3 | cam_pix_data[31:0] | input  | 32   | 30.66     | 196.14  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_pix_valid      | input  | 1    | 95.34     | 95.34   |
+| west  | Metal3 | cam_pix_ready      | output | 1    | 282.66    | 282.66  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_pix_ready      | output | 1    | 97.02     | 97.02   |
+| west  | Metal3 | cam_pix_valid      | input  | 1    | 289.38    | 289.38  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_run_ready      | output | 1    | 115.50    | 115.50  |
+| west  | Metal3 | cam_run_valid      | input  | 1    | 374.22    | 374.22  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_run_valid      | input  | 1    | 118.86    | 118.86  |
+| west  | Metal3 | cam_run_ready      | output | 1    | 375.06    | 375.06  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | cam_run_data[31:0] | input  | 32   | 391.02    | 417.90  |
+| west  | Metal3 | cam_run_data[31:0] | input  | 32   | 375.90    | 402.78  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| west  | Metal3 | pix_rst_n          | input  | 1    | 405.30    | 405.30  |
+| west  | Metal3 | pix_rst_n          | input  | 1    | 376.74    | 376.74  |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hwdata[31:0]   | input  | 32   | 780.00    | 2334.24 |
+| north | Metal2 | ahb_hwdata[31:0]   | input  | 32   | 845.28    | 2491.68 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_haddr[11:0]    | input  | 12   | 1883.04   | 2337.12 |
+| north | Metal2 | ahb_htrans[1:0]    | input  | 2    | 849.12    | 2448.48 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hrdata[31:0]   | output | 32   | 1895.52   | 1997.28 |
+| north | Metal2 | ahb_hresetn        | input  | 1    | 2416.80   | 2416.80 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_htrans[1:0]    | input  | 2    | 1905.12   | 2335.20 |
+| north | Metal2 | ahb_hrdata[31:0]   | output | 32   | 2419.68   | 2503.20 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hsel           | input  | 1    | 1906.08   | 1906.08 |
+| north | Metal2 | ahb_hsel           | input  | 1    | 2449.44   | 2449.44 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hwrite         | input  | 1    | 1908.00   | 1908.00 |
+| north | Metal2 | ahb_hready         | input  | 1    | 2450.40   | 2450.40 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hready         | input  | 1    | 1908.96   | 1908.96 |
+| north | Metal2 | ahb_hwrite         | input  | 1    | 2453.28   | 2453.28 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hsize[2:0]     | input  | 3    | 1910.88   | 1915.68 |
+| north | Metal2 | ahb_haddr[11:0]    | input  | 12   | 2454.24   | 2534.88 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hreadyout      | output | 1    | 1916.64   | 1916.64 |
+| north | Metal2 | ahb_hreadyout      | output | 1    | 2456.16   | 2456.16 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hresp          | output | 1    | 1932.00   | 1932.00 |
+| north | Metal2 | ahb_hsize[2:0]     | input  | 3    | 2457.12   | 2475.36 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| north | Metal2 | ahb_hresetn        | input  | 1    | 1983.84   | 1983.84 |
+| north | Metal2 | ahb_hresp          | output | 1    | 2473.44   | 2473.44 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| east  | Metal3 | rec_data[63:0]     | output | 64   | 1233.54   | 1710.66 |
+| east  | Metal3 | rec_data[63:0]     | output | 64   | 1195.74   | 1441.86 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| east  | Metal3 | rec_valid          | output | 1    | 1247.82   | 1247.82 |
+| east  | Metal3 | rec_ready          | input  | 1    | 1319.22   | 1319.22 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| east  | Metal3 | rec_ready          | input  | 1    | 1265.46   | 1265.46 |
+| east  | Metal3 | rec_valid          | output | 1    | 1356.18   | 1356.18 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_en            | input  | 1    | 1098.72   | 1098.72 |
+| south | Metal2 | scan_mode          | input  | 1    | 1230.24   | 1230.24 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_mode          | input  | 1    | 1099.68   | 1099.68 |
+| south | Metal2 | scan_in[31:0]      | input  | 32   | 1231.20   | 1559.52 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_in[31:0]      | input  | 32   | 1100.64   | 1428.00 |
+| south | Metal2 | scan_en            | input  | 1    | 1327.20   | 1327.20 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | core_rst_n         | input  | 1    | 1438.56   | 1438.56 |
+| south | Metal2 | core_rst_n         | input  | 1    | 1570.08   | 1570.08 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | pix_clk            | input  | 1    | 1498.56   | 1498.56 |
+| south | Metal2 | pix_clk            | input  | 1    | 1630.08   | 1630.08 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | core_clk           | input  | 1    | 1558.56   | 1558.56 |
+| south | Metal2 | core_clk           | input  | 1    | 1690.08   | 1690.08 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | hclk               | input  | 1    | 1618.56   | 1618.56 |
+| south | Metal2 | hclk               | input  | 1    | 1750.08   | 1750.08 |
 +-------+--------+--------------------+--------+------+-----------+---------+
-| south | Metal2 | scan_out[31:0]     | output | 32   | 1988.64   | 2018.40 |
+| south | Metal2 | scan_out[31:0]     | output | 32   | 2117.28   | 2149.92 |
 +-------+--------+--------------------+--------+------+-----------+---------+
 
 The west edge holds 69 pins, the north 87, the east 66 and the south 70.
@@ -150,26 +148,26 @@ section 8).
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/eco_clocks.txt.
 
 The insertion and skew of each clock and region on the final layout of run
-46 are listed below. They are late arrivals at the clock pins of flops at
-the slow corner, on the flow's extraction, and the project's clock check
-passes on them.
+66 are listed below. They are late arrivals at the clock pins of flops and
+macros at the slow corner, on the flow's extraction, and the project's clock
+check passes on them.
 
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 | Clock    | Region  | Flops  | SRAM clock pins | Min (ns) | Max (ns) | Skew (ns) | Insertion limit (ns) | Skew limit (ns) |
 +==========+=========+========+=================+==========+==========+===========+======================+=================+
-| core_clk | morph   | 5,819  | 12              | 2.411    | 2.627    | 0.216     | 3.0                  | 0.6             |
+| core_clk | morph   | 5,819  | 12              | 2.442    | 2.859    | 0.416     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | label   | 16,096 | 4               | 2.380    | 2.687    | 0.307     | 3.0                  | 0.6             |
+| core_clk | label   | 20,464 | 4               | 2.491    | 2.843    | 0.352     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | accum   | 2,844  | 0               | 2.444    | 2.590    | 0.146     | 3.0                  | 0.6             |
+| core_clk | accum   | 2,844  | 0               | 2.756    | 2.838    | 0.082     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | control | 2,255  | 1               | 2.432    | 2.596    | 0.164     | 3.0                  | 0.6             |
+| core_clk | control | 2,257  | 1               | 2.513    | 2.840    | 0.326     | 3.0                  | 0.6             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| core_clk | domain  | 27,014 | 17              | 2.380    | 2.687    | 0.307     | 3.0                  | 0.8             |
+| core_clk | domain  | 31,384 | 17              | 2.442    | 2.859    | 0.417     | 3.0                  | 0.8             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| pix_clk  | domain  | 1,101  | 0               | 2.341    | 2.376    | 0.035     | 2.7                  | 0.5             |
+| pix_clk  | domain  | 1,101  | 0               | 2.297    | 2.350    | 0.053     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
-| hclk     | domain  | 269    | 0               | 2.383    | 2.394    | 0.011     | 2.7                  | 0.5             |
+| hclk     | domain  | 271    | 0               | 2.337    | 2.359    | 0.023     | 2.7                  | 0.5             |
 +----------+---------+--------+-----------------+----------+----------+-----------+----------------------+-----------------+
 
 .. end generated: clocks
@@ -186,19 +184,19 @@ insertion at the fast corner is given only by the arrivals below.
 
 The port budgets count from the clock arrivals below, which are those of the
 register nearest the mean arrival of its clock on the final netlist of run
-46, with 5% derating early and late. The chip's registers on each interface
+66, with 5% derating early and late. The chip's registers on each interface
 must be clocked at these times after the edge at the block's clock port.
 
 +----------+-------+-----------------+----------------+-----------------+----------------+
 | Clock    | Mode  | Slow early (ns) | Slow late (ns) | Fast early (ns) | Fast late (ns) |
 +==========+=======+=================+================+=================+================+
-| core_clk | func  | 2.196           | 2.502          | 0.927           | 1.061          |
+| core_clk | func  | 2.428           | 2.747          | 1.022           | 1.162          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| pix_clk  | func  | 2.094           | 2.356          | 0.882           | 0.998          |
+| pix_clk  | func  | 2.082           | 2.340          | 0.885           | 1.000          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| hclk     | func  | 2.127           | 2.387          | 0.906           | 1.022          |
+| hclk     | func  | 2.109           | 2.366          | 0.895           | 1.011          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
-| scan_clk | shift | 2.201           | 2.486          | 0.924           | 1.059          |
+| scan_clk | shift | 2.403           | 2.741          | 1.013           | 1.159          |
 +----------+-------+-----------------+----------------+-----------------+----------------+
 
 .. end generated: balance
@@ -289,52 +287,52 @@ by more than 1 ps. The results are listed below.
 
 The worst slack of each interface under the block's own constraints (own)
 and under the stand-alone file of the same mode and corner (alone) is listed
-below, on the final netlist and extraction of run 46. Each figure is the
+below, on the final netlist and extraction of run 66. Each figure is the
 worst of the interface's inputs and outputs, and the last column gives the
 largest difference of any input or output figure.
 
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 | Mode  | Interface | Corner | Setup own (ns) | Setup alone (ns) | Hold own (ns) | Hold alone (ns) | Difference (ps) |
 +=======+===========+========+================+==================+===============+=================+=================+
-| func  | camera    | slow   | 2.649          | 2.649            | 0.319         | 0.319           | 0.00            |
+| func  | camera    | slow   | 1.986          | 1.986            | 0.486         | 0.486           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | slow   | 1.871          | 1.871            | 0.689         | 0.689           | 0.00            |
+| func  | records   | slow   | 2.398          | 2.398            | 0.583         | 0.583           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | slow   | 5.386          | 5.386            | 0.414         | 0.414           | 0.00            |
+| func  | ahb       | slow   | 3.402          | 3.402            | 0.585         | 0.585           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | slow   | 2.178          | 2.178            | 0.371         | 0.371           | 0.00            |
+| func  | scan      | slow   | 1.194          | 1.194            | 0.541         | 0.541           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | slow   | 5.588          | 5.588            | none          | none            | 0.00            |
+| func  | resets    | slow   | 4.080          | 4.080            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | camera    | fast   | 4.197          | 4.197            | 0.081         | 0.081           | 0.00            |
+| func  | camera    | fast   | 3.974          | 3.974            | 0.144         | 0.144           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | records   | fast   | 3.221          | 3.221            | 0.221         | 0.221           | 0.00            |
+| func  | records   | fast   | 3.383          | 3.383            | 0.169         | 0.169           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | ahb       | fast   | 7.839          | 7.839            | 0.114         | 0.114           | 0.00            |
+| func  | ahb       | fast   | 7.139          | 7.139            | 0.171         | 0.171           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | scan      | fast   | 4.378          | 4.378            | 0.092         | 0.092           | 0.00            |
+| func  | scan      | fast   | 3.894          | 3.894            | 0.141         | 0.141           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| func  | resets    | fast   | 6.876          | 6.876            | none          | none            | 0.00            |
+| func  | resets    | fast   | 6.328          | 6.328            | none          | none            | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | slow   | 26.120         | 26.120           | 0.426         | 0.426           | 0.00            |
+| shift | camera    | slow   | 25.186         | 25.186           | 0.807         | 0.807           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | slow   | 26.694         | 26.694           | 0.694         | 0.694           | 0.00            |
+| shift | records   | slow   | 27.231         | 27.231           | 0.558         | 0.558           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | slow   | 24.687         | 24.687           | 0.489         | 0.489           | 0.00            |
+| shift | ahb       | slow   | 22.428         | 22.428           | 0.879         | 0.879           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | slow   | 25.456         | 25.456           | 0.376         | 0.376           | 0.00            |
+| shift | scan      | slow   | 24.450         | 24.450           | 0.515         | 0.515           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | slow   | 20.570         | 20.570           | 0.491         | 0.491           | 0.00            |
+| shift | resets    | slow   | 20.767         | 20.767           | 0.970         | 0.970           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | camera    | fast   | 27.736         | 27.736           | 0.124         | 0.124           | 0.00            |
+| shift | camera    | fast   | 27.416         | 27.416           | 0.272         | 0.272           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | records   | fast   | 28.058         | 28.058           | 0.218         | 0.218           | 0.00            |
+| shift | records   | fast   | 28.225         | 28.225           | 0.160         | 0.160           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | ahb       | fast   | 27.201         | 27.201           | 0.133         | 0.133           | 0.00            |
+| shift | ahb       | fast   | 26.391         | 26.391           | 0.289         | 0.289           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | scan      | fast   | 27.642         | 27.642           | 0.090         | 0.090           | 0.00            |
+| shift | scan      | fast   | 27.153         | 27.153           | 0.132         | 0.132           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
-| shift | resets    | fast   | 25.608         | 25.608           | 0.146         | 0.146           | 0.00            |
+| shift | resets    | fast   | 25.558         | 25.558           | 0.337         | 0.337           | 0.00            |
 +-------+-----------+--------+----------------+------------------+---------------+-----------------+-----------------+
 
 .. end generated: ports
@@ -362,14 +360,14 @@ with a TopVia2 to every TopMetal1 pin that each strap crosses.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet.lef.
 
-The supply pins of the abstract of run 46 are listed below.
+The supply pins of the abstract of run 66 are listed below.
 
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
 | Pin | Layer     | Straps | Width (um) | Pitch (um) | South to north (um) | First to last centre, x (um) |
 +=====+===========+========+============+============+=====================+==============================+
-| VDD | TopMetal1 | 31     | 2.20       | 100.00     | 11.12 to 2385.40    | 72.08 to 3072.08             |
+| VDD | TopMetal1 | 33     | 2.20       | 100.00     | 11.12 to 2586.15    | 72.08 to 3272.08             |
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
-| VSS | TopMetal1 | 31     | 2.20       | 100.00     | 10.71 to 2385.81    | 22.08 to 3022.08             |
+| VSS | TopMetal1 | 34     | 2.20       | 100.00     | 10.71 to 2585.74    | 22.08 to 3322.08             |
 +-----+-----------+--------+------------+------------+---------------------+------------------------------+
 
 .. end generated: supply
@@ -384,17 +382,17 @@ chip's grid from its supply pads down to the block's TopMetal1 pins.
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/signoff/hessian_bdet/report.json.
 
 The static IR drop of each rail in the sign-off command's run on the final
-layout of run 46 (verdict PASS) is listed below, with the share of the 3%
+layout of run 66 (verdict PASS) is listed below, with the share of the 3%
 limit that it leaves to the chip's grid. The command's note on the analysis
-reads: static, with ideal supplies: VDD over its 31 pin shapes on TopMetal1;
-VSS over its 31 pin shapes on TopMetal1.
+reads: static, with ideal supplies: VDD over its 33 pin shapes on TopMetal1;
+VSS over its 34 pin shapes on TopMetal1.
 
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 | Rail | Drop (% of 1.08 V) | Drop (mV) | Limit (%) | Left to the chip (%) | Left to the chip (mV) |
 +======+====================+===========+===========+======================+=======================+
-| VDD  | 0.403              | 4.84      | 3.0       | 2.597                | 28.0                  |
+| VDD  | 0.412              | 4.95      | 3.0       | 2.588                | 27.9                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
-| VSS  | 0.304              | 3.65      | 3.0       | 2.696                | 29.1                  |
+| VSS  | 0.302              | 3.63      | 3.0       | 2.698                | 29.1                  |
 +------+--------------------+-----------+-----------+----------------------+-----------------------+
 
 .. end generated: drop
@@ -426,22 +424,22 @@ shift mode only, so capture at speed is not part of its sign-off.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/reports/floorplan_check.txt.
 
-The scan chains of run 46 are listed below. Chain i runs from scan_in[i] to
-scan_out[i]. The longest chain takes 932 shift cycles, 37.28 us at 25 MHz.
+The scan chains of run 66 are listed below. Chain i runs from scan_in[i] to
+scan_out[i]. The longest chain takes 1,083 shift cycles, 43.32 us at 25 MHz.
 
-+----------+------------+---------------+-------+
-| Chains   | Clock port | Flops in each | Count |
-+==========+============+===============+=======+
-| 0 to 14  | core_clk   | 932           | 15    |
-+----------+------------+---------------+-------+
-| 15 to 28 | core_clk   | 931           | 14    |
-+----------+------------+---------------+-------+
-| 29       | pix_clk    | 551           | 1     |
-+----------+------------+---------------+-------+
-| 30       | pix_clk    | 550           | 1     |
-+----------+------------+---------------+-------+
-| 31       | hclk       | 269           | 1     |
-+----------+------------+---------------+-------+
++---------+------------+---------------+-------+
+| Chains  | Clock port | Flops in each | Count |
++=========+============+===============+=======+
+| 0 to 5  | core_clk   | 1,083         | 6     |
++---------+------------+---------------+-------+
+| 6 to 28 | core_clk   | 1,082         | 23    |
++---------+------------+---------------+-------+
+| 29      | pix_clk    | 551           | 1     |
++---------+------------+---------------+-------+
+| 30      | pix_clk    | 550           | 1     |
++---------+------------+---------------+-------+
+| 31      | hclk       | 271           | 1     |
++---------+------------+---------------+-------+
 
 .. end generated: chains
 
@@ -563,7 +561,7 @@ late: 0.052 ns``.
 
 .. Written by scripts/handoff_doc.py (make handoff-doc) from build/flow/handoff/hessian_bdet_model_check.txt.
 
-The binding arc of each interface in the timing models of run 46 is listed
+The binding arc of each interface in the timing models of run 66 is listed
 below beside the block's own timing of the same ports on the final netlist
 and extraction. Both are timed alike, with zero port delays and no
 uncertainty, the block's 5% derating early and late on cell and net delays,
@@ -577,39 +575,39 @@ exceeds 25 ps or an arc is found in one view only.
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 | Interface | Arc                    | Arcs | Slow model (ns) | Slow block (ns) | Slow difference (ns) | Fast model (ns) | Fast block (ns) | Fast difference (ns) |
 +===========+========================+======+=================+=================+======================+=================+=================+======================+
-| camera    | Setup                  | 66   | 0.195           | 0.195           | 0.005                | 0.005           | 0.005           | 0.003                |
+| camera    | Setup                  | 66   | 0.873           | 0.874           | 0.025                | 0.226           | 0.226           | 0.004                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Hold                   | 66   | 1.725           | 1.725           | 0.008                | 0.751           | 0.751           | 0.002                |
+| camera    | Hold                   | 66   | 1.547           | 1.546           | 0.023                | 0.693           | 0.691           | 0.005                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, late  | 2    | 3.679           | 3.676           | 0.002                | 1.507           | 1.507           | 0.001                |
+| camera    | Clock to output, late  | 2    | 3.725           | 3.723           | 0.002                | 1.566           | 1.565           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| camera    | Clock to output, early | 2    | 3.187           | 3.187           | -0.001               | 1.313           | 1.313           | 0.000                |
+| camera    | Clock to output, early | 2    | 3.310           | 3.312           | -0.001               | 1.385           | 1.385           | 0.000                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Setup                  | 1    | -0.946          | -0.944          | -0.002               | -0.447          | -0.446          | -0.001               |
+| records   | Setup                  | 1    | -1.244          | -1.243          | -0.002               | -0.584          | -0.584          | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Hold                   | 1    | 1.464           | 1.457           | 0.007                | 0.658           | 0.656           | 0.002                |
+| records   | Hold                   | 1    | 1.797           | 1.795           | 0.002                | 0.804           | 0.803           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, late  | 65   | 4.595           | 4.592           | 0.005                | 1.801           | 1.801           | 0.002                |
+| records   | Clock to output, late  | 65   | 4.312           | 4.309           | 0.005                | 1.730           | 1.729           | 0.002                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| records   | Clock to output, early | 65   | 3.144           | 3.142           | 0.002                | 1.283           | 1.282           | 0.001                |
+| records   | Clock to output, early | 65   | 3.259           | 3.257           | 0.002                | 1.354           | 1.354           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Setup                  | 46   | 1.627           | 1.627           | 0.006                | 0.539           | 0.539           | 0.004                |
+| ahb       | Setup                  | 46   | 3.632           | 3.632           | 0.008                | 1.251           | 1.250           | 0.006                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Hold                   | 46   | 1.663           | 1.663           | 0.010                | 0.742           | 0.742           | 0.002                |
+| ahb       | Hold                   | 46   | 1.481           | 1.474           | 0.008                | 0.676           | 0.674           | -0.006               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, late  | 34   | 3.812           | 3.809           | 0.003                | 1.544           | 1.544           | 0.002                |
+| ahb       | Clock to output, late  | 34   | 4.723           | 4.720           | 0.004                | 1.821           | 1.821           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| ahb       | Clock to output, early | 34   | 3.172           | 3.172           | 0.001                | 1.282           | 1.282           | -0.001               |
+| ahb       | Clock to output, early | 34   | 3.364           | 3.365           | -0.002               | 1.373           | 1.373           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Setup                  | 32   | 0.859           | 0.858           | -0.002               | 0.098           | 0.099           | -0.001               |
+| scan      | Setup                  | 32   | 0.728           | 0.729           | -0.002               | 0.029           | 0.029           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Hold                   | 32   | 1.777           | 1.775           | 0.003                | 0.786           | 0.785           | 0.001                |
+| scan      | Hold                   | 32   | 1.840           | 1.838           | 0.004                | 0.832           | 0.831           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, late  | 32   | 5.563           | 5.555           | 0.008                | 2.120           | 2.119           | 0.002                |
+| scan      | Clock to output, late  | 32   | 7.096           | 7.090           | 0.040                | 2.808           | 2.806           | 0.007                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| scan      | Clock to output, early | 32   | 3.029           | 3.028           | 0.002                | 1.257           | 1.256           | 0.001                |
+| scan      | Clock to output, early | 32   | 3.414           | 3.412           | -0.028               | 1.379           | 1.379           | 0.001                |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
-| resets    | Setup                  | 6    | -0.107          | -0.110          | 0.004                | -0.131          | -0.132          | 0.002                |
+| resets    | Setup                  | 6    | 1.508           | 1.506           | 0.002                | 0.469           | 0.468           | -0.001               |
 +-----------+------------------------+------+-----------------+-----------------+----------------------+-----------------+-----------------+----------------------+
 
 Every arc of the models has a counterpart in the netlist's timing, and the
@@ -631,12 +629,21 @@ tried and agreed far worse (up to 0.27 ns apart), so the layout tool's
 models stay the hand-off's.
 
 On the layouts of runs 40 and 46, whose repair left a different netlist on
-those paths, every arc agrees within 12 ps and 10 ps, and the check passes
-(table above, run 46). The
-weakness stays: where a port's binding path runs through a cell whose arcs
-depend on the state of its other inputs, the models can differ from the
-block's own timing by some tens of picoseconds, which the check exists to
-catch, and it is run on every layout that is handed off.
+those paths, every arc agreed within 12 ps and 10 ps, and the check passed.
+On run 66's layout it fails on three of the 562 arcs at slow, each on the
+side that asks more of the chip than the block needs. scan_out[24] leaves
+the last flop of its chain in the labeler through a buffer with five loads
+(0.27 pF, 0.87 ns slew at slow) and four inverters, and the slow model
+gives its clock-to-output 40 ps later (late) and 28 ps earlier (early)
+than the netlist's own timing. The slow model asks 25.3 ps more setup at
+cam_run_data[27] than the block needs. Every arc of the fast models agrees
+within 7 ps.
+
+The weakness stays: where a port's binding path runs through a cell whose
+arcs depend on the state of its other inputs, or through large internal
+slews, the models can differ from the block's own timing by some tens of
+picoseconds, which the check exists to catch, and it is run on every
+layout that is handed off.
 
 8.3 Figures
 -----------
@@ -680,25 +687,24 @@ at the camera rate of 12.5 us a line.
 +-----------+-------------------------------+---------------------------------------------------+
 
 The figures below come from ``make idle-power`` on the final layout of run
-46, as ``make signoff`` ran it in run 46 and again in the release run 48
-with the same figures, with the windows at 198,214 to 298,235 ns and 98,055
-to 373,055 ns. The check takes about five minutes at four threads, most of
-it in the workload's activity run.
+66, as ``make signoff`` ran it, with the windows at 198,214 to 298,235 ns
+and 98,055 to 373,055 ns.
 
 +-----------+---------------+----------------+---------------+-------------+---------------------+
 | Run       | Internal (mW) | Switching (mW) | Leakage (mW)  | Total (mW)  | Annotated pins      |
 +===========+===============+================+===============+=============+=====================+
-| idle      | 10.415        | 3.547          | 0.047         | 14.009      | 710,541 of 710,541  |
+| idle      | 10.152        | 3.361          | 0.058         | 13.572      | 928,488 of 928,488  |
 +-----------+---------------+----------------+---------------+-------------+---------------------+
-| workload  | 91.696        | 33.732         | 0.048         | 125.476     | 710,541 of 710,541  |
+| workload  | 111.032       | 39.348         | 0.058         | 150.438     | 928,488 of 928,488  |
 +-----------+---------------+----------------+---------------+-------------+---------------------+
 
-Idle power is 11.16% of full load, within the limit. On run 20's layout it
-was 10.48% (12.845 against 122.579 mW), and on run 12's layout 15.85%, over
-the limit. A report of each instance's power from that
-idle activity, made outside the check, gave 8.2 mW to the ungated control
-branch of core_clk's tree and 5.1 mW to the masker, whose 64-entry run
-buffer took the clock in every cycle. Each entry now has its own clock gate
+Idle power is 9.02% of full load, within the limit. On run 46's layout it
+was 11.16% (14.009 against 125.476 mW), on run 20's layout 10.48% (12.845
+against 122.579 mW), and on run 12's layout 15.85%, over the limit. A
+report of each instance's power from that idle activity, made outside the
+check, gave 8.2 mW to the ungated control branch of core_clk's tree and
+5.1 mW to the masker, whose 64-entry run buffer took the clock in every
+cycle. Each entry now has its own clock gate
 (runs 17 and 19).
 
 The figure has the following limits. The simulation has no delays, so
@@ -754,4 +760,4 @@ meets the local minimum in every window.
 The block's timing and extraction include no fill. The chip's fill adds
 capacitance to the block's wires, so the chip must time the block with its
 fill in place or keep margin for it. The block's least setup slack at
-sign-off is 0.216 ns (functional mode, slow corner).
+sign-off is 0.094 ns (functional mode, slow corner, run 66).
