@@ -1591,9 +1591,9 @@ margin that covers the stages after it, labeler registers whose input or
 whose outputs miss while the other side keeps room take their clock one
 buffer later or one level earlier, chosen on the built tree's timing, and
 the flow times with the cell Liberty that sign-off reads. With the reset
-repairs the loop meets setup at sign-off by +0.079 ns at slow (run 63),
-and by +0.094 ns once the routed repair has split the clock nets that the
-earlier clocks left over 8 pins (run 65).
+repairs the loop meets setup at sign-off by +0.094 ns at slow (run 66),
+with the routed repair splitting the clock nets that the earlier clocks
+leave over 8 pins.
 
 10 Status
 =========
@@ -1642,14 +1642,14 @@ left the worst line at 1,342 cycles.
 -------------
 
 The results below come from the sign-off command's whole run on the RTL of
-commit e35fecb, the testbench cases of commit 0859923 and run 63's layout
-(run 63), and from the project's own checks.
+commit e35fecb, the testbench of commit 57dc1a6 and run 66's layout (run
+66), and from the project's own checks.
 
 +--------------------------+------------------------------------------------------------------------+
 | Check                    | Result                                                                 |
 +==========================+========================================================================+
 | Testbench                | All twelve runs pass on the RTL (17 of 17 items), and on the           |
-|                          | synthesized and final netlists of run 63 (24 of 24 gate-level items).  |
+|                          | synthesized and final netlists of run 66 (24 of 24 gate-level items).  |
 |                          | The records and ahb runs hold a case for each reset and commit repair  |
 |                          | of section 10.1, each seen to fail on the RTL of commit 2049a7b        |
 +--------------------------+------------------------------------------------------------------------+
@@ -1672,11 +1672,10 @@ commit e35fecb, the testbench cases of commit 0859923 and run 63's layout
 +--------------------------+------------------------------------------------------------------------+
 | RTL against the netlist  | Passes, 7 of 7 items                                                   |
 +--------------------------+------------------------------------------------------------------------+
-| Equivalence              | The sign-off command's equiv check passes, 6 of 6 items (runs 63 and   |
-|                          | 65)                                                                    |
+| Equivalence              | The sign-off command's equiv check passes, 6 of 6 items (run 66)       |
 +--------------------------+------------------------------------------------------------------------+
 | Reset X check            | No control output unknown after reset, on the RTL and on the final     |
-|                          | netlist, eight seeds each (runs 63 and 65)                             |
+|                          | netlist, eight seeds each (run 66)                                     |
 +--------------------------+------------------------------------------------------------------------+
 | Record deadline probe    | An object with one blemish finishes on line f = 4 and the camera       |
 |                          | pauses k lines after it. The record stays in the block through a 400   |
@@ -1703,55 +1702,51 @@ The RTL with the reset and commit repairs (commit e35fecb) is laid out in
 the outline of 3,380 x 2,600 um with the flow of run 61: the clock tree
 stage chooses its useful skew on the built tree's timing, and the routed
 repair splits every clock net over 8 pins with copies of its buffer. Run
-63 is make signoff of run 61's flow from commit 0859923 at 8 threads, with
-the sign-off command at 4 parallel jobs; run 65 is run 63's routed layout
-through the routed repair with the split. Their figures are listed below.
+66 is make signoff from commit 57dc1a6 at 8 threads, with the sign-off
+command at 4 parallel jobs, and its final layout is run 65's. Its figures
+are listed below.
 
 +------------------------+--------------------------------------------------------------------------+
 | Item                   | Result                                                                   |
 +========================+==========================================================================+
 | Size                   | 195,048 cells after synthesis, 261,855 instances in the layout without   |
-|                        | fill (run 65), 4.315 mm2 of standard cells, 64.0% of the free core       |
-|                        | placed, channels 63.6 to 68.5%                                           |
+|                        | fill, 4.315 mm2 of standard cells, 64.0% of the free core placed,        |
+|                        | channels 63.6 to 68.5%                                                   |
 +------------------------+--------------------------------------------------------------------------+
 | Clock trees            | Final layout, every macro clock pin counted: core_clk insertion 2.442 to |
 |                        | 2.859 ns, skew 0.082 to 0.416 ns per region and 0.416 ns across (flops   |
 |                        | alone 0.298 ns); pix_clk 2.297 to 2.350 ns, 0.053 ns; hclk 2.337 to      |
 |                        | 2.359 ns, 0.023 ns; 92.8% of core_clk flops behind a regional gate;      |
 |                        | every macro clocked 0.057 to 0.277 ns ahead of its capture flops. After  |
-|                        | the trees: 2.590 to 2.974 ns                                             |
+|                        | the trees: 2.590 to 2.973 ns                                             |
 +------------------------+--------------------------------------------------------------------------+
 | Global route           | 5 gcells one track over the reserve                                      |
 +------------------------+--------------------------------------------------------------------------+
 | Detailed route         | 0 router violations, no unrouted net, no antenna violation               |
 +------------------------+--------------------------------------------------------------------------+
 | Timing, flow           | Setup at slow +0.117 ns after the trees and hold repair, +0.195 ns at    |
-|                        | global route, -0.016 ns routed, +0.069 ns after the routed repair (run   |
-|                        | 65: +0.074 ns); hold at fast +0.106 ns. The report stage reads setup     |
-|                        | +0.032 ns at slow and hold +0.081 ns at fast (run 63)                    |
+|                        | global route, -0.016 ns routed, +0.074 ns after the routed repair; hold  |
+|                        | at fast +0.106 ns. The report stage reads setup +0.024 ns at slow and    |
+|                        | hold +0.081 ns at fast                                                   |
 +------------------------+--------------------------------------------------------------------------+
-| Timing, sign-off       | Run 63, whole run: 42 of 42 items, setup +0.079 ns (functional, slow),   |
-|                        | +2.871 ns typical, +3.365 ns fast, shift +20.76 ns; hold +0.078 ns       |
-|                        | (fast), +0.163 ns (typical), +0.302 ns (slow) in both modes. Run 65,     |
-|                        | slack check alone: setup +0.094 ns, hold +0.078 ns                       |
+| Timing, sign-off       | 42 of 42 items: setup +0.094 ns (functional, slow), +2.865 ns typical,   |
+|                        | +3.365 ns fast, shift +20.76 ns; hold +0.078 ns (fast), +0.163 ns        |
+|                        | (typical), +0.302 ns (slow) in both modes                                |
 +------------------------+--------------------------------------------------------------------------+
-| Electrical             | Run 63: three clock nets over 8 pins (15, 10 and 10); run 65: 19 of 19   |
-|                        | items                                                                    |
+| Electrical             | 19 of 19 items                                                           |
 +------------------------+--------------------------------------------------------------------------+
-| Idle power             | 9.02% of full load (13.57 against 150.40 mW at typical, run 63)          |
+| Idle power             | 9.02% of full load (13.57 against 150.44 mW at typical)                  |
 +------------------------+--------------------------------------------------------------------------+
-| IR drop, DRC, LVS      | IR drop 0.41% (run 63); DRC passes the kit's main rules (3 of 3 items),  |
-|                        | without density; LVS passes with the SRAMs as black boxes (11 of 11      |
-|                        | items), on runs 63 and 65                                                |
+| IR drop, DRC, LVS      | IR drop 0.41%; DRC passes the kit's main rules (3 of 3 items), without   |
+|                        | density; LVS passes with the SRAMs as black boxes (11 of 11 items)       |
 +------------------------+--------------------------------------------------------------------------+
 
-Run 63's whole sign-off run failed electrical (the three clock nets),
-crossings (no entry for the two flops that carry the core reset into
-pix_clk, which pix_rst_n clears) and faults (an entry without a build), and
-passed the other 27 checks. The routed repair's split, the crossing entry
-and the fault's build mend them; the checks that they touch pass alone on
-run 63's or run 65's layout, but no whole run has given a verdict on run
-65, so the block is not signed off.
+The whole sign-off run of run 66 passed with 30 checks, so the block is
+signed off in both modes at every corner. Run 63, the same flow before
+the clock nets were split, failed electrical on three clock nets of 15,
+10 and 10 pins, crossings on the two flops that carry the core reset into
+pix_clk, and faults on an entry without a build. Each is mended, and run
+66 passed all three.
 
 The final layout of release 1.2 is run 46 (commit 528beb9's RTL, commit
 3015c3f's flow), whose sign-off run passed with 30 checks (runs 46 and 48):

@@ -13,8 +13,8 @@ corner (1.08 V, 125 C).
 ![Routed layout](doc/images/layout.png)
 
 The picture (`make readme-picture` on the final DEF) shows the routed layout
-of run 65 in runs/: five rows of three SRAMs with the logic in the channels
-under their pin edges, and the labeler and the accumulators in the wide
+of run 66 in runs/, whose final DEF is run 65's: five rows of three SRAMs
+with the logic in the channels under their pin edges, and the labeler and the accumulators in the wide
 channel under the top row.
 
 ## Status
@@ -37,29 +37,36 @@ testbench, section 2).
 The layout of these repairs is run 65: the flow of run 61 (commit d7def19's
 clock tree stage, with the useful skew chosen on the built tree's timing)
 and, in the routed repair, a split of every clock net over the fanout
-limit of 8 (commit 3b1acc6). Run 63 is `make signoff SIGNOFF_FLAGS=--record`
-from commit 0859923, whose flow built run 61's final DEF byte for byte. Its
-whole sign-off run ended SIGNOFF FAIL with 27 checks passed and three
-failed: electrical, on three clock nets that the tree stage's useful skew
-had left with 15, 10 and 10 pins (at most 8); crossings, on the two flops
-that carry the core reset into pix_clk, which pix_rst_n now clears and
-which had no entry in the crossing list; and faults, on an entry of the
-routed repair's setup guard that had no build. All three are mended at this
-commit (commits 3b1acc6, db39ef0 and 7bf9b6b): the crossings and faults
-checks alone pass on run 63's layout, and fifteen checks alone pass on run 65's (slack, electrical, equiv, lvs, drc, routing, antenna, crossings, clocks, placement, structure, macros, grid, parasitics and corners; setup +0.094 ns, hold +0.078 ns). The block
-is therefore **not signed off**: no whole run has given SIGNOFF PASS on
-this RTL, and the whole run on run 65's layout, which `make signoff` builds
-from this commit, has not been made. The record (runs/signoff.csv) holds
-run 63's figures, from its failed whole run.
+limit of 8 (commit 3b1acc6). Run 66 is `make signoff SIGNOFF_FLAGS=--record`
+from commit 57dc1a6, whose flow gave run 65's final DEF byte for byte. Its
+whole sign-off run ended **SIGNOFF PASS** (30 checks passed; frozen,
+rebuilt, levels and record not applicable), and the project's own checks
+of make signoff passed, so the block is **signed off** in both modes at
+every corner: setup +0.094 ns and hold +0.078 ns. Run 66 redid only the
+routed repair (both of its steps) and the GDS merge in the build folder of run 63, whose
+earlier stages have the same inputs at that commit; no run from a clean
+clone has been made on this RTL. The record (runs/signoff.csv) holds run
+66's figures.
 
-Release 1.2 (commit e51b5a1, run 46's layout, rebuilt byte for byte by run
-48) stays the released state, with the labeler that misses the line budget
-on some lines and without the reset repairs. It is rebuilt with
-`git checkout e51b5a1` and `make signoff SIGNOFF_FLAGS=--release` in a clean
-clone with an empty build folder (76 minutes). Its hand-off views are those
-of run 46 (`make handoff` at that commit), which the integration notes
-(doc/integration.rst) describe. Release 1.1 is commit 5b87381 (run 40) and
-release 1.0 commit 99afcee (run 30). None of the three is signed off.
+The three checks that failed run 63's whole run are mended by commits
+3b1acc6 (electrical: three clock nets of 15, 10 and 10 pins, now split in
+the routed repair), db39ef0 (crossings: the two flops that carry the core
+reset into pix_clk, which pix_rst_n now clears, joined the reset's entry)
+and 7bf9b6b (faults: the routed repair's setup guard entry had no build).
+No ECO script or patch was written for the reset and commit repairs: the
+new layout is a new run of the flow, so there is nothing that it no longer
+needs.
+
+The hand-off views of run 66 (`make handoff`) and the integration notes
+(doc/integration.rst), whose tables `make handoff-doc` wrote from them, are
+those of this layout. No release has been made of it yet: release 1.2
+(commit e51b5a1, run 46's layout, rebuilt byte for byte by run 48) stays
+the last release, with the labeler that misses the line budget on some
+lines, without the reset repairs, and not signed off. It is rebuilt with
+`git checkout e51b5a1` and `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone with an empty build folder (76 minutes), and its views with
+`make handoff` at that commit. Release 1.1 is commit 5b87381 (run 40) and
+release 1.0 commit 99afcee (run 30).
 
 ## How the layout closed
 
@@ -92,21 +99,19 @@ the tree.
 | 63 | `make signoff` of run 61's flow, commit 0859923, same final DEF | +0.117 ns | +0.195 ns (5) | +0.069 ns | +0.079 ns, fanout failed |
 | 64 | run 61 with the raise within 8 pins | +0.186 ns | +0.117 ns (3) | -0.014 ns | -0.009 ns (slack alone) |
 | 65 | run 63 with the clock nets over 8 pins split in the routed repair | +0.117 ns | +0.195 ns (5) | +0.074 ns | +0.094 ns (slack alone) |
+| 66 | `make signoff` of commit 57dc1a6, same final DEF as run 65 | +0.117 ns | +0.195 ns (5) | +0.074 ns | +0.094 ns, SIGNOFF PASS |
 
 Setup of core_clk at slow, flow figures on sign-off's Liberty; global
-route with the gcells over the track reserve. Run 63's sign-off figure is
-its whole run's, runs 64's and 65's are the slack check's alone.
+route with the gcells over the track reserve. Run 63's and run 66's sign-off
+figures are their whole runs', runs 64's and 65's the slack check's alone.
 
 ## Targets and results
 
-The figures come from run 63 (`make signoff SIGNOFF_FLAGS=--record` on
-commit 0859923: the flow's reports, the sign-off command's whole run and
-the project's own checks) and, where the routed repair's clock split
-changed the layout, from run 65 (the sign-off command's checks alone and
-the own checks on that layout, at commit 7bf9b6b's flow). Slack figures are
-sign-off's, with its own extraction at each corner; clock figures are the
-flow's, at the slow corner, and name their stage, with every macro clock
-pin counted.
+The figures come from run 66 (`make signoff SIGNOFF_FLAGS=--record` on
+commit 57dc1a6: the flow's reports, the sign-off command's whole run and
+the project's own checks). Slack figures are sign-off's, with its own
+extraction at each corner; clock figures are the flow's, at the slow
+corner, and name their stage, with every macro clock pin counted.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -117,34 +122,33 @@ pin counted.
 | Bench runs | 12 runs pass | 12 of 12 on RTL (17 of 17 items); 24 of 24 gate-level items on the synthesized and final netlists | met |
 | RTL coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | met |
-| Instances | planned 105,000, ceiling 210,000 | 195,048 synthesized (195,033 as sign-off counts), 261,855 in the layout without fill (run 65) | over plan, under the ceiling |
+| Instances | planned 105,000, ceiling 210,000 | 195,048 synthesized (195,033 as sign-off counts), 261,855 in the layout without fill | over plan, under the ceiling |
 | Die area | at most 8,789,000 um2 | 8,788,000 um2 (3,380 x 2,600 um) | met |
 | Utilization | 62% of the core left by macros and keep-outs, 1.3:1 (floorplan check: at most 70% a channel) | 64.0% placed; channels 63.6 to 68.5% | over the plan, within the check |
-| Setup, both modes, slow, 5% OCV | no negative slack | run 63: +0.079 ns (functional, slow), +2.871 ns typical, +3.365 ns fast, shift +20.76 ns; run 65: +0.094 ns at slow (42 of 42 items) | met |
-| Hold, both modes, slow and fast | no negative slack | run 63: +0.078 ns (fast, both modes), +0.163 ns typical, +0.302 ns slow; run 65: +0.078 ns | met |
-| Slew, capacitance, fanout | the kit's limits, fanout at most 8 | run 63: three clock nets at 15, 10 and 10 pins; run 65: 19 of 19 items | met on run 65, failed on run 63 |
-| core_clk insertion | at most 3.0 ns | 2.442 to 2.859 ns (final layout); 2.590 to 2.974 ns (clock tree stage) | met |
+| Setup, both modes, slow, 5% OCV | no negative slack | +0.094 ns (functional, slow), +2.865 ns typical, +3.365 ns fast; shift +20.76 ns at slow | met |
+| Hold, both modes, slow and fast | no negative slack | +0.078 ns (fast, both modes), +0.163 ns typical, +0.302 ns slow | met |
+| Slew, capacitance, fanout | the kit's limits, fanout at most 8 | 19 of 19 items | met |
+| core_clk insertion | at most 3.0 ns | 2.442 to 2.859 ns (final layout); 2.590 to 2.973 ns (clock tree stage) | met |
 | core_clk skew | 0.6 ns per region, 0.8 ns across | 0.082 to 0.416 ns per region, 0.416 ns across (final layout; morph's 0.416 ns from line_d3's macro clock, which leads its flops by 0.277 ns; flops alone 0.298 ns across) | met |
 | pix_clk and hclk insertion, skew | 2.7 ns, 0.5 ns | 2.350 ns, 0.053 ns; 2.359 ns, 0.023 ns (final layout) | met |
 | Macro clocks ahead of their capture flops | every macro | 0.057 to 0.277 ns ahead | met |
 | Regional gates | at most two buffers from the port | two (morph, accum), one (label) | met |
 | Gated core_clk flops | at least 90% | 92.8% | met |
-| Idle standard-cell power | at most 15% of full load | 9.02% (13.57 mW against 150.40 mW, typical; run 63) | met |
-| Router DRC, unrouted nets, antennas | none | 0, 0, 0 (runs 63 and 65) | met |
-| Global route | no gcell over the track reserve | 5 gcells, each one track over, scattered (run 61's flow) | **missed** |
-| Static IR drop | 3% per rail | 0.41% (run 63) | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | run 63: DRC 3 of 3 items, LVS 11 of 11 items; run 65: DRC 3 of 3 items, LVS 11 of 11 items; the kit's extra and density rules not run | met |
-| Clock-domain crossings | every crossing listed | run 63: 2 flops unlisted; 11 of 11 items on runs 63 and 65 with the entry | met with the entry |
-| No TopMetal2 in the GDS (`make check-layers`) | none | none (runs 63 and 65) | met |
+| Idle standard-cell power | at most 15% of full load | 9.02% (13.57 mW against 150.44 mW, typical) | met |
+| Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
+| Global route | no gcell over the track reserve | 5 gcells, each one track over, scattered | **missed** |
+| Static IR drop | 3% per rail | 0.41% | met, fed at the block's pins |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 items, LVS 11 of 11 items; the kit's extra and density rules not run | met |
+| Clock-domain crossings | every crossing listed | 11 of 11 items | met |
+| No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,864 um2 | met |
 
 The flow's report stage (`make flow-report`), which times the repaired
-layout as sign-off does, reads setup at slow +0.032 ns and hold at fast
-+0.081 ns on run 63's layout (+0.024 ns and +0.081 ns on run 65's); sign-off read
-+0.079 ns. The sign-off command runs at 4 jobs (`SIGNOFF_CORES`, the
-default). In run 63 the machine's memory in use peaked at 44.5 GB of its
-47 GB, and the whole run took 144 minutes with the own checks. The runs and
-their records are in runs/.
+layout as sign-off does, reads setup at slow +0.024 ns and hold at fast
++0.081 ns; sign-off read +0.094 ns and +0.078 ns. The sign-off command runs
+at 4 jobs (`SIGNOFF_CORES`, the default). In run 66 it took 155 minutes,
+and the machine's memory in use peaked at 42.8 GB of its 47 GB with the
+hand-off views written beside it. The runs and their records are in runs/.
 
 ## What is closed and what is open
 
@@ -156,8 +160,9 @@ on the joins line, the line of 64 merges and the pair of lines of design
 review R27 and hold a case for each reset and commit repair, coverage and
 mutants, the constraints of both modes, the flow from synthesis through
 scan, placement, clock trees, hold repair, routing, the routed repair and
-the GDS merge, the layout's timing at every corner and mode, and the
-project's own checks, each of which the sign-off command's faults check
+the GDS merge, the whole sign-off run of the layout (run 66: SIGNOFF PASS
+in both modes at every corner), the hand-off views and the integration
+notes of that layout, and the project's own checks, each of which the sign-off command's faults check
 sees fail once. The clock figures count every macro clock pin, and the scan
 shift, the chain check and the netlist's four-state check run on the final
 netlist and DEF. The netlist's equivalence with the RTL is judged by the
@@ -167,20 +172,20 @@ the report stage; the clean-clone run of .ci/run for this commit has not
 been made here.
 
 Open:
-- Sign-off: no whole run of the sign-off command has passed on this RTL.
-  Run 63's whole run failed electrical (three clock nets over 8 pins),
-  crossings (an entry missing) and faults (an entry without a build); all
-  three are mended at this commit. The checks that the mends touch pass
-  alone: crossings and faults on run 63's layout, and slack, electrical,
-  equiv, lvs, drc, routing, antenna, crossings, clocks, placement,
-  structure, macros, grid, parasitics and corners on run 65's. Gatesim,
-  power, ir, sdc, constrained, exceptions, rtl, size and goals ran on run
-  63's layout only. The whole run on run 65's layout, which `make signoff`
-  builds from this commit, has not been made. The record
-  (runs/signoff.csv) holds run 63's figures, from that failed run.
-- The global route leaves 5 gcells one track over the reserve (run 61's
-  flow; runs 58 to 64 left 3 to 9); the router resolves them with no
-  violation.
+- Release: no release has been made of the signed-off layout. The release
+  run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an
+  empty build folder) has not been made on this RTL, and run 66 rebuilt
+  only the routed repair and the GDS merge in a build folder whose earlier
+  stages have the same inputs.
+- The timing model check of the hand-off (`make handoff-model-check`)
+  fails on three of the 562 arcs of the slow models of run 66, each on
+  the pessimistic side: scan_out[24]'s clock-to-output 40 ps late and 28
+  ps early, and cam_run_data[27]'s setup 25.3 ps over the netlist's own,
+  against the check's 25 ps (integration notes, section 8.2). The fast
+  models agree within 7 ps.
+- The global route leaves 5 gcells one track over the reserve (the route
+  of runs 61, 63, 65 and 66; runs 58 to 64 left 3 to 9); the router
+  resolves them with no violation.
 - A record waits for the first beats of the seventh line after its object's
   finishing line, because morphology holds the end of a closing line until
   the next camera line but one arrives. The eight-line deadline holds only
@@ -190,8 +195,8 @@ Open:
   the bottom of its range (15), and the block's cells lie above the 150,000
   that the sign-off machine is said to serve; placed utilization is 64.0%
   against the 62% that the outline was sized for.
-- The testbench runs take about 70 s together, against the 40 s that the
-  sign-off command's note asks, which slows gate-level runs and mutants.
+- The testbench runs take about 100 s together (run 66), against the 40 s
+  that the sign-off command's note asks, which slows gate-level runs and mutants.
 - Three mutant survivors change no output (a move mark set by a flush, a
   same-root bit that another covers, a line-end wait that end_free already
   implies), and stay as survivors.
@@ -212,17 +217,13 @@ Open:
   accumulators and the run queue, which use their outputs, keep running
   through it; the region enables then reach their clock gates' latches
   asynchronously too. Only core_rst_n was moved to clock edges.
-- Setup margin is thin: +0.079 ns (run 63) and +0.094 ns (run 65) at slow,
-  in the label pass's loop.
+- Setup margin is thin: +0.094 ns at slow (run 66), in the label pass's
+  loop.
 - The GDS carries no metal fill, and the kit's density rules failed on
   release 1.2's GDS (run 49); neither they nor the extra rules were run on
   this layout.
 - The SRAMs are black boxes in DRC and LVS, and IR drop is fed at the
   block's TopMetal1 pins.
-- The hand-off views and the integration notes describe release 1.2 (run
-  46), with clock figures from the earlier report that left the macro clock
-  pins out; `make handoff` and `make handoff-doc` were not run on this
-  layout.
 
 ## Use
 
