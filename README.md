@@ -44,8 +44,10 @@ rebuilt, levels and record not applicable), and the project's own checks
 of make signoff passed, so the block is **signed off** in both modes at
 every corner: setup +0.094 ns and hold +0.078 ns. Run 66 redid only the
 routed repair (both of its steps) and the GDS merge in the build folder of run 63, whose
-earlier stages have the same inputs at that commit; no run from a clean
-clone has been made on this RTL. The record (runs/signoff.csv) holds run
+earlier stages have the same inputs at that commit. A clean clone of
+commit 9c35bf4 rebuilt the same final DEF byte for byte through .ci/run,
+and the same GDS apart from its date fields through `make gds` (run 67).
+The record (runs/signoff.csv) holds run
 66's figures.
 
 The three checks that failed run 63's whole run are mended by commits
@@ -168,15 +170,17 @@ shift, the chain check and the netlist's four-state check run on the final
 netlist and DEF. The netlist's equivalence with the RTL is judged by the
 sign-off command's equiv check, which CI also runs alone on the flow's
 layout. CI runs the function checks and the whole flow at full size, then
-the report stage; the clean-clone run of .ci/run for this commit has not
-been made here.
+the report stage; a clean clone of commit 9c35bf4 passed .ci/run with an
+empty HOME in 50 minutes (run 67), and later commits change documents and
+run records only.
 
 Open:
 - Release: no release has been made of the signed-off layout. The release
   run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an
-  empty build folder) has not been made on this RTL, and run 66 rebuilt
-  only the routed repair and the GDS merge in a build folder whose earlier
-  stages have the same inputs.
+  empty build folder) has not been made on this RTL. The whole sign-off
+  run (run 66) kept the stages before the routed repair from an earlier
+  run, and the clean clone of run 67 rebuilt the same layout but ran no
+  whole sign-off run.
 - The timing model check of the hand-off (`make handoff-model-check`)
   fails on three of the 562 arcs of the slow models of run 66, each on
   the pessimistic side: scan_out[24]'s clock-to-output 40 ps late and 28
