@@ -14,8 +14,8 @@ corner (1.08 V, 125 C).
 
 The picture (`make readme-picture` on the final DEF) shows the routed layout
 of run 66 in runs/, whose final DEF is run 65's: five rows of three SRAMs
-with the logic in the channels under their pin edges, and the labeler and the accumulators in the wide
-channel under the top row.
+with the logic in the channels under their pin edges, and the labeler and
+the accumulators in the wide channel under the top row.
 
 ## Status
 
@@ -43,12 +43,11 @@ whole sign-off run ended **SIGNOFF PASS** (30 checks passed; frozen,
 rebuilt, levels and record not applicable), and the project's own checks
 of make signoff passed, so the block is **signed off** in both modes at
 every corner: setup +0.094 ns and hold +0.078 ns. Run 66 redid only the
-routed repair (both of its steps) and the GDS merge in the build folder of run 63, whose
-earlier stages have the same inputs at that commit. A clean clone of
-commit 9c35bf4 rebuilt the same final DEF byte for byte through .ci/run,
-and the same GDS apart from its date fields through `make gds` (run 67).
-The record (runs/signoff.csv) holds run
-66's figures.
+routed repair (both of its steps) and the GDS merge in the build folder of
+run 63, whose earlier stages have the same inputs at that commit. A clean
+clone of commit 9c35bf4 rebuilt the same final DEF byte for byte through
+.ci/run, and the same GDS apart from its date fields through `make gds`
+(run 67). The record (runs/signoff.csv) holds run 66's figures.
 
 The three checks that failed run 63's whole run are mended by commits
 3b1acc6 (electrical: three clock nets of 15, 10 and 10 pins, now split in
@@ -60,8 +59,10 @@ new layout is a new run of the flow, so there is nothing that it no longer
 needs.
 
 The hand-off views of run 66 (`make handoff`) and the integration notes
-(doc/integration.rst), whose tables `make handoff-doc` wrote from them, are
-those of this layout. No release has been made of it yet: release 1.2
+(doc/integration.rst) are those of this layout. `make handoff-doc` stops at
+the failed timing model check (see the open items), so its script,
+scripts/handoff_doc.py, was run alone with the target's arguments to write
+the notes' tables. No release has been made of it yet: release 1.2
 (commit e51b5a1, run 46's layout, rebuilt byte for byte by run 48) stays
 the last release, with the labeler that misses the line budget on some
 lines, without the reset repairs, and not signed off. It is rebuilt with
