@@ -757,6 +757,11 @@ window over the 75% maximum on any metal and windows under the 25% minimum
 on Metal2 (35 windows), Metal3 (20), Metal4 (22) and Metal5 (35). Metal1
 meets the local minimum in every window.
 
+On the GDS of run 66 (run 68) the same eleven minimums fail, with windows
+under the local minimum on Metal2 (47), Metal3 (29), Metal4 (33) and
+Metal5 (48), and every other rule of the kit, the extra rules included,
+passes.
+
 The block's timing and extraction include no fill. The chip's fill adds
 capacitance to the block's wires, so the chip must time the block with its
 fill in place or keep margin for it. The block's least setup slack at

@@ -10,8 +10,8 @@ Run 66 redid only the routed repair and the GDS merge in a build folder
 whose earlier stages were kept. This run rebuilds the layout from nothing:
 a clean clone of commit 9c35bf4 with an empty build folder ran .ci/run
 with an empty HOME at the default 8 threads, and then ``make gds`` in the
-same folder. The kit's density rules ran beside it on run 66's GDS (run
-68), and CI took 50 minutes.
+same folder. The kit's extra and density rules ran beside it on run 66's
+GDS (run 68), and CI took 50 minutes.
 
 .ci/run ended with exit status 0. Its lines::
 

@@ -81,6 +81,7 @@ Run Purpose                     Stage     WNS (ns) TNS (ns) Hold     Overflow DR
 65  clock nets split in repair  sign-off  +0.094 s 0        +0.078 s 5        0   261,855 i 4.315
 66  make signoff, 57dc1a6       sign-off  +0.094 s 0        +0.078 s 5        0   261,840 s 4.315
 67  clean clone, CI, 9c35bf4    eco       +0.074   \-       +0.106   5        0   261,855 i 4.315
+68  extra and density rules     drc       \-       \-       \-       \-       \-  261,840 s 4.315
 === =========================== ========= ======== ======== ======== ======== === ========= ===================
 
 Figures marked s are the sign-off command's own, with its extraction; run
@@ -139,4 +140,5 @@ commit 3b1acc6. Run 66 is make signoff of commit 57dc1a6, which redid the
 routed repair and the GDS merge in run 63's build folder and gave run 65's
 final DEF byte for byte; its figures marked s come from sign-off's whole
 run, which passed. Run 67 is .ci/run of a clean clone of commit 9c35bf4,
-which rebuilt run 66's final DEF byte for byte.
+which rebuilt run 66's final DEF byte for byte. Run 68 ran the kit's extra
+and density rules on run 66's GDS; only density minimums failed.

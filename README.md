@@ -141,7 +141,7 @@ corner, and name their stage, with every macro clock pin counted.
 | Router DRC, unrouted nets, antennas | none | 0, 0, 0 | met |
 | Global route | no gcell over the track reserve | 5 gcells, each one track over, scattered | **missed** |
 | Static IR drop | 3% per rail | 0.41% | met, fed at the block's pins |
-| DRC and LVS of the GDS | clean | DRC 3 of 3 items, LVS 11 of 11 items; the kit's extra and density rules not run | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3 items, LVS 11 of 11 items; the kit's extra rules clean (862 rules, run 68) | met |
 | Clock-domain crossings | every crossing listed | 11 of 11 items | met |
 | No TopMetal2 in the GDS (`make check-layers`) | none | none | met |
 | Macro area goal | at least 2,143,000 um2 | 2,143,864 um2 | met |
@@ -224,9 +224,9 @@ Open:
   asynchronously too. Only core_rst_n was moved to clock edges.
 - Setup margin is thin: +0.094 ns at slow (run 66), in the label pass's
   loop.
-- The GDS carries no metal fill, and the kit's density rules failed on
-  release 1.2's GDS (run 49); neither they nor the extra rules were run on
-  this layout.
+- The GDS carries no metal fill, so the kit's density rules fail on it:
+  eleven density minimums on Metal1 to TopMetal2, with every other rule of
+  the 862, the extra rules included, clean (run 68).
 - The SRAMs are black boxes in DRC and LVS, and IR drop is fed at the
   block's TopMetal1 pins.
 
